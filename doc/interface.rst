@@ -15,8 +15,9 @@ Conventions
 
 Edges of ``clk`` are numbered. Cycle *t* is the clock period that follows edge
 *t*. A signal "in cycle *t*" is the value that the receiving register samples at
-edge *t* + 1. Every output of the block is driven by a register, so an output
-that changes "at edge *t*" holds its new value throughout cycle *t*.
+edge *t* + 1. Every functional output of the block is driven by a register,
+so an output that changes "at edge *t*" holds its new value throughout cycle
+*t*.
 
 Components are numbered 0 to 3 for x, y, z and w. A vec4 word has component
 *c* at bits [32c+31:32c]. Operand and result values are 32-bit words, treated as
@@ -503,9 +504,12 @@ Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain and ``rst_reg_n`` the ``clk_reg`` domain.
-Each is asserted asynchronously at its port, synchronized in its own domain
-by two flip-flops, and then passed through two more stations before it reaches
-the allocator and the slices at the same edge.
+Each is asserted asynchronously at its port and synchronized in its own
+domain by two flip-flops. The core reset then passes through two more
+stations and reaches the allocator, the slices and the top's own ``clk``
+registers at the same edge, the fourth ``clk`` edge after the port is
+released. The register-port reset acts on the ``clk_reg`` registers of the top
+from the first ``clk_reg`` edge after its assertion.
 
 While the core is in reset:
 
@@ -524,8 +528,8 @@ the constant file and the register-port read data are not reset. ``BASE``,
 falls in the cycle after the allocator leaves reset, and ``cload_ready`` rises
 in the same cycle; a pair or a load offered in that cycle is taken.
 
-While the register-port domain is in reset, ``reg_ack`` is low and
-``reg_req`` is ignored. The core side sees the request fall, ends any access
+While the register-port domain is in reset, ``reg_ack`` is low from the
+first ``clk_reg`` edge after the assertion, and ``reg_req`` is ignored. The core side sees the request fall, ends any access
 in progress and returns to idle. After its reset the register-port side
 raises no request to the core until it sees the core's acknowledge low, so
 the first request offered after the reset is served normally.

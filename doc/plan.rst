@@ -143,7 +143,8 @@ Bundles are packed vectors whose fields are given by ``kelowna_pkg``.
    * - ``cl_valid``, ``cl_addr``, ``cl_data``
      - in
      - 1, 8, 128
-     - constant load from the top's input register (one edge after the port)
+     - a transferred constant load, from the top's input register (one edge
+       after the port transfer)
    * - ``cl_ready``
      - out
      - 1
@@ -257,3 +258,169 @@ write to the same row returns the bits that the write's mask leaves alone
 unchanged, and the written bits are undefined. The project's own simulation
 models of both memories give X on the written bits, and write without OR-ing
 into the old contents.
+
+Register port
+-------------
+
+The register port's ``clk_reg`` side sits in the top. It registers
+``reg_req``, captures ``reg_we``, ``reg_addr`` and ``reg_wdata`` when it starts
+a request, and raises ``rac_req`` to the allocator with those fields held
+stable. The allocator synchronizes ``rac_req`` with two flip-flops, makes the
+access and raises ``rac_ack`` with the read data in ``rac_rdata``, which stays
+unchanged until the request falls. The top synchronizes ``rac_ack`` into
+``clk_reg`` with two flip-flops, captures ``rac_rdata`` once the synchronized
+acknowledge is high, raises ``reg_ack`` and lowers ``rac_req`` at once, so that
+the internal handshake finishes while ``reg_ack`` waits for ``reg_req`` to
+fall. The read data is therefore a held word, qualified by a synchronized
+handshake signal in each direction.
+
+The ``clk_reg`` side lowers ``rac_req`` before ``reg_req`` falls because a core
+reset after the access must not find the request still high, or the access
+would be made twice. The acknowledge synchronizer is not reset, so it shows
+the core's real acknowledge when the register-port reset ends. After that
+reset the ``clk_reg`` side waits one more cycle before it trusts a low
+acknowledge, because the core may still acknowledge a request that the reset
+has just withdrawn. This relies on the core dropping its acknowledge within
+one ``clk_reg`` period of the request falling; the allocator takes about
+three ``clk`` cycles.
+
+The core reset clears the allocator's acknowledge only while its synchronized
+request is low. An access that was done before a core reset therefore
+completes with its data and is not made twice, and one that was not done is
+made after the reset. The ``clk_reg`` side starts no request after its own
+reset until it sees the acknowledge low.
+
+Clocks, modes and test
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - ``func`` period
+     - ``shift`` period
+     - reaches
+   * - ``clk``
+     - ``clk``
+     - 833 ps
+     - 10 ns
+     - every level
+   * - ``clk_reg``
+     - ``clk_reg``
+     - 5 ns, asynchronous to ``clk``
+     - 10 ns
+     - top only
+
+Timing is signed off at SS (0.63 V, 100 C) for setup and hold and at FF for
+hold, with 25 ps setup and 8 ps hold uncertainty, 5% derates on cells and
+nets and 10% on the memories, which have only a typical view. Paths between
+``clk`` and ``clk_reg`` are bounded by ``set_max_delay -ignore_clock_latency``
+at one core period, with no hold check, in ``func`` only, so that shift paths
+keep their hold checks.
+
+Every level stitches its own scan chains on the bus ports ``scan_in`` and
+``scan_out`` with the enable ``scan_en``, declared in its RTL: four chains in
+each slice, two in the allocator, two of ``clk`` flip-flops in the top and one
+of ``clk_reg`` flip-flops, 21 in all at the top's left edge. Chains do not mix
+clock domains. The reset synchronizers have an asynchronous reset and are not
+scanned, since ASAP7's scan flip-flops have none. Clock gates are ICG cells
+behind the ``clock_gate`` wrapper, with ``scan_en`` on their test pin.
+
+``clk`` enters at the left edge and runs as one buffered trunk to a root near
+the middle of the strip. From the root, branches of equal length and equal
+buffering reach the five partition clock pins, and the near branches are
+padded with wire rather than delay cells so that they track across corners.
+The partition clock pins are balanced within 15 ps of each other at SS and
+FF, and the registers on the port paths of every slice site lie within 30 ps
+of their mean arrival, measured flat.
+
+Floorplan
+---------
+
+The die is an L in a bounding box of about 870 x 250 um. The sequencer's notch
+takes the upper right, about 655 um by 110 um, and is kept free of every layer
+by placement and routing blockages over it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - place
+     - about
+   * - slices 0 to 3
+     - a row on the bottom edge, left to right, slices 1 and 3 mirrored
+     - 210 x 126 um each, 10 um channels
+   * - strip
+     - above slices 1 to 3, under the notch edge
+     - 12 um high
+   * - ``alc``
+     - left arm, against the notch's vertical edge
+     - 100 x 95 um
+   * - top logic
+     - left arm, between the left edge and ``alc``, and above slice 0
+     - rest of the arm
+
+The slice's width and every slice origin are multiples of 1.728 um (the least
+common multiple of the 0.054 um site and the 0.036, 0.048 and 0.064 um pitches
+of M3, M5 and M7), and its height is an even number of 0.27 um rows, so a
+mirrored copy stays on the top's tracks and rows.
+
+Inside a slice the data flows from top to bottom. The 16 memories stand in one
+row under the upper edge, grouped by lane (even xy, even zw, odd xy, odd zw),
+in back-to-back pairs whose pins face a shared pin-access channel. Each lane's
+crossbar, read data registers and operand registers lie below its memories,
+and its operand and result pins below them on the bottom edge. The control,
+constant, debug and scan pins and the clock pin (at the centre) are on the
+upper edge. The bottom pin order is reversed at the mirrored sites.
+
+In ``alc`` the pair input and stall pins face the notch edge, the constant
+memory stands against the arm's left side with its pins towards the logic,
+and the outputs to station 1 face down towards the strip.
+
+The top's stations, the clock trunk, the reset pipeline and the slices' scan
+and debug wires run in the strip on M2, M4 and M6. The top routes over
+``alc`` on M6 and M7. Horizontal top wires cannot cross a slice, which uses
+M6, so the strip is the only path to slices 1 to 3.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - memory row of a slice
+     - 16 x 8.36 um wide, 33.6 um high
+     - 134 um of the 210 um width
+   * - memory area of a slice
+     - 16 x 8.36 x 33.6 um2
+     - 4,494 um2, 17% of 26,460 um2
+   * - cell area left in a slice at 56%
+     - 0.56 x 26,460 - 4,494
+     - about 10,300 um2
+   * - constant memory area of ``alc``
+     - 16.72 x 84 um2
+     - 1,404 um2, 15% of 9,500 um2
+   * - cell area left in ``alc`` at 62%
+     - 0.62 x 9,500 - 1,404
+     - about 4,500 um2
+   * - operand-edge pins of a slice
+     - 2 + 1,536 + 512
+     - 2,050 on about 210 um, 9.8 per um
+   * - vertical tracks on that edge
+     - M3 at 0.036 um and M5 at 0.048 um
+     - 5,800 and 4,400
+   * - strip wires
+     - write control 58, debug 4 x 32, reset, scan, clock trunk; issue
+       control and constants run in the strip once per slice site
+     - about 300 crossing the strip at any point
+   * - memory clock-to-output into the read data register
+     - 218 ps x 1.10 + 50 ps setup margin of the next stage
+     - about 290 ps of the 833 ps cycle
+
+The outlines are set from a trial placement that includes scan and hold
+repair, since these, the clock tree and timing repair add 15 to 40% to the
+synthesized cell area. The floorplan document gives the measured outlines.
