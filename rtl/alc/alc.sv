@@ -1,0 +1,240 @@
+module alc
+  import kelowna_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic                  seq_valid,
+  input  logic [PAIR_W-1:0]     seq_pair,
+  output logic                  seq_stall,
+
+  input  logic                  cl_valid,
+  input  logic [7:0]            cl_addr,
+  input  logic [127:0]          cl_data,
+  output logic                  cl_ready,
+
+  input  logic                  rac_req,
+  input  logic                  rac_we,
+  input  logic [15:0]           rac_addr,
+  input  logic [31:0]           rac_wdata,
+  output logic                  rac_ack,
+  output logic [31:0]           rac_rdata,
+  input  logic [31:0]           dbg_rdata,
+
+  output logic [ICTL_W-1:0]     issue_ctl,
+  output logic [127:0]          const_data,
+  output logic [WCTL_W-1:0]     write_ctl,
+
+  // scan chains are stitched in layout
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                  scan_en,
+  input  logic [ALC_CHAINS-1:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [ALC_CHAINS-1:0] scan_out
+);
+
+  logic [GROUPS-1:0][ROW_W-1:0] base_table;
+
+  logic load_wait;
+  logic const_force;
+  logic [1:0] load_count;
+  logic const_use;
+  logic [INDEX_W-1:0] const_addr;
+
+  logic ir_valid;
+  logic ir_fresh;
+  logic [5:0] ir_rd_const;
+  logic [5:0][INDEX_W-1:0] ir_addr;
+  logic sk_valid;
+  logic [5:0] sk_rd_const;
+  logic [5:0][INDEX_W-1:0] sk_addr;
+  logic ir_take_port;
+  logic ir_take_skid;
+  logic sk_take_port;
+  logic pair_done;
+
+  logic cr_enter;
+  logic cr_pending;
+  logic cr_aged;
+  logic [INDEX_W-1:0] cr_addr;
+  logic cr_grant;
+  logic cr_done;
+  logic [VEC_W-1:0] ram_rdata;
+
+  logic reg_pending;
+  logic reg_aged;
+  logic [INDEX_W-1:0] reg_reg;
+  logic [1:0] reg_comp;
+  logic [1:0] reg_slice;
+  logic [1:0] reg_pixel;
+  logic reg_grant;
+
+  logic [1:0] a_deliver;
+  logic [5:0] a_load;
+  logic [5:0] a_rd_reg;
+  logic [5:0] a_rd_const;
+  logic [5:0][INDEX_W-1:0] a_addr;
+  logic [SLOTS-1:0][1:0] a_comp;
+  logic [SLOTS-1:0] a_neg;
+  logic [SLOTS-1:0] a_abs;
+  logic a_dbg;
+  logic [INDEX_W-1:0] a_dbg_reg;
+  logic [1:0] a_dbg_comp;
+  logic [1:0] a_dbg_slice;
+  logic [1:0] a_dbg_pixel;
+
+  logic [2:0][PHASE_W-1:0] e_tag;
+  logic [2:0] e_vwe;
+  logic [2:0][INDEX_W-1:0] e_vreg;
+  logic [2:0][3:0] e_vmask;
+  logic [2:0][3:0][1:0] e_vvalue;
+  logic [2:0] e_swe;
+  logic [2:0][INDEX_W-1:0] e_sreg;
+  logic [2:0][1:0] e_scomp;
+
+  assign scan_out = '0;
+
+  alc_issue u_issue (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .seq_valid    (seq_valid),
+    .seq_pair     (seq_pair),
+    .seq_stall    (seq_stall),
+    .base_table   (base_table),
+    .load_wait    (load_wait),
+    .const_force  (const_force),
+    .reg_pending  (reg_pending),
+    .reg_aged     (reg_aged),
+    .reg_reg      (reg_reg),
+    .reg_comp     (reg_comp),
+    .reg_slice    (reg_slice),
+    .reg_pixel    (reg_pixel),
+    .reg_grant    (reg_grant),
+    .const_use    (const_use),
+    .const_addr   (const_addr),
+    .ir_valid     (ir_valid),
+    .ir_fresh     (ir_fresh),
+    .ir_rd_const  (ir_rd_const),
+    .ir_addr      (ir_addr),
+    .sk_valid     (sk_valid),
+    .sk_rd_const  (sk_rd_const),
+    .sk_addr      (sk_addr),
+    .ir_take_port (ir_take_port),
+    .ir_take_skid (ir_take_skid),
+    .sk_take_port (sk_take_port),
+    .pair_done    (pair_done),
+    .a_deliver    (a_deliver),
+    .a_load       (a_load),
+    .a_rd_reg     (a_rd_reg),
+    .a_rd_const   (a_rd_const),
+    .a_addr       (a_addr),
+    .a_comp       (a_comp),
+    .a_neg        (a_neg),
+    .a_abs        (a_abs),
+    .a_dbg        (a_dbg),
+    .a_dbg_reg    (a_dbg_reg),
+    .a_dbg_comp   (a_dbg_comp),
+    .a_dbg_slice  (a_dbg_slice),
+    .a_dbg_pixel  (a_dbg_pixel),
+    .e_tag        (e_tag),
+    .e_vwe        (e_vwe),
+    .e_vreg       (e_vreg),
+    .e_vmask      (e_vmask),
+    .e_vvalue     (e_vvalue),
+    .e_swe        (e_swe),
+    .e_sreg       (e_sreg),
+    .e_scomp      (e_scomp)
+  );
+
+  alc_output u_output (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .a_deliver    (a_deliver),
+    .a_load       (a_load),
+    .a_rd_reg     (a_rd_reg),
+    .a_rd_const   (a_rd_const),
+    .a_addr       (a_addr),
+    .a_comp       (a_comp),
+    .a_neg        (a_neg),
+    .a_abs        (a_abs),
+    .a_dbg        (a_dbg),
+    .a_dbg_reg    (a_dbg_reg),
+    .a_dbg_comp   (a_dbg_comp),
+    .a_dbg_slice  (a_dbg_slice),
+    .a_dbg_pixel  (a_dbg_pixel),
+    .e_tag        (e_tag),
+    .e_vwe        (e_vwe),
+    .e_vreg       (e_vreg),
+    .e_vmask      (e_vmask),
+    .e_vvalue     (e_vvalue),
+    .e_swe        (e_swe),
+    .e_sreg       (e_sreg),
+    .e_scomp      (e_scomp),
+    .issue_ctl    (issue_ctl),
+    .write_ctl    (write_ctl)
+  );
+
+  alc_const u_const (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .cl_valid     (cl_valid),
+    .cl_addr      (cl_addr),
+    .cl_data      (cl_data),
+    .cl_ready     (cl_ready),
+    .const_use    (const_use),
+    .const_addr   (const_addr),
+    .ir_valid     (ir_valid),
+    .ir_fresh     (ir_fresh),
+    .ir_rd_const  (ir_rd_const),
+    .ir_addr      (ir_addr),
+    .sk_valid     (sk_valid),
+    .sk_rd_const  (sk_rd_const),
+    .sk_addr      (sk_addr),
+    .ir_take_port (ir_take_port),
+    .ir_take_skid (ir_take_skid),
+    .sk_take_port (sk_take_port),
+    .load_wait    (load_wait),
+    .const_force  (const_force),
+    .load_count   (load_count),
+    .cr_enter     (cr_enter),
+    .cr_pending   (cr_pending),
+    .cr_aged      (cr_aged),
+    .cr_addr      (cr_addr),
+    .cr_grant     (cr_grant),
+    .cr_done      (cr_done),
+    .ram_rdata    (ram_rdata),
+    .const_data   (const_data)
+  );
+
+  alc_regport u_regport (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .rac_req      (rac_req),
+    .rac_we       (rac_we),
+    .rac_addr     (rac_addr),
+    .rac_wdata    (rac_wdata),
+    .rac_ack      (rac_ack),
+    .rac_rdata    (rac_rdata),
+    .dbg_rdata    (dbg_rdata),
+    .ir_valid     (ir_valid),
+    .sk_valid     (sk_valid),
+    .load_count   (load_count),
+    .pair_done    (pair_done),
+    .base_table   (base_table),
+    .cr_enter     (cr_enter),
+    .cr_pending   (cr_pending),
+    .cr_aged      (cr_aged),
+    .cr_addr      (cr_addr),
+    .cr_grant     (cr_grant),
+    .cr_done      (cr_done),
+    .ram_rdata    (ram_rdata),
+    .reg_pending  (reg_pending),
+    .reg_aged     (reg_aged),
+    .reg_reg      (reg_reg),
+    .reg_comp     (reg_comp),
+    .reg_slice    (reg_slice),
+    .reg_pixel    (reg_pixel),
+    .reg_grant    (reg_grant)
+  );
+
+endmodule

@@ -1,0 +1,188 @@
+module alc_const
+  import kelowna_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  input  logic                        cl_valid,
+  input  logic [INDEX_W-1:0]          cl_addr,
+  input  logic [VEC_W-1:0]            cl_data,
+  output logic                        cl_ready,
+
+  input  logic                        const_use,
+  input  logic [INDEX_W-1:0]          const_addr,
+
+  input  logic                        ir_valid,
+  input  logic                        ir_fresh,
+  input  logic [5:0]                  ir_rd_const,
+  input  logic [5:0][INDEX_W-1:0]     ir_addr,
+  input  logic                        sk_valid,
+  input  logic [5:0]                  sk_rd_const,
+  input  logic [5:0][INDEX_W-1:0]     sk_addr,
+  input  logic                        ir_take_port,
+  input  logic                        ir_take_skid,
+  input  logic                        sk_take_port,
+  output logic                        load_wait,
+  output logic                        const_force,
+  output logic [1:0]                  load_count,
+
+  input  logic                        cr_enter,
+  input  logic                        cr_pending,
+  input  logic                        cr_aged,
+  input  logic [INDEX_W-1:0]          cr_addr,
+  output logic                        cr_grant,
+  output logic                        cr_done,
+  output logic [VEC_W-1:0]            ram_rdata,
+
+  output logic [VEC_W-1:0]            const_data
+);
+
+  localparam int SOURCES = 6;
+  localparam int AGE_W = $clog2(FORCE_WAIT + 1);
+
+  // load buffer, two entries in a ring
+  logic [1:0] lb_valid;
+  logic [1:0][INDEX_W-1:0] lb_addr;
+  logic [1:0][VEC_W-1:0] lb_data;
+  logic [1:0] lb_old_ir;
+  logic [1:0] lb_old_sk;
+  logic [1:0][AGE_W-1:0] lb_age;
+  logic rd_ptr;
+  logic wr_ptr;
+
+  logic ready_next;
+  logic push;
+  logic pop;
+  logic [1:0] count_next;
+  logic [1:0] ir_hit;
+  logic [1:0] sk_hit;
+  logic [1:0] held;
+  logic [1:0] cr_ahead;
+  logic cr_first;
+  logic head_ok;
+  logic ram_ce;
+  logic ram_we;
+  logic [INDEX_W-1:0] ram_addr;
+  logic pair_read;
+
+  // order of loads against the pairs in the input and skid registers
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      ir_hit[e] = 1'b0;
+      sk_hit[e] = 1'b0;
+      for (int i = 0; i < SOURCES; i++) begin
+        ir_hit[e] = ir_hit[e] | (ir_rd_const[i] & (ir_addr[i] == lb_addr[e]));
+        sk_hit[e] = sk_hit[e] | (sk_rd_const[i] & (sk_addr[i] == lb_addr[e]));
+      end
+      held[e] = (ir_valid & ir_fresh & ~lb_old_ir[e] & ir_hit[e]) | (sk_valid & ~lb_old_sk[e] & sk_hit[e]);
+    end
+  end
+
+  assign load_wait = |(lb_valid & lb_old_ir & ir_hit);
+
+  // constant port, the pair first and then the oldest request not held back
+  assign cr_first = cr_pending & (cr_ahead == 2'd0);
+  assign head_ok = lb_valid[rd_ptr] & ~held[rd_ptr];
+  assign cr_grant = rst_n & ~const_use & cr_first;
+  assign pop = rst_n & ~const_use & ~cr_first & head_ok;
+  assign ram_ce = const_use | cr_grant | pop;
+  assign ram_we = pop;
+  assign ram_addr = const_use ? const_addr : (cr_first ? cr_addr : lb_addr[rd_ptr]);
+
+  assign const_force = cr_first ? cr_aged : (head_ok & (lb_age[rd_ptr] == AGE_W'(FORCE_WAIT)));
+
+  const_ram u_const_ram (
+    .clk   (clk),
+    .ce    (ram_ce),
+    .we    (ram_we),
+    .addr  (ram_addr),
+    .wdata (lb_data[rd_ptr]),
+    .rdata (ram_rdata)
+  );
+
+  // ready leaves room for the load already on its way from the port
+  assign push = cl_valid;
+  assign load_count = {1'b0, lb_valid[0]} + {1'b0, lb_valid[1]};
+  assign count_next = load_count + {1'b0, push} - {1'b0, pop};
+  assign ready_next = ({1'b0, count_next} + {2'b00, cl_ready}) <= 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cl_ready <= 1'b0;
+    end else begin
+      cl_ready <= ready_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lb_valid <= '0;
+      lb_addr <= '0;
+      lb_data <= '0;
+      lb_old_ir <= '0;
+      lb_old_sk <= '0;
+      lb_age <= '0;
+      rd_ptr <= 1'b0;
+      wr_ptr <= 1'b0;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        if (push && (wr_ptr == e[0])) begin
+          lb_valid[e] <= 1'b1;
+          lb_addr[e] <= cl_addr;
+          lb_data[e] <= cl_data;
+          lb_old_ir[e] <= ir_take_port;
+          lb_old_sk[e] <= sk_take_port;
+          lb_age[e] <= '0;
+        end else begin
+          if (pop && (rd_ptr == e[0])) begin
+            lb_valid[e] <= 1'b0;
+          end
+          if (ir_take_port) begin
+            lb_old_ir[e] <= 1'b1;
+          end else if (ir_take_skid) begin
+            lb_old_ir[e] <= lb_old_sk[e];
+          end
+          if (sk_take_port) begin
+            lb_old_sk[e] <= 1'b1;
+          end
+          if (lb_age[e] != AGE_W'(FORCE_WAIT)) begin
+            lb_age[e] <= lb_age[e] + 1'b1;
+          end
+        end
+      end
+      if (push) begin
+        wr_ptr <= ~wr_ptr;
+      end
+      if (pop) begin
+        rd_ptr <= ~rd_ptr;
+      end
+    end
+  end
+
+  // loads ahead of a register-port constant read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cr_ahead <= '0;
+    end else if (cr_enter) begin
+      cr_ahead <= count_next;
+    end else if (pop && (cr_ahead != 2'd0)) begin
+      cr_ahead <= cr_ahead - 1'b1;
+    end
+  end
+
+  // constant data, and read data for the register port one clock after its read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_read <= 1'b0;
+      cr_done <= 1'b0;
+      const_data <= '0;
+    end else begin
+      pair_read <= const_use;
+      cr_done <= cr_grant;
+      if (pair_read) begin
+        const_data <= ram_rdata;
+      end
+    end
+  end
+
+endmodule

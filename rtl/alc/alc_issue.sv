@@ -1,0 +1,366 @@
+module alc_issue
+  import kelowna_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+
+  input  logic                                 seq_valid,
+  input  logic [PAIR_W-1:0]                    seq_pair,
+  output logic                                 seq_stall,
+  input  logic [GROUPS-1:0][ROW_W-1:0]         base_table,
+
+  input  logic                                 load_wait,
+  input  logic                                 const_force,
+  input  logic                                 reg_pending,
+  input  logic                                 reg_aged,
+  input  logic [INDEX_W-1:0]                   reg_reg,
+  input  logic [1:0]                           reg_comp,
+  input  logic [1:0]                           reg_slice,
+  input  logic [1:0]                           reg_pixel,
+  output logic                                 reg_grant,
+
+  output logic                                 const_use,
+  output logic [INDEX_W-1:0]                   const_addr,
+
+  output logic                                 ir_valid,
+  output logic                                 ir_fresh,
+  output logic [5:0]                           ir_rd_const,
+  output logic [5:0][INDEX_W-1:0]              ir_addr,
+  output logic                                 sk_valid,
+  output logic [5:0]                           sk_rd_const,
+  output logic [5:0][INDEX_W-1:0]              sk_addr,
+  output logic                                 ir_take_port,
+  output logic                                 ir_take_skid,
+  output logic                                 sk_take_port,
+  output logic                                 pair_done,
+
+  output logic [1:0]                           a_deliver,
+  output logic [5:0]                           a_load,
+  output logic [5:0]                           a_rd_reg,
+  output logic [5:0]                           a_rd_const,
+  output logic [5:0][INDEX_W-1:0]              a_addr,
+  output logic [SLOTS-1:0][1:0]                a_comp,
+  output logic [SLOTS-1:0]                     a_neg,
+  output logic [SLOTS-1:0]                     a_abs,
+  output logic                                 a_dbg,
+  output logic [INDEX_W-1:0]                   a_dbg_reg,
+  output logic [1:0]                           a_dbg_comp,
+  output logic [1:0]                           a_dbg_slice,
+  output logic [1:0]                           a_dbg_pixel,
+
+  output logic [2:0][PHASE_W-1:0]              e_tag,
+  output logic [2:0]                           e_vwe,
+  output logic [2:0][INDEX_W-1:0]              e_vreg,
+  output logic [2:0][3:0]                      e_vmask,
+  output logic [2:0][3:0][1:0]                 e_vvalue,
+  output logic [2:0]                           e_swe,
+  output logic [2:0][INDEX_W-1:0]              e_sreg,
+  output logic [2:0][1:0]                      e_scomp
+);
+
+  localparam int SOURCES = 6;
+  localparam int DEPTH = INTERLOCK_DISTANCE + 2;
+  localparam int WRITE_W = 2 * (1 + INDEX_W) + 4 + 8 + 2;
+  localparam int REC_W = SOURCES * (2 + INDEX_W + 4 + 6) + SLOTS * 4 + 3 * 7 + WRITE_W;
+
+  // decoded pair fields
+  logic [5:0] d_rd_reg;
+  logic [5:0] d_rd_const;
+  logic [5:0][INDEX_W-1:0] d_addr;
+  logic [5:0][3:0] d_rmask;
+  logic [5:0][5:0] d_cycle;
+  logic [SLOTS-1:0][1:0] d_comp;
+  logic [SLOTS-1:0] d_neg;
+  logic [SLOTS-1:0] d_abs;
+  logic [6:0] d_last;
+  logic [6:0] d_dvec;
+  logic [6:0] d_dsca;
+  logic d_vwe;
+  logic [INDEX_W-1:0] d_vreg;
+  logic [3:0] d_vmask;
+  logic [3:0][1:0] d_vvalue;
+  logic d_swe;
+  logic [INDEX_W-1:0] d_sreg;
+  logic [1:0] d_scomp;
+
+  logic [REC_W-1:0] port_rec;
+  logic [REC_W-1:0] ir_rec;
+  logic [REC_W-1:0] sk_rec;
+  logic [REC_W-1:0] ir_shifted;
+  logic [REC_W-1:0] ir_new;
+  logic [REC_W-1:0] ir_next;
+
+  // input register fields
+  logic ir_started;
+  logic [5:0] ir_rd_reg;
+  logic [5:0][3:0] ir_rmask;
+  logic [5:0][5:0] ir_cycle;
+  logic [5:0][5:0] ir_cycle_next;
+  logic [SLOTS-1:0][1:0] ir_comp;
+  logic [SLOTS-1:0] ir_neg;
+  logic [SLOTS-1:0] ir_abs;
+  logic [6:0] ir_last;
+  logic [6:0] ir_dvec;
+  logic [6:0] ir_dsca;
+  logic ir_vwe;
+  logic [INDEX_W-1:0] ir_vreg;
+  logic [3:0] ir_vmask;
+  logic [3:0][1:0] ir_vvalue;
+  logic ir_swe;
+  logic [INDEX_W-1:0] ir_sreg;
+  logic [1:0] ir_scomp;
+
+  // allocation register and history of write records
+  logic [DEPTH-1:0][PHASE_W-1:0] w_tag;
+  logic [DEPTH-1:0] w_vwe;
+  logic [DEPTH-1:0][INDEX_W-1:0] w_vreg;
+  logic [DEPTH-1:0][3:0] w_vmask;
+  logic [DEPTH-1:0][3:0][1:0] w_vvalue;
+  logic [DEPTH-1:0] w_swe;
+  logic [DEPTH-1:0][INDEX_W-1:0] w_sreg;
+  logic [DEPTH-1:0][1:0] w_scomp;
+
+  logic [PHASE_W-1:0] phase;
+  logic [PHASE_W-1:0] clock_phase;
+  logic [PHASE_W-1:0] reg_phase;
+  logic now_even;
+  logic now_odd;
+  logic now_const;
+  logic hazard;
+  logic cont;
+  logic hold;
+  logic start;
+  logic pair_on;
+  logic last_phase;
+  logic cycle_end;
+  logic leave;
+  logic accept;
+  logic ir_free;
+  logic use_even;
+  logic use_odd;
+
+  alc_decode u_decode (
+    .pair        (seq_pair),
+    .base_table  (base_table),
+    .rd_reg      (d_rd_reg),
+    .rd_const    (d_rd_const),
+    .addr        (d_addr),
+    .rmask       (d_rmask),
+    .read_cycle  (d_cycle),
+    .comp        (d_comp),
+    .neg         (d_neg),
+    .absolute    (d_abs),
+    .last        (d_last),
+    .deliver_vec (d_dvec),
+    .deliver_sca (d_dsca),
+    .vec_we      (d_vwe),
+    .vec_reg     (d_vreg),
+    .vec_mask    (d_vmask),
+    .vec_value   (d_vvalue),
+    .sca_we      (d_swe),
+    .sca_reg     (d_sreg),
+    .sca_comp    (d_scomp)
+  );
+
+  // pair record, constant sources first for the skid's order check
+  assign port_rec = {d_rd_const, d_addr, d_rd_reg, d_rmask, d_cycle, d_comp, d_neg, d_abs,
+                     d_last, d_dvec, d_dsca, d_vwe, d_vreg, d_vmask, d_vvalue, d_swe, d_sreg, d_scomp};
+  assign {ir_rd_const, ir_addr, ir_rd_reg, ir_rmask, ir_cycle, ir_comp, ir_neg, ir_abs,
+          ir_last, ir_dvec, ir_dsca, ir_vwe, ir_vreg, ir_vmask, ir_vvalue, ir_swe, ir_sreg, ir_scomp} = ir_rec;
+  assign sk_rd_const = sk_rec[REC_W-1 -: SOURCES];
+  assign sk_addr = sk_rec[REC_W-SOURCES-1 -: SOURCES * INDEX_W];
+
+  always_comb begin
+    for (int i = 0; i < SOURCES; i++) begin
+      ir_cycle_next[i] = ir_cycle[i] >> 1;
+    end
+  end
+
+  assign ir_shifted = {ir_rd_const, ir_addr, ir_rd_reg, ir_rmask, ir_cycle_next, ir_comp, ir_neg, ir_abs,
+                       ir_last >> 1, ir_dvec >> 1, ir_dsca >> 1, ir_vwe, ir_vreg, ir_vmask, ir_vvalue,
+                       ir_swe, ir_sreg, ir_scomp};
+
+  // reads of the current issue cycle
+  always_comb begin
+    now_even = 1'b0;
+    now_odd = 1'b0;
+    now_const = 1'b0;
+    const_addr = '0;
+    for (int i = 0; i < SOURCES; i++) begin
+      now_even = now_even | (ir_rd_reg[i] & ir_cycle[i][0] & ~ir_addr[i][0]);
+      now_odd = now_odd | (ir_rd_reg[i] & ir_cycle[i][0] & ir_addr[i][0]);
+      now_const = now_const | (ir_rd_const[i] & ir_cycle[i][0]);
+      const_addr = const_addr | ({INDEX_W{ir_rd_const[i] & ir_cycle[i][0]}} & ir_addr[i]);
+    end
+  end
+
+  // data interlock against the previous five issue clocks
+  always_comb begin
+    hazard = 1'b0;
+    for (int d = 0; d < INTERLOCK_DISTANCE - 1; d++) begin
+      for (int i = 0; i < SOURCES; i++) begin
+        if ((w_tag[d] == '0) && w_vwe[d] && (w_vreg[d] == ir_addr[i]) && |(w_vmask[d] & ir_rmask[i])) begin
+          hazard = 1'b1;
+        end
+        if ((w_tag[d] == '0) && w_swe[d] && (w_sreg[d] == ir_addr[i]) && ir_rmask[i][w_scomp[d]]) begin
+          hazard = 1'b1;
+        end
+      end
+    end
+  end
+
+  // issue decision
+  assign cont = (phase != '0);
+  assign ir_fresh = ~ir_started;
+  assign hold = ir_fresh & (hazard | load_wait | const_force | reg_aged);
+  assign start = ir_valid & ~cont & ~hold;
+  assign pair_on = start | cont;
+  assign last_phase = (phase == PHASE_W'(PHASES - 1));
+  assign cycle_end = pair_on & last_phase;
+  assign leave = cycle_end & ir_last[0];
+  assign pair_done = leave;
+
+  assign use_even = pair_on & now_even;
+  assign use_odd = pair_on & now_odd;
+  assign const_use = pair_on & now_const;
+
+  // register-port read of the register file
+  assign reg_phase = PHASE_W'(int'(reg_pixel) / LANES);
+  assign clock_phase = cont ? phase : ((start | ~reg_pending) ? '0 : reg_phase);
+  assign reg_grant = reg_pending & ~(reg_reg[0] ? use_odd : use_even) & (clock_phase == reg_phase);
+
+  // input and skid registers
+  // the issue decision arrives late, so it only makes the last choice
+  // between records that are ready before it
+  assign accept = seq_valid & ~seq_stall;
+  assign ir_free = ~ir_valid | leave;
+  assign ir_take_skid = ir_free & sk_valid;
+  assign ir_take_port = ir_free & ~sk_valid & accept;
+  assign sk_take_port = accept & ~ir_free;
+  assign ir_new = sk_valid ? sk_rec : (accept ? port_rec : ir_rec);
+  assign ir_next = ir_last[0] ? ir_new : ir_shifted;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ir_valid <= 1'b0;
+      ir_started <= 1'b0;
+      ir_rec <= '0;
+    end else if (!ir_valid) begin
+      ir_valid <= sk_valid | accept;
+      ir_started <= 1'b0;
+      ir_rec <= ir_new;
+    end else if (cycle_end) begin
+      ir_valid <= ~ir_last[0] | sk_valid | accept;
+      ir_started <= ~ir_last[0];
+      ir_rec <= ir_next;
+    end
+  end
+
+  // a skid register that is not full may take any offered pair, only its valid bit counts
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sk_valid <= 1'b0;
+      sk_rec <= '0;
+    end else begin
+      sk_valid <= (sk_valid | accept) & ~ir_free;
+      if (!sk_valid && accept) begin
+        sk_rec <= port_rec;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seq_stall <= 1'b1;
+      phase <= '0;
+    end else begin
+      seq_stall <= ir_valid & ~leave;
+      phase <= (pair_on & ~last_phase) ? phase + 1'b1 : '0;
+    end
+  end
+
+  // allocation register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a_deliver <= '0;
+      a_load <= '0;
+      a_rd_reg <= '0;
+      a_rd_const <= '0;
+      a_addr <= '0;
+      a_comp <= '0;
+      a_neg <= '0;
+      a_abs <= '0;
+      a_dbg <= 1'b0;
+      a_dbg_reg <= '0;
+      a_dbg_comp <= '0;
+      a_dbg_slice <= '0;
+      a_dbg_pixel <= '0;
+    end else begin
+      a_deliver <= {pair_on & ir_dsca[0], pair_on & ir_dvec[0]};
+      for (int i = 0; i < SOURCES; i++) begin
+        a_load[i] <= pair_on & ir_cycle[i][0];
+      end
+      a_rd_reg <= ir_rd_reg;
+      a_rd_const <= ir_rd_const;
+      a_addr <= ir_addr;
+      a_comp <= ir_comp;
+      a_neg <= ir_neg;
+      a_abs <= ir_abs;
+      a_dbg <= reg_grant;
+      a_dbg_reg <= reg_reg;
+      a_dbg_comp <= reg_comp;
+      a_dbg_slice <= reg_slice;
+      a_dbg_pixel <= reg_pixel;
+    end
+  end
+
+  // write record of this clock, then the issue history
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w_tag <= '0;
+      w_vwe <= '0;
+      w_vreg <= '0;
+      w_vmask <= '0;
+      w_vvalue <= '0;
+      w_swe <= '0;
+      w_sreg <= '0;
+      w_scomp <= '0;
+    end else begin
+      w_tag[0] <= clock_phase;
+      w_vwe[0] <= pair_on & ir_dvec[0] & ir_vwe;
+      w_vreg[0] <= ir_vreg;
+      w_vmask[0] <= ir_vmask;
+      w_vvalue[0] <= ir_vvalue;
+      w_swe[0] <= pair_on & ir_dsca[0] & ir_swe;
+      w_sreg[0] <= ir_sreg;
+      w_scomp[0] <= ir_scomp;
+      for (int k = 1; k < DEPTH; k++) begin
+        w_tag[k] <= w_tag[k-1];
+        w_vwe[k] <= w_vwe[k-1];
+        w_vreg[k] <= w_vreg[k-1];
+        w_vmask[k] <= w_vmask[k-1];
+        w_vvalue[k] <= w_vvalue[k-1];
+        w_swe[k] <= w_swe[k-1];
+        w_sreg[k] <= w_sreg[k-1];
+        w_scomp[k] <= w_scomp[k-1];
+      end
+    end
+  end
+
+  // records of the allocation register and of issue clocks t-6 and t-7
+  always_comb begin
+    for (int n = 0; n < 3; n++) begin
+      int k;
+      k = (n == 0) ? 0 : INTERLOCK_DISTANCE + n - 1;
+      e_tag[n] = w_tag[k];
+      e_vwe[n] = w_vwe[k];
+      e_vreg[n] = w_vreg[k];
+      e_vmask[n] = w_vmask[k];
+      e_vvalue[n] = w_vvalue[k];
+      e_swe[n] = w_swe[k];
+      e_sreg[n] = w_sreg[k];
+      e_scomp[n] = w_scomp[k];
+    end
+  end
+
+endmodule
