@@ -1,0 +1,44 @@
+BUILD ?= build
+PYTHON ?= python3
+JOBS ?= 4
+
+include tools/tools.mk
+include flow/flow.mk
+include model/cases.mk
+
+RTL_PACKAGE := rtl/common/kelowna_pkg.sv
+RTL_FILES := $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv rtl/alc/*.sv rtl/top/*.sv)))
+MODEL_FILES := $(sort $(wildcard models/*.v))
+
+.PHONY: all lint lanes bench mutants early model ci signoff clean-signoff
+
+all: bench pnr
+
+# lint and elaboration at every lane count
+# LANES is set in one package, so the other sizes elaborate from a copy of it.
+lint: lanes
+
+lanes: $(foreach n,2 3 4,$(BUILD)/lanes/$(n)/lint.ok)
+
+$(BUILD)/lanes/%/lint.ok: $(RTL_PACKAGE) $(RTL_FILES) $(MODEL_FILES)
+	@mkdir -p $(@D)
+	sed 's/localparam int LANES = 4;/localparam int LANES = $*;/' $(RTL_PACKAGE) > $(@D)/kelowna_pkg.sv
+	grep -q 'LANES = $*;' $(@D)/kelowna_pkg.sv
+	verilator --lint-only -Wall --top-module kelowna rtl/lint.vlt $(@D)/kelowna_pkg.sv $(RTL_FILES) $(MODEL_FILES) > $(@D)/lint.log 2>&1 \
+	  || { cat $(@D)/lint.log; exit 1; }
+	touch $@
+
+# sign-off checks on the sources
+bench:
+	signoff run signoff/kelowna.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run signoff/kelowna.toml --only mutants -j $(JOBS) --out $(BUILD)/signoff/mutants
+
+# constraints and taps of each placed level
+early: $(foreach level,$(PNR_LEVELS),pnr-$(level)-early)
+
+# protocol models, outside CI
+model:
+	command -v rumur > /dev/null || { apt-get update && apt-get install -y rumur; }
+	$(MAKE) -C model/murphi

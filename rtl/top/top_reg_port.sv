@@ -1,0 +1,108 @@
+module top_reg_port
+  import kelowna_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic              reg_req,
+  input  logic              reg_we,
+  input  logic [15:0]       reg_addr,
+  input  logic [WORD_W-1:0] reg_wdata,
+  output logic              reg_ack,
+  output logic [WORD_W-1:0] reg_rdata,
+
+  output logic              rac_req,
+  output logic              rac_we,
+  output logic [15:0]       rac_addr,
+  output logic [WORD_W-1:0] rac_wdata,
+  input  logic              rac_ack,
+  input  logic [WORD_W-1:0] rac_rdata
+);
+
+  localparam logic [2:0] IDLE = 3'd0;
+  localparam logic [2:0] BUSY = 3'd1;
+  localparam logic [2:0] DONE = 3'd2;
+  localparam logic [2:0] DRAIN = 3'd3;
+  localparam logic [2:0] WAKE = 3'd4;
+
+  logic [2:0] state;
+  logic request;
+  logic ack_seen;
+
+  // core acknowledge
+  // The synchronizer is never cleared, so that it still follows the core's
+  // acknowledge when the register-port reset ends and DRAIN can trust it.
+  sync_cell u_ack_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (rac_ack),
+    .q     (ack_seen)
+  );
+
+  always_ff @(posedge clk) begin
+    request <= reg_req;
+  end
+
+  // handshake
+  // rac_req falls as soon as the acknowledge is seen, so that a core reset
+  // after that point cannot make the same access a second time.
+  // A reset can withdraw rac_req while the core is about to acknowledge it.
+  // The core drops that acknowledge within one cycle here, but ack_seen
+  // shows it two cycles late, so WAKE holds off DRAIN for one cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= WAKE;
+      rac_req <= 1'b0;
+      reg_ack <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (request) begin
+            state <= BUSY;
+            rac_req <= 1'b1;
+          end
+        end
+        BUSY: begin
+          if (ack_seen) begin
+            state <= DONE;
+            rac_req <= 1'b0;
+            reg_ack <= 1'b1;
+          end
+        end
+        DONE: begin
+          if (!request) begin
+            state <= DRAIN;
+            reg_ack <= 1'b0;
+          end
+        end
+        DRAIN: begin
+          if (!ack_seen) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= DRAIN;
+        end
+      endcase
+    end
+  end
+
+  // request word
+  // It follows the port while rac_req is low, so it is settled one cycle
+  // before rac_req rises and holds while rac_req is high.
+  always_ff @(posedge clk) begin
+    if (!rac_req) begin
+      rac_we <= reg_we;
+      rac_addr <= reg_addr;
+      rac_wdata <= reg_wdata;
+    end
+  end
+
+  // read data
+  always_ff @(posedge clk) begin
+    if (state == BUSY && ack_seen) begin
+      reg_rdata <= rac_rdata;
+    end
+  end
+
+endmodule
