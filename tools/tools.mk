@@ -1,0 +1,44 @@
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+
+SYNTH_THREADS ?= 4
+SYNTH_SCRIPT := tools/synth.tcl
+PNR_EXE := $(shell command -v $(PNR))
+SIM_RUN := $(SIM) sim
+SIM_VERILATE := $(SIM) verilate
+EQUIV_RUN := $(EQUIV) --config
+
+BUILD ?= build
+SYNTH_DIR := $(BUILD)/synth
+
+RTL_COMMON := $(wildcard rtl/common/*.sv)
+RTL_SLICE := $(RTL_COMMON) $(wildcard rtl/slice/*.sv)
+RTL_ALC := $(RTL_COMMON) $(wildcard rtl/alc/*.sv)
+RTL_TOP := $(RTL_COMMON) $(wildcard rtl/top/*.sv rtl/alc/*.sv rtl/slice/*.sv)
+
+# partitions' timing views, once the layout has written them
+PARTITION_VIEWS ?=
+
+# synthesis, one level at a time
+$(SYNTH_DIR)/slice/synth.v: $(SYNTH_SCRIPT) constraints/slice_func.sdc $(RTL_SLICE)
+	mkdir -p $(@D)
+	SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) $(SYNTH_SCRIPT) slice $(@D) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+
+$(SYNTH_DIR)/alc/synth.v: $(SYNTH_SCRIPT) constraints/alc_func.sdc $(RTL_ALC)
+	mkdir -p $(@D)
+	SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) $(SYNTH_SCRIPT) alc $(@D) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+
+$(SYNTH_DIR)/kelowna/synth.v: $(SYNTH_SCRIPT) constraints/kelowna_func.sdc $(RTL_TOP) $(PARTITION_VIEWS)
+	mkdir -p $(@D)
+	SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) $(SYNTH_SCRIPT) kelowna $(@D) rtl/common/kelowna_pkg.sv "$(PARTITION_VIEWS)" > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+
+.PHONY: synth synth-slice synth-alc synth-kelowna
+synth-slice: $(SYNTH_DIR)/slice/synth.v
+synth-alc: $(SYNTH_DIR)/alc/synth.v
+synth-kelowna: $(SYNTH_DIR)/kelowna/synth.v
+synth: synth-slice synth-alc synth-kelowna
