@@ -1,0 +1,28 @@
+run,date,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
+synth-slice-1,2026-12-22,slice,synthesis,08f47d8,36.7,0,,,,26310,8310.0,first synthesis; LANES 4; RTL of the working tree; slack by ideal clocks; clock tree counted at the ports
+synth-slice-lanes2-1,2026-12-22,slice,synthesis,08f47d8,,,,,,15544,6636.8,LANES 2 from a copy of the package; trial only
+synth-slice-lanes3-1,2026-12-22,slice,synthesis,08f47d8,,,,,,21061,7477.8,LANES 3 from a copy of the package; trial only
+early-slice-0,2026-12-22,slice,early,08f47d8,,,,,,26310,,FAIL sdc: the configuration gave no port budgets and clk had no driving cell
+synth-alc-1,2026-12-22,alc,synthesis,08f47d8,-92.8,-5309.5,,,,8055,2489.1,first synthesis; pair input paths counted from the clock source and built 93 ps short of the budget
+synth-alc-2,2026-12-22,alc,synthesis,08f47d8,23.0,0,,,,8195,2508.3,no clock-tree credit at the ports
+synth-slice-2,2026-12-22,slice,synthesis,08f47d8,33.1,0,,,,26307,8309.8,no clock-tree credit at the ports
+synth-kelowna-1,2026-12-22,kelowna,synthesis,08f47d8,264.0,0,,,,4848,812.0,partitions as black boxes
+early-kelowna-0,2026-12-22,kelowna,early,08f47d8,,,,,,4848,,ERROR: the timer could not read a bus pattern with a wildcard index in the scan port list
+synth-slice-3,2026-12-22,slice,synthesis,08f47d8,27.6,0,,,,26311,8310.1,high effort; 5% extra late cell derate in synthesis only; SLVT 0.4%
+synth-alc-3,2026-12-22,alc,synthesis,08f47d8,10.4,0,,,,8226,2503.1,high effort; 5% extra late cell derate in synthesis only; SLVT 8.2%
+synth-kelowna-2,2026-12-22,kelowna,synthesis,08f47d8,238.5,0,,,,4851,812.5,high effort; 5% extra late cell derate; partitions as black boxes; SLVT 0%
+synth-slice-lanes2-2,2026-12-22,slice,synthesis,08f47d8,16.5,0,,,,15543,6637.1,LANES 2 trial with the settings of synth-slice-3
+synth-slice-lanes3-2,2026-12-22,slice,synthesis,08f47d8,9.7,0,,,,21012,7477.0,LANES 3 trial with the settings of synth-slice-3
+early-slice-1,2026-12-22,slice,early,08f47d8,,,,,,26311,,constraints on synth-slice-3: lock sdc constrained exceptions pass
+early-alc-1,2026-12-22,alc,early,08f47d8,,,,,,8226,,constraints on synth-alc-3: lock sdc constrained exceptions pass
+early-kelowna-1,2026-12-22,kelowna,early,08f47d8,,,,,,4851,,constraints on synth-kelowna-2 with a stand-in design description: lock sdc constrained exceptions pass; alc without Liberty
+early-kelowna-2,2026-12-22,kelowna,early,08f47d8,,,,,,4851,,FAIL exceptions: with the allocator's timing view the bound through u_alc/rac_ack and rac_rdata matched no path
+early-kelowna-3,2026-12-22,kelowna,early,08f47d8,,,,,,4851,,FAIL constrained: the bound from those pins dropped the launch clock and left clk to clk_reg unbounded
+synth-alc-4,2026-12-22,alc,synthesis,08f47d8,7.0,0,,,,8157,2504.4,scan budget 413 ps; SLVT 8.6%
+synth-kelowna-3,2026-12-22,kelowna,synthesis,08f47d8,238.5,0,,,,4851,812.5,clock-to-clock bound on the acknowledge side
+early-slice-2,2026-12-22,slice,early,08f47d8,,,,,,26311,,PASS lock sdc constrained exceptions; scan budget 613 ps
+early-alc-2,2026-12-22,alc,early,08f47d8,,,,,,8157,,PASS lock sdc constrained exceptions; scan budget 413 ps
+early-kelowna-4,2026-12-22,kelowna,early,08f47d8,,,,,,4851,,PASS lock sdc constrained exceptions with the partitions' placed views and again without them; stand-in design description
+crossings-alc-1,2026-12-22,alc,crossings,08f47d8,,,,,,8157,,PASS on the synthesized netlist: rac_req synchronizer and 55 qualified paths
+crossings-kelowna-1,2026-12-22,kelowna,crossings,08f47d8,,,,,,4851,,FAIL shift: 58 register-port paths between clk and clk_reg had no entry for the shift mode
+crossings-kelowna-2,2026-12-22,kelowna,crossings,08f47d8,,,,,,4851,,PASS with a shift-mode entry; netlist linked with the partitions' placed views

@@ -1,0 +1,63 @@
+include = "signoff/slice.limits.toml"
+design = "designs/slice.json"
+
+[files]
+synth = "build/synth/slice/synth.v"
+def = "build/pnr/slice/final.def"
+gds = "build/pnr/slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/slice_shift.sdc"]
+
+# port budgets, version 1 (Partition port budgets)
+[[timing.port]]
+name = ["rst_n", "issue_ctl*", "const_data*", "write_ctl*"]
+modes = ["func"]
+input_ns = [0.0, 0.292]
+
+[[timing.port]]
+name = ["dbg_rdata*"]
+modes = ["func"]
+output_ns = [0.0, 0.292]
+
+[[timing.port]]
+name = ["opnd_*"]
+modes = ["func"]
+output_ns = [0.0, 0.320]
+
+[[timing.port]]
+name = ["res_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.435]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.613]
+output_ns = [0.0, 0.613]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by place after global placement"
