@@ -42,3 +42,10 @@ synth-slice: $(SYNTH_DIR)/slice/synth.v
 synth-alc: $(SYNTH_DIR)/alc/synth.v
 synth-kelowna: $(SYNTH_DIR)/kelowna/synth.v
 synth: synth-slice synth-alc synth-kelowna
+
+# the tools that the build needs, with their versions
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do command -v $$tool > /dev/null || { echo "missing: $$tool"; exit 1; }; done
+	@$(SYNTH) --version | head -1
+	@$(PNR) -version 2>&1 | head -1
