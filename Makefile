@@ -10,7 +10,7 @@ RTL_PACKAGE := rtl/common/kelowna_pkg.sv
 RTL_FILES := $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv rtl/alc/*.sv rtl/top/*.sv)))
 MODEL_FILES := $(sort $(wildcard models/*.v))
 
-.PHONY: all lint lanes bench mutants early model ci signoff clean-signoff
+.PHONY: all lint lanes lanes2 bench mutants early model ci
 
 all: bench pnr
 
@@ -42,3 +42,11 @@ early: $(foreach level,$(PNR_LEVELS),pnr-$(level)-early)
 model:
 	command -v rumur > /dev/null || { apt-get update && apt-get install -y rumur; }
 	$(MAKE) -C model/murphi
+
+# storage per pixel at LANES = 2, on a package copy
+lanes2:
+	BUILD_DIR=$(abspath $(BUILD)) bash tests/lanes2/run.sh
+
+# every check of a landing
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,59 @@
+#!/bin/bash
+# Runs every check of a landing in order and keeps going after a failure, so
+# that one report shows all of them. Exits non-zero if any step failed.
+set -u
+cd "$(dirname "$0")/.."
+
+log_dir=${BUILD:-build}/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$(date +%s)
+  echo "== $name"
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass ($(( $(date +%s) - start )) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL ($(( $(date +%s) - start )) s), last lines of $log_dir/$name.log:"
+    tail -25 "$log_dir/$name.log" | sed 's/^/   | /'
+  fi
+}
+
+# tools that the checks need
+step tools bash -c 'for tool in signoff verilator openroad python3 make; do command -v $tool || { echo "missing: $tool"; exit 1; }; done; make -s tools-check'
+
+# sources
+step lint make lanes
+step lanes2 make lanes2
+step bench make bench
+step mutants make mutants
+
+# layout at full size, as far as each level goes
+step synth make -j3 synth
+step place-slice make pnr-slice
+step place-alc make pnr-alc
+step views make -j2 pnr-abstract
+step place-kelowna make pnr-kelowna
+
+# constraints and taps of each placed level, one sign-off run at a time
+step early-slice make pnr-slice-early
+step early-alc make pnr-alc-early
+step early-kelowna make pnr-kelowna-early
+
+# floorplan and scan targets, and the check's own bad inputs
+step floorplan-check make pnr-check pnr-kelowna-check
+step floorplan-check-faults make test-floorplan
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
