@@ -337,7 +337,8 @@ Operand collection
 
 Each operand slot loads in the issue cycle that reads its source, and holds
 otherwise. A slot whose source is not used, or whose operation is not enabled,
-loads zero in the pair's first issue cycle. In idle issue cycles every slot
+loads +0 (all bits zero, whatever its modifiers) in the pair's first issue
+cycle. In idle issue cycles every slot
 holds. Every slot of every slice loads at edge *t* + 8 for issue cycle *t*,
 and ``opnd_valid`` is high for exactly one cycle, from edge *t* + 8 of the
 delivery cycle *t*.
@@ -380,6 +381,10 @@ delayed by a forced cycle shows one more cycle of ``seq_stall``.
 
 In any cycle each port serves the oldest waiting request that needs it and is
 not held back. Requests that enter at the same edge are ordered load first.
+Loads and ``CONST`` reads use the constant port strictly in the order of
+entry, so a request queued behind one that is held back counts as held back
+too, and a forced cycle is never taken for it. A ``REG`` read is never held
+back. A request's age counts clock cycles.
 
 Latency
 ~~~~~~~
@@ -411,7 +416,14 @@ high in cycle *t*-1. ``cload_ready`` is a register output. The block takes up to
 two loads ahead of their writes, and writes them in order, each in a cycle
 without a pair's constant read, or in a forced cycle.
 
-A load transferred at edge *t* enters the load buffer at edge *t* + 1.
+``cload_ready`` is high in cycle *t* + 1 exactly when the core is out of reset
+and the loads in the buffer after edge *t* + 1, plus one if ``cload_ready``
+was high in cycle *t*, number at most one. This leaves room for the load that
+may be on its way, so a steady stream of loads is taken at two in every three
+cycles.
+
+A load transferred at edge *t* enters the load buffer at edge *t* + 1 and can
+be written in cycle *t* + 1 at the earliest.
 Acceptance order between a load and a pair is the order of those edges: a pair
 accepted at edge *t* + 1 or later is younger than the load, and one accepted at
 edge *t* or earlier is older. Then:
@@ -480,6 +492,35 @@ writes to them and to read-only words are acknowledged and have no effect.
      - component j of physical register p (0 to 255) of lane l of slice s
 
 ``BASE`` resets to zero. ``PAIRS`` counts a pair once, in its last issue cycle.
+A ``PAIRS`` write that meets the last issue cycle of a pair leaves the count
+at one.
+
+Access timing
+~~~~~~~~~~~~~
+
+The core side starts an access at edge *e*, the first edge after it sees the
+synchronized request high while its acknowledge is low and the core is out of
+reset. ``reg_we``, ``reg_addr`` and ``reg_wdata`` are taken at that edge.
+
+* ``ID``, ``PARAMS``, ``STATUS``, ``PAIRS``, ``BASE``, unmapped words and every
+  write are made in cycle *e*, and the core's acknowledge rises at edge
+  *e* + 1. ``STATUS`` and ``PAIRS`` are sampled in cycle *e*.
+* A ``CONST`` read is served in the first cycle *t* >= *e* in which no pair
+  reads a constant and no older load waits, or in a forced cycle, and the
+  acknowledge rises at edge *t* + 2.
+* A ``REG`` read is served in the first cycle *t* >= *e* in which its bank's
+  read port is free, or in a forced cycle, and the acknowledge rises at edge
+  *t* + 11.
+* A write returns the old value of the word in ``reg_rdata`` (zero for
+  ``CONST``, ``REG`` and unmapped words).
+* The core drops its acknowledge at the edge after it sees the synchronized
+  request low, also while it is in reset. A request that falls before its
+  access is made is dropped and not acknowledged.
+
+On the ``clk_reg`` side a request reaches the core through two ``clk``
+flip-flops, and the acknowledge returns through two ``clk_reg`` flip-flops,
+so an access that needs no port is acknowledged at ``reg_ack`` about four
+``clk_reg`` cycles after ``reg_req`` rises.
 
 Ordering at the register port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -546,4 +587,12 @@ extra cycles. ``opnd_data_s<k>`` and ``res_data_s<k>`` carry ``LANES`` lanes;
 in phase *q* of an issue cycle they carry pixels ``q*LANES`` and up. The
 interlock and forwarding distances of 6 and 7 count clock cycles, so they are
 met by fewer issue cycles. Storage still belongs to pixels: every slice keeps
-its 16 memories.
+its 16 memories and one operand register per pixel and slot.
+
+A pair's issue cycle lasts ``PHASES`` clocks. Idle and forced cycles last one
+clock, and a pair may start in any clock that does not continue an issue
+cycle. The interlock counts writes of the issue cycles whose first clock lies
+1 to 5 clocks back, and forwarding takes results of the same phase 6 or 7
+clocks back. A ``REG`` read is served in a clock whose phase carries its
+pixel. ``seq_stall`` is high for the extra clocks, and ``PAIRS`` counts each
+pair once.

@@ -285,7 +285,8 @@ one ``clk_reg`` period of the request falling; the allocator takes about
 three ``clk`` cycles.
 
 The core reset clears the allocator's acknowledge only while its synchronized
-request is low. An access that was done before a core reset therefore
+request is low, and it does not clear the request synchronizer, so that the
+state of the request is known across the reset. An access that was done before a core reset therefore
 completes with its data and is not made twice, and one that was not done is
 made after the reset. The ``clk_reg`` side starts no request after its own
 reset until it sees the acknowledge low.
