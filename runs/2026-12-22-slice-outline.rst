@@ -21,7 +21,7 @@ The trial was then extended to pad the shift paths for hold as well, by
 lifting the case analysis on ``scan_en`` for hold repair alone. At 374 rows
 that took the trial's cell area from 5,083 to 5,267 um2 and its utilization
 from 54.9% to 55.9%.
-Over four placements the trial's cell area spread from 5,060 to 5,270 um2,
+Over five placements the trial's cell area spread from 5,060 to 5,270 um2,
 so the height was set at 376 rows, which keeps the largest of them under
 the target.
 

@@ -26,3 +26,8 @@ early-kelowna-4,2026-12-22,kelowna,early,08f47d8,,,,,,4851,,PASS lock sdc constr
 crossings-alc-1,2026-12-22,alc,crossings,08f47d8,,,,,,8157,,PASS on the synthesized netlist: rac_req synchronizer and 55 qualified paths
 crossings-kelowna-1,2026-12-22,kelowna,crossings,08f47d8,,,,,,4851,,FAIL shift: 58 register-port paths between clk and clk_reg had no entry for the shift mode
 crossings-kelowna-2,2026-12-22,kelowna,crossings,08f47d8,,,,,,4851,,PASS with a shift-mode entry; netlist linked with the partitions' placed views
+pnr-slice-1,2026-12-22,slice,placement,08f47d8,75.6,0,-6.9,0,,33135,9379.1,outline of the plan 210.816 x 126.36; trial utilization 36.4% against 56%; area is cells taps and macros; hold at SS with ideal clocks
+pnr-alc-1,2026-12-22,alc,placement,08f47d8,27.3,0,-4.7,0,,,,outline 100.224 x 100.44; trial utilization 27.9% against 62%
+pnr-slice-2,2026-12-22,slice,placement,08f47d8,35.9,0,-7.8,0,,,,outline 174.528 x 100.44 from the trial's area; trial 55.3% without shift-path hold; global route 675 edges over adjusted capacity all with free tracks
+pnr-slice-3,2026-12-22,slice,placement,e18b17d,15.7,0,-7.9,0,,32214,9333.6,outline 174.528 x 101.52 (376 rows); scan pins at the ends of each lane's quarter; trial 54.5 to 54.8% with shift-path hold; worst path debug word select
+pnr-alc-2,2026-12-22,alc,placement,e18b17d,48.4,0,-8.1,0,,8618,2716.8,outline 44.928 x 101.52; trial 60.8% with shift-path hold and +3.6 ps after the trial's tree; worst path seq_pair group through base addition

@@ -1,0 +1,11 @@
+source $::env(FLOW_DIR)/$::env(LEVEL)/level.tcl
+open_stage scan_stitch
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement -verbose
+
+save_stage placed
+report_placed_area $build_dir/reports/placed_area.txt

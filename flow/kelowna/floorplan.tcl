@@ -1,0 +1,104 @@
+source $::env(FLOW_DIR)/$::env(LEVEL)/level.tcl
+source $::env(FLOW_DIR)/common/pins.tcl
+source $::env(FLOW_DIR)/common/floorplan.tcl
+source $::env(FLOW_DIR)/kelowna/grid.tcl
+source $::env(FLOW_DIR)/kelowna/edges.tcl
+open_netlist SS
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# Rows stop one row pair short of the partitions. The slices' implant
+# obstructions reach 23 nm past their outlines.
+set keepout 0.54
+
+# partition sizes, read from their abstracts
+set step 1.728
+set row_height 0.27
+proc master_size {instance} {
+  set master [[[ord::get_db_block] findInst $instance] getMaster]
+  list [microns [$master getWidth]] [microns [$master getHeight]]
+}
+lassign [master_size u_slice0] slice_width slice_height
+lassign [master_size u_alc] alc_width alc_height
+foreach {name size grid} [list slice_width $slice_width $step slice_height $slice_height [expr {2 * $row_height}] \
+                            alc_width $alc_width $step alc_height $alc_height [expr {2 * $row_height}]] {
+  if {abs($size / $grid - round($size / $grid)) > 1e-6} { error "$name $size is off the $grid um grid" }
+}
+set slice_steps [expr {round($slice_width / $step)}]
+set slice_rows [expr {round($slice_height / $row_height)}]
+set alc_steps [expr {round($alc_width / $step)}]
+set alc_rows [expr {round($alc_height / $row_height)}]
+
+# Along the bottom edge a band of at least 16 rows holds the port buffers
+# between the die pins and the slices' pins. The strip above slices 1 to 3
+# is 44 rows high. The band grows until the notch, and the allocator on it,
+# stand on a multiple of 4.32 um, where the rows and the M2, M4 and M6 tracks
+# meet, so that the allocator's M4 pins lie on the top's tracks.
+set strip_rows 44
+set band_rows 16
+while {($band_rows + $slice_rows + $strip_rows) % 16} { incr band_rows 2 }
+set channel_steps 6
+set notch_gap_steps 3
+set top_rows 4
+
+set die_steps [expr {4 * $slice_steps + 3 * $channel_steps}]
+set die_rows [expr {$band_rows + $slice_rows + $strip_rows + $alc_rows + $top_rows}]
+lassign [make_outline $die_steps $die_rows] width height
+
+set slice_y [expr {$band_rows * $row_height}]
+set strip_y [expr {$slice_y + $slice_height}]
+set notch_x [expr {($slice_steps + $channel_steps) * $step}]
+set notch_y [expr {$strip_y + $strip_rows * $row_height}]
+set alc_x [expr {$notch_x - ($notch_gap_steps + $alc_steps) * $step}]
+puts [format "die %.3f x %.3f um, notch from (%.3f, %.3f)" $width $height $notch_x $notch_y]
+
+# notch, closed to cells and to every metal
+# The metal obstruction starts 45 nm above the notch's lower edge, so that
+# the top rail of the strip, centred on that edge, keeps its full width.
+create_blockage -region [list $notch_x $notch_y $width $height]
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] \
+    [dbu $notch_x] [dbu [expr {$notch_y + 0.045}]] [dbu $width] [dbu $height]
+}
+
+# partitions
+# Slices 1 and 3 are mirrored. Their pins lie half a track off the top's
+# grid by design (widened by a pitch to cover one of the top's tracks), so
+# they are placed exactly, without the macro placer's track alignment.
+for {set slice 0} {$slice < 4} {incr slice} {
+  set x [expr {$slice * ($slice_steps + $channel_steps) * $step}]
+  set orientation [expr {$slice % 2 ? "MY" : "R0"}]
+  place_macro -macro_name u_slice$slice -location [list $x $slice_y] -orientation $orientation -exact
+  [$block findInst u_slice$slice] setPlacementStatus FIRM
+}
+place_macro -macro_name u_alc -location [list $alc_x $notch_y] -exact
+[$block findInst u_alc] setPlacementStatus FIRM
+
+# rows: none beside the slices, and none in the notch
+set slice_top [dbu $strip_y]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= [dbu $slice_y] && [$box yMax] <= $slice_top} {
+    odb::dbRow_destroy $row
+  } elseif {[$box yMin] >= [dbu $notch_y]} {
+    set site [$row getSite]
+    set sites [expr {[dbu $notch_x] / [$site getWidth]}]
+    lassign [$row getOrigin] x y
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites [$site getWidth]
+  }
+}
+
+insert_taps
+build_top_grid
+
+# pins: the slices' operands and results below their own pins, the pair
+# port beside the allocator's pins, the rest on the left edge
+place_slice_pins
+place_notch_pins
+place_left_pins
+
+save_stage floorplan
+report_placed_area $build_dir/reports/floorplan_area.txt

@@ -1,0 +1,33 @@
+# Rails and M5/M6 straps under the top's own rows, a mesh of M8 and M9 over
+# the whole L, and via stacks from the mesh to the partitions' supply pins.
+proc build_top_grid {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+  set_voltage_domain -power VDD -ground VSS
+
+  define_pdn_grid -name core -pins M9
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+
+  # Cuts above M6 keep a wider pitch than pdngen's default, which breaks
+  # the via spacing rules of V6 and V8.
+  add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+  # slices join the mesh from their M6 pins, the allocator from its M5 pins
+  define_pdn_grid -name slices -macro -cells {^slice$} -halo [lrepeat 4 $::keepout]
+  add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+  add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid slices -layers {M7 M8} -cut_pitch 0.114
+  define_pdn_grid -name allocator -macro -cells {^alc$} -halo [lrepeat 4 $::keepout]
+  add_pdn_connect -grid allocator -layers {M5 M8} -cut_pitch 0.114
+  pdngen
+}

@@ -1,0 +1,45 @@
+set macro_masters {}
+set partitions {slice alc}
+
+# routing
+# M8 and M9 carry the supply mesh only.
+set min_layer M2
+set max_layer M7
+set min_clock_layer M4
+
+# global placement
+set place_density 0.60
+
+# scan
+# The top's own chains follow the partitions' on the scan ports, two of clk
+# flip-flops and one of clk_reg flip-flops. The acknowledge synchronizer's
+# first stage must not end a chain.
+set scan_chains {clk {18 19} clk_reg {20}}
+set scan_avoid_last {*u_ack_sync.meta*}
+
+source [file dirname [info script]]/../common/platform.tcl
+
+# partition views
+# Each partition hands over its abstract and one Liberty view per corner,
+# which are read beside the kit's cells.
+set partition_dir [file dirname $build_dir]
+foreach partition $partitions {
+  lappend cell_lefs $partition_dir/$partition/abstract/$partition.lef
+}
+
+rename liberty_files kit_liberty_files
+proc liberty_files {corner} {
+  set files [kit_liberty_files $corner]
+  foreach partition $::partitions {
+    lappend files $::partition_dir/$partition/abstract/${partition}_[string tolower $corner].lib
+  }
+  return $files
+}
+
+# The kit gives M8 and M9 no resistance, which the supply analysis refuses.
+rename set_layer_values kit_layer_values
+proc set_layer_values {} {
+  kit_layer_values
+  set_layer_rc -layer M8 -resistance 8.4e-3 -fitted
+  set_layer_rc -layer M9 -resistance 8.9e-3 -fitted
+}
