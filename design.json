@@ -54,12 +54,12 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=interlock",
       "+test=splits",
       "+test=masks",
+      "+test=interlock",
       "+test=loads",
       "+test=regport",
       "+test=resets",
