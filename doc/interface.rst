@@ -428,9 +428,9 @@ Acceptance order between a load and a pair is the order of those edges: a pair
 accepted at edge *t* + 1 or later is younger than the load, and one accepted at
 edge *t* or earlier is older. Then:
 
-* A pair does not take an issue cycle that reads constant *c* while an older
-  load of *c* is still in the buffer. It waits with ``seq_stall`` high, and the
-  load takes the port.
+* A pair does not take its first issue cycle while an older load of a
+  constant that it reads is still in the buffer. It waits with ``seq_stall``
+  high, and the load takes the port.
 * A load of *c* is not written while an older pair that reads *c* has not yet
   read it.
 
@@ -473,7 +473,8 @@ writes to them and to read-only words are acknowledged and have no effect.
      - ``STATUS``
      - read
      - [0] a pair is in the input register, [1] the skid register is full,
-       [3:2] loads in the buffer
+       [3:2] loads in the buffer (not counting a load still in the top's
+       input register)
    * - 0x0003
      - ``PAIRS``
      - read, write clears
