@@ -326,3 +326,274 @@ the partition's flow settings and its limits file, and fails on any of these:
 
 ``tests/floorplan/run.py`` runs it on a small slice layout and on flow
 settings that break these rules, and expects each stated failure.
+
+Top level
+---------
+
+The top ``kelowna`` is an L. Its die is a box of 729.216 x 223.56 um, from
+whose upper right the sequencer's notch of 544.32 x 102.6 um is cut by a
+placement blockage and by routing obstructions on M1 to M9. The four slices
+stand in a row on the bottom edge, the allocator in the left arm against the
+notch's vertical edge, and the strip above slices 1 to 3 joins them under
+the notch. Every size is read from the partitions' abstracts when the
+floorplan is made.
+
+.. list-table:: Top floorplan
+   :header-rows: 1
+
+   * - region
+     - lower left (um)
+     - size (um)
+     - orientation
+   * - die
+     - 0, 0
+     - 729.216 x 223.56 (422 steps, 828 rows)
+     -
+   * - port band
+     - 0, 0
+     - 729.216 x 4.32 (16 rows)
+     -
+   * - ``u_slice0``
+     - 0, 4.32
+     - 174.528 x 101.52
+     - R0
+   * - ``u_slice1``
+     - 184.896, 4.32
+     - 174.528 x 101.52
+     - MY
+   * - ``u_slice2``
+     - 369.792, 4.32
+     - 174.528 x 101.52
+     - R0
+   * - ``u_slice3``
+     - 554.688, 4.32
+     - 174.528 x 101.52
+     - MY
+   * - strip
+     - 0, 105.84
+     - 729.216 x 15.12 (56 rows)
+     -
+   * - ``u_alc``
+     - 134.784, 120.96
+     - 44.928 x 101.52
+     - R0
+   * - notch
+     - 184.896, 120.96
+     - 544.32 x 102.6
+     -
+
+The channels between the slices are 10.368 um (6 steps) wide and hold no
+rows. Every slice origin is a whole number of 1.728 um steps and of row
+pairs. The mirrored slices are placed exactly as given: their pins lie half a
+track off the top's grid, which the macro placer's track alignment refuses,
+and each widened pin shape covers one of the top's tracks. Rows keep 0.54 um
+from every partition, because the partitions' implant obstructions reach
+23 nm past their outlines, and none are made in the notch.
+
+The allocator's right edge stands 5.184 um (3 steps) from the notch edge,
+which leaves a column of rows for the pair port's buffers. Its lower edge
+lies on the notch's lower edge at a multiple of 4.32 um, where the rows and
+the M2, M4 and M6 tracks meet, so its M4 pins lie on the top's tracks. The
+band grows in row pairs, from 16 rows, until this holds.
+
+The strip is 56 rows (15.12 um) high, not the plan's 12 um. A first global
+route counts far more wires in it than the plan's 300, because issue control
+and constants run from station 1 to all four sites and the four debug words
+run back to one gate at the mouth. With the 16-row band the die has the same
+height as with a 44-row strip and a 28-row band.
+
+.. list-table:: Strip at a first global route
+   :header-rows: 1
+
+   * - strip rows
+     - wires at slices 1, 2, 3
+     - overflowing gcells in the strip
+     - in the channels
+     - die height (um)
+   * - 44
+     - 468, 410, 356
+     - 102
+     - 74
+     - 223.56
+   * - 52
+     - 481, 412, 353
+     - 26
+     - 0
+     - 223.56
+   * - 56
+     - 490, 407, 359
+     - 4
+     - 0
+     - 223.56
+   * - 60
+     - 493, 408, 348
+     - 2
+     - 0
+     - 227.88
+
+The wires are counted where each slice begins, from the routing guides on
+M2, M4 and M6. With 44 rows the router led some strip wires down the channel
+between slices 0 and 1 and along the band. The overflow left at 56 rows lies
+where pins meet an obstruction, along the notch edge and at the allocator's
+lower right corner.
+
+Top pins
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - placement
+   * - bottom
+     - M3 and M5, as the slice pin above
+     - ``opnd_valid_s<k>``, ``opnd_data_s<k>``, ``res_data_s<k>`` (8,200)
+     - on the top's track inside the slice pin's widened shape
+   * - notch, vertical edge
+     - M4
+     - ``seq_valid``, ``seq_pair``, ``seq_stall`` (127)
+     - level with the allocator's pin on the same net
+   * - left
+     - M4
+     - ``scan_in`` and ``scan_out`` in pairs, ``scan_en``, ``clk``,
+       ``rst_n``, ``rst_reg_n``, ``clk_reg``, ``reg_*``, ``cload_*`` (268)
+     - in that order upwards from the strip, spread evenly
+
+The bottom pins follow the slice pins, so their order reverses at the
+mirrored sites. Where an M5 strap of the band, or its via pads, covers the
+track under a slice pin, the port takes the nearest free track instead: 333
+of the 8,200, by up to 0.6 um. The notch pins touch the notch's obstruction,
+which the pin placer reports as a warning.
+
+Every port but the two clocks, whose trees come later, has a cell of its
+own at its pin: a buffer, inserted as ``BUFx2_ASAP7_75t_R`` and sized by the
+repair, or the last cell of one of the top's scan chains. The operand and
+result buffers stand in the band, the pair port's in the column beside the
+allocator, and those of the left edge in a 4 um column along it.
+
+Fences
+~~~~~~
+
+The top's registers are fenced by their instance names. Repair buffers would
+join the group of the cell that drives them, so every cell but a register
+leaves its fence before detailed placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fence
+     - registers
+     - area
+   * - mouth
+     - station 1, write staging, debug merge, ``rst_strip_n``,
+       ``rst_station_n`` (752)
+     - strip from 10 um right of the allocator's left edge to 20 um past the
+       notch edge
+   * - site *k*
+     - ``site_issue``, ``site_const``, ``site_write``, ``site_debug`` and
+       ``rst_slice_n`` of slice *k* (345 each)
+     - lower 16 rows of the strip above slice *k*, outside the mouth
+   * - left edge
+     - register port, register-port reset synchronizer, constant-load input
+       registers (228)
+     - 4 to 24 um from the left edge, beside the allocator's height
+
+The upper rows of the strip stay open for the repeaters of its long wires.
+
+Supply grid
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - pair spacing (um)
+     - pitch (um)
+     - offset (um)
+     - where
+   * - M1, M2 rails
+     - 0.018
+     -
+     - 0.54
+     -
+     - the top's rows
+   * - M5 straps
+     - 0.12
+     - 0.072
+     - 10.8
+     - 0.3
+     - the top's rows
+   * - M6 straps
+     - 0.288
+     - 0.096
+     - 10.8
+     - 0.513
+     - the top's rows and over the allocator
+   * - M7 straps
+     - 0.544
+     - 0.544
+     - 10.8
+     - 2.0
+     - over each slice
+   * - M8, M9 mesh
+     - 1.6
+     - 1.6
+     - 10.8
+     - 2.0
+     - the whole L, the design's supply pins on M9
+
+The rows' grid joins M6 to the mesh by via stacks to M9. Each slice joins
+it from its M6 pins through the M7 straps to M8, and the allocator from its
+M5 pins by via stacks to M8. The cuts of V6 are set 0.078 um apart and those
+above 0.114 um apart, since the default arrays break the via spacing rules.
+M8 and M9 get the resistance of the extraction rules (8.4 and 8.9 mohm/um),
+which the kit leaves out.
+
+Scan
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flip-flops
+     - last cell
+   * - 18
+     - ``clk``
+     - 1,135
+     - inverter
+   * - 19
+     - ``clk``
+     - 1,135
+     - inverter
+   * - 20
+     - ``clk_reg``
+     - 89
+     - inverter
+
+The ``clk`` flip-flops are dealt to chains 18 and 19 in turn along x, and
+each chain runs out along the lower half of every 10 um band and back along
+the upper half, so that it starts and ends at the left edge. The four
+flip-flops of the two reset synchronizers keep their asynchronous reset and
+are not scanned. No chain ends on the acknowledge synchronizer's first stage.
+
+Placement
+~~~~~~~~~
+
+Global placement goes by wire length. Placed by timing, the strip's repeaters
+followed estimated routes through the band, down one channel and up another.
+Setup is repaired before detailed placement, since the strip's wires run up
+to 690 um.
+
+In the placement of record, setup at SS with the constraints' derates and
+uncertainty and ideal clocks misses on 12 endpoints, all of them scan ports
+of slices 2 and 3 in the functional mode, by up to 126 ps. The worst, from
+chain 0 of slice 3 (the far end of the strip, since the slice is mirrored)
+to ``scan_out[12]``, has 690 um of repeated wire. After the slice's own
+130 ps and the port's 333 ps, 345 ps are left for it, and with the
+placement's wire values its repeaters take 471 ps (0.68 ps/um). All other
+paths meet setup by 28 ps or more.

@@ -31,3 +31,8 @@ pnr-alc-1,2026-12-22,alc,placement,08f47d8,27.3,0,-4.7,0,,,,outline 100.224 x 10
 pnr-slice-2,2026-12-22,slice,placement,08f47d8,35.9,0,-7.8,0,,,,outline 174.528 x 100.44 from the trial's area; trial 55.3% without shift-path hold; global route 675 edges over adjusted capacity all with free tracks
 pnr-slice-3,2026-12-22,slice,placement,e18b17d,15.7,0,-7.9,0,,32214,9333.6,outline 174.528 x 101.52 (376 rows); scan pins at the ends of each lane's quarter; trial 54.5 to 54.8% with shift-path hold; worst path debug word select
 pnr-alc-2,2026-12-22,alc,placement,e18b17d,48.4,0,-8.1,0,,8618,2716.8,outline 44.928 x 101.52; trial 60.8% with shift-path hold and +3.6 ps after the trial's tree; worst path seq_pair group through base addition
+pnr-kelowna-1,2026-12-22,kelowna,placement,da2b2d5,-123.0,-521.1,19.3,1220,,17138,1958.6,strip 44 rows (11.88 um) and band 28 rows; die 729.216 x 223.56; first global route overflows the strip and leads strip wires down the channel and along the band; misses are scan ports of slices 2 and 3; area is the top's cells without taps
+pnr-kelowna-2,2026-12-22,kelowna,placement,da2b2d5,-124.9,-423.1,19.4,491,,17112,1954.0,strip 52 rows and band 20 rows; same die; 26 strip gcells still over
+pnr-kelowna-3,2026-12-22,kelowna,placement,da2b2d5,-128.0,-428.4,19.5,216,,17098,1952.7,strip 60 rows and band 28 rows; die 4.32 um taller; first global route setup -177.0 from station 1 to site 3
+pnr-kelowna-4,2026-12-22,kelowna,placement,da2b2d5,-126.1,-484.6,19.4,151,,17106,1951.9,placement of record; strip 56 rows (15.12 um) and band 16 rows; die 729.216 x 223.56; 12 scan ports of slices 2 and 3 miss; first global route setup -246.2 from site 3's debug word and station 1 to site 3
+early-kelowna-5,2026-12-22,kelowna,early,da2b2d5,,,,,,17106,,PARTIAL on pnr-kelowna-4 placed.def: lock placement exceptions constrained sdc pass

@@ -114,10 +114,9 @@ proc place_notch_pins {} {
   }
 }
 
-# Left edge, from the strip upwards: the scan ports of the slices, the clock
-# and reset that run along the strip, the allocator's and the top's scan
-# ports, the register port and the constant load, which ends level with the
-# allocator's load pins.
+# Left edge, from the strip upwards: each chain's scan input and output
+# side by side, the scan enable, clocks and resets, the register port and
+# the constant load, which ends level with the allocator's load pins.
 proc place_left_pins {} {
   set pins {}
   foreach bit [port_bits scan_in] { lappend pins $bit [string map {scan_in scan_out} $bit] }

@@ -38,7 +38,8 @@ proc instance_box {name} {
 # site's station 2, write copy, debug register and reset stage sit in the
 # lower rows of the strip above their slice, so that the upper rows stay
 # free for the repeaters of the strip's long wires. The register port and
-# the constant-load input registers sit at the left edge, beside their pins.
+# the constant-load input registers sit at the left edge, beside their pins,
+# with a column of 4 um left to the port buffers.
 proc make_fences {} {
   lassign [instance_box u_alc] alc_x notch_y alc_right alc_top
   lassign [instance_box u_slice1] notch_x slice_y
@@ -61,7 +62,49 @@ proc make_fences {} {
       "^site_(issue|const|write|debug)\\\[$slice\\\]" "^rst_slice_n\\\[$slice\\\]"]
   }
 
-  make_fence left_edge [list [list 0.0 $notch_y 20.0 [expr {$alc_top - 1.0}]]] {
+  make_fence left_edge [list [list 4.0 $notch_y 24.0 [expr {$alc_top - 1.0}]]] {
     {^u_reg_port\.} {^u_reg_reset\.} {^cl_(valid|addr|data)}
   }
+}
+
+# Repair buffers join the group of the cell that drives them, which would
+# pin a strip repeater into the fence of its station. Only registers stay
+# fenced.
+proc release_unfenced {} {
+  set released 0
+  foreach group [[ord::get_db_block] getGroups] {
+    foreach inst [$group getInsts] {
+      if {[[$inst getMaster] isSequential]} continue
+      $group removeInst $inst
+      incr released
+    }
+  }
+  puts "fences: $released repair cells released"
+}
+
+# Port buffers go next to their pins. Placed by their two nets alone, those
+# of long ports would stand half way along the strip.
+proc pull_port_buffers {reach} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set pin [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![regexp {^(input|output)\d+$} [$inst getName]]} continue
+      lassign [inst_centre $inst] cx cy
+      if {abs($cx - $x) + abs($cy - $y) < [dbu $reach]} continue
+      set master [$inst getMaster]
+      set die [$block getDieArea]
+      set left [expr {min(max($x - [$master getWidth] / 2, [$die xMin]), [$die xMax] - [$master getWidth])}]
+      set bottom [expr {min(max($y - [$master getHeight] / 2, [$die yMin]), [$die yMax] - [$master getHeight])}]
+      $inst setLocation $left $bottom
+      incr moved
+    }
+  }
+  puts "ports: $moved port buffers moved to their pins"
 }

@@ -31,10 +31,12 @@ set alc_rows [expr {round($alc_height / $row_height)}]
 
 # Along the bottom edge a band of at least 16 rows holds the port buffers
 # between the die pins and the slices' pins. The strip above slices 1 to 3
-# is 44 rows high. The band grows until the notch, and the allocator on it,
-# stand on a multiple of 4.32 um, where the rows and the M2, M4 and M6 tracks
-# meet, so that the allocator's M4 pins lie on the top's tracks.
-set strip_rows 44
+# is 56 rows (15.12 um) high: a first global route counts some 490 wires at
+# its mouth and 350 above slice 3, and a strip of 44 rows overflowed there.
+# The band grows until the notch, and the allocator on it, stand on a
+# multiple of 4.32 um, where the rows and the M2, M4 and M6 tracks meet, so
+# that the allocator's M4 pins lie on the top's tracks.
+set strip_rows 56
 set band_rows 16
 while {($band_rows + $slice_rows + $strip_rows) % 16} { incr band_rows 2 }
 set channel_steps 6
@@ -55,7 +57,7 @@ puts [format "die %.3f x %.3f um, notch from (%.3f, %.3f)" $width $height $notch
 # notch, closed to cells and to every metal
 # The metal obstruction starts 45 nm above the notch's lower edge, so that
 # the top rail of the strip, centred on that edge, keeps its full width.
-create_blockage -region [list $notch_x $notch_y $width $height]
+odb::dbBlockage_create $block [dbu $notch_x] [dbu $notch_y] [dbu $width] [dbu $height]
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
   odb::dbObstruction_create $block [$tech findLayer $layer] \
     [dbu $notch_x] [dbu [expr {$notch_y + 0.045}]] [dbu $width] [dbu $height]

@@ -1,5 +1,4 @@
-# Rails and M5/M6 straps under the top's own rows, a mesh of M8 and M9 over
-# the whole L, and via stacks from the mesh to the partitions' supply pins.
+# rails and straps under the top's rows, mesh over the whole L
 proc build_top_grid {} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -22,11 +21,14 @@ proc build_top_grid {} {
   add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-  # slices join the mesh from their M6 pins, the allocator from its M5 pins
+  # The slices join the mesh through M7 straps of their own. A stack from
+  # their M6 pins straight to M9 would keep the mesh's M8 off the slices.
   define_pdn_grid -name slices -macro -cells {^slice$} -halo [lrepeat 4 $::keepout]
   add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
   add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid slices -layers {M7 M8} -cut_pitch 0.114
+
+  # allocator from its M5 pins
   define_pdn_grid -name allocator -macro -cells {^alc$} -halo [lrepeat 4 $::keepout]
   add_pdn_connect -grid allocator -layers {M5 M8} -cut_pitch 0.114
   pdngen

@@ -6,9 +6,9 @@ foreach vt {R L SL} {
 foreach lef $::env(PARTITION_LEFS) { read_lef $lef }
 read_def $::env(DEF)
 
-# cells, partitions and the mesh, without the signal layers that hide them
+# cells and partitions only, since the rails and the mesh hide them
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend options -display_option [list Layers/$layer false]
 }
 save_image -width $::env(WIDTH) {*}$options $::env(IMAGE)

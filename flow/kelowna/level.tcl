@@ -40,6 +40,6 @@ proc liberty_files {corner} {
 rename set_layer_values kit_layer_values
 proc set_layer_values {} {
   kit_layer_values
-  set_layer_rc -layer M8 -resistance 8.4e-3 -fitted
-  set_layer_rc -layer M9 -resistance 8.9e-3 -fitted
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
 }

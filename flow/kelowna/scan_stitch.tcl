@@ -1,0 +1,108 @@
+source $::env(FLOW_DIR)/$::env(LEVEL)/level.tcl
+source $::env(FLOW_DIR)/common/scan.tcl
+open_stage place_global
+
+# Orders a chain out along x and back, in bands of x, taking the lower half
+# of each band on the way out and the upper half on the way back, so that
+# it starts and ends at the left edge where its ports are.
+proc out_and_back {flops band} {
+  set bands {}
+  foreach inst $flops {
+    lassign [inst_centre $inst] x y
+    dict lappend bands [expr {$x / $band}] [list $x $y $inst]
+  }
+  set out {}
+  set back {}
+  set turn 0
+  foreach key [lsort -integer [dict keys $bands]] {
+    set points [lsort -integer -index 1 [dict get $bands $key]]
+    set half [expr {[llength $points] / 2}]
+    set lower [lsort -integer -index 0 [lrange $points 0 $half-1]]
+    set upper [lsort -integer -index 0 [lrange $points $half end]]
+    if {$turn % 2} {
+      set lower [lreverse $lower]
+      set upper [lreverse $upper]
+    }
+    foreach point $lower { lappend out [lindex $point 2] }
+    set back [concat [lmap point $upper { lindex $point 2 }] $back]
+    incr turn
+  }
+  concat $out $back
+}
+
+proc place_at_port {inst port_name} {
+  set pin [[lindex [[[ord::get_db_block] findBTerm $port_name] getBPins] 0] getBBox]
+  $inst setLocation [$pin xMin] [$pin yMin]
+  $inst setPlacementStatus PLACED
+}
+
+proc clock_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} { return "" }
+  $net getName
+}
+
+# The top's chains, by clock. Flops of one clock are dealt to its chains in
+# turn along x, so every chain runs the length of the die and ends where it
+# started. SDFH gives only QN, so a chain of odd length ends on an inverter
+# and one of even length on a buffer, and each passes its input through
+# unchanged. Both ends get a cell at their port, as every port has.
+proc stitch_top_chains {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set band [expr {10 * [$block getDbUnitsPerMicron]}]
+  set domains {}
+  foreach inst [scan_flops] { dict lappend domains [clock_of $inst] $inst }
+
+  foreach {clock chains} $::scan_chains {
+    if {![dict exists $domains $clock]} { error "no scan flops on $clock" }
+    set flops [lsort -integer -index 0 [lmap inst [dict get $domains $clock] {
+      concat [inst_centre $inst] [list $inst]
+    }]]
+    set members [lrepeat [llength $chains] {}]
+    set index 0
+    foreach point $flops {
+      set slot [expr {$index % [llength $chains]}]
+      lset members $slot [concat [lindex $members $slot] [list [lindex $point 2]]]
+      incr index
+    }
+
+    foreach chain $chains group $members {
+      set order [out_and_back $group $band]
+      foreach pattern $::scan_avoid_last {
+        if {[string match $pattern [[lindex $order end] getName]]} {
+          set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+        }
+      }
+
+      # the input's port buffer, which had no load when the ports were buffered
+      set previous [odb::dbNet_create $block scan_in_buffered_$chain]
+      set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] scan_in_buffer_$chain]
+      [$buffer findITerm A] connect [port_net scan_in\[$chain\]]
+      [$buffer findITerm Y] connect $previous
+      place_at_port $buffer scan_in\[$chain\]
+
+      foreach flop $order {
+        [$flop findITerm SI] connect $previous
+        set previous [[$flop findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+          set previous [odb::dbNet_create $block [$flop getName]_scan]
+          [$flop findITerm QN] connect $previous
+        }
+      }
+      set out [replace_port_driver scan_out\[$chain\]]
+      set cell [expr {[llength $order] % 2 ? "INVx3_ASAP7_75t_R" : "BUFx4_ASAP7_75t_R"}]
+      set driver [odb::dbInst_create $block [$db findMaster $cell] scan_out_driver_$chain]
+      [$driver findITerm A] connect $previous
+      [$driver findITerm Y] connect $out
+      place_at_port $driver scan_out\[$chain\]
+      puts "scan: chain $chain ($clock) has [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
+    }
+    dict unset domains $clock
+  }
+  if {[dict size $domains]} { error "scan flops on no chain: [dict keys $domains]" }
+}
+
+stitch_top_chains
+
+save_stage scan_stitch
