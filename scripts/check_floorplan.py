@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed partition and its flow settings to the floorplan and scan targets."""
+"""Holds a placed partition or the placed top, and its flow settings, to the floorplan and scan targets."""
 
 import argparse
 import fnmatch
@@ -40,6 +40,34 @@ PIN_SIDES = {
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
+# top level
+SLICES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
+ALLOCATOR = "u_alc"
+PARTITION_MASTERS = {"u_slice0": "slice", "u_slice1": "slice", "u_slice2": "slice", "u_slice3": "slice", "u_alc": "alc"}
+MIRRORED = {"u_slice1", "u_slice3"}
+ORIENTATION_NAMES = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "E": "R270", "W": "R90", "FE": "MYR90", "FW": "MXR90"}
+CHANNEL_LIMIT = 12.0
+STRIP_LIMIT = 12.0
+NOTCH_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+
+# The notch's metal obstructions start a little above its lower edge, so that
+# the strip's top supply rail, centred on that edge, keeps its full width.
+NOTCH_EDGE_ALLOWANCE = 0.05
+
+EDGE_TOLERANCE = 0.005
+
+TOP_PIN_SIDES = [
+    ("notch", ["seq_*"]),
+    ("bottom", ["opnd_*", "res_*"]),
+    ("left", ["cload_*", "reg_*", "clk", "clk_reg", "rst_n", "rst_reg_n", "scan_*"]),
+]
+
+TOP_CHAINS = {"clk": [18, 19], "clk_reg": [20]}
+PARTITION_CHAINS = {4 * slice + index: ("u_slice%d" % slice, index) for slice in range(4) for index in range(4)}
+PARTITION_CHAINS.update({16 + index: (ALLOCATOR, index) for index in range(2)})
+RESET_SYNCHRONIZERS = ["u_core_reset", "u_reg_reset"]
+CLOCK_PORTS = ["clk", "clk_reg"]
+
 
 class Failures:
     def __init__(self):
@@ -56,7 +84,8 @@ def unescape(name):
 def read_def(path):
     with open(path) as handle:
         text = handle.read()
-    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "special_layers": set()}
+    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "special_layers": set(),
+              "blockages": [], "vias": {}, "wires": [], "net_use": {}}
     design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
     design["die"] = tuple(int(value) for value in die.groups())
@@ -70,6 +99,8 @@ def read_def(path):
             return []
         return [statement.strip() for statement in match.group(1).split(";") if statement.strip().startswith("-")]
 
+    for statement in section("VIAS"):
+        design["vias"][statement.split()[1]] = via_extent(statement)
     for statement in section("COMPONENTS"):
         words = statement.split()
         name, master = unescape(words[1]), words[2]
@@ -80,26 +111,127 @@ def read_def(path):
         words = statement.split()
         name = unescape(words[1])
         layers = re.findall(r"\+\s*LAYER\s+(\S+)", statement)
-        place = re.search(r"\+\s*(PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        shapes = [(layer, tuple(int(value) for value in corners)) for layer, *corners in re.findall(
+            r"\+\s*LAYER\s+(\S+)(?:\s+MASK\s+\d+)?\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)]
+        place = re.search(r"\+\s*(PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", statement)
+        direction = re.search(r"\+\s*DIRECTION\s+(\S+)", statement)
         special = "+ SPECIAL" in statement
         design["pins"][name] = {
             "layers": layers,
             "location": (int(place.group(2)), int(place.group(3))) if place else None,
+            "boxes": [(layer, pin_box(place, rect)) for layer, rect in shapes] if place else [],
+            "direction": direction.group(1) if direction else "",
             "special": special,
         }
     for statement in section("NETS"):
         words = statement.split()
         name = unescape(words[1])
-        members = [(unescape(a), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement)]
+        head = statement.split("+", 1)[0]
+        members = [(unescape(a), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
         design["nets"][name] = members
+        use = re.search(r"\+\s*USE\s+(\S+)", statement)
+        design["net_use"][name] = use.group(1) if use else "SIGNAL"
+        if re.search(r"\+\s*(ROUTED|FIXED|COVER|NOSHIELD)\b", statement):
+            design["wires"] += [(name, design["net_use"][name]) + shape
+                                for shape in routing_shapes(statement, design["vias"], special=False)]
     for statement in section("SPECIALNETS"):
         design["special_layers"].update(re.findall(r"(?:\+\s*ROUTED|NEW)\s+(\S+)", statement))
+        name = unescape(statement.split()[1])
+        use = re.search(r"\+\s*USE\s+(\S+)", statement)
+        kind = use.group(1) if use else "SIGNAL"
+        design["wires"] += [(name, kind) + shape for shape in routing_shapes(statement, design["vias"], special=True)]
+    for statement in section("BLOCKAGES"):
+        rects = [tuple(int(value) for value in corners) for corners in re.findall(
+            r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)]
+        layer = re.search(r"-\s*LAYER\s+(\S+)", statement)
+        kind = layer.group(1) if layer else ("PLACEMENT" if re.match(r"-\s*PLACEMENT", statement) else "")
+        design["blockages"] += [(kind, rect) for rect in rects]
     return design
 
 
-def read_lef_sizes(platform, masters):
+def pin_box(place, rect):
+    x, y, orientation = int(place.group(2)), int(place.group(3)), place.group(4)
+    x0, y0, x1, y1 = rect
+    corners = []
+    for dx, dy in ((x0, y0), (x1, y1)):
+        dx, dy = {"N": (dx, dy), "S": (-dx, -dy), "FN": (-dx, dy), "FS": (dx, -dy),
+                  "E": (dy, -dx), "W": (-dy, dx), "FE": (dy, dx), "FW": (-dy, -dx)}[orientation]
+        corners.append((x + dx, y + dy))
+    (a, b), (c, d) = corners
+    return (min(a, c), min(b, d), max(a, c), max(b, d))
+
+
+def via_extent(statement):
+    """Half width and half height of a via definition, from its shapes or its rule."""
+    rects = re.findall(r"RECT\s+\S+\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+    if rects:
+        values = [[abs(int(value)) for value in rect] for rect in rects]
+        return (max(max(v[0], v[2]) for v in values), max(max(v[1], v[3]) for v in values))
+    cut = re.search(r"CUTSIZE\s+(\d+)\s+(\d+)", statement)
+    spacing = re.search(r"CUTSPACING\s+(\d+)\s+(\d+)", statement)
+    enclosure = re.search(r"ENCLOSURE\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)", statement)
+    grid = re.search(r"ROWCOL\s+(\d+)\s+(\d+)", statement)
+    if not cut:
+        return (0, 0)
+    rows, columns = (int(value) for value in grid.groups()) if grid else (1, 1)
+    space_x, space_y = (int(value) for value in spacing.groups()) if spacing else (0, 0)
+    width = columns * int(cut.group(1)) + (columns - 1) * space_x
+    height = rows * int(cut.group(2)) + (rows - 1) * space_y
+    bottom_x, bottom_y, top_x, top_y = (int(value) for value in enclosure.groups()) if enclosure else (0, 0, 0, 0)
+    return (width // 2 + max(bottom_x, top_x), height // 2 + max(bottom_y, top_y))
+
+
+def routing_shapes(statement, vias, special):
+    """(layer, box) of every wire and via of a net's routing."""
+    shapes = []
+    for segment in re.split(r"\s(?=(?:ROUTED|FIXED|COVER|NEW)\s)", statement)[1:]:
+        tokens = re.findall(r"\(|\)|[^\s()]+", segment)
+        layer = tokens[1]
+        half = 0
+        index = 2
+        if special and index < len(tokens) and tokens[index].isdigit():
+            half = int(tokens[index]) // 2
+            index += 1
+        points = []
+        while index < len(tokens):
+            token = tokens[index]
+            if token == "(":
+                end = tokens.index(")", index)
+                values = tokens[index + 1:end]
+                previous = points[-1] if points else (0, 0)
+                x = previous[0] if values[0] == "*" else int(values[0])
+                y = previous[1] if values[1] == "*" else int(values[1])
+                points.append((x, y))
+                index = end + 1
+                continue
+            if token in ("SHAPE", "MASK", "STYLE", "TAPER", "TAPERRULE"):
+                index += 2
+                continue
+            if token == "RECT" and points:
+                end = tokens.index(")", index)
+                dx0, dy0, dx1, dy1 = (int(value) for value in tokens[index + 2:end])
+                x, y = points[-1]
+                shapes.append((layer, (x + dx0, y + dy0, x + dx1, y + dy1)))
+                index = end + 1
+                continue
+            if token in vias and points:
+                x, y = points[-1]
+                width, height = vias[token]
+                shapes.append((layer, (x - width, y - height, x + width, y + height)))
+            index += 1
+        if len(points) > 1:
+            xs = [point[0] for point in points]
+            ys = [point[1] for point in points]
+            horizontal = max(ys) == min(ys)
+            pad_x = 0 if horizontal else half
+            pad_y = half if horizontal else 0
+            shapes.append((layer, (min(xs) - pad_x, min(ys) - pad_y, max(xs) + pad_x, max(ys) + pad_y)))
+    return shapes
+
+
+def read_lef_sizes(platform, masters, extra=()):
     sizes = {}
-    files = sorted(glob.glob(os.path.join(platform, "lef", "*.lef")))
+    files = list(extra) + sorted(glob.glob(os.path.join(platform, "lef", "*.lef")))
     for path in files:
         with open(path) as handle:
             text = handle.read()
@@ -128,7 +260,10 @@ def read_settings(flow, level):
         for line in handle:
             match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
             if match:
-                settings[match.group(1)] = match.group(2).strip("{}")
+                value = match.group(2)
+                if value.startswith("{") and value.endswith("}"):
+                    value = value[1:-1]
+                settings[match.group(1)] = value
     return settings
 
 
@@ -333,34 +468,43 @@ def check_pins(design, level, top_layer, failures):
             failures.add("pins", "the clock pin is not at the centre of the upper edge")
 
 
-def check_chains(design, level, settings, failures):
-    components = design["components"]
-    nets = design["nets"]
+def pins_to_nets(design):
     pin_net = {}
-    for net, members in nets.items():
+    for net, members in design["nets"].items():
         for owner, pin in members:
             pin_net[(owner, pin)] = net
+    return pin_net
 
-    # repair puts buffers and inverter pairs on long nets, so loads are
-    # followed through them with their polarity
+
+# Repair puts buffers and inverter pairs on long nets, so loads are followed
+# through them with their polarity.
+def follow_loads(design, pin_net, net, inverted=False):
+    components = design["components"]
+    found = []
+    pending = [(net, inverted)]
+    visited = set()
+    while pending:
+        current, polarity = pending.pop()
+        if current in visited:
+            continue
+        visited.add(current)
+        for owner, pin in design["nets"].get(current, []):
+            master = components.get(owner, {}).get("master", "")
+            if pin == "A" and re.match(r"(BUF|HB|INV)", master):
+                out = pin_net.get((owner, "Y"))
+                if out:
+                    pending.append((out, polarity != master.startswith("INV")))
+            else:
+                found.append((owner, pin, polarity))
+    return found
+
+
+def check_chains(design, level, settings, failures):
+    components = design["components"]
+    pin_net = pins_to_nets(design)
+
     def loads(net, inverted=False):
-        found = []
-        pending = [(net, inverted)]
-        visited = set()
-        while pending:
-            current, polarity = pending.pop()
-            if current in visited:
-                continue
-            visited.add(current)
-            for owner, pin in nets.get(current, []):
-                master = components.get(owner, {}).get("master", "")
-                if pin == "A" and re.match(r"(BUF|HB|INV)", master):
-                    out = pin_net.get((owner, "Y"))
-                    if out:
-                        pending.append((out, polarity != master.startswith("INV")))
-                else:
-                    found.append((owner, pin, polarity))
-        return found
+        return follow_loads(design, pin_net, net, inverted)
 
     scan_flops = {name for name, component in components.items() if component["master"].startswith("SDF")}
     plain_flops = [name for name, component in components.items() if re.match(r"DFF[HL]Q", component["master"])]
@@ -430,18 +574,429 @@ def check_layers(design, level, settings, limits, failures):
     return top_layer
 
 
+def overlaps(a, b):
+    return a[0] < b[2] and a[2] > b[0] and a[1] < b[3] and a[3] > b[1]
+
+
+def find_notch(design, failures):
+    die = design["die"]
+    corner = [rect for kind, rect in design["blockages"]
+              if kind == "PLACEMENT" and rect[2] == die[2] and rect[3] == die[3]]
+    if not corner:
+        failures.add("notch", "no placement blockage closes the die's upper right corner")
+        return None
+    return max(corner, key=lambda rect: (rect[2] - rect[0]) * (rect[3] - rect[1]))
+
+
+def partition_boxes(design, sizes, failures):
+    boxes = {}
+    for name, master in PARTITION_MASTERS.items():
+        component = design["components"].get(name)
+        if component is None or component["master"] != master:
+            failures.add("partitions", "%s (%s) is not in the design" % (name, master))
+            continue
+        if component["location"] is None:
+            failures.add("partitions", "%s is not placed" % name)
+            continue
+        boxes[name] = box_of(component, sizes[master], design["dbu"])
+    return boxes
+
+
+def check_notch(design, sizes, notch, failures):
+    dbu = design["dbu"]
+    allowance = round(NOTCH_EDGE_ALLOWANCE * dbu)
+    uncovered = []
+    for layer in NOTCH_LAYERS:
+        if not any(kind == layer and rect[0] <= notch[0] and rect[2] >= notch[2] and rect[3] >= notch[3]
+                   and rect[1] <= notch[1] + allowance for kind, rect in design["blockages"]):
+            uncovered.append(layer)
+    if uncovered:
+        failures.add("notch", "no routing obstruction covers the notch on %s" % " ".join(uncovered))
+
+    cells = [name for name, component in design["components"].items() if component["location"]
+             and overlaps(box_of(component, sizes[component["master"]], dbu), notch)]
+    if cells:
+        failures.add("notch", "%d instances stand in the notch, such as %s" % (len(cells), cells[0]))
+    row_height = round(ROW_HEIGHT * dbu)
+    rows = [row for row in design["rows"] if overlaps((row[0], row[1], row[2], row[1] + row_height), notch)]
+    if rows:
+        failures.add("notch", "%d rows reach into the notch, the first at y %.3f um" % (len(rows), rows[0][1] / dbu))
+    metal_notch = (notch[0], notch[1] + allowance, notch[2], notch[3])
+    pins = [name for name, pin in design["pins"].items()
+            if any(overlaps(box, metal_notch) for layer, box in pin["boxes"])]
+    if pins:
+        failures.add("notch", "%d pins lie inside the notch, such as %s" % (len(pins), pins[0]))
+    wires = [(net, layer) for net, kind, layer, box in design["wires"] if overlaps(box, metal_notch)]
+    if wires:
+        layers = sorted({layer for net, layer in wires}, key=LAYER_ORDER.index)
+        failures.add("notch", "%d wires or vias enter the notch on %s, such as net %s"
+                     % (len(wires), " ".join(layers), wires[0][0]))
+
+
+def check_partitions(design, sizes, boxes, notch, failures):
+    dbu = design["dbu"]
+    grid = round(OUTLINE_GRID * dbu)
+    row_pair = round(2 * ROW_HEIGHT * dbu)
+    die = design["die"]
+    if (die[2] - die[0]) % grid:
+        failures.add("grid", "the die's width %.3f um is no multiple of %.3f um" % ((die[2] - die[0]) / dbu, OUTLINE_GRID))
+    if (die[3] - die[1]) % row_pair:
+        failures.add("grid", "the die's height %.3f um is no even number of rows" % ((die[3] - die[1]) / dbu))
+    for master in sorted(set(PARTITION_MASTERS.values())):
+        if master not in sizes:
+            continue
+        width = round(sizes[master]["width"] * dbu)
+        height = round(sizes[master]["height"] * dbu)
+        if width % grid:
+            failures.add("grid", "the %s is %.3f um wide, no multiple of %.3f um" % (master, width / dbu, OUTLINE_GRID))
+        if height % row_pair:
+            failures.add("grid", "the %s is %.3f um high, no even number of rows" % (master, height / dbu))
+    for name in boxes:
+        x, y, orientation = design["components"][name]["location"]
+        if (x - die[0]) % grid:
+            failures.add("grid", "%s stands at x %.3f um, off the %.3f um grid" % (name, x / dbu, OUTLINE_GRID))
+        if (y - die[1]) % row_pair:
+            failures.add("grid", "%s stands at y %.3f um, not on a row pair" % (name, y / dbu))
+        wanted = "FN" if name in MIRRORED else "N"
+        if orientation != wanted:
+            failures.add("partitions", "%s is placed %s, not %s" % (name, ORIENTATION_NAMES.get(orientation, orientation),
+                                                                   ORIENTATION_NAMES[wanted]))
+
+    names = sorted(boxes)
+    for i, first in enumerate(names):
+        for second in names[i + 1:]:
+            if overlaps(boxes[first], boxes[second]):
+                failures.add("partitions", "%s and %s overlap" % (first, second))
+    slices = [name for name in SLICES if name in boxes]
+    if sorted(slices, key=lambda name: boxes[name][0]) != slices:
+        failures.add("partitions", "the slices do not stand in order from left to right")
+    if len({boxes[name][1] for name in slices}) > 1:
+        failures.add("partitions", "the slices do not stand in one row")
+
+    channels = []
+    ordered = sorted(slices, key=lambda name: boxes[name][0])
+    for left, right in zip(ordered, ordered[1:]):
+        width = (boxes[right][0] - boxes[left][2]) / dbu
+        channels.append(width)
+        if width > CHANNEL_LIMIT:
+            failures.add("channels", "the channel between %s and %s is %.3f um wide, above %.0f um"
+                         % (left, right, width, CHANNEL_LIMIT))
+    strip = None
+    if notch and slices:
+        strip = (notch[1] - max(boxes[name][3] for name in slices)) / dbu
+        if strip > STRIP_LIMIT:
+            failures.add("strip", "the strip is %.3f um high between the slices' upper edge and the notch, above %.0f um"
+                         % (strip, STRIP_LIMIT))
+        if strip <= 0:
+            failures.add("strip", "the notch reaches down to the slices")
+    return channels, strip
+
+
+def check_top_pins(design, notch, boxes, top_layer, failures):
+    die = design["die"]
+    tolerance = round(EDGE_TOLERANCE * design["dbu"])
+    unplanned = []
+    unplaced = []
+    wrong = []
+    strays = []
+    high = []
+    for name, pin in design["pins"].items():
+        if pin["special"]:
+            continue
+        base = name.split("[")[0]
+        wanted = next((side for side, patterns in TOP_PIN_SIDES
+                       if any(fnmatch.fnmatch(base, pattern) for pattern in patterns)), None)
+        if wanted is None:
+            unplanned.append(name)
+            continue
+        if not pin["boxes"]:
+            unplaced.append(name)
+            continue
+        box = (min(b[0] for l, b in pin["boxes"]), min(b[1] for l, b in pin["boxes"]),
+               max(b[2] for l, b in pin["boxes"]), max(b[3] for l, b in pin["boxes"]))
+        if wanted == "left":
+            right = abs(box[0] - die[0]) <= tolerance
+        elif wanted == "bottom":
+            right = abs(box[1] - die[1]) <= tolerance
+        else:
+            right = notch is not None and abs(box[2] - notch[0]) <= tolerance and notch[1] <= box[1] and box[3] <= notch[3]
+        if not right:
+            wrong.append("%s (not on the %s edge)" % (name, wanted))
+        if wanted == "bottom":
+            site = re.search(r"_s(\d+)$", base)
+            owner = "u_slice%s" % site.group(1) if site else None
+            if owner not in boxes or not (boxes[owner][0] <= box[0] and box[2] <= boxes[owner][2]):
+                strays.append(name)
+        if any(LAYER_ORDER.index(layer) > LAYER_ORDER.index(top_layer) for layer, b in pin["boxes"]):
+            high.append(name)
+    counts = {}
+    for name, pin in design["pins"].items():
+        base = name.split("[")[0]
+        side = next((side for side, patterns in TOP_PIN_SIDES
+                     if any(fnmatch.fnmatch(base, pattern) for pattern in patterns)), None)
+        if side and not pin["special"]:
+            counts[side] = counts.get(side, 0) + 1
+    if unplanned:
+        failures.add("pins", "%d ports have no planned edge, such as %s" % (len(unplanned), unplanned[0]))
+    if unplaced:
+        failures.add("pins", "%d ports are not placed, such as %s" % (len(unplaced), unplaced[0]))
+    if wrong:
+        failures.add("pins", "%d ports on the wrong edge, such as %s" % (len(wrong), wrong[0]))
+    if strays:
+        failures.add("pins", "%d operand or result ports lie outside their slice's width, such as %s"
+                     % (len(strays), strays[0]))
+    if high:
+        failures.add("layers", "%d ports above %s, such as %s" % (len(high), top_layer, high[0]))
+    return counts
+
+
+def check_top_layers(design, settings, limits, failures):
+    top_layer = check_layers(design, "kelowna", settings, limits, failures)
+    signal = [(net, layer) for net, kind, layer, box in design["wires"]
+              if kind not in ("POWER", "GROUND") and layer in LAYER_ORDER
+              and LAYER_ORDER.index(layer) > LAYER_ORDER.index(top_layer)]
+    if signal:
+        failures.add("layers", "%d signal wires above %s, such as net %s on %s"
+                     % (len(signal), top_layer, signal[0][0], signal[0][1]))
+    return top_layer
+
+
+def clock_of(design, pin_net, drivers, instance):
+    """The clock port that reaches a register's clock pin, through buffers and clock gates."""
+    net = pin_net.get((instance, "CLK"))
+    for _ in range(64):
+        if net is None:
+            return None
+        for owner, pin in design["nets"].get(net, []):
+            if owner == "PIN" and pin in CLOCK_PORTS:
+                return pin
+        driver = drivers.get(net)
+        if driver is None:
+            return None
+        owner, pin = driver
+        master = design["components"][owner]["master"]
+        if re.match(r"(BUF|HB|INV|CKINV)", master):
+            net = pin_net.get((owner, "A"))
+        elif master.startswith("ICG"):
+            net = pin_net.get((owner, "CLK"))
+        else:
+            return None
+    return None
+
+
+def output_drivers(design):
+    drivers = {}
+    for net, members in design["nets"].items():
+        for owner, pin in members:
+            if owner == "PIN":
+                if design["pins"].get(pin, {}).get("direction") == "INPUT":
+                    drivers[net] = (owner, pin)
+            elif pin in ("Y", "Q", "QN", "GCLK", "CON", "SN"):
+                drivers[net] = (owner, pin)
+    return drivers
+
+
+def flop_output(master):
+    return "Q" if re.match(r"DFF[HL]Qx", master) else "QN"
+
+
+def scan_path(design, pin_net, drivers, start):
+    """Ends of a scan wire that may pass buffers, inverters and pipeline flip-flops, with polarity and stages."""
+    components = design["components"]
+    ends = []
+    pipeline = []
+    pending = [(pin_net[start], False, 0)]
+    visited = set()
+    while pending:
+        current, inverted, stages = pending.pop()
+        if current in visited:
+            continue
+        visited.add(current)
+        for owner, pin in design["nets"].get(current, []):
+            master = components.get(owner, {}).get("master", "")
+            if pin == "A" and re.match(r"(BUF|HB|INV)", master):
+                out = pin_net.get((owner, "Y"))
+                if out:
+                    pending.append((out, inverted != master.startswith("INV"), stages))
+            elif pin == "D" and re.match(r"(DFF|SDF)", master):
+                pipeline.append(owner)
+                output = flop_output(master)
+                out = pin_net.get((owner, output))
+                if out:
+                    pending.append((out, inverted != (output == "QN"), stages + 1))
+            elif (owner, pin) != drivers.get(current) and (owner, pin) != start:
+                ends.append((owner, pin, inverted, stages))
+    return ends, pipeline
+
+
+def check_partition_chains(design, pin_net, drivers, failures):
+    unreached = []
+    misplaced = []
+    inverted = []
+    pipeline = set()
+    for bit, (instance, index) in sorted(PARTITION_CHAINS.items()):
+        for start, wanted in ((("PIN", "scan_in[%d]" % bit), (instance, "scan_in[%d]" % index)),
+                              ((instance, "scan_out[%d]" % index), ("PIN", "scan_out[%d]" % bit))):
+            label = "%s to %s" % ("/".join(start).replace("PIN/", ""), "/".join(wanted).replace("PIN/", ""))
+            ends, flops = scan_path(design, pin_net, drivers, start) if start in pin_net else ([], [])
+            pipeline.update(flops)
+            if not ends:
+                unreached.append(label)
+                continue
+            places = [(owner, pin) for owner, pin, _, _ in ends]
+            if places != [wanted]:
+                misplaced.append("%s (reaches %s)" % (label, ", ".join("/".join(place).replace("PIN/", "")
+                                                                        for place in places[:3])))
+                continue
+            if ends[0][2]:
+                inverted.append(label)
+    if unreached:
+        failures.add("chains", "%d partition scan paths reach nothing, such as %s" % (len(unreached), unreached[0]))
+    if misplaced:
+        failures.add("chains", "%d partition scan paths are wired to other pins, such as %s"
+                     % (len(misplaced), misplaced[0]))
+    if inverted:
+        failures.add("chains", "%d partition scan paths invert, such as %s" % (len(inverted), inverted[0]))
+    for flop in sorted(pipeline):
+        clock = clock_of(design, pin_net, drivers, flop)
+        if clock != "clk":
+            failures.add("chains", "scan pipeline flip-flop %s is clocked by %s, not clk" % (flop, clock or "no clock port"))
+    return pipeline
+
+
+def chain_plan(settings):
+    return {clock: [int(value) for value in (listed or single).split()]
+            for clock, listed, single in re.findall(r"(\w+)\s+(?:\{([^}]*)\}|(\d+))", settings.get("scan_chains", ""))}
+
+
+def check_top_chains(design, settings, failures):
+    components = design["components"]
+    pin_net = pins_to_nets(design)
+    drivers = output_drivers(design)
+
+    planned = chain_plan(settings)
+    if planned != TOP_CHAINS:
+        failures.add("chains", "the flow stitches %s where the plan has clk chains 18 and 19 and clk_reg chain 20"
+                     % (" ".join("%s %s" % (clock, chains) for clock, chains in planned.items()) or "no chains"))
+
+    pipeline = check_partition_chains(design, pin_net, drivers, failures)
+
+    def synchronizer(name):
+        return any(name.startswith(prefix + ".") for prefix in RESET_SYNCHRONIZERS)
+
+    scan_flops = {name for name, component in components.items()
+                  if component["master"].startswith("SDF") and name not in pipeline}
+    plain_flops = sorted(name for name, component in components.items()
+                         if re.match(r"DFF", component["master"]) and name not in pipeline and not synchronizer(name))
+    if plain_flops:
+        failures.add("chains", "%d flip-flops have no scan, such as %s" % (len(plain_flops), plain_flops[0]))
+    scanned_resets = sorted(name for name in scan_flops if synchronizer(name))
+    if scanned_resets:
+        failures.add("chains", "%d reset synchronizer flip-flops are scanned, such as %s"
+                     % (len(scanned_resets), scanned_resets[0]))
+    if not any(synchronizer(name) for name in components):
+        failures.add("chains", "no reset synchronizer flip-flops found under %s" % " ".join(RESET_SYNCHRONIZERS))
+
+    enable = set(owner for owner, pin, inverted in follow_loads(design, pin_net, pin_net.get(("PIN", "scan_en")))
+                 if pin == "SE" and not inverted)
+    loose = scan_flops - enable
+    if loose:
+        failures.add("chains", "%d scan flops have no scan_en on SE, such as %s" % (len(loose), sorted(loose)[0]))
+    gates = {name for name, component in components.items() if component["master"].startswith("ICG")}
+    if gates - enable:
+        failures.add("chains", "%d clock gates have no scan_en on their test pin, such as %s"
+                     % (len(gates - enable), sorted(gates - enable)[0]))
+
+    avoid = settings.get("scan_avoid_last", "").split()
+    seen = set()
+    lengths = {}
+    for clock, chains in TOP_CHAINS.items():
+        for chain in chains:
+            port = ("PIN", "scan_out[%d]" % chain)
+            net = pin_net.get(("PIN", "scan_in[%d]" % chain))
+            flops = []
+            ends = False
+            while net is not None:
+                reached = [(owner, pin) for owner, pin, _ in follow_loads(design, pin_net, net)]
+                following = [owner for owner, pin in reached if pin == "SI" and owner in scan_flops]
+                if port in reached:
+                    ends = True
+                if len(following) > 1:
+                    failures.add("chains", "chain %d forks at net %s" % (chain, net))
+                    break
+                if not following:
+                    break
+                flop = following[0]
+                if flop in seen:
+                    failures.add("chains", "chain %d loops at %s" % (chain, flop))
+                    break
+                seen.add(flop)
+                flops.append(flop)
+                net = pin_net.get((flop, "QN"))
+            if not ends:
+                failures.add("chains", "chain %d does not reach scan_out[%d]" % (chain, chain))
+            others = [flop for flop in flops if clock_of(design, pin_net, drivers, flop) != clock]
+            if others:
+                failures.add("chains", "chain %d of %s holds %d flip-flops of another clock, such as %s (%s)"
+                             % (chain, clock, len(others), others[0],
+                                clock_of(design, pin_net, drivers, others[0]) or "no clock port"))
+            if flops and any(fnmatch.fnmatch(flops[-1], pattern) for pattern in avoid):
+                failures.add("chains", "chain %d ends on a synchronizer's first stage, %s" % (chain, flops[-1]))
+            lengths[chain] = len(flops)
+        counts = [lengths[chain] for chain in chains]
+        if max(counts) - min(counts) > 1:
+            failures.add("chains", "the %s chains are not balanced: %s" % (clock, counts))
+    missing = scan_flops - seen
+    if missing:
+        failures.add("chains", "%d scan flops are on no chain, such as %s" % (len(missing), sorted(missing)[0]))
+    return lengths, pipeline
+
+
+def check_top(design, sizes, settings, limits, failures):
+    dbu = design["dbu"]
+    notch = find_notch(design, failures)
+    boxes = partition_boxes(design, sizes, failures)
+    if notch:
+        check_notch(design, sizes, notch, failures)
+    channels, strip = check_partitions(design, sizes, boxes, notch, failures)
+    top_layer = check_top_layers(design, settings, limits, failures)
+    counts = check_top_pins(design, notch, boxes, top_layer, failures)
+    lengths, pipeline = check_top_chains(design, settings, failures)
+    supply = sorted({layer for net, kind, layer, box in design["wires"] if kind in ("POWER", "GROUND")
+                     and layer in LAYER_ORDER and LAYER_ORDER.index(layer) > LAYER_ORDER.index(top_layer)},
+                    key=LAYER_ORDER.index)
+
+    die = design["die"]
+    print("check_floorplan kelowna: die %.3f x %.3f um, notch %s, strip %s, channels %s um"
+          % ((die[2] - die[0]) / dbu, (die[3] - die[1]) / dbu,
+             "%.3f x %.3f um from (%.3f, %.3f)" % ((notch[2] - notch[0]) / dbu, (notch[3] - notch[1]) / dbu,
+                                                  notch[0] / dbu, notch[1] / dbu) if notch else "none",
+             "%.3f um" % strip if strip is not None else "none", ", ".join("%.3f" % width for width in channels)))
+    print("check_floorplan kelowna: ports %s, supply only above %s (%s)"
+          % (", ".join("%d on the %s edge" % (counts.get(side, 0), side) for side, patterns in TOP_PIN_SIDES),
+             top_layer, " ".join(supply) or "no wires"))
+    print("check_floorplan kelowna: top chains %s, %d scan pipeline flip-flops on the partitions' paths"
+          % (", ".join("%d: %d" % item for item in sorted(lengths.items())), len(pipeline)))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", required=True, choices=sorted(UTILIZATION))
+    parser.add_argument("--level", required=True, choices=sorted(UTILIZATION) + ["kelowna"])
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--flow", required=True)
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--macro-lef", action="append", default=[], help="LEF abstract of a partition")
     args = parser.parse_args()
 
+    for path in [args.def_path, args.limits] + args.macro_lef:
+        if not os.path.exists(path):
+            print("check_floorplan: %s is missing" % path)
+            return 2
     failures = Failures()
     design = read_def(args.def_path)
-    sizes = read_lef_sizes(args.platform, {component["master"] for component in design["components"].values()})
+    sizes = read_lef_sizes(args.platform, {component["master"] for component in design["components"].values()},
+                           args.macro_lef)
     missing = {component["master"] for component in design["components"].values()} - set(sizes)
     if missing:
         print("check_floorplan: no LEF for %s" % ", ".join(sorted(missing)))
@@ -450,19 +1005,21 @@ def main():
     with open(args.limits, "rb") as handle:
         limits = tomllib.load(handle)
 
-    width, height = check_outline(design, args.level, failures)
-    utilization = check_utilization(design, sizes, args.level, failures)
-    check_keepouts(design, sizes, failures)
-    if args.level == "slice":
-        check_slice_macros(design, sizes, failures)
+    if args.level == "kelowna":
+        check_top(design, sizes, settings, limits, failures)
     else:
-        check_alc_macros(design, sizes, failures)
-    top_layer = check_layers(design, args.level, settings, limits, failures)
-    check_pins(design, args.level, top_layer, failures)
-    lengths = check_chains(design, args.level, settings, failures)
-
-    print("check_floorplan %s: outline %.3f x %.3f um, utilization %.1f%%, chains %s"
-          % (args.level, width, height, utilization, lengths))
+        width, height = check_outline(design, args.level, failures)
+        utilization = check_utilization(design, sizes, args.level, failures)
+        check_keepouts(design, sizes, failures)
+        if args.level == "slice":
+            check_slice_macros(design, sizes, failures)
+        else:
+            check_alc_macros(design, sizes, failures)
+        top_layer = check_layers(design, args.level, settings, limits, failures)
+        check_pins(design, args.level, top_layer, failures)
+        lengths = check_chains(design, args.level, settings, failures)
+        print("check_floorplan %s: outline %.3f x %.3f um, utilization %.1f%%, chains %s"
+              % (args.level, width, height, utilization, lengths))
     for check, text in failures.items:
         print("FAIL %s: %s" % (check, text))
     if failures.items:

@@ -1,0 +1,71 @@
+BUILD ?= build
+PYTHON ?= python3
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PNR_DIR ?= $(BUILD)/pnr
+SIGNOFF_DIR ?= $(BUILD)/signoff
+CHECKS_DIR := $(BUILD)/checks
+
+# floorplan and scan of the placed top
+# The check judges the placed top as it stands and starts no layout, since
+# the top's placement depends on both partitions' routed views.
+TOP_PARTITION_LEFS := $(PNR_DIR)/slice/abstract/slice.lef $(PNR_DIR)/alc/abstract/alc.lef
+
+.PHONY: pnr-kelowna-check
+pnr-kelowna-check:
+	$(PYTHON) scripts/check_floorplan.py --level kelowna --def $(PNR_DIR)/kelowna/placed.def \
+	  --platform $(PLATFORM_DIR) --flow flow --limits signoff/kelowna.limits.toml \
+	  $(addprefix --macro-lef ,$(TOP_PARTITION_LEFS))
+
+# targets that sign-off does not judge
+# The testbench's logs come from the top's whole sign-off run when there is
+# one, else from the sign-off bench run.
+BENCH_LOGS ?= $(firstword $(wildcard $(SIGNOFF_DIR)/kelowna/bench $(SIGNOFF_DIR)/bench/bench))
+
+.PHONY: targets targets-slvt targets-utilization targets-latency targets-ir test-targets
+targets: targets-slvt targets-utilization targets-latency targets-ir
+
+targets-slvt:
+	$(PYTHON) scripts/check_targets.py slvt --pnr $(PNR_DIR) --levels slice alc kelowna \
+	  --report $(CHECKS_DIR)/slvt.txt
+
+targets-utilization:
+	$(PYTHON) scripts/check_targets.py utilization --pnr $(PNR_DIR) --platform $(PLATFORM_DIR) \
+	  --levels slice alc --report $(CHECKS_DIR)/utilization.txt
+
+targets-latency:
+	$(PYTHON) scripts/check_targets.py latency --logs "$(BENCH_LOGS)" --report $(CHECKS_DIR)/latency.txt
+
+targets-ir:
+	$(PYTHON) scripts/check_targets.py ir --signoff $(SIGNOFF_DIR) --top kelowna --partitions slice alc \
+	  --report $(CHECKS_DIR)/ir.txt
+
+# inputs that the target checks must refuse
+test-targets:
+	$(PYTHON) tests/targets/run.py
+
+# flat timing of both levels on the netlists and parasitics of the levels'
+# whole sign-off runs, one mode and corner a session
+STA ?= sta
+FLAT_DIR := $(CHECKS_DIR)/flat_timing
+FLAT_SESSIONS := func-SS shift-SS func-FF shift-FF
+
+# session, sign-off folder, output folder, parasitics
+flat_timing = @mkdir -p $(3); \
+  echo "flat timing $(1)"; \
+  MODE=$(word 1,$(subst -, ,$(1))) CORNER=$(word 2,$(subst -, ,$(1))) SIGNOFF_DIR=$(2) OUT=$(3)/$(1) \
+  PLATFORM_DIR=$(PLATFORM_DIR) PARASITICS=$(4) \
+  $(STA) -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(3)/$(1).log 2>&1; \
+  status=$$?; grep -E '^(FAIL|FLAT|flat timing|TRIAL)' $(3)/$(1).log; exit $$status
+
+.PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_SESSIONS))
+flat-timing: $(addprefix flat-timing-,$(FLAT_SESSIONS))
+
+$(addprefix flat-timing-,$(FLAT_SESSIONS)): flat-timing-%:
+	$(call flat_timing,$*,$(SIGNOFF_DIR),$(FLAT_DIR),extracted)
+
+# The same script on the netlists of the early sign-off runs of the placed
+# levels, without parasitics. It shows only that the script runs.
+.PHONY: flat-timing-trial
+flat-timing-trial:
+	$(call flat_timing,func-SS,$(BUILD)/signoff-early-placed,$(CHECKS_DIR)/flat_timing_trial,none)
+	$(call flat_timing,shift-FF,$(BUILD)/signoff-early-placed,$(CHECKS_DIR)/flat_timing_trial,none)
