@@ -83,14 +83,22 @@ module alc
   logic [1:0] a_dbg_slice;
   logic [1:0] a_dbg_pixel;
 
-  logic [2:0][PHASE_W-1:0] e_tag;
-  logic [2:0] e_vwe;
-  logic [2:0][INDEX_W-1:0] e_vreg;
-  logic [2:0][3:0] e_vmask;
-  logic [2:0][3:0][1:0] e_vvalue;
-  logic [2:0] e_swe;
-  logic [2:0][INDEX_W-1:0] e_sreg;
-  logic [2:0][1:0] e_scomp;
+  logic [2:1][5:0] a_vec_hit;
+  logic [2:1][5:0] a_sca_hit;
+  logic [2:1] a_dbg_vec_hit;
+  logic [2:1] a_dbg_sca_hit;
+
+  logic [PHASE_W-1:0] e_tag;
+  logic e_vwe;
+  logic [INDEX_W-1:0] e_vreg;
+  logic [3:0] e_vmask;
+  logic [3:0][1:0] e_vvalue;
+  logic e_swe;
+  logic [INDEX_W-1:0] e_sreg;
+  logic [1:0] e_scomp;
+  logic [2:1][3:0] f_vmask;
+  logic [2:1][3:0][1:0] f_vvalue;
+  logic [2:1][1:0] f_scomp;
 
   assign scan_out = '0;
 
@@ -136,6 +144,10 @@ module alc
     .a_dbg_comp   (a_dbg_comp),
     .a_dbg_slice  (a_dbg_slice),
     .a_dbg_pixel  (a_dbg_pixel),
+    .a_vec_hit    (a_vec_hit),
+    .a_sca_hit    (a_sca_hit),
+    .a_dbg_vec_hit (a_dbg_vec_hit),
+    .a_dbg_sca_hit (a_dbg_sca_hit),
     .e_tag        (e_tag),
     .e_vwe        (e_vwe),
     .e_vreg       (e_vreg),
@@ -143,7 +155,10 @@ module alc
     .e_vvalue     (e_vvalue),
     .e_swe        (e_swe),
     .e_sreg       (e_sreg),
-    .e_scomp      (e_scomp)
+    .e_scomp      (e_scomp),
+    .f_vmask      (f_vmask),
+    .f_vvalue     (f_vvalue),
+    .f_scomp      (f_scomp)
   );
 
   alc_output u_output (
@@ -162,6 +177,10 @@ module alc
     .a_dbg_comp   (a_dbg_comp),
     .a_dbg_slice  (a_dbg_slice),
     .a_dbg_pixel  (a_dbg_pixel),
+    .a_vec_hit    (a_vec_hit),
+    .a_sca_hit    (a_sca_hit),
+    .a_dbg_vec_hit (a_dbg_vec_hit),
+    .a_dbg_sca_hit (a_dbg_sca_hit),
     .e_tag        (e_tag),
     .e_vwe        (e_vwe),
     .e_vreg       (e_vreg),
@@ -170,6 +189,9 @@ module alc
     .e_swe        (e_swe),
     .e_sreg       (e_sreg),
     .e_scomp      (e_scomp),
+    .f_vmask      (f_vmask),
+    .f_vvalue     (f_vvalue),
+    .f_scomp      (f_scomp),
     .issue_ctl    (issue_ctl),
     .write_ctl    (write_ctl)
   );

@@ -100,6 +100,9 @@ module alc_decode
   end
 
   // distinct reads in source order
+  // All sources of a pair share one even base, so equal indexes are equal
+  // registers and index bit 0 is the bank. The compares and counts therefore
+  // use the raw indexes and run beside the base add.
   always_comb begin
     for (int i = 0; i < SOURCES; i++) begin
       for (int j = 0; j < SOURCES; j++) begin

@@ -47,19 +47,27 @@ module alc_issue
   output logic [1:0]                           a_dbg_comp,
   output logic [1:0]                           a_dbg_slice,
   output logic [1:0]                           a_dbg_pixel,
+  output logic [2:1][5:0]                      a_vec_hit,
+  output logic [2:1][5:0]                      a_sca_hit,
+  output logic [2:1]                           a_dbg_vec_hit,
+  output logic [2:1]                           a_dbg_sca_hit,
 
-  output logic [2:0][PHASE_W-1:0]              e_tag,
-  output logic [2:0]                           e_vwe,
-  output logic [2:0][INDEX_W-1:0]              e_vreg,
-  output logic [2:0][3:0]                      e_vmask,
-  output logic [2:0][3:0][1:0]                 e_vvalue,
-  output logic [2:0]                           e_swe,
-  output logic [2:0][INDEX_W-1:0]              e_sreg,
-  output logic [2:0][1:0]                      e_scomp
+  output logic [PHASE_W-1:0]                   e_tag,
+  output logic                                 e_vwe,
+  output logic [INDEX_W-1:0]                   e_vreg,
+  output logic [3:0]                           e_vmask,
+  output logic [3:0][1:0]                      e_vvalue,
+  output logic                                 e_swe,
+  output logic [INDEX_W-1:0]                   e_sreg,
+  output logic [1:0]                           e_scomp,
+  output logic [2:1][3:0]                      f_vmask,
+  output logic [2:1][3:0][1:0]                 f_vvalue,
+  output logic [2:1][1:0]                      f_scomp
 );
 
   localparam int SOURCES = 6;
   localparam int DEPTH = INTERLOCK_DISTANCE + 2;
+  localparam int MATCH_DEPTH = INTERLOCK_DISTANCE + 1;
   localparam int WRITE_W = 2 * (1 + INDEX_W) + 4 + 8 + 2;
   localparam int REC_W = SOURCES * (2 + INDEX_W + 4 + 6) + SLOTS * 4 + 3 * 7 + WRITE_W;
 
@@ -87,8 +95,6 @@ module alc_issue
   logic [REC_W-1:0] ir_rec;
   logic [REC_W-1:0] sk_rec;
   logic [REC_W-1:0] ir_shifted;
-  logic [REC_W-1:0] ir_new;
-  logic [REC_W-1:0] ir_next;
 
   // input register fields
   logic ir_started;
@@ -111,14 +117,22 @@ module alc_issue
   logic [1:0] ir_scomp;
 
   // allocation register and history of write records
-  logic [DEPTH-1:0][PHASE_W-1:0] w_tag;
-  logic [DEPTH-1:0] w_vwe;
-  logic [DEPTH-1:0][INDEX_W-1:0] w_vreg;
+  // destinations and phase tags are matched a clock ahead of the masks and
+  // values, so they need one entry less
+  logic [MATCH_DEPTH-1:0][PHASE_W-1:0] w_tag;
+  logic [MATCH_DEPTH-1:0] w_vwe;
+  logic [MATCH_DEPTH-1:0][INDEX_W-1:0] w_vreg;
   logic [DEPTH-1:0][3:0] w_vmask;
   logic [DEPTH-1:0][3:0][1:0] w_vvalue;
-  logic [DEPTH-1:0] w_swe;
-  logic [DEPTH-1:0][INDEX_W-1:0] w_sreg;
+  logic [MATCH_DEPTH-1:0] w_swe;
+  logic [MATCH_DEPTH-1:0][INDEX_W-1:0] w_sreg;
   logic [DEPTH-1:0][1:0] w_scomp;
+
+  // forwarding matches of the next allocation register
+  logic [2:1][5:0] vec_hit;
+  logic [2:1][5:0] sca_hit;
+  logic [2:1] dbg_vec_hit;
+  logic [2:1] dbg_sca_hit;
 
   logic [PHASE_W-1:0] phase;
   logic [PHASE_W-1:0] clock_phase;
@@ -136,6 +150,7 @@ module alc_issue
   logic leave;
   logic accept;
   logic ir_free;
+  logic ir_step;
   logic use_even;
   logic use_odd;
 
@@ -229,30 +244,55 @@ module alc_issue
   assign clock_phase = cont ? phase : ((start | ~reg_pending) ? '0 : reg_phase);
   assign reg_grant = reg_pending & ~(reg_reg[0] ? use_odd : use_even) & (clock_phase == reg_phase);
 
+  // forwarding matches against issue clocks t-6 and t-7 of the same phase
+  // in entries 5 and 6, which shift into 6 and 7 with the allocation register
+  always_comb begin
+    for (int f = 1; f <= 2; f++) begin
+      int k;
+      logic same_phase;
+      k = INTERLOCK_DISTANCE + f - 2;
+      same_phase = (w_tag[k] == clock_phase);
+      for (int i = 0; i < SOURCES; i++) begin
+        vec_hit[f][i] = w_vwe[k] && (w_vreg[k] == ir_addr[i]) && same_phase;
+        sca_hit[f][i] = w_swe[k] && (w_sreg[k] == ir_addr[i]) && same_phase;
+      end
+      dbg_vec_hit[f] = w_vwe[k] && (w_vreg[k] == reg_reg) && same_phase;
+      dbg_sca_hit[f] = w_swe[k] && (w_sreg[k] == reg_reg) && same_phase;
+    end
+  end
+
   // input and skid registers
-  // the issue decision arrives late, so it only makes the last choice
-  // between records that are ready before it
+  // The pair on the port is decoded after the issue decision is known, so
+  // it enters the input register through the last choice.
   assign accept = seq_valid & ~seq_stall;
   assign ir_free = ~ir_valid | leave;
   assign ir_take_skid = ir_free & sk_valid;
   assign ir_take_port = ir_free & ~sk_valid & accept;
   assign sk_take_port = accept & ~ir_free;
-  assign ir_new = sk_valid ? sk_rec : (accept ? port_rec : ir_rec);
-  assign ir_next = ir_last[0] ? ir_new : ir_shifted;
+  assign ir_step = ir_valid & cycle_end & ~ir_last[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ir_valid <= 1'b0;
       ir_started <= 1'b0;
-      ir_rec <= '0;
     end else if (!ir_valid) begin
       ir_valid <= sk_valid | accept;
       ir_started <= 1'b0;
-      ir_rec <= ir_new;
     end else if (cycle_end) begin
       ir_valid <= ~ir_last[0] | sk_valid | accept;
       ir_started <= ~ir_last[0];
-      ir_rec <= ir_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ir_rec <= '0;
+    end else if (ir_take_port) begin
+      ir_rec <= port_rec;
+    end else if (ir_take_skid) begin
+      ir_rec <= sk_rec;
+    end else if (ir_step) begin
+      ir_rec <= ir_shifted;
     end
   end
 
@@ -295,6 +335,10 @@ module alc_issue
       a_dbg_comp <= '0;
       a_dbg_slice <= '0;
       a_dbg_pixel <= '0;
+      a_vec_hit <= '0;
+      a_sca_hit <= '0;
+      a_dbg_vec_hit <= '0;
+      a_dbg_sca_hit <= '0;
     end else begin
       a_deliver <= {pair_on & ir_dsca[0], pair_on & ir_dvec[0]};
       for (int i = 0; i < SOURCES; i++) begin
@@ -311,6 +355,10 @@ module alc_issue
       a_dbg_comp <= reg_comp;
       a_dbg_slice <= reg_slice;
       a_dbg_pixel <= reg_pixel;
+      a_vec_hit <= vec_hit;
+      a_sca_hit <= sca_hit;
+      a_dbg_vec_hit <= dbg_vec_hit;
+      a_dbg_sca_hit <= dbg_sca_hit;
     end
   end
 
@@ -334,32 +382,36 @@ module alc_issue
       w_swe[0] <= pair_on & ir_dsca[0] & ir_swe;
       w_sreg[0] <= ir_sreg;
       w_scomp[0] <= ir_scomp;
-      for (int k = 1; k < DEPTH; k++) begin
+      for (int k = 1; k < MATCH_DEPTH; k++) begin
         w_tag[k] <= w_tag[k-1];
         w_vwe[k] <= w_vwe[k-1];
         w_vreg[k] <= w_vreg[k-1];
-        w_vmask[k] <= w_vmask[k-1];
-        w_vvalue[k] <= w_vvalue[k-1];
         w_swe[k] <= w_swe[k-1];
         w_sreg[k] <= w_sreg[k-1];
+      end
+      for (int k = 1; k < DEPTH; k++) begin
+        w_vmask[k] <= w_vmask[k-1];
+        w_vvalue[k] <= w_vvalue[k-1];
         w_scomp[k] <= w_scomp[k-1];
       end
     end
   end
 
-  // records of the allocation register and of issue clocks t-6 and t-7
+  // write record of the allocation register, and masks and values of issue clocks t-6 and t-7
+  assign e_tag = w_tag[0];
+  assign e_vwe = w_vwe[0];
+  assign e_vreg = w_vreg[0];
+  assign e_vmask = w_vmask[0];
+  assign e_vvalue = w_vvalue[0];
+  assign e_swe = w_swe[0];
+  assign e_sreg = w_sreg[0];
+  assign e_scomp = w_scomp[0];
+
   always_comb begin
-    for (int n = 0; n < 3; n++) begin
-      int k;
-      k = (n == 0) ? 0 : INTERLOCK_DISTANCE + n - 1;
-      e_tag[n] = w_tag[k];
-      e_vwe[n] = w_vwe[k];
-      e_vreg[n] = w_vreg[k];
-      e_vmask[n] = w_vmask[k];
-      e_vvalue[n] = w_vvalue[k];
-      e_swe[n] = w_swe[k];
-      e_sreg[n] = w_sreg[k];
-      e_scomp[n] = w_scomp[k];
+    for (int f = 1; f <= 2; f++) begin
+      f_vmask[f] = w_vmask[INTERLOCK_DISTANCE + f - 1];
+      f_vvalue[f] = w_vvalue[INTERLOCK_DISTANCE + f - 1];
+      f_scomp[f] = w_scomp[INTERLOCK_DISTANCE + f - 1];
     end
   end
 

@@ -17,15 +17,22 @@ module alc_output
   input  logic [1:0]                  a_dbg_comp,
   input  logic [1:0]                  a_dbg_slice,
   input  logic [1:0]                  a_dbg_pixel,
+  input  logic [2:1][5:0]             a_vec_hit,
+  input  logic [2:1][5:0]             a_sca_hit,
+  input  logic [2:1]                  a_dbg_vec_hit,
+  input  logic [2:1]                  a_dbg_sca_hit,
 
-  input  logic [2:0][PHASE_W-1:0]     e_tag,
-  input  logic [2:0]                  e_vwe,
-  input  logic [2:0][INDEX_W-1:0]     e_vreg,
-  input  logic [2:0][3:0]             e_vmask,
-  input  logic [2:0][3:0][1:0]        e_vvalue,
-  input  logic [2:0]                  e_swe,
-  input  logic [2:0][INDEX_W-1:0]     e_sreg,
-  input  logic [2:0][1:0]             e_scomp,
+  input  logic [PHASE_W-1:0]          e_tag,
+  input  logic                        e_vwe,
+  input  logic [INDEX_W-1:0]          e_vreg,
+  input  logic [3:0]                  e_vmask,
+  input  logic [3:0][1:0]             e_vvalue,
+  input  logic                        e_swe,
+  input  logic [INDEX_W-1:0]          e_sreg,
+  input  logic [1:0]                  e_scomp,
+  input  logic [2:1][3:0]             f_vmask,
+  input  logic [2:1][3:0][1:0]        f_vvalue,
+  input  logic [2:1][1:0]             f_scomp,
 
   output logic [ICTL_W-1:0]           issue_ctl,
   output logic [WCTL_W-1:0]           write_ctl
@@ -36,10 +43,6 @@ module alc_output
 
   logic [ICTL_W-1:0] ictl;
   logic [WCTL_W-1:0] wctl;
-  logic [2:1][SOURCES-1:0] vmatch;
-  logic [2:1][SOURCES-1:0] smatch;
-  logic [2:1] dbg_vmatch;
-  logic [2:1] dbg_smatch;
 
   // result value of a forwarding record for one component
   function automatic logic [2:0] forward(input logic vmatch_in, input logic smatch_in,
@@ -70,23 +73,11 @@ module alc_output
     end
   endfunction
 
-  // register matches against issue clocks t-6 and t-7 of the same phase
-  always_comb begin
-    for (int f = 1; f <= 2; f++) begin
-      for (int i = 0; i < SOURCES; i++) begin
-        vmatch[f][i] = e_vwe[f] && (e_vreg[f] == a_addr[i]) && (e_tag[f] == e_tag[0]);
-        smatch[f][i] = e_swe[f] && (e_sreg[f] == a_addr[i]) && (e_tag[f] == e_tag[0]);
-      end
-      dbg_vmatch[f] = e_vwe[f] && (e_vreg[f] == a_dbg_reg) && (e_tag[f] == e_tag[0]);
-      dbg_smatch[f] = e_swe[f] && (e_sreg[f] == a_dbg_reg) && (e_tag[f] == e_tag[0]);
-    end
-  end
-
   // issue control
   always_comb begin
     ictl = '0;
     ictl[ICTL_DELIVER +: 2] = a_deliver;
-    ictl[ICTL_PHASE +: PHASE_W] = e_tag[0];
+    ictl[ICTL_PHASE +: PHASE_W] = e_tag;
 
     for (int i = 0; i < SOURCES; i++) begin
       if (a_load[i] && a_rd_reg[i] && !a_addr[i][0]) begin
@@ -105,8 +96,8 @@ module alc_output
       ictl[ICTL_SLOT + j * SLOT_CTL_W + SLOT_LOAD] = a_load[i];
       ictl[ICTL_SLOT + j * SLOT_CTL_W + SLOT_SEL +: SEL_W] =
         select(a_rd_reg[i], a_rd_const[i], a_addr[i][0], a_comp[j],
-               forward(vmatch[1][i], smatch[1][i], e_vmask[1], e_vvalue[1], e_scomp[1], a_comp[j]),
-               forward(vmatch[2][i], smatch[2][i], e_vmask[2], e_vvalue[2], e_scomp[2], a_comp[j]));
+               forward(a_vec_hit[1][i], a_sca_hit[1][i], f_vmask[1], f_vvalue[1], f_scomp[1], a_comp[j]),
+               forward(a_vec_hit[2][i], a_sca_hit[2][i], f_vmask[2], f_vvalue[2], f_scomp[2], a_comp[j]));
       ictl[ICTL_SLOT + j * SLOT_CTL_W + SLOT_NEG] = a_neg[j];
       ictl[ICTL_SLOT + j * SLOT_CTL_W + SLOT_ABS] = a_abs[j];
     end
@@ -125,29 +116,29 @@ module alc_output
       ictl[ICTL_DBG_PIXEL +: 2] = a_dbg_pixel;
       ictl[ICTL_DBG_SEL +: SEL_W] =
         select(1'b1, 1'b0, a_dbg_reg[0], a_dbg_comp,
-               forward(dbg_vmatch[1], dbg_smatch[1], e_vmask[1], e_vvalue[1], e_scomp[1], a_dbg_comp),
-               forward(dbg_vmatch[2], dbg_smatch[2], e_vmask[2], e_vvalue[2], e_scomp[2], a_dbg_comp));
+               forward(a_dbg_vec_hit[1], a_dbg_sca_hit[1], f_vmask[1], f_vvalue[1], f_scomp[1], a_dbg_comp),
+               forward(a_dbg_vec_hit[2], a_dbg_sca_hit[2], f_vmask[2], f_vvalue[2], f_scomp[2], a_dbg_comp));
     end
   end
 
   // write control, macro 2b+h holds bank b and components 2h, 2h+1
   always_comb begin
     wctl = '0;
-    wctl[WCTL_PHASE +: PHASE_W] = e_tag[0];
+    wctl[WCTL_PHASE +: PHASE_W] = e_tag;
     for (int m = 0; m < MACROS; m++) begin
       logic v_hit;
       logic s_hit;
       int base;
       base = WCTL_MACRO + m * MACRO_CTL_W;
-      v_hit = e_vwe[0] && (e_vreg[0][0] == m[1]) && |e_vmask[0][2 * m[0] +: 2];
-      s_hit = e_swe[0] && (e_sreg[0][0] == m[1]) && (e_scomp[0][1] == m[0]);
+      v_hit = e_vwe && (e_vreg[0] == m[1]) && |e_vmask[2 * m[0] +: 2];
+      s_hit = e_swe && (e_sreg[0] == m[1]) && (e_scomp[1] == m[0]);
       wctl[base + MCTL_WE] = v_hit | s_hit;
-      wctl[base + MCTL_ROW +: ROW_W] = s_hit ? e_sreg[0][INDEX_W-1:1] : e_vreg[0][INDEX_W-1:1];
+      wctl[base + MCTL_ROW +: ROW_W] = s_hit ? e_sreg[INDEX_W-1:1] : e_vreg[INDEX_W-1:1];
       for (int k = 0; k < 2; k++) begin
         logic s_comp;
-        s_comp = s_hit && (e_scomp[0][0] == k[0]);
-        wctl[base + MCTL_MASK + k] = (v_hit & e_vmask[0][2 * m[0] + k]) | s_comp;
-        wctl[base + MCTL_DSEL + 2 * k +: 2] = s_comp ? VALUE_S : e_vvalue[0][2 * m[0] + k];
+        s_comp = s_hit && (e_scomp[0] == k[0]);
+        wctl[base + MCTL_MASK + k] = (v_hit & e_vmask[2 * m[0] + k]) | s_comp;
+        wctl[base + MCTL_DSEL + 2 * k +: 2] = s_comp ? VALUE_S : e_vvalue[2 * m[0] + k];
       end
     end
   end

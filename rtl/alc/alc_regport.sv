@@ -54,6 +54,7 @@ module alc_regport
   logic [AGE_W-1:0] age;
   logic [3:0] dbg_count;
   logic [WORD_W-1:0] pairs;
+  logic pair_to_count;
   logic [WORD_W-1:0] pairs_next;
   logic port_const;
   logic port_reg;
@@ -174,20 +175,25 @@ module alc_regport
   end
 
   // base table and pair counter
+  // A pair is counted one clock after its last issue cycle, to keep the issue
+  // decision away from the counter, so a read may see it one clock late. A
+  // write clears the pairs that ended before the write's clock and keeps the
+  // one that ends in it.
   assign pairs_next = pairs + 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       base_table <= '0;
       pairs <= '0;
+      pair_to_count <= 1'b0;
     end else begin
       if (write_base) begin
         base_table[op_addr[3:0]] <= op_base;
       end
-      // the late pair_done only picks between ready sums
+      pair_to_count <= pair_done;
       if (write_pairs) begin
-        pairs <= {31'd0, pair_done};
-      end else if (pair_done) begin
+        pairs <= '0;
+      end else if (pair_to_count) begin
         pairs <= pairs_next;
       end
     end
