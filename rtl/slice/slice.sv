@@ -204,42 +204,115 @@ module slice
   end
 
   // control delay register (edge 7)
-  logic [1:0]         deliver_e7;
-  logic               dbg_en_e7;
-  logic [SLOTS_W-1:0] slot_ctl_e7;
-  logic [5:0]         dbg_index_e7;
-  logic [VEC_W-1:0]   const_e7;
+  // Every lane has its own copy of the slot controls and of the debug select,
+  // so that each lane decodes them in its own column.
+  logic [1:0]                    deliver_e7;
+  logic [LANES-1:0][SLOTS_W-1:0] slot_ctl_e7;
+  logic [LANES-1:0]              dbg_en_e7;
+  logic [LANES-1:0][3:0]         dbg_index_e7;
+  logic [VEC_W-1:0]              const_e7;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       deliver_e7 <= '0;
-      dbg_en_e7 <= 1'b0;
+      dbg_en_e7 <= '0;
     end else begin
       deliver_e7 <= deliver_e6;
-      dbg_en_e7 <= dbg_en_e6 & dbg_hit & dbg_group_valid;
+      for (int l = 0; l < LANES; l++) begin
+        dbg_en_e7[l] <= dbg_en_e6 & dbg_hit & dbg_group_valid & (dbg_lane == 2'(l));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    slot_ctl_e7 <= slot_ctl_e6;
-    dbg_index_e7 <= {dbg_lane, dbg_group, dbg_sel_e6[1:0]};
+    for (int l = 0; l < LANES; l++) begin
+      slot_ctl_e7[l] <= slot_ctl_e6;
+      dbg_index_e7[l] <= {dbg_group, dbg_sel_e6[1:0]};
+    end
     const_e7 <= const_e6;
   end
 
   // crossbar and operand output register (edge 8)
+  // Pixels l, l + LANES and so on travel on lane l, one in each phase, and
+  // each keeps its own operand registers. A register loads in the clock of
+  // its pixel's phase, and the lane shows the pixel of the registered phase.
   for (genvar l = 0; l < LANES; l++) begin : g_lane
+    localparam int LANE_PIXELS = (PIXELS - l + LANES - 1) / LANES;
+
+    logic [LANE_PIXELS-1:0] pixel_load;
+
+    if (PHASES == 1) begin : g_one_phase
+      assign pixel_load = 1'b1;
+    end else begin : g_phases
+      // phase of the crossbar clock, own copy per lane
+      logic [PHASE_W-1:0] phase_e7;
+
+      always_ff @(posedge clk) begin
+        phase_e7 <= phase_e6;
+      end
+
+      for (genvar q = 0; q < LANE_PIXELS; q++) begin : g_load
+        assign pixel_load[q] = (phase_e7 == PHASE_W'(q));
+      end
+    end
+
     for (genvar j = 0; j < SLOTS; j++) begin : g_slot
+      localparam int BASE = SLOT_CTL_W * j;
+
+      logic [WORD_W-1:0]                  value;
+      logic [LANE_PIXELS-1:0][WORD_W-1:0] pixel_word;
+
       slice_slot u_slot (
-        .clk      (clk),
-        .scan_en  (scan_en),
-        .control  (slot_ctl_e7[SLOT_CTL_W*j +: SLOT_CTL_W]),
+        .select   (slot_ctl_e7[l][BASE + SLOT_SEL +: SEL_W]),
+        .negate   (slot_ctl_e7[l][BASE + SLOT_NEG]),
+        .absolute (slot_ctl_e7[l][BASE + SLOT_ABS]),
         .even     (even_e7[VEC_W*l +: VEC_W]),
         .odd      (odd_e7[VEC_W*l +: VEC_W]),
         .constant (const_e7),
         .forward1 (forward1[LANE_RES_W*l +: LANE_RES_W]),
         .forward2 (forward2[LANE_RES_W*l +: LANE_RES_W]),
-        .operand  (opnd_data[LANE_OPND_W*l + WORD_W*j +: WORD_W])
+        .value    (value)
       );
+
+      // operand register of each pixel, loads only with its load bit
+      for (genvar q = 0; q < LANE_PIXELS; q++) begin : g_phase
+        logic              gated_clk;
+        logic [WORD_W-1:0] operand;
+
+        clock_gate u_gate (
+          .clk         (clk),
+          .enable      (slot_ctl_e7[l][BASE + SLOT_LOAD] & pixel_load[q]),
+          .test_enable (scan_en),
+          .gated_clk   (gated_clk)
+        );
+
+        always_ff @(posedge gated_clk) begin
+          operand <= value;
+        end
+
+        assign pixel_word[q] = operand;
+      end
+
+      if (LANE_PIXELS == 1) begin : g_one_pixel
+        assign opnd_data[LANE_OPND_W*l + WORD_W*j +: WORD_W] = pixel_word[0];
+      end else begin : g_pixels
+        // pixel shown in the output clock, a copy for each slot
+        logic [LANE_PIXELS-1:0] shown_e8;
+        logic [WORD_W-1:0]      shown;
+
+        always_ff @(posedge clk) begin
+          shown_e8 <= pixel_load;
+        end
+
+        always_comb begin
+          shown = '0;
+          for (int q = 0; q < LANE_PIXELS; q++) begin
+            shown = shown | (pixel_word[q] & {WORD_W{shown_e8[q]}});
+          end
+        end
+
+        assign opnd_data[LANE_OPND_W*l + WORD_W*j +: WORD_W] = shown;
+      end
     end
   end
 
