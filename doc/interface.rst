@@ -588,7 +588,9 @@ extra cycles. ``opnd_data_s<k>`` and ``res_data_s<k>`` carry ``LANES`` lanes;
 in phase *q* of an issue cycle they carry pixels ``q*LANES`` and up. The
 interlock and forwarding distances of 6 and 7 count clock cycles, so they are
 met by fewer issue cycles. Storage still belongs to pixels: every slice keeps
-its 16 memories and one operand register per pixel and slot.
+its 16 memories and one operand register per pixel and slot, and
+``opnd_data`` is then selected from those registers by a registered phase, so
+it is not driven by a register alone.
 
 A pair's issue cycle lasts ``PHASES`` clocks. Idle and forced cycles last one
 clock, and a pair may start in any clock that does not continue an issue
