@@ -47,9 +47,14 @@ step early-slice make pnr-slice-early
 step early-alc make pnr-alc-early
 step early-kelowna make pnr-kelowna-early
 
-# floorplan and scan targets, and the check's own bad inputs
+# floorplan and scan targets, and the checks' own bad inputs
 step floorplan-check make pnr-check pnr-kelowna-check
 step floorplan-check-faults make test-floorplan
+step scan-shift make scan
+step scan-shift-faults make scan-faults
+step xcheck make xcheck
+step xcheck-faults make xcheck-faults
+step targets-check-faults make test-targets
 
 echo
 for name in "${failures[@]}"; do

@@ -1,0 +1,96 @@
+ifeq ($(origin SIM_RUN),undefined)
+include tools/tools.mk
+endif
+include tools/sim.mk
+
+BUILD ?= build
+PYTHON ?= python3
+OPENROAD ?= openroad
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PNR_DIR ?= $(BUILD)/pnr
+
+# scan shift simulation of each level, on the placed database or a later one
+SCAN_DIR := $(BUILD)/scan
+SCAN_STAGE ?= placed
+SCAN_THREADS ?= 2
+SCAN_LEVELS := slice alc kelowna
+
+scan_lefs_slice := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+scan_lefs_alc := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+scan_lefs_kelowna :=
+scan_views_kelowna := $(PNR_DIR)/slice/abstract/slice.lef $(PNR_DIR)/alc/abstract/alc.lef
+scan_models_slice := models/fakeregfile_128x64.v
+scan_models_alc := models/fakeram_256x128.v
+scan_models_kelowna :=
+scan_partitions_kelowna := u_slice0=0-3 u_slice1=4-7 u_slice2=8-11 u_slice3=12-15 u_alc=16-17
+SCAN_SOURCES := scripts/scan_shift.py scripts/scan_shift.tcl tests/scan/scan_tb.sv
+
+# level, further options
+scan_shift = $(PYTHON) scripts/scan_shift.py --level $(1) --platform $(PLATFORM_DIR) \
+  $(addprefix --macro-lef ,$(scan_lefs_$(1)) $(scan_views_$(1))) $(addprefix --model ,$(scan_models_$(1))) \
+  $(addprefix --partition ,$(scan_partitions_$(1))) \
+  --openroad $(OPENROAD) --threads $(SCAN_THREADS) $(2)
+
+# The partitions' abstracts are read but not remade here, since the top's
+# placement already depends on them.
+define scan_level
+$(SCAN_DIR)/$(1)/$(SCAN_STAGE)/netlist.v: scripts/scan_shift.py scripts/scan_shift.tcl $(PNR_DIR)/$(1)/$(SCAN_STAGE).def $(scan_lefs_$(1))
+	@mkdir -p $$(@D)
+	$$(call scan_shift,$(1),--def $(PNR_DIR)/$(1)/$(SCAN_STAGE).def --out $$(@D) --write-netlist)
+
+$(SCAN_DIR)/$(1)/$(SCAN_STAGE)/scan.ok: $(SCAN_SOURCES) $(SCAN_DIR)/$(1)/$(SCAN_STAGE)/netlist.v $(scan_models_$(1))
+	@rm -f $$@
+	$$(call scan_shift,$(1),--netlist $$(@D)/netlist.v --out $$(@D))
+	@touch $$@
+
+.PHONY: scan-$(1)
+scan-$(1): $(SCAN_DIR)/$(1)/$(SCAN_STAGE)/scan.ok
+endef
+
+$(foreach level,$(SCAN_LEVELS),$(eval $(call scan_level,$(level))))
+
+.PHONY: scan scan-faults
+scan: $(foreach level,$(SCAN_LEVELS),scan-$(level))
+
+# broken copies of the allocator's netlist, each of which must fail
+scan-faults: $(SCAN_DIR)/alc/$(SCAN_STAGE)/netlist.v $(SCAN_SOURCES) tests/scan/faults.py
+	$(PYTHON) tests/scan/faults.py --netlist $(SCAN_DIR)/alc/$(SCAN_STAGE)/netlist.v --out $(SCAN_DIR)/faults \
+	  -- $(call scan_shift,alc)
+
+# four-state run of the RTL from X through both resets
+XCHECK_DIR := $(BUILD)/xcheck
+XCHECK_PACKAGE := rtl/common/kelowna_pkg.sv
+XCHECK_RTL := $(filter-out $(XCHECK_PACKAGE),$(sort $(wildcard rtl/common/*.sv rtl/alc/*.sv rtl/slice/*.sv rtl/top/*.sv)))
+XCHECK_MODELS := $(sort $(wildcard models/*.v))
+XCHECK_TB := tests/xcheck/xcheck_tb.sv
+
+$(XCHECK_DIR)/xcheck.ok: $(XCHECK_PACKAGE) $(XCHECK_RTL) $(XCHECK_MODELS) $(XCHECK_TB) tools/sim.mk
+	@mkdir -p $(@D)
+	@rm -f $@
+	@printf '%s\n' $(XCHECK_PACKAGE) $(XCHECK_RTL) $(XCHECK_MODELS) $(XCHECK_TB) > $(@D)/files.f
+	@$(call sim_four_state,xcheck_tb,$(@D)/files.f,$(@D)/sim.log) || { cat $(@D)/sim.log; exit 1; }
+	@cat $(@D)/sim.log
+	@grep -q '^XCHECK PASS' $(@D)/sim.log
+	@touch $@
+
+# The same run on a copy of the RTL whose pair input register has lost its
+# reset, so seq_stall stays unknown. The target passes only if the run fails.
+XCHECK_FAULT_DIR := $(XCHECK_DIR)/faults
+XCHECK_FAULT_FILE := rtl/alc/alc_issue.sv
+
+$(XCHECK_FAULT_DIR)/caught.ok: $(XCHECK_PACKAGE) $(XCHECK_RTL) $(XCHECK_MODELS) $(XCHECK_TB) tools/sim.mk tests/xcheck/remove_reset.sed
+	@mkdir -p $(@D)/rtl
+	@rm -f $@
+	sed -f tests/xcheck/remove_reset.sed $(XCHECK_FAULT_FILE) > $(@D)/rtl/$(notdir $(XCHECK_FAULT_FILE))
+	@! cmp -s $(XCHECK_FAULT_FILE) $(@D)/rtl/$(notdir $(XCHECK_FAULT_FILE)) || { echo "the reset patch did not apply"; exit 1; }
+	@printf '%s\n' $(XCHECK_PACKAGE) $(filter-out $(XCHECK_FAULT_FILE),$(XCHECK_RTL)) $(@D)/rtl/$(notdir $(XCHECK_FAULT_FILE)) \
+	  $(XCHECK_MODELS) $(XCHECK_TB) > $(@D)/files.f
+	@if $(call sim_four_state,xcheck_tb,$(@D)/files.f,$(@D)/sim.log); then \
+	  cat $(@D)/sim.log; echo "xcheck-faults: the run without the reset passed"; exit 1; fi
+	@grep -m 3 'unknown control output' $(@D)/sim.log || { cat $(@D)/sim.log; echo "xcheck-faults: failed for another reason"; exit 1; }
+	@echo "xcheck-faults: caught"
+	@touch $@
+
+.PHONY: xcheck xcheck-faults
+xcheck: $(XCHECK_DIR)/xcheck.ok
+xcheck-faults: $(XCHECK_FAULT_DIR)/caught.ok
