@@ -55,7 +55,15 @@ each read either one value, the set of values that the word takes in that
 window (old or new, never a mix), or a range (``PAIRS`` under traffic). The
 generator places port-needing accesses only where a free port appears within
 every eight cycles of the window, except in the marked windows of the forced
-cycle tests, where the port is used in every cycle.
+cycle tests, where the port is used in every cycle. A write is checked for the
+old word that it returns in the same way, with zero for ``CONST``, ``REG`` and
+unmapped words.
+
+A ``CONST`` read that the generator marks as ordered is judged against the
+loads instead of a window. It must return the newest load of its constant that
+entered the buffer at or before any edge at which the core can start it (see
+Readings of the specification). The generator places such a read behind a load
+that older pairs hold back, so that all these edges give the same value.
 
 After a core reset the model marks as unknown every register component that a
 pair in flight could have written and every constant that a load in flight
@@ -148,8 +156,9 @@ places only:
      - every delivery
    * - result-to-operand latency of at most 3 edges, assertion
      - every forwarded component, both forwarding registers
-   * - read data: exact, one of the window's values, or within range
-     - every register-port read
+   * - read data, and the old word that a write returns: exact, one of the
+       window's values, or within range
+     - every register-port access
    * - ``reg_ack`` within 12 ``clk_reg`` cycles of ``reg_req`` (42 with a core
        reset inside the access), falling within 8 cycles after ``reg_req``
        falls, never high without a request, ``reg_rdata`` stable while it is
@@ -161,6 +170,9 @@ places only:
      - every core reset
    * - ``reg_ack`` low from 6 ``clk_reg`` cycles into a register-port reset
      - every register-port reset
+   * - every output changes only at a rising edge of its clock (``clk_reg``
+       for ``reg_ack`` and ``reg_rdata``, ``clk`` for the others)
+     - every change after the first rising edge
    * - all pairs accepted, all loads transferred, all accesses done
      - end of run
 
@@ -202,31 +214,34 @@ Runs
        forced cycles in between; forwarding at distances 6, 7 and 8; 700
        dependent random pairs on eight registers
    * - ``+test=loads``
-     - 3,075
+     - 3,621
      - reloads with different data, loads accepted one edge before, at and
        after pairs that read them, late reads in splits, one and two loads
        under constant reads in every cycle, register-port ``CONST`` reads
-       under constant reads in every cycle, random pairs and loads on four
+       under constant reads in every cycle, ordered ``CONST`` reads behind a
+       load that two older pairs hold back, random pairs and loads on four
        constants
    * - ``+test=regport``
-     - 8,944
+     - 9,548
      - every address space at rest, writes to read-only and unmapped words,
        ``PAIRS`` and its clear, ``BASE`` of six groups, a base change under
-       pairs in flight, ``REG`` reads on the write edge of their row, a ``REG`` read
+       pairs in flight, ``REG`` reads on the write edge of their row, ``REG``
+       reads of a component written in every other cycle, a ``REG`` read
        under reads of both banks in every cycle, ``STATUS`` and ``PAIRS``
        under split pairs
    * - ``+test=resets``
-     - 5,749
+     - 6,877
      - core resets in mid-traffic with a pair and a load offered inside the
        reset, register-port resets with an access cut off and the next access
-       at once, core resets at 13 delays inside a register read
+       at once, register-port resets at 8 delays inside a ``REG`` read, core
+       resets at 13 delays inside a register read
    * - ``+test=random +seed=1`` to ``3``
      - about 7,000 each
      - 1,800 random pairs in four groups with their own bases, random loads,
        gaps and register-port reads
 
-All ten runs take about 11 s together in the testbench's own build and
-26 s in the sign-off build.
+All ten runs take about 13 s together in the testbench's own build and 31 to
+37 s in the sign-off build, depending on the load of the machine.
 
 Further seeds of the random case, and a denser ``stress`` case with core
 resets at random points, are written by ``model/gen_cases.py --seeds 4-40
@@ -331,6 +346,51 @@ Test plan
      - pair and load offered inside the core reset are taken in the first
        cycle with ``seq_stall`` low; a register read is raised at the first
        ``clk_reg`` edge after ``rst_reg_n`` rises
+   * - register-port reset after the core has taken a ``REG`` read and before
+       it is done
+     - ``resets``
+     - the read is dropped and the next access is served and acknowledged
+       within its bound
+   * - ``CONST`` read that enters behind a load which an older pair holds
+       back
+     - ``loads``
+     - the read waits for the load and returns its value
+   * - ``REG`` read from each forwarding register
+     - ``regport``
+     - one of the component's values over the access
+
+Coverage and mutants
+--------------------
+
+The sign-off command measures line and branch coverage over the ten runs and
+plays the mutants of its draw against them. The ten runs cover every line and
+branch that a legal input can reach. Three places are excluded in
+``signoff/kelowna.toml``, each with its reason: the phase counter of the
+allocator, which stays at zero at ``LANES`` = 4, the default of the slice's
+debug source decode, since a debug read always names a bank or a forwarding
+register, and the wait of the register-port side in ``DRAIN`` for the core's
+acknowledge to fall, which has always fallen by then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - result
+     - bar
+   * - lines
+     - 100% (609 of 609)
+     - 90%
+   * - branches
+     - 100% (176 of 176)
+     - 90%
+   * - mutants over all modules
+     - 30 of 30 caught
+     - 26 of 30
+   * - mutants in control logic
+     - 20 of 20 caught
+     - 14 of 20
+
+No mutant of the draw survives.
 
 Fewer lanes
 -----------
@@ -363,3 +423,323 @@ readings.
   release of ``rst_n`` to ``seq_stall`` low), since the specification counts
   stations but not the edge of the asynchronous assertion.
 * At ``LANES`` = 2 each phase of a delivery raises ``opnd_valid``.
+* A register-port request reaches the core 9 to 21 cycles after the model
+  cycle from which the testbench may raise it. The testbench raises it at the
+  next ``clk_reg`` falling edge, and the specification's acknowledge of about
+  four ``clk_reg`` cycles leaves about two of them for the way in. Only the
+  ordered ``CONST`` reads depend on this range.
+
+Target checks
+-------------
+
+Some targets of the plan are not judged by sign-off. They are checked by
+``scripts/check_floorplan.py`` for the placed top and by
+``scripts/check_targets.py`` and ``scripts/flat_timing.tcl`` for the rest,
+from the make targets in ``scripts/checks_targets.mk``, which write under
+``build/checks``. A check whose input is missing fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 34 22
+
+   * - check
+     - target
+     - reads
+     - limit
+   * - top floorplan and scan
+     - ``pnr-kelowna-check``
+     - placed DEF of the top, the partitions' LEF abstracts, the kit's LEF
+       files, the top's flow settings and limits
+     - the rules below
+   * - SLVT share
+     - ``targets-slvt``
+     - final DEF of each level, else its placed DEF
+     - 32% of the standard cells at every level
+   * - routed utilization
+     - ``targets-utilization``
+     - final DEF of each partition, else its placed DEF
+     - 56% in the slice, 62% in the allocator
+   * - latency
+     - ``targets-latency``
+     - testbench logs of the top's whole sign-off run, else of the sign-off
+       bench run
+     - 10 edges from pair input to operand output, 3 edges from a result to
+       an operand
+   * - static drop
+     - ``targets-ir``
+     - ``ir_drop_pct`` in the report of the top's and of each partition's
+       whole sign-off run
+     - 3% for the top and a partition together
+   * - flat timing
+     - ``flat-timing``
+     - final netlist and extracted parasitics of every level's whole sign-off
+       run
+     - no negative slack, partition clock pins within 15 ps of each other,
+       port registers of every slice site within 30 ps of their mean
+
+``make -k targets`` runs the four checks of ``check_targets.py``.
+``test-floorplan`` and ``test-targets`` run the checks on small bad inputs in
+``tests/floorplan`` and ``tests/targets`` and expect every stated failure.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The notch is the placement blockage at the die's upper right corner. The
+check fails on any of these:
+
+* a routing obstruction missing over the notch on one of M1 to M9, or an
+  instance, row, pin, wire or via inside it (metal may reach 0.05 um above
+  its lower edge, where the strip's top rail is centred)
+* a slice at site 1 or 3 that is not mirrored (MY), any other partition that
+  is, slices out of order or out of one row, or overlapping partitions
+* a die, partition width or partition origin off the 1.728 um grid, or a
+  height or origin off a row pair
+* a channel between neighbouring slices wider than 12 um, or more than 12 um
+  between the slices' upper edge and the notch
+* ``seq_*`` off the notch's vertical edge, ``opnd_*_s<k>`` and
+  ``res_*_s<k>`` off the bottom edge or outside slice *k*'s width,
+  ``cload_*``, ``reg_*``, the clocks, the resets and ``scan_*`` off the left
+  edge, or a port with no planned edge
+* a flow setting of routing layers that differs from the limits, a port or
+  signal wire above M7, or supply wires above M9
+* top chains other than 18 and 19 on ``clk`` and 20 on ``clk_reg``, a chain
+  with a flip-flop of the other clock, a chain that forks, loops, does not
+  reach its output, is unbalanced or ends on the acknowledge synchronizer's
+  first stage, a scan flip-flop on no chain, a scan flip-flop or clock gate
+  without ``scan_en``, a flip-flop without scan, or a scanned flip-flop of
+  ``u_core_reset`` or ``u_reg_reset``
+* ``scan_in[4k+j]`` not reaching ``u_slice<k>/scan_in[j]`` alone and
+  without inversion, and ``u_slice<k>/scan_out[j]`` not reaching
+  ``scan_out[4k+j]`` (bits 16 and 17 with ``u_alc``)
+
+A partition's scan path may pass buffers, inverters and pipeline flip-flops,
+which must be clocked by ``clk`` and are counted in the check's output.
+
+Counts and figures
+~~~~~~~~~~~~~~~~~~
+
+The SLVT share counts the kit's standard cells of each level in its own DEF,
+without taps, fillers and decaps, and takes as SLVT every cell whose master
+ends in ``_SL``. Memories and partitions are not counted. The share over all
+levels, with four slices, is printed beside them.
+
+Utilization is the area of cells, taps and macros over the core, which is the
+die in both partitions. Fillers and decaps are left out. A partition that is
+not routed yet is judged on its placed DEF, and the output says so. Both
+checks note a placed DEF that is newer than the final one, since the final
+DEF may then be from an earlier layout.
+
+The forwarding latency is the longest one that any passing run prints
+(``forwarding: longest result-to-operand latency N edges``), and at least one
+result must have been forwarded. The testbench prints no figure for the
+latency from pair input to operand output. Its logs count the deliveries whose
+latency was compared with the model, and the reference pairs among them, but
+not the latency, so the check fails until every run prints
+``latency: longest acceptance-to-operand latency N edges`` for the pairs that
+issue on entry.
+
+Sign-off gives one ``ir_drop_pct`` figure for each run, and the check adds
+the top's figure to each partition's.
+
+Flat timing
+~~~~~~~~~~~
+
+``scripts/flat_timing.tcl`` times the top with all five partition instances
+from their netlists, each with its own parasitics read at its instance, in one
+session for each mode and corner: ``func`` and ``shift`` at SS for setup and
+hold, and at FF for hold. The constraints are the top's, read once the
+parasitics are in, with propagated clocks and the memories' 10% derates of the
+partitions' own constraints. In the flat netlist the allocator's register-port
+inputs are no endpoints, so the bound on that crossing is set again through
+them. The mean clock arrival that the port delays count from takes in the
+partitions' registers too.
+
+A partition clock pin is a hierarchical pin in the flat netlist, so its
+arrival is taken at the cells that its net reaches inside the partition. The
+port registers of a slice site are its flip-flops in the fan-out of its input
+pins and in the fan-in of its output pins, without the clock, reset and scan
+pins, which reach nearly every register. Arrivals are midway between early
+and late, and both clock targets are judged in the ``func`` mode. Each session
+writes ``summary.txt`` and the worst setup and hold paths under
+``build/checks/flat_timing``.
+
+``flat-timing-trial`` runs the script on the netlists of the early sign-off
+runs of the placed levels, without parasitics and before any clock tree. It
+shows only that the script runs, and every line it prints is marked as a
+trial.
+
+Own checks
+----------
+
+Two checks of the project's own stand beside the testbench: a scan shift
+simulation of each placed level and a four-state simulation of the RTL
+through reset. Their targets are in ``scripts/checks.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - run
+     - output
+   * - ``scan-slice``, ``scan-alc``, ``scan-kelowna``
+     - scan shift simulation of one level
+     - ``build/scan/LEVEL/STAGE``
+   * - ``scan-faults``
+     - the scan check on broken copies of the allocator's netlist
+     - ``build/scan/faults``
+   * - ``xcheck``
+     - four-state run of ``kelowna`` through both resets
+     - ``build/xcheck``
+   * - ``xcheck-faults``
+     - the same run on a copy of the RTL with one reset removed
+     - ``build/xcheck/faults``
+
+Scan shift simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/scan_shift.py`` writes a gate-level netlist of the level from the
+DEF of a layout stage, the placed one by default (``SCAN_STAGE=placed``, and
+``SCAN_STAGE=final`` for the routed database), and traces every
+chain from ``scan_in[i]`` through buffers and inverters to ``scan_out[i]``.
+The chain order is the one found in the netlist. The trace fails on a chain
+that breaks, forks, loops, ends on another output, mixes clocks or inverts
+its input, on a scan flip-flop that is on no chain, on a net with two drivers,
+and on an inner net that bears the name of a port, which the netlist writer
+would short to that port. A plain flip-flop counts as a stage only where no
+scan stage follows, as on the top's pipeline flip-flops of the slice chains.
+
+The netlist is then simulated in Verilator with the kit's cell models, copied
+for the three thresholds, and the memory models in ``models/``. The testbench
+``tests/scan/scan_tb.sv`` holds ``scan_en`` high and shifts a pseudo-random
+pattern of the chain's length plus 100 bits through all chains at once, with
+every clock port on the same 10 ns waveform. Each output must show the
+pattern delayed by exactly the traced number of flip-flops, with the traced
+inversion, at every bit once the chain has filled. On a mismatch the script
+reports the delay and inversion that the output shows instead, where one
+fits.
+
+The kit's flip-flop tables change their outputs at once. In a zero-delay run a
+flip-flop behind a clock gate, whose edge comes a delta later, then took the
+new value of the flip-flop ahead of it, and two slice chains came out 10 and 2
+stages short. The copy of the models therefore updates flip-flop outputs in the
+non-blocking region, which is what the clock tree and hold repair ensure in
+the layout.
+
+At the top the partitions are hard macros. Their chains are simulated at
+their own level, and at the top a stub passes each partition's ``scan_in`` to
+its ``scan_out``. The check requires that top chain 4k + j passes
+``scan_in[j]`` of ``u_slice<k>`` and that chains 16 and 17 pass those of
+``u_alc``, with even inversion and nothing but buffers, inverters and the
+top's pipeline flip-flops between port and pin. The top's own chains 18 to
+20 are simulated on the top netlist.
+
+The check leaves out timing (the run has no delays and no SDF), the capture
+cycle and test coverage.
+
+X check after reset
+~~~~~~~~~~~~~~~~~~~
+
+``tests/xcheck/xcheck_tb.sv`` simulates the RTL of ``kelowna`` with the
+memory and clock-gate models in the four-state simulator, where every
+register and memory starts at X. The inputs are idle: ``seq_valid``,
+``cload_valid``, ``reg_req`` and ``scan_en`` are low, and the data inputs
+that an idle port ignores (``seq_pair``, ``cload_addr``, ``cload_data``,
+``res_data_s*``, ``reg_we``, ``reg_addr``, ``reg_wdata``) are X. Both clocks
+run (833 ps and 5 ns), and both resets are low from 1 ns for 20 ns.
+
+``seq_stall``, ``cload_ready`` and ``opnd_valid_s0`` to ``opnd_valid_s3``
+are sampled at every falling edge of ``clk`` from the sixth cycle after the
+assertion, and ``reg_ack`` at every falling edge of ``clk_reg`` from the
+second, through the reset and 1,000 cycles after it. None may be X or Z, and
+``seq_stall`` must fall and ``cload_ready`` rise within 10 cycles of the
+release. ``scan_out`` is not checked. The data outputs ``opnd_data_s*`` and
+``reg_rdata`` are not reset and stay X throughout an idle run, which is
+allowed, since ``opnd_valid`` and ``reg_ack`` qualify them.
+
+The check leaves out traffic, a reset in mid-traffic, the netlists, and X
+that only a read of an unwritten memory word would bring.
+
+Results
+~~~~~~~
+
+The runs of 2026-12-22 were made in the working tree at commit ``0108a99``,
+on the layouts written that day, with two threads.
+
+.. list-table:: Scan shift simulation
+   :header-rows: 1
+
+   * - level
+     - stage
+     - chains
+     - flip-flops per chain
+     - result
+     - time
+   * - ``slice``
+     - placed
+     - 4
+     - 1,301 each
+     - pass
+     - 507 s
+   * - ``slice``
+     - final
+     - 4
+     - 1,301 each, with 273 to 353 buffers on the paths
+     - pass
+     - 522 s
+   * - ``alc``
+     - placed
+     - 2
+     - 840 each
+     - pass
+     - 55 s
+   * - ``alc``
+     - final
+     - 2
+     - 840 each, with 32 and 44 buffers on the paths
+     - pass
+     - 48 s
+   * - ``kelowna``
+     - placed
+     - 21
+     - 0 to 15: 4 pipeline flip-flops and their slice's chain, so 1,305
+       at the ports; 16 and 17: the allocator's chains, wired straight; 18
+       and 19: 1,135 each; 20: 89 of ``clk_reg``
+     - pass
+     - 71 s
+
+Every scan flip-flop of each level is on a chain, every chain passes its
+input unchanged, and every compared bit matched. Most of the slice's time is
+the build of its simulation. Earlier runs of the same day, on layouts
+written before the scan stitching removed the tie cells and buffers that had
+held the scan outputs low, failed every level on the name check::
+
+    FAULT netlist: inner net scan_out[0] is not the net of port scan_out[0]
+
+.. list-table:: Bad inputs
+   :header-rows: 1
+
+   * - target
+     - bad input
+     - result
+   * - ``scan-faults``
+     - two neighbours in the middle of the allocator's chain 0 exchange
+       their scan inputs
+     - caught by the trace: ``1 of 1680 scan flops are on no chain``,
+       ``chain 0 inverts its input``
+   * - ``scan-faults``
+     - the first of them has its scan enable tied low
+     - caught by the shift: ``chain 0: 456 of 940 bits differ, no delay
+       fits``
+   * - ``xcheck-faults``
+     - the reset of ``ir_valid`` in ``alc_issue`` is removed
+     - caught: ``seq_stall`` is X from core cycle 29, the cycle in which
+       it falls in the good run
+
+The unchanged allocator netlist passes in the same ``scan-faults`` run.
+
+The X check passed in under a second. All control outputs were X at the
+assertion of the resets and known from the sixth cycle on. ``rst_n`` was
+sampled high from core cycle 25, ``seq_stall`` low and ``cload_ready`` high
+from cycle 29, and 1,029 core cycles and 171 ``clk_reg`` cycles were
+checked. After the run every bit of ``opnd_data_s0`` to ``opnd_data_s3``
+and of ``reg_rdata`` was still X.

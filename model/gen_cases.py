@@ -6,7 +6,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from kelowna_model import ACK_WINDOW, Model, encode_pair, encode_ssrc, encode_vsrc  # noqa: E402
+from kelowna_model import ACK_WINDOW, ENTER_FIRST, Model, encode_pair, encode_ssrc, encode_vsrc  # noqa: E402
 
 REG_GAP = ACK_WINDOW + 24
 
@@ -521,6 +521,26 @@ def case_loads(out, command):
         b.access(0, const_addr(c, rng.randrange(4)), start=start + 20, flex=True)
         b.drain()
 
+    # a CONST read that enters behind a load which two older pairs hold back
+    for comp in range(4):
+        c = 16 + comp
+        cs = rng.sample([k for k in consts if k != c], 8)
+        b.pair(0, vmask=0x7, vdst=2, sdst=2, vsrc=[b.reg_vsrc(0, 4)], ssrc=[b.reg_ssrc(0, 5)])
+        first = b.pair(0, vmask=0x7, vdst=3, sdst=3, vsrc=[b.const_vsrc(k) for k in cs[:3]],
+                       ssrc=[b.const_ssrc(cs[3]), b.const_ssrc(c), b.reg_ssrc(0, 2)])
+        second = b.pair(0, vmask=0x7, vdst=6, sdst=6, vsrc=[b.const_vsrc(k) for k in cs[4:7]],
+                        ssrc=[b.const_ssrc(cs[7]), b.const_ssrc(c), b.reg_ssrc(0, 3)])
+        while first.accepted is None:
+            b.m.step()
+        # offered with the second pair, so that it is transferred at the edge that accepts it
+        load = b.m.add_load(c, rng.getrandbits(128))
+        b.m.step()
+        b.m.step()
+        assert load.transferred == second.accepted and load.entered is not None
+        b.access(0, const_addr(c, comp), start=load.entered - ENTER_FIRST + 1, ordered=True)
+        b.drain(4)
+        b.idle(REG_GAP)
+
     # back-to-back loads without constant reads, then under them
     b.load_consts(rng.sample(consts, 12))
     b.drain(4)
@@ -626,6 +646,15 @@ def case_regport(out, command):
         b.readback(target)
         b.drain()
 
+    # REG reads of x written in every other cycle, so that some come from the second forwarding register
+    for lane in (3, 6, 9, 12):
+        start = b.cycle
+        for i in range(REG_GAP + 30):
+            b.pair(0, vmask=0x1, vdst=target + 2 * (i % 2), sdst=target, sca=False,
+                   vsrc=[b.reg_vsrc(0, 1 + 2 * (i % 5)), b.const_vsrc(i % 8)])
+        b.access(0, reg_addr(lane // 4, lane % 4, target, 0), start=start + 12 + lane % 2)
+        b.drain()
+
     # a pair write of x at r = b - 1 against a REG read of every component
     for comp in range(4):
         start = b.cycle
@@ -713,6 +742,15 @@ def case_resets(out, command):
         b.access(0, reg_addr(1, 1, 5, 2), start=release + REG_GAP, optional=True)
         b.drain()
         b.idle(REG_GAP * 2)
+    b.drain()
+
+    # register-port reset at points of a REG read that the core has taken and not answered yet
+    for delay in range(10, 26, 2):
+        start = b.cycle
+        b.access(0, reg_addr(delay % 4, (delay // 4) % 4, rng.choice(regs), delay % 3), start=start, abort=True)
+        release = b.m.reg_reset(18, start + delay)
+        b.access(0, 0x0100, start=release)
+        b.idle(delay + 18 + REG_GAP)
     b.drain()
 
     # core reset while the acknowledge of a register read is on its way

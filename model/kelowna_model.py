@@ -31,6 +31,9 @@ PARAMS_VALUE = PKG['LANES'] | (ALU_LATENCY << 8) | (PKG['SLICES'] << 16)
 # register-port bounds, clk_reg cycles; windows in clk cycles assume 0.833 ns against 5 ns
 ACK_BOUND = 12
 ACK_WINDOW = 80
+# cycles from an access's start to the edge at which the core takes it, for ordered CONST reads
+ENTER_FIRST = 9
+ENTER_LAST = 21
 
 UNKNOWN = None
 
@@ -330,14 +333,17 @@ class Model:
         self.loads.append(load)
         return load
 
-    def add_access(self, write, addr, data=0, start=None, flex=False, abort=False, span=0, optional=False):
+    def add_access(self, write, addr, data=0, start=None, flex=False, abort=False, span=0, optional=False,
+                   ordered=False):
         access = Access(len(self.accesses), self.cycle if start is None else start, write,
                         addr, data, flex, abort, span)
         access.optional = optional
+        access.ordered = ordered
         if 0x0100 <= addr < 0x0110:
             access.base_value = self.base[addr - 0x100]
             if write:
                 self.base[addr - 0x100] = data & 0xFE
+        access.pairs_before = self.pairs_count
         if write and addr == 0x0003:
             self.pairs_count = 0
         self.accesses.append(access)
@@ -375,6 +381,15 @@ class Model:
             if w < t:
                 return values
         return UNKNOWN
+
+    def const_entered(self, c, e):
+        # left by the loads of c that entered the buffer at edge e or before
+        value = UNKNOWN
+        for load in self.loads:
+            if load.addr == c and load.entered is not None and load.entered <= e:
+                value = UNKNOWN if load.written is None else tuple(
+                    (load.data >> (32 * j)) & MASK32 for j in range(4))
+        return value
 
     def record_write(self, p, comp, w, values, result=0):
         self.history.setdefault((p, comp), []).append((w, values))
@@ -748,8 +763,11 @@ class Model:
             problem = self.check_port(access, window)
         if not access.span and any(window[0] <= a <= window[-1] for a, _ in self.core_resets):
             problem = 'a core reset falls inside the access'
-        if access.abort or access.write:
+        if access.abort:
             access.kind = 3
+            return problem
+        if access.write:
+            self.resolve_write(access, window)
             return problem
         if addr == 0x0000:
             self.exact(access, ID_VALUE)
@@ -770,8 +788,9 @@ class Model:
         elif 0x1000 <= addr < 0x1400:
             const, comp = (addr - 0x1000) >> 2, addr & 3
             values = []
-            for c in window:
-                value = self.const_value(const, c)
+            entries = range(access.start + ENTER_FIRST, access.start + ENTER_LAST + 1)
+            for c in (entries if access.ordered else window):
+                value = self.const_entered(const, c) if access.ordered else self.const_value(const, c)
                 if value is UNKNOWN:
                     access.kind = 3
                     return problem
@@ -793,6 +812,27 @@ class Model:
         else:
             self.exact(access, 0)
         return problem
+
+    def resolve_write(self, access, window):
+        # a write returns the old word, and zero for CONST, REG and unmapped words
+        addr = access.addr
+        if addr == 0x0000:
+            self.exact(access, ID_VALUE)
+        elif addr == 0x0001:
+            self.exact(access, PARAMS_VALUE)
+        elif addr == 0x0002:
+            values = set()
+            for c in window:
+                values |= self.cycles[c].status
+            self.candidates(access, sorted(values))
+        elif addr == 0x0003:
+            access.kind = 2
+            access.expect = access.pairs_before
+            access.mask = (access.pairs_before + max(self.cycles[c].pairs_count for c in window)) & MASK32
+        elif 0x0100 <= addr < 0x0110:
+            self.exact(access, access.base_value)
+        else:
+            self.exact(access, 0)
 
     def exact(self, access, value):
         access.kind = 0
@@ -824,7 +864,7 @@ class Model:
                 break
             if all(not self.port_free(access, c) for c in range(e, e + FORCE_WAIT)):
                 return 'can be forced at cycle %d' % e
-        if 0x1000 <= access.addr < 0x1400:
+        if 0x1000 <= access.addr < 0x1400 and not access.ordered:
             for c in range(max(0, access.start - 2), min(limit, window[-1] + FORCE_WAIT)):
                 if self.cycles[c].load_written is not None:
                     return 'races a load at cycle %d' % c

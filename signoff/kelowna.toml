@@ -78,3 +78,19 @@ scheme = "other"
 from = ["u_alc.rac_ack", "u_alc.rac_rdata", "u_reg_port.rac_req", "u_reg_port.rac_we", "u_reg_port.rac_addr", "u_reg_port.rac_wdata"]
 modes = ["shift"]
 reason = "both clocks come from the tester at 10 ns in one phase while shifting, so these paths are timed for setup and hold like any other"
+
+# code that no legal input reaches
+[[coverage.exclude]]
+module = "alc_issue"
+text = ["assign clock_phase = cont ? phase", "phase <= (pair_on & ~last_phase) ? phase + 1'b1"]
+reason = "at LANES = 4 an issue cycle has one phase, so the phase counter stays at zero and an issue cycle never continues"
+
+[[coverage.exclude]]
+module = "slice"
+text = ["default: begin"]
+reason = "the allocator builds the debug select as a register source, so it always names the even bank, the odd bank or a forwarding register"
+
+[[coverage.exclude]]
+module = "top_reg_port"
+text = ["if (!ack_seen) begin"]
+reason = "the core drops its acknowledge within four clk cycles (3.3 ns) of rac_req falling, and DRAIN first samples the synchronized acknowledge three clk_reg edges after the fall (behind DONE, or behind the reset and WAKE), when it shows the acknowledge of 5 ns after the fall, which is low"

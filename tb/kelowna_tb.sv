@@ -761,10 +761,10 @@ module kelowna_tb;
             if (latency > int'(reg_words[a][207:192]))
               fail($sformatf("register access %0d to %h acknowledged after %0d clk_reg cycles", a,
                              reg_words[a][63:48], latency));
-            if (!reg_words[a][32]) begin
+            if (int'(reg_words[a][37:36]) != 3) begin
               reg_checked++;
               if (!reg_value_ok(a, reg_rdata))
-                fail($sformatf("register read %0d of %h returns %h, expected %h", a, reg_words[a][63:48],
+                fail($sformatf("register access %0d to %h returns %h, expected %h", a, reg_words[a][63:48],
                                reg_rdata, reg_words[a][127:96]));
             end
             held = reg_rdata;
@@ -785,7 +785,7 @@ module kelowna_tb;
             a++;
             state = 0;
           end else begin
-            if (!reg_words[a][32] && reg_rdata !== held)
+            if (reg_rdata !== held)
               fail("reg_rdata changes while reg_ack is high");
             if (reg_cycle - fell > ACK_FALL_BOUND) begin
               fail("reg_ack stays high after the request fell");
@@ -797,6 +797,27 @@ module kelowna_tb;
       endcase
       reg_done = a >= n_regs;
     end
+  end
+
+  // every output is driven by a register, so it changes only at a rising edge of its clock
+  realtime clk_rise;
+  realtime clk_reg_rise;
+
+  always @(posedge clk)
+    clk_rise = $realtime;
+
+  always @(posedge clk_reg)
+    clk_reg_rise = $realtime;
+
+  always @(seq_stall, cload_ready, opnd_valid_s0, opnd_valid_s1, opnd_valid_s2, opnd_valid_s3,
+           opnd_data_s0, opnd_data_s1, opnd_data_s2, opnd_data_s3) begin
+    if (clk_rise > 0 && $realtime != clk_rise)
+      fail("a clk output changes between rising edges of clk");
+  end
+
+  always @(reg_ack, reg_rdata) begin
+    if (clk_reg_rise > 0 && $realtime != clk_reg_rise)
+      fail("a clk_reg output changes between rising edges of clk_reg");
   end
 
   // main sequence
@@ -905,7 +926,7 @@ module kelowna_tb;
 
     $display("checked: %0d stall cycles, %0d operand slots, %0d deliveries, %0d latencies (%0d reference)",
              stall_checks, slot_checks, deliveries, latency_checks, reference_pairs);
-    $display("checked: %0d forwarded reads at distance 6, %0d at distance 7, %0d register reads, %0d resets",
+    $display("checked: %0d forwarded reads at distance 6, %0d at distance 7, %0d register accesses, %0d resets",
              forward1_reads, forward2_reads, reg_checked, resets_seen);
     $display("register port: longest acknowledge %0d clk_reg cycles", reg_latency_max);
     $display("forwarding: longest result-to-operand latency %0d edges", forward_latency_max);
