@@ -26,7 +26,7 @@ TAP = re.compile(r"^TAPCELL")
 # longest result-to-operand latency that it measured.
 FORWARDING_LINE = re.compile(r"^forwarding: longest result-to-operand latency (\d+) edges")
 FORWARDED_READS = re.compile(r"^checked: (\d+) forwarded reads at distance 6, (\d+) at distance 7")
-PIPELINE_LINE = re.compile(r"^latency: longest acceptance-to-operand latency (\d+) edges")
+PIPELINE_LINE = re.compile(r"^latency: longest input-to-operand latency (\d+) edges")
 LATENCY_COUNTS = re.compile(r"^checked: .*?(\d+) latencies \((\d+) reference\)")
 
 
@@ -206,9 +206,9 @@ def check_latency(args):
                     "and end on BENCH PASS, but never give the latency itself" % (compared, reference))
     else:
         if silent:
-            report.fail("%d runs print no acceptance-to-operand latency, such as %s" % (len(silent), silent[0]))
+            report.fail("%d runs print no input-to-operand latency, such as %s" % (len(silent), silent[0]))
         worst, run = max(pipeline)
-        report.say("latency: pipeline, longest acceptance-to-operand latency %d edges (run %s), limit %d"
+        report.say("latency: pipeline, longest input-to-operand latency %d edges (run %s), limit %d"
                    % (worst, run, PIPELINE_LIMIT))
         if worst > PIPELINE_LIMIT:
             report.fail("a pair reaches the operand outputs %d edges after its input, above %d" % (worst, PIPELINE_LIMIT))

@@ -160,6 +160,7 @@ module kelowna_tb;
   int next_pair;
   int next_load;
   int forward_latency_max;
+  int input_latency_max;
 
   // core reset tracking
   logic core_reset_on;
@@ -438,6 +439,8 @@ module kelowna_tb;
                          dut_cycle - accept_edge[pair_number], expect_latency));
         if (word[11] && expect_latency == 8) begin
           reference_pairs++;
+          if (dut_cycle - accept_edge[pair_number] > input_latency_max)
+            input_latency_max = dut_cycle - accept_edge[pair_number];
           if (dut_cycle - accept_edge[pair_number] != 8)
             fail($sformatf("pair %0d misses the latency reference", pair_number));
         end
@@ -930,6 +933,8 @@ module kelowna_tb;
              forward1_reads, forward2_reads, reg_checked, resets_seen);
     $display("register port: longest acknowledge %0d clk_reg cycles", reg_latency_max);
     $display("forwarding: longest result-to-operand latency %0d edges", forward_latency_max);
+    $display("latency: longest input-to-operand latency %0d edges, over %0d pairs that issue on entry",
+             input_latency_max, reference_pairs);
     if (window_cycles > 0) begin
       $display("FIGURE packed_pairs_per_cycle %0.3f", real'(window_pairs) / real'(window_cycles));
       $display("FIGURE sources_per_lane_cycle %0.3f", real'(window_sources) / real'(window_cycles));

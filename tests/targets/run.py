@@ -27,7 +27,7 @@ CASES = [
     ("latency above the limits", ["latency", "--logs", os.path.join(BENCH, "bad")], 1, [
         "FAIL latency: run test=masks did not pass, so its figures are not taken",
         "FAIL latency: a result reaches an operand 4 edges after it is sampled, above 3",
-        "FAIL latency: 1 runs print no acceptance-to-operand latency, such as test=splits",
+        "FAIL latency: 1 runs print no input-to-operand latency, such as test=splits",
         "FAIL latency: a pair reaches the operand outputs 11 edges after its input, above 10",
     ]),
     ("latency not printed", ["latency", "--logs", os.path.join(BENCH, "silent")], 1, [
