@@ -13,7 +13,7 @@ RTL_PACKAGE := rtl/common/kelowna_pkg.sv
 RTL_FILES := $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv rtl/alc/*.sv rtl/top/*.sv)))
 MODEL_FILES := $(sort $(wildcard models/*.v))
 
-.PHONY: all lint lanes lanes2 bench mutants early model ci
+.PHONY: all lint lanes lanes2 bench coverage mutants early model ci
 
 all: bench pnr
 
@@ -53,3 +53,6 @@ lanes2:
 # every check of a landing
 ci:
 	bash scripts/ci.sh
+
+coverage:
+	signoff run signoff/kelowna.toml --only coverage --out $(BUILD)/signoff/coverage
