@@ -576,6 +576,11 @@ in progress and returns to idle. After its reset the register-port side
 raises no request to the core until it sees the core's acknowledge low, so
 the first request offered after the reset is served normally.
 
+The initiator of the register port is reset with it. It lowers ``reg_req``
+while ``rst_reg_n`` is asserted. An access in progress at the assertion may
+or may not have been made, but it is made at most once, and a request raised
+after the assertion is served after the release.
+
 Neither reset disturbs the other domain beyond this.
 
 Fewer lanes

@@ -1,0 +1,579 @@
+Kelowna-RF protocol models
+==========================
+
+Two Murphi models check the protocols of Kelowna-RF before and beside the
+RTL. The register-port model follows the four-phase handshake across the
+``clk_reg`` and ``clk`` domains as built in ``top_reg_port`` and
+``alc_regport``, with both synchronizers and both resets. The pipeline model
+follows the allocator's pipeline of the interface specification cycle by
+cycle, with all its tables, and compares every operand that it delivers with
+an architectural state that is updated in acceptance order. Both are written
+for rumur at the smallest size at which requests collide. In either model a
+message that the receiving state does not expect is an error.
+
+Running the models
+------------------
+
+``make model`` installs rumur from the distribution when it is missing and
+runs the Makefile in ``model/murphi``, outside CI. For each model it
+translates the model with ``rumur --threads 2``, compiles the checker with
+``cc -O2 -mcx16`` and runs it under a limit of 300 s, with all output under
+``build/murphi``. A model passes only when the checker exits with status 0 and
+ends with ``No error found``. A failed assertion, a deadlock, a liveness
+property that is violated or not proved, and a run past the limit all fail the
+target.
+
+.. list-table:: Runs of ``make model`` on 2 threads
+   :header-rows: 1
+
+   * - model
+     - states
+     - rules fired
+     - time
+     - memory
+   * - ``regport.m``
+     - 33,258
+     - 140,051
+     - 0.2 s
+     - 4 MB
+   * - ``pipeline.m``
+     - 16,817,477
+     - 45,202,082
+     - 138 to 159 s
+     - 1.1 GB
+
+The pipeline checker is generated with ``--pack-state off``, which takes 40%
+more memory than packed states and a fifth less time (about 200 s packed).
+
+Liveness in rumur
+~~~~~~~~~~~~~~~~~
+
+A rumur ``liveness`` property holds when, from every reachable state, a state
+that satisfies it can be reached. It does not require every path to reach such
+a state, so it rules out lock-up but not starvation under an unfair schedule.
+The checker decides it after the search. It marks every state from which a
+satisfying state was seen, and sweeps the stored states until no mark is
+added. If any state is still unmarked, it reports the property as violated
+with a trace to that state and exits with status 1. The line
+``N constraints remaining`` is printed before that sweep, and the lines
+``... proved in 1s, with M remaining`` are progress reports printed at most
+once a second. Neither is a final count, and the checker prints none. A run
+that shows a large remaining figure and then ``No error found`` has proved the
+property for every state.
+
+Because possibility is weaker than the requirement, both models state
+completion as bounded response. A counter for each waiting request fails an
+assertion when it passes a stated number of cycles in which no reset is
+asserted, and the exhaustive search decides these assertions like any other.
+``regport.m`` also keeps a liveness property. ``pipeline.m`` has none, because
+its bounds imply it and the final sweep would triple its run time.
+
+Register-port model
+-------------------
+
+The model interleaves edges of the two clocks. Each ``clk`` edge updates the
+core side and the request synchronizer, and each ``clk_reg`` edge updates the
+``clk_reg`` side, the acknowledge synchronizer and the initiator. Either reset
+can be asserted or released between any two edges.
+
+.. list-table:: Contents
+   :header-rows: 1
+   :widths: 25 75
+
+   * - part
+     - modelled as
+   * - initiator
+     - raises ``reg_req`` with its fields, holds them until it sees
+       ``reg_ack``, lowers ``reg_req`` at that edge or later, waits for
+       ``reg_ack`` low, and may raise the next request at that edge or later
+   * - ``clk_reg`` side
+     - the states ``IDLE``, ``BUSY``, ``DONE``, ``DRAIN`` and ``WAKE`` of
+       ``top_reg_port``, the registered ``reg_req``, the request word that
+       follows the port while ``rac_req`` is low, and ``reg_rdata`` loaded in
+       ``BUSY`` with the acknowledge seen, in reset too
+   * - core side
+     - idle, busy or acknowledging, as in ``alc_regport``. It starts on a
+       high ``req_sync``, abandons the access when ``req_sync`` falls, and
+       makes it 1 to 28 cycles after the start. In reset it keeps ``rac_ack``
+       while ``req_sync`` is high, and an access that ends on a reset edge
+       loads ``rac_rdata`` without raising ``rac_ack``.
+   * - synchronizers
+     - two flip-flops in each direction, neither reset
+   * - resets
+     - the core reset as the allocator sees it, at least one ``clk`` edge
+       long, and the register-port reset as ``top_reg_port`` sees it, at least
+       two ``clk_reg`` edges long because of its reset synchronizer
+
+Between two ``clk_reg`` edges there are 3 to 7 ``clk`` edges. The block has 6,
+or 5 to 7 as the phase of the two clocks drifts, so the model also covers
+clocks that are further apart than the block's. The design plan bounds the
+crossing paths to one core period. A synchronizer may therefore sample a
+signal that changed at the last edge of the other clock old or new, and a word
+that changed then may be captured mixed, while any earlier change has
+arrived. A request is named by its age (current, previous, or older), which
+suffices because only the current request may be acknowledged. Every access
+is modelled as a read, since a write differs only in its effect, and an effect
+counts as the access being made.
+
+.. list-table:: Properties
+   :header-rows: 1
+   :widths: 25 75
+
+   * - property
+     - assertion
+   * - every request completes
+     - With both resets released, the initiator sees ``reg_ack`` within 17
+       ``clk_reg`` edges of raising ``reg_req``, and sees it low within 2
+       edges of lowering ``reg_req``. The initiator can always return to idle
+       (liveness).
+   * - data
+     - An acknowledged read returns the data of its own request, and
+       ``reg_rdata`` holds it while ``reg_ack`` is high. Neither the request
+       word nor ``rac_rdata`` is captured at an edge at which it may be
+       changing.
+   * - ownership
+     - An access is made at most once per request and never for an older
+       request. An access that a core reset abandoned before it was made is
+       made after the reset.
+   * - order
+     - No ``reg_ack`` comes without a request, and ``rac_req`` rises only when
+       the core is idle.
+   * - unexpected messages
+     - The acknowledge seen in ``IDLE``, ``reg_req`` low in ``BUSY``, and
+       ``req_sync`` falling under a busy core other than by a register-port
+       reset are errors.
+
+Results
+~~~~~~~
+
+The handshake as built passes with 3 to 7 ``clk`` edges per ``clk_reg``
+period. The ratio decides the ``WAKE`` argument, so the model was also run
+with ``WAKE`` removed (the reset state ``DRAIN``) and with other lower limits
+of the ratio, always up to 7 edges.
+
+.. list-table:: Fewest ``clk`` edges per ``clk_reg`` period against ``WAKE``
+   :header-rows: 1
+
+   * - fewest ``clk`` edges
+     - as built
+     - without ``WAKE``
+   * - 2
+     - request word sampled while it changes (R3)
+     - acknowledge seen while idle
+   * - 3 and 4
+     - pass
+     - acknowledge seen while idle (R2)
+   * - 5 to 7
+     - pass
+     - pass
+
+Without ``WAKE`` the handshake is safe only down to 5 ``clk`` edges per
+period, which is the block's own minimum. ``WAKE`` moves the limit to 3. At
+the block's 5 to 7 edges the bound on ``reg_ack`` is 12 ``clk_reg`` edges
+instead of 17, with the same access time. ``WAKE`` also relies on the
+two-edge register-port reset. With a reset that acts for one ``clk_reg`` edge
+only, the model fails at 3 and 4 ``clk`` edges (R4) and passes from 5.
+
+Register-port decisions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* The initiator belongs to the register-port reset domain and lowers
+  ``reg_req`` when ``rst_reg_n`` is asserted. It may raise a new request
+  while the reset is still asserted. The interface specification does not say
+  this, and an initiator that holds ``reg_req`` through the reset gets a
+  second access with whatever fields it then drives (R1).
+* A request that a register-port reset cut off may or may not have been made.
+  It is made at most once.
+* A synchronizer flip-flop resolves within one cycle. Two-flop resolution is
+  the synchronizer's own design margin, not part of the protocol.
+* The access time on the core side is 1 to 28 ``clk`` cycles, enough for a
+  ``REG`` read that takes its forced cycle and then waits for its debug word.
+
+Left out: the address map and the data paths behind an access, the allocator's
+pipeline (replaced by the access time), the core reset pipeline ahead of the
+allocator (the model acts on the allocator's reset directly), scan and clock
+gating.
+
+Pipeline model
+--------------
+
+Each clock cycle is three rules. The issue rule takes a forced cycle or the
+issue decision of the pair in the input register, checks the reads of the
+issue cycle, makes the deliveries, lets the requests use the ports that are
+left free, and writes the bank. The mark rule may give one of the cycle's new
+results the marked value. The edge rule applies the inputs of the cycle and
+the edge: a pair offered to the input or skid register, a load transferred to
+the load input register or a register-port access that starts, and the new
+``seq_stall`` and ``cload_ready``. The issue rule has no inputs, so its work
+is done once for every state, and the edge rule only branches.
+
+.. list-table:: Tables
+   :header-rows: 1
+   :widths: 30 70
+
+   * - table
+     - content
+   * - input and skid registers
+     - the pair, the issue cycles it has taken, its acceptance tag and the
+       constants as left by the loads accepted before it
+   * - issue history
+     - the writes of issue cycles *t* - 1 to *t* - 4 with their values, of
+       which *t* - 1 and *t* - 2 serve the interlock, *t* - 3 forwarding
+       register 1 and *t* - 4 forwarding register 2 (its write falls on the
+       read edge)
+   * - bank
+     - the writes of issue cycles up to *t* - 5
+   * - constant file, load input register and load buffer
+     - two loads in the buffer with their ages and their order against the
+       pairs in the input and skid registers
+   * - register-port access
+     - a ``REG`` read of one bank, or a ``CONST`` read with the loads that
+       entered before it and its expected value, and its age
+   * - architectural state
+     - registers updated at each delivery in acceptance order, the vec3
+       results before the scalar result, and constants updated at the edge at
+       which each load enters the buffer
+
+.. list-table:: Sizes
+   :header-rows: 1
+
+   * - quantity
+     - block
+     - model
+   * - ``ALU_LATENCY``
+     - 4
+     - 1
+   * - interlock distance, forwarding registers 1 and 2
+     - 6, 6, 7
+     - 3, 3, 4
+   * - ``FORCE_WAIT``
+     - 8
+     - 2
+   * - physical registers
+     - 256 per lane in two banks
+     - 4, two rows in each bank
+   * - components
+     - 4, in two memories per bank
+     - 2 (x and z), one per memory
+   * - constants
+     - 256
+     - 2
+   * - sources per pair
+     - 3 vec3 and 3 scalar
+     - 1 vec3 (two slots) and 1 scalar
+   * - thread groups, lanes
+     - 16, 16
+     - 1 with base 0, 1
+   * - pairs
+     - any
+     - the 7 pairs below
+   * - register-port reads
+     - any word
+     - ``REG`` on either bank, ``CONST`` of constant 0
+
+A shorter ``ALU_LATENCY`` keeps the structure of the forwarding window: the
+interlock distance and forwarding register 1 are ``ALU_LATENCY`` + 2,
+forwarding register 2 is one more, its write falls on the bank read edge and
+leaves the written components undefined, and the bank holds every older
+write.
+
+.. list-table:: Pair alphabet (r0 and r2 even, r1 and r3 odd)
+   :header-rows: 1
+   :widths: 6 34 60
+
+   * - pair
+     - operations
+     - collision
+   * - 0
+     - r0.x = f(r0.xz)
+     - a pair that reads its own destination
+   * - 1
+     - r0.xz = f(r2.zx), r2.z = g(r0.z)
+     - two even reads in two cycles, a write-port conflict, 3 issue cycles
+   * - 2
+     - r1.xz = f(r1.xz), r1.z = g(r0.x)
+     - both banks, the scalar wins r1.z, a same-row merge
+   * - 3
+     - r2.x = f(c0), r0.z = g(c1)
+     - two constant reads, one bank at two rows in different memories
+   * - 4
+     - r3.z = f(r2.xz), r2.x = g(r2.z)
+     - one read shared by both operations
+   * - 5
+     - r1.x = f(c0), r3.x = g(r3.x)
+     - a constant and the odd bank, a conflict with one read cycle
+   * - 6
+     - r0.x = g(c1)
+     - the scalar operation alone
+
+Values are abstracted by one mark. Every register, constant and result is 0
+except one, which the mark rule gives to a single new result component or the
+edge rule to a single load. A read that returns the wrong write differs from
+the newest write in the run in which one of the two carries the mark, so one
+marked value finds every misrouted read.
+
+.. list-table:: Properties
+   :header-rows: 1
+   :widths: 25 75
+
+   * - property
+     - assertion
+   * - data
+     - Every register operand, taken from forwarding register 1, forwarding
+       register 2 or the bank, equals the architectural state. Every constant
+       operand equals the constant left by the loads accepted before its pair,
+       and a ``CONST`` read the one left by the loads that entered before it.
+   * - order
+     - Pairs are delivered in acceptance order and loads are written in
+       order. No issue cycle reads a constant while an older load of it is in
+       the buffer.
+   * - completion
+     - A pair waits at most 4 cycles in the input register, a load is written
+       within 5 cycles of entering the buffer, and a register-port access is
+       served within 6 cycles of starting.
+   * - unexpected messages
+     - A pair accepted while the skid register is full, a load that finds the
+       buffer full, a forced cycle inside a pair, a pair issued in a forced
+       cycle, one memory written at two rows in one cycle, and a free constant
+       port inside a pair that still has a constant to read are errors.
+
+The specification as written passes. Three larger variants were run once
+each, by hand.
+
+.. list-table:: Variants
+   :header-rows: 1
+
+   * - variant
+     - states
+     - time
+     - result
+   * - ``CONST`` reads of both constants
+     - 23,347,136
+     - 228 s
+     - pass
+   * - pair 7 added: neither operation enabled
+     - 20,186,379
+     - 196 s
+     - pass
+   * - ``ALU_LATENCY`` = 2 (distances 4, 4, 5), bounds of 8 cycles
+     - 56,212,167
+     - 554 s
+     - pass
+
+Each check was shown to catch the rule that it guards. With the rule weakened
+as below, the model fails, and each failing scenario is a test case (P1 to P4
+below, the others in the bench runs named).
+
+.. list-table:: Weakened rules
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - rule weakened
+     - failure
+     - scenario, bench run
+   * - interlock one cycle short
+     - operand is not the newest write
+     - consumer at distance 5, ``interlock``
+   * - forwarding register 2 ignored
+     - operand is not the newest write
+     - consumer at distance 7 reads the bank on the write edge (P2)
+   * - forwarding register 1 selected by the writes of register 2
+     - operand is not the newest write
+     - two writes at distances 6 and 7, ``interlock``
+   * - vec3 result taken where the scalar wins
+     - operand is not the newest write
+     - consumer of the shared component at distance 6 (P1)
+   * - no extra cycle on a write-port conflict
+     - one memory written at two rows
+     - pair 1 alone, ``splits``
+   * - no wait for an older load
+     - constant read with an older load in the buffer
+     - load then pair, ``loads``
+   * - load not held by an older pair in the skid register
+     - constant differs from the loads accepted before the pair
+     - P3
+   * - ``CONST`` read not behind the loads that entered first
+     - constant read differs from the loads before it
+     - P4
+   * - ``cload_ready`` without the load in flight
+     - load buffer overflow
+     - two loads back to back, ``loads``
+   * - no forced cycles
+     - load not written in time
+     - constant reads in every cycle, ``loads``
+   * - ``seq_stall`` low while a pair still issues
+     - pair accepted with the skid register full
+     - any split pair, ``workload``
+
+Pipeline decisions
+~~~~~~~~~~~~~~~~~~
+
+* Within a cycle the issue decision comes first, and a request uses only the
+  ports that the issuing pair leaves free, in waiting cycles too. A forced
+  cycle writes one load, the oldest.
+* A new register-port access may start at the edge after the last one is
+  served, which is sooner than the handshake allows.
+* A ``REG`` read is served on its bank's port by the same rule as a pair's
+  source read. Its value is not compared separately.
+
+Three rules that an earlier text of the interface specification left open
+are now stated in it, and the model follows them. A pair waits before its
+first issue cycle for every older load of a constant that it reads (section
+Constant loads), and the model confirms that no later issue cycle then meets
+an older load. Loads and ``CONST`` reads take the constant port strictly in
+the order of entry, so a request behind one that is held back is held back
+too and forces no cycle (section Forced cycles). ``cload_ready`` is high when
+the loads in the buffer after the edge, plus one for a previous high
+``cload_ready``, are at most one (section Constant loads).
+
+Left out: the core reset, ``BASE`` writes and more than one thread group,
+``LANES`` below 4, modifiers and slots of unused sources, the operand and
+result timing after the issue cycle (edges *t* + 8 to *t* + 13), and the
+``PAIRS`` and ``STATUS`` words. With one source per operation a pair has at
+most two read cycles and three issue cycles, and the rule for the *n*-th
+distinct read is checked for *n* = 0 and 1 only.
+
+Counterexamples and test cases
+------------------------------
+
+The register-port model gave four counterexamples, one on the handshake as
+specified and three on variants that show its margins. The pipeline model gave
+none on the specification. Its test cases come from the weakened rules above.
+Each case is written for the block's own timing.
+
+R1: ``reg_req`` held through a register-port reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model failed with "access made for a request that is gone" at the block's
+ratio of 6, and it touches the interface specification, sections Register
+port and Resets.
+
+#. Release both resets and wait until ``seq_stall`` falls.
+#. Raise ``reg_req`` for a write of 0x10 to ``BASE[1]``.
+#. At the ``clk_reg`` edge at which ``reg_ack`` is seen high, assert
+   ``rst_reg_n`` and keep ``reg_req`` high. Drive a write of 0x20 to
+   ``BASE[1]`` on ``reg_addr`` and ``reg_wdata``, which the protocol allows
+   once ``reg_ack`` has been seen.
+#. Release ``rst_reg_n`` two ``clk_reg`` cycles later. Keep ``reg_req`` high
+   for 12 more cycles, then lower it and wait for ``reg_ack`` low.
+#. Read ``BASE[1]``.
+
+As built, the port takes the held ``reg_req`` for a new request after
+``WAKE`` and ``DRAIN`` and writes 0x20, and ``reg_ack`` rises for a request
+that the initiator has finished. With the text recommended below the
+initiator lowers ``reg_req`` at step 3, and the bench must then read 0x10 and
+see no ``reg_ack`` until its next request.
+
+R2: acknowledge in flight at a register-port reset, without ``WAKE``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``DRAIN`` as the reset state the model failed with "acknowledge seen
+while idle" at 4 or fewer ``clk`` edges per period. The reset drops ``rac_req``
+while the core is about to make the access, the core raises ``rac_ack`` for
+one cycle, the synchronizer catches the pulse at the second reset edge, and
+``DRAIN`` trusts the low acknowledge of the edge before and goes to ``IDLE``.
+A request raised then would take the stale acknowledge and the old data. The
+block keeps ``WAKE``, so the case guards it.
+
+#. Release both resets. Raise ``reg_req`` for a read of ``ID``.
+#. Assert ``rst_reg_n`` for two ``clk_reg`` cycles so that its first edge
+   falls in one of the 12 ``clk`` cycles after the allocator's
+   ``req_sync`` rises. Repeat for each of those 12 cycles.
+#. Lower ``reg_req`` at the assertion. At the first ``clk_reg`` edge after the
+   release, raise a read of ``BASE[1]``, written with 0x20 beforehand.
+#. Expect 0x20 on ``reg_rdata`` when ``reg_ack`` rises, and assert on
+   ``top_reg_port`` that the synchronized acknowledge is low in ``IDLE``.
+
+R3: two ``clk`` edges per ``clk_reg`` period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As built, the model failed with "request word sampled while it changes" at 2
+``clk`` edges per period. A register-port reset drops a request that the core
+has just seen rise while the core is in reset. The core leaves reset while
+``req_sync`` still shows the request, and starts an access in the ``clk``
+cycle in which the port's request word follows the initiator's next fields.
+At 3 or more edges ``req_sync`` has fallen by then, so the case bounds the
+model's assumption and needs no bench test beyond R2 and the ``resets`` run
+(core resets at 13 delays inside a register read).
+
+R4: register-port reset of one ``clk_reg`` edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With a reset that holds ``top_reg_port`` for one edge only, the model failed
+as in R2 at 3 and 4 ``clk`` edges per period and passed from 5. The reset
+synchronizer gives at least two edges, so the case is not reachable in the
+block, and ``WAKE`` relies on it. It needs no test.
+
+P1: scalar result forwarded where both results write a component
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+#. Offer pair A: vec3 ``r1.xyz`` = f(r1) and scalar ``r1.z`` = g(r0.x), so
+   that ``r1.z`` takes the scalar result.
+#. Offer pair B in the next cycle, reading ``r1.xz``. B waits in the input
+   register for 5 cycles with ``seq_stall`` high and issues 6 cycles after A.
+#. Return S and R2 of A with different values. B's operand for ``r1.z`` must
+   equal S, taken from forwarding register 1.
+#. Repeat with one and two idle issue cycles inserted, for forwarding register
+   2 and the bank.
+
+P2: forwarding register 2 on the write edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+#. Offer pair A writing ``r0.x`` only.
+#. Offer pair B reading ``r0.xz`` so that it issues 7 cycles after A.
+#. B's ``x`` must equal A's result from forwarding register 2, and its ``z``
+   the value in the bank, read on the edge at which ``x`` is written. This is
+   the case of design review 6, which the ``interlock`` run covers.
+
+P3: load accepted behind a pair in the skid register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+#. In cycle 0 offer pair A with two even register reads and a write-port
+   conflict (3 issue cycles, no constants). It is accepted at edge 1.
+#. In cycle 1 offer pair B, which reads ``c0``. It is accepted at edge 2 into
+   the skid register. In the same cycle offer a load of ``c0`` with new data.
+   It is transferred at edge 2 and enters the buffer at edge 3, so B is older.
+#. In A's last issue cycle the constant port is free, but the load must wait
+   until B has read ``c0``.
+#. B's operand must be the old ``c0``, and a pair accepted after the load must
+   read the new one.
+
+P4: ``CONST`` read that starts as a load enters the buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+#. Transfer a load of ``c0`` with new data at edge *t*. It enters the buffer
+   at edge *t* + 1.
+#. Have the allocator start a ``CONST`` read of ``c0`` at edge *t* + 1, the
+   same edge. Because the start edge follows the synchronizer, sweep the
+   load's transfer over the ``clk`` cycles around the read's start.
+#. A read that starts at the edge at which the load enters, or later, must
+   return the new data, and one that starts earlier the old.
+
+Findings for the specification
+------------------------------
+
+The pipeline model found no fault in the interface specification. The
+register-port model found one gap, R1, in the sections Register port and
+Resets. The following text is recommended for the end of Resets:
+
+   The initiator of the register port is reset with it. It lowers
+   ``reg_req`` while ``rst_reg_n`` is asserted, and an access in progress at
+   the assertion may or may not have been made, but is made at most once. A
+   request raised after the assertion is served after the release.
+
+One fact that the register-port model relies on is worth stating in the same
+section:
+
+   After its reset the register-port side waits one ``clk_reg`` cycle
+   (``WAKE``) before it trusts a low acknowledge. With the reset
+   synchronizer's two edges, this keeps the handshake safe down to three
+   ``clk`` cycles per ``clk_reg`` cycle.
+
+No disagreement between the models and the RTL was found. The register-port
+model is taken from the RTL. The pipeline model follows the specification,
+and two simplifications of the allocator rely on invariants that it checks.
+The skid register is never full when a pair is accepted, which
+``alc_issue`` needs because it would drop such a pair. A pair that is
+part-way through its issue cycles never leaves the constant port free while it
+still has a constant to read, so ``alc_const``, which holds a load only
+against a pair that has not started, keeps the rule of the specification.
