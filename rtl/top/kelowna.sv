@@ -254,17 +254,20 @@ module kelowna
   end
 
   // debug word merge, edge 10
-  logic [WORD_W-1:0] debug_any;
+  // The words are ORed in a chain from site 3 towards the mouth, one gate at
+  // each site, so a single word runs along the strip. The kept links stop
+  // synthesis from folding the chain into one wide gate at the mouth.
+  (* keep *) logic [WORD_W-1:0] debug_chain [SLICES];
 
   always_comb begin
-    debug_any = '0;
-    for (int k = 0; k < SLICES; k++) begin
-      debug_any = debug_any | site_debug[k];
+    debug_chain[SLICES-1] = site_debug[SLICES-1];
+    for (int k = SLICES - 2; k >= 0; k--) begin
+      debug_chain[k] = debug_chain[k+1] | site_debug[k];
     end
   end
 
   always_ff @(posedge clk) begin
-    debug_merged <= debug_any;
+    debug_merged <= debug_chain[0];
   end
 
   // slices
