@@ -441,6 +441,40 @@ specified and three on variants that show its margins. The pipeline model gave
 none on the specification. Its test cases come from the weakened rules above.
 Each case is written for the block's own timing.
 
+.. list-table:: Cases and bench runs
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - case
+     - bench run
+     - how
+   * - R1
+     - none, rule of the initiator
+     - excluded by the interface specification, section Resets. The
+       testbench's initiator lowers ``reg_req`` at the first ``clk_reg``
+       falling edge inside ``rst_reg_n`` and raises no request until the
+       release, in every run.
+   * - R2
+     - ``resets``
+     - register-port reset swept over a ``BASE`` write
+   * - R3, R4
+     - none
+     - not reachable in the block
+   * - P1
+     - ``interlock``
+     - directed, distances 6, 7 and 8
+   * - P2
+     - ``interlock``
+     - already covered by the masked producer at distance 7 of the
+       dependent chains, which writes x alone and whose consumer reads x, y,
+       z and w
+   * - P3
+     - ``loads``
+     - directed, for two constants
+   * - P4
+     - ``loads``
+     - the load's entry swept over the read's possible start edges
+
 R1: ``reg_req`` held through a register-port reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -484,6 +518,19 @@ block keeps ``WAKE``, so the case guards it.
 #. Expect 0x20 on ``reg_rdata`` when ``reg_ack`` rises, and assert on
    ``top_reg_port`` that the synchronized acknowledge is low in ``IDLE``.
 
+The ``resets`` run takes the case at the ports, since the testbench may not
+reach inside the block. The access cut by the reset is a write of a new value
+to ``BASE[9]``, and the first request after the release is another write to
+it, whose old word must be the value before the cut write or the cut write's
+own. A stale acknowledge would return the word of the cut access and leave
+the second write unmade, which the next iteration's old word shows, and a
+repeat of the cut write after the release shows there too. The reset, two
+``clk_reg`` cycles long, is asserted 5 to 42 ``clk`` cycles after the cut
+write may be raised, in steps of one cycle from 14 to 33, so that its first
+``clk_reg`` edge falls before the core starts the access, on each edge of
+the acknowledge's way back, and after ``reg_ack``. Both outcomes of the cut
+write occur in the run.
+
 R3: two ``clk`` edges per ``clk_reg`` period
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -516,6 +563,10 @@ P1: scalar result forwarded where both results write a component
 #. Repeat with one and two idle issue cycles inserted, for forwarding register
    2 and the bank.
 
+The ``interlock`` run has the case as written, with the consumer offered
+in the next cycle and, for distances 7 and 8, 7 and 8 cycles after the
+producer.
+
 P2: forwarding register 2 on the write edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -524,6 +575,10 @@ P2: forwarding register 2 on the write edge
 #. B's ``x`` must equal A's result from forwarding register 2, and its ``z``
    the value in the bank, read on the edge at which ``x`` is written. This is
    the case of design review 6, which the ``interlock`` run covers.
+
+The ``interlock`` run has it already: its masked producer at distance 7
+writes ``x`` alone, and the consumer that issues 7 cycles later reads ``x``,
+``y``, ``z`` and ``w`` of the same register.
 
 P3: load accepted behind a pair in the skid register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -538,6 +593,10 @@ P3: load accepted behind a pair in the skid register
 #. B's operand must be the old ``c0``, and a pair accepted after the load must
    read the new one.
 
+The ``loads`` run has the case for ``c0`` and ``c25``. The generator
+confirms in the model that A takes 3 issue cycles, that B and the load pass
+at the same edge, and that the load is written after B's read.
+
 P4: ``CONST`` read that starts as a load enters the buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -548,6 +607,12 @@ P4: ``CONST`` read that starts as a load enters the buffer
    load's transfer over the ``clk`` cycles around the read's start.
 #. A read that starts at the edge at which the load enters, or later, must
    return the new data, and one that starts earlier the old.
+
+The ``loads`` run sweeps the load's entry from 7 to 23 cycles after the model
+cycle from which the read may be raised, with no pair in flight. The
+testbench cannot see the start edge, so where the load enters within the
+read's possible start edges (9 to 21 cycles) either value is accepted, and
+outside them only the one that the order gives.
 
 Findings for the specification
 ------------------------------

@@ -63,7 +63,9 @@ A ``CONST`` read that the generator marks as ordered is judged against the
 loads instead of a window. It must return the newest load of its constant that
 entered the buffer at or before any edge at which the core can start it (see
 Readings of the specification). The generator places such a read behind a load
-that older pairs hold back, so that all these edges give the same value.
+that older pairs hold back, so that all these edges give the same value,
+except in the sweep of the ``loads`` run against a load's entry, where a load
+that enters among these edges leaves either value.
 
 After a core reset the model marks as unknown every register component that a
 pair in flight could have written and every constant that a load in flight
@@ -118,7 +120,9 @@ the phase between the clocks drifts by 2 ps per ``clk_reg`` cycle and sweeps
 the whole core period every 2,500 core cycles. Inputs are driven and outputs sampled at
 the falling edges. ``seq_pair``, ``cload_*`` and ``res_data_s*`` carry random
 data whenever they are not valid, and results of operations that were not
-delivered are random too.
+delivered are random too. The register-port initiator is reset with the
+port. It lowers ``reg_req`` at the first ``clk_reg`` falling edge inside
+``rst_reg_n`` and raises no request until the release.
 
 The testbench returns the ALU's results at edge *t* + 12 for every delivery it
 sees at edge *t* + 8, computed from the operands that the block showed. It
@@ -208,19 +212,23 @@ Runs
      - every vec3 mask with the scalar on another register and on the same
        one, each read back
    * - ``+test=interlock``
-     - 4,179
+     - 3,514
      - producer and consumer at distances 1 to 8 with split producers,
        conflict producers, split consumers, masked writes at distance 7 and
-       forced cycles in between; forwarding at distances 6, 7 and 8; 700
-       dependent random pairs on eight registers
+       forced cycles in between; a scalar-wins component read at distances
+       6, 7 and 8; forwarding at distances 6, 7 and 8; 550 dependent random
+       pairs on eight registers
    * - ``+test=loads``
-     - 3,621
+     - 4,404
      - reloads with different data, loads accepted one edge before, at and
-       after pairs that read them, late reads in splits, one and two loads
+       after pairs that read them, late reads in splits, a load accepted
+       with a pair that enters the skid register behind a conflict pair, a
+       ``CONST`` read swept against the entry of a load of its constant,
+       one and two loads
        under constant reads in every cycle, register-port ``CONST`` reads
        under constant reads in every cycle, ordered ``CONST`` reads behind a
-       load that two older pairs hold back, random pairs and loads on four
-       constants
+       load that two older pairs hold back, 450 random pairs with loads on
+       four constants
    * - ``+test=regport``
      - 9,548
      - every address space at rest, writes to read-only and unmapped words,
@@ -230,14 +238,15 @@ Runs
        under reads of both banks in every cycle, ``STATUS`` and ``PAIRS``
        under split pairs
    * - ``+test=resets``
-     - 6,877
+     - 9,488
      - core resets in mid-traffic with a pair and a load offered inside the
        reset, register-port resets with an access cut off and the next access
-       at once, register-port resets at 8 delays inside a ``REG`` read, core
-       resets at 13 delays inside a register read
+       at once, register-port resets at 8 delays inside a ``REG`` read,
+       register-port resets at 26 delays over a ``BASE`` write and its
+       acknowledge, core resets at 13 delays inside a register read
    * - ``+test=random +seed=1`` to ``3``
-     - about 7,000 each
-     - 1,800 random pairs in four groups with their own bases, random loads,
+     - about 5,200 each
+     - 1,300 random pairs in four groups with their own bases, random loads,
        gaps and register-port reads
 
 All ten runs take about 13 s together in the testbench's own build and 31 to
@@ -358,6 +367,38 @@ Test plan
    * - ``REG`` read from each forwarding register
      - ``regport``
      - one of the component's values over the access
+   * - pipeline model case P1: scalar-wins component read back through
+       forwarding
+     - ``interlock``
+     - consumer offered in the next cycle and after idle cycles, issued at
+       distances 6, 7 and 8; the generator confirms each distance
+   * - pipeline model case P2: forwarding register 2 on the write edge
+     - ``interlock``
+     - the masked producer at distance 7, which writes x alone, read in x,
+       y, z and w (design review 6)
+   * - pipeline model case P3: load behind an older pair in the skid
+       register
+     - ``loads``
+     - pair and load pass at one edge behind a conflict pair of 3 issue
+       cycles; the pair reads the old constant and a younger pair the new one
+   * - pipeline model case P4: ``CONST`` read that starts as a load enters
+       the buffer
+     - ``loads``
+     - the load's entry swept from 7 to 23 cycles after the read may be
+       raised; the value that the order gives, or either value where the
+       start edge cannot be told
+   * - register-port model case R1: ``reg_req`` held through a register-port
+       reset
+     - every run
+     - excluded by the interface specification; the initiator lowers
+       ``reg_req`` at the first ``clk_reg`` falling edge inside
+       ``rst_reg_n`` and raises nothing until the release
+   * - register-port model case R2: register-port reset across the core's
+       acknowledge
+     - ``resets``
+     - reset asserted at 26 delays over a ``BASE`` write; the next write
+       returns the old word from before or after the cut write, and the
+       following one shows that neither write was lost or repeated
 
 Coverage and mutants
 --------------------

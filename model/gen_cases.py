@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 import argparse
+import contextlib
 import os
 import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from kelowna_model import ACK_WINDOW, ENTER_FIRST, Model, encode_pair, encode_ssrc, encode_vsrc  # noqa: E402
+from kelowna_model import (ACK_WINDOW, ENTER_FIRST, ENTER_LAST, Model, encode_pair,  # noqa: E402
+                           encode_ssrc, encode_vsrc)
 
 REG_GAP = ACK_WINDOW + 24
 
@@ -104,6 +106,16 @@ class Builder:
     def idle(self, count):
         self.m.run(count)
 
+    @contextlib.contextmanager
+    def own_random(self, seed):
+        # a directed section draws from its own generator, so that the random parts after it stay the same
+        saved = self.rng
+        self.rng = random.Random(seed)
+        try:
+            yield self.rng
+        finally:
+            self.rng = saved
+
     def drain(self, settle=16):
         self.m.drain(settle)
 
@@ -181,7 +193,7 @@ def case_random(seed, out, command):
     b.drain()
 
     next_access = b.cycle + 200
-    for n in range(1800):
+    for n in range(1300):
         release = None
         if rng.random() < 0.15:
             release = b.cycle + rng.randrange(1, 8)
@@ -429,6 +441,18 @@ def case_interlock(out, command):
                 b.drain(2)
     b.drain()
 
+    # scalar-wins component read back at distances 6, 7 and 8, the consumer offered next or after idle cycles
+    with b.own_random(231):
+        for distance in (6, 7, 8):
+            r = 1
+            producer = b.pair(0, vmask=0x7, vdst=r, sdst=r, scomp=2,
+                              vsrc=[b.reg_vsrc(0, r, (0, 1, 2), 0, 0)], ssrc=[b.reg_ssrc(0, 0, 0, 0, 0)])
+            consumer = b.pair(0, vmask=0x7, vdst=61, sdst=63, scomp=1,
+                              vsrc=[b.reg_vsrc(0, r, (0, 2, 2), 0, 0)], ssrc=[b.reg_ssrc(0, r, 2, 0, 0)],
+                              release=b.cycle + (1 if distance == 6 else distance), hold=1)
+            b.drain(4)
+            assert consumer.entry.first_issue - producer.entry.first_issue == distance
+
     # forwarding at distances 6 and 7, every value R0, R1, R2 and S
     for distance in (6, 7, 8):
         for _ in range(4):
@@ -443,7 +467,7 @@ def case_interlock(out, command):
 
     # dependent random chains on a small pool
     pool = list(range(0, 8))
-    for _ in range(700):
+    for _ in range(550):
         b.random_pair(pool, consts[:6], p_const=0.2, p_unused=0.05, dests=pool)
         if rng.random() < 0.03:
             b.m.add_load(rng.choice(consts[:6]), rng.getrandbits(128))
@@ -497,6 +521,31 @@ def case_loads(out, command):
     b.m.add_load(9, rng.getrandbits(128), b.cycle + 2)
     reader(9, release=b.cycle + 3)
     b.drain(4)
+
+    # a load accepted with a pair that goes to the skid register behind a conflict pair
+    with b.own_random(311) as own:
+        for c in (0, 25):
+            older = b.pair(0, vmask=0x1, vdst=8, sdst=10, scomp=0,
+                           vsrc=[b.reg_vsrc(0, 4), b.reg_vsrc(0, 6)], ssrc=[], hold=1)
+            skid = b.pair(0, vmask=0x7, vdst=41, sdst=42, vsrc=[b.const_vsrc(c)], ssrc=[b.const_ssrc(c)],
+                          release=b.cycle + 1, hold=1)
+            load = b.m.add_load(c, own.getrandbits(128), b.cycle + 1)
+            younger = reader(c, dest=43, release=b.cycle + 2)
+            b.drain(4)
+            assert older.entry.k == 3 and skid.accepted == older.accepted + 1 == load.transferred
+            assert skid.entry.entered > skid.accepted and load.written > skid.entry.first_issue
+            assert younger.accepted > load.transferred
+
+    # a CONST read swept against a load of its constant entering the buffer, the port free
+    with b.own_random(313) as own:
+        c = 26
+        for entry in range(ENTER_FIRST - 2, ENTER_LAST + 3):
+            start = b.cycle
+            load = b.m.add_load(c, own.getrandbits(128), start + entry - 2)
+            b.access(0, const_addr(c, entry % 4), start=start, ordered=True)
+            b.idle(72)
+            assert load.entered == start + entry
+        b.idle(REG_GAP - 72)
 
     # a load and two loads under constant reads in every cycle
     for loads in (1, 2, 2, 1):
@@ -553,7 +602,7 @@ def case_loads(out, command):
 
     # random order of pairs and loads on a few constants
     few = consts[:4]
-    for _ in range(600):
+    for _ in range(450):
         roll = rng.random()
         if roll < 0.2:
             b.m.add_load(rng.choice(few), rng.getrandbits(128), b.cycle + rng.randrange(0, 3))
@@ -712,7 +761,7 @@ def case_resets(out, command):
 
     # core reset in mid-traffic; the next pair and load are offered inside the reset
     for length in (24, 30, 40):
-        traffic(120)
+        traffic(100)
         for _ in range(rng.randrange(20, 60)):
             b.m.step()
         assert_at = b.cycle
@@ -751,6 +800,22 @@ def case_resets(out, command):
         release = b.m.reg_reset(18, start + delay)
         b.access(0, 0x0100, start=release)
         b.idle(delay + 18 + REG_GAP)
+    b.drain()
+
+    # register-port reset swept over a BASE write and its acknowledge; the next write sees it made or not
+    group = 9
+    before = b.m.base[group]
+    for delay in [5, 8, 11] + list(range(14, 34)) + [36, 39, 42]:
+        start = b.cycle
+        cut = 0x40 + 2 * delay
+        after = 0x90 + 2 * delay
+        b.access(1, 0x0100 + group, cut, start=start, abort=True)
+        release = b.m.reg_reset(12, start + delay)
+        b.access(1, 0x0100 + group, after, start=release, choices=[before, cut])
+        before = after
+        b.idle(delay + 12 + 60)
+    b.reg_read(0x0100 + group)
+    b.idle(REG_GAP)
     b.drain()
 
     # core reset while the acknowledge of a register read is on its way

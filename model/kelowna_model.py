@@ -303,6 +303,8 @@ class Model:
         # architectural state
         self.history = {}
         self.written_by = {}
+        self.row_writes = {}
+        self.scalar_won = set()
         self.const_history = {}
         self.base = [0] * PKG['GROUPS']
         self.pairs_count = 0
@@ -334,11 +336,12 @@ class Model:
         return load
 
     def add_access(self, write, addr, data=0, start=None, flex=False, abort=False, span=0, optional=False,
-                   ordered=False):
+                   ordered=False, choices=None):
         access = Access(len(self.accesses), self.cycle if start is None else start, write,
                         addr, data, flex, abort, span)
         access.optional = optional
         access.ordered = ordered
+        access.choices = choices
         if 0x0100 <= addr < 0x0110:
             access.base_value = self.base[addr - 0x100]
             if write:
@@ -395,6 +398,7 @@ class Model:
         self.history.setdefault((p, comp), []).append((w, values))
         self.last_write[(p, comp)] = w
         self.written_by[(p, comp, w)] = result
+        self.row_writes.setdefault((p, w), set()).add(comp)
 
     def result_index(self, w, p, comp):
         return self.written_by.get((p, comp, w), 0)
@@ -655,6 +659,10 @@ class Model:
                                                       modify(values[comp], source.neg, source.abs))
                 else:
                     values, w = self.reg_value(key, comp, c)
+                    if w is not None and (key, comp, w) in self.scalar_won and c - w <= INTERLOCK + 2:
+                        self.cover('scalar-wins component read at distance %d' % (c - w))
+                    if w != c - INTERLOCK - 1 and comp not in self.row_writes.get((key, c - INTERLOCK - 1), {comp}):
+                        self.cover('bank read of a component on the write edge of its row')
                     if w is not None and c - w == INTERLOCK:
                         rec.forward |= 1
                         self.cover('forwarded component, distance 6, value %d' % self.result_index(w, key, comp))
@@ -704,6 +712,8 @@ class Model:
                 write['swe'] = 1
                 known = all(r[2] for r in results)
                 self.record_write(p, comp, c, tuple(r[0][3] for r in results) if known else UNKNOWN, 3)
+                if p == entry.vreg and comp in [cc for cc, _ in mask_targets(pair.vmask)] and pair.vec_en:
+                    self.scalar_won.add((p, comp, c))
             rec.write = write
         entry.issued += 1
         if entry.issued == entry.k:
@@ -765,6 +775,9 @@ class Model:
             problem = 'a core reset falls inside the access'
         if access.abort:
             access.kind = 3
+            return problem
+        if access.choices is not None:
+            self.candidates(access, list(access.choices))
             return problem
         if access.write:
             self.resolve_write(access, window)

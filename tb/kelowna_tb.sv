@@ -723,6 +723,8 @@ module kelowna_tb;
       reg_cycle++;
       if (done)
         break;
+      // The initiator is reset with the port: it drops reg_req at the first falling edge in the reset
+      // and raises nothing until the release.
       if (!rst_reg_n) begin
         if (state == 1 || state == 2) begin
           if (state == 1 && !reg_words[a][34])
