@@ -6,6 +6,7 @@ EQUIV ?= eqcheck
 SYNTH_THREADS ?= 4
 SYNTH_SCRIPT := tools/synth.tcl
 PNR_EXE := $(shell command -v $(PNR))
+PNR_HOOKS := tools/pnr_hooks.tcl
 SIM_RUN := $(SIM) sim
 SIM_VERILATE := $(SIM) verilate
 EQUIV_RUN := $(EQUIV) --config
