@@ -351,27 +351,27 @@ floorplan is made.
      -
    * - port band
      - 0, 0
-     - 729.216 x 4.32 (16 rows)
+     - 729.216 x 7.56 (28 rows)
      -
    * - ``u_slice0``
-     - 0, 4.32
+     - 0, 7.56
      - 174.528 x 101.52
      - R0
    * - ``u_slice1``
-     - 184.896, 4.32
+     - 184.896, 7.56
      - 174.528 x 101.52
      - MY
    * - ``u_slice2``
-     - 369.792, 4.32
+     - 369.792, 7.56
      - 174.528 x 101.52
      - R0
    * - ``u_slice3``
-     - 554.688, 4.32
+     - 554.688, 7.56
      - 174.528 x 101.52
      - MY
    * - strip
-     - 0, 105.84
-     - 729.216 x 15.12 (56 rows)
+     - 0, 109.08
+     - 729.216 x 11.88 (44 rows)
      -
    * - ``u_alc``
      - 134.784, 120.96
@@ -385,57 +385,65 @@ floorplan is made.
 The channels between the slices are 10.368 um (6 steps) wide and hold no
 rows. Every slice origin is a whole number of 1.728 um steps and of row
 pairs. The mirrored slices are placed exactly as given: their pins lie half a
-track off the top's grid, which the macro placer's track alignment refuses,
-and each widened pin shape covers one of the top's tracks. Rows keep 0.54 um
-from every partition, because the partitions' implant obstructions reach
-23 nm past their outlines, and none are made in the notch.
+pitch off the top's M3 and M5 tracks, which the macro placer's track
+alignment refuses, so each pin shape of the slice must be wide enough to
+cover one of the top's tracks, or the router finds no way into it. Rows keep
+0.54 um from every partition, because the partitions' implant obstructions
+reach 23 nm past their outlines, and none are made in the notch.
 
 The allocator's right edge stands 5.184 um (3 steps) from the notch edge,
 which leaves a column of rows for the pair port's buffers. Its lower edge
 lies on the notch's lower edge at a multiple of 4.32 um, where the rows and
 the M2, M4 and M6 tracks meet, so its M4 pins lie on the top's tracks. The
-band grows in row pairs, from 16 rows, until this holds.
+band grows in row pairs, from 16 rows, until this holds, which gives it 28
+rows with the strip of 44.
 
-The strip is 56 rows (15.12 um) high, not the plan's 12 um. A first global
-route counts far more wires in it than the plan's 300, because issue control
-and constants run from station 1 to all four sites and the four debug words
-run back to one gate at the mouth. With the 16-row band the die has the same
-height as with a 44-row strip and a 28-row band.
+Strip
+~~~~~
 
-.. list-table:: Strip at a first global route
+The strip is 44 rows (11.88 um) high, within the specification's 12 um. Each
+bit of the issue control, the constants and the write control crosses it on
+one buffered net, which runs from station 1 or the last staging register at
+the mouth past the four station 2 copies. The debug words of the four sites
+are ORed in a chain from site 3 towards the mouth, with one gate above each
+of slices 2 and 1 and the last at the mouth, so that one word runs along the
+strip. The chain's links are kept as nets in the RTL, so synthesis builds
+them as single OR gates and does not fold them into one wide gate at the
+mouth, and placement puts each gate above its own slice.
+
+The strip's long nets (pins 40 um or more apart in x, within 8 um of the
+strip) are routed on M4 to M6 only, which the repairs' buffers take over.
+Station 1, the write staging and the debug merge stand left of the notch
+edge, since every wire to slices 1 to 3 crosses the strip there. With the
+staging 20 um past that edge, as before, the registers' own wires crowded
+the corner of the notch and the router led strip wires down the channel
+between slices 0 and 1.
+
+.. list-table:: Strip at a first global route of the placed design
    :header-rows: 1
 
-   * - strip rows
-     - wires at slices 1, 2, 3
-     - overflowing gcells in the strip
-     - in the channels
-     - die height (um)
-   * - 44
-     - 468, 410, 356
-     - 102
-     - 74
-     - 223.56
-   * - 52
-     - 481, 412, 353
-     - 26
-     - 0
-     - 223.56
-   * - 56
-     - 490, 407, 359
-     - 4
-     - 0
-     - 223.56
-   * - 60
-     - 493, 408, 348
-     - 2
-     - 0
-     - 227.88
+   * - where
+     - wires
+     - issue, constants, write, debug, scan, other
+     - on M2, M4, M6
+   * - 5 um into slice 1
+     - 383
+     - 129, 130, 57, 32, 23, 12
+     - 135, 154, 102
+   * - 5 um into slice 2
+     - 381
+     - 129, 129, 58, 32, 15, 18
+     - 111, 164, 115
+   * - 5 um into slice 3
+     - 344
+     - 123, 112, 57, 22, 15, 15
+     - 111, 141, 107
 
-The wires are counted where each slice begins, from the routing guides on
-M2, M4 and M6. With 44 rows the router led some strip wires down the channel
-between slices 0 and 1 and along the band. The overflow left at 56 rows lies
-where pins meet an obstruction, along the notch edge and at the allocator's
-lower right corner.
+No gcell of the strip, the mouth, the channels, the band or the arm
+overflows. Four of the 313 bus bits cross a cut on two nets, where a
+repeater stands just past it. The chain's gates stand at x 464 to 491 um
+(site 2), 238 to 274 um (site 1) and 104 to 134 um (mouth). The router
+reserves 10% of M4 and M6 and 15% of the other layers.
 
 Top pins
 ~~~~~~~~
@@ -450,7 +458,7 @@ Top pins
    * - bottom
      - M3 and M5, as the slice pin above
      - ``opnd_valid_s<k>``, ``opnd_data_s<k>``, ``res_data_s<k>`` (8,200)
-     - on the top's track inside the slice pin's widened shape
+     - on the top's track inside the slice pin's shape
    * - notch, vertical edge
      - M4
      - ``seq_valid``, ``seq_pair``, ``seq_stall`` (127)
@@ -462,15 +470,16 @@ Top pins
      - in that order upwards from the strip, spread evenly
 
 The bottom pins follow the slice pins, so their order reverses at the
-mirrored sites. Where an M5 strap of the band, or its via pads, covers the
-track under a slice pin, the port takes the nearest free track instead: 333
-of the 8,200, by up to 0.6 um. The notch pins touch the notch's obstruction,
-which the pin placer reports as a warning.
+mirrored sites. Where no track of the top lies inside the slice pin, because
+an M5 strap of the band covers it or the pin is too narrow, the port takes
+the nearest free track instead. The notch pins touch the notch's
+obstruction, which the pin placer reports as a warning.
 
-Every port but the two clocks, whose trees come later, has a cell of its
-own at its pin: a buffer, inserted as ``BUFx2_ASAP7_75t_R`` and sized by the
-repair, or the last cell of one of the top's scan chains. The operand and
-result buffers stand in the band, the pair port's in the column beside the
+Every port but the two clocks has a cell of its own at its pin: a buffer,
+inserted as ``BUFx2_ASAP7_75t_R`` and sized by the repair, the first of the
+scan enable's delay buffers, the first or last scan pipeline flip-flop, or
+the last cell of one of the top's scan chains. The operand and result
+buffers stand in the band, the pair port's in the column beside the
 allocator, and those of the left edge in a 4 um column along it.
 
 Fences
@@ -489,12 +498,13 @@ leaves its fence before detailed placement.
    * - mouth
      - station 1, write staging, debug merge, ``rst_strip_n``,
        ``rst_station_n`` (752)
-     - strip from 10 um right of the allocator's left edge to 20 um past the
-       notch edge
+     - strip from 30 um left of the allocator to 1 um short of the notch
+       edge, and 20 um above the strip beside the allocator's left edge
    * - site *k*
-     - ``site_issue``, ``site_const``, ``site_write``, ``site_debug`` and
-       ``rst_slice_n`` of slice *k* (345 each)
-     - lower 16 rows of the strip above slice *k*, outside the mouth
+     - ``site_issue``, ``site_const``, ``site_write``, ``site_debug``,
+       ``rst_slice_n`` and the two scan pipeline flip-flops of each chain of
+       slice *k* (353 each)
+     - lower 16 rows of the strip above slice *k*
    * - left edge
      - register port, register-port reset synchronizer, constant-load input
        registers (228)
@@ -581,6 +591,99 @@ the upper half, so that it starts and ends at the left edge. The four
 flip-flops of the two reset synchronizers keep their asynchronous reset and
 are not scanned. No chain ends on the acknowledge synchronizer's first stage.
 
+Each slice chain (chains 0 to 15) crosses the strip between plain
+flip-flops of ``clk`` (``DFFHQNx1``), which are inserted in layout and
+belong to no chain of the top's own: one at the left edge beside the
+chain's port and one above the slice beside its pin on the way in, and the
+same on the way out. Every crossing of the strip then has a full cycle in
+the functional mode, in which the slice's scan pins are still timed, and
+the slice's scan ports face a top station. Two stages on each side keep the
+chain's polarity, since these flip-flops give only QN.
+
+.. list-table:: Scan pipeline of chain *c* (slice *c* / 4, chain *c* mod 4)
+   :header-rows: 1
+
+   * - stage
+     - instance
+     - place
+   * - in, 1
+     - ``scan_pipe_in_edge_<c>``
+     - left edge, at ``scan_in[c]``
+   * - in, 2
+     - ``scan_pipe_in_site_<c>``
+     - above the slice, at its ``scan_in``
+   * - out, 1
+     - ``scan_pipe_out_site_<c>``
+     - above the slice, at its ``scan_out``
+   * - out, 2
+     - ``scan_pipe_out_edge_<c>``
+     - left edge, at ``scan_out[c]``
+
+The pipeline flip-flops take every ``clk`` edge, the capture edge too, and
+have no enable. For the tester a slice chain of *N* scan cells is therefore
+*N* + 4 flip-flops long in a flush test, and each pattern needs *N* + 2
+shift cycles with load and unload overlapped: the scan-in data is applied
+two cycles ahead of the first scan cell and the scan-out data is seen two
+cycles after the last. The allocator's chains (16 and 17) and the top's own
+(18 to 20) have no pipeline.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the left edge and runs as a trunk of three buffers through
+the arm and along the strip to a root above slice 1, where the branch to the
+allocator (left along the strip and up beside it) is as long as the straight
+one to slice 3. From the root, five branches of a head and two buffers each
+reach the five partition clock pins, and each branch but the slowest is
+padded with wire at its turn: slice 0's climbs into the arm, slices 1 and 2
+overshoot their pins along the strip and turn back, and the allocator's and
+slice 3's reach past their turns. Every cell of the trunk and branches is
+``BUFx12f_ASAP7_75t_L``, fixed in place, and their nets are routed on M6 and
+M7 ahead of the other signals and without detours. A rule of double spacing
+led the router to put them on M2 in the strip.
+
+The padding is first set on wires estimated from the placement until the
+pins meet within 2 ps. Global routes, on which the strip's signals beside
+the branches add some 50% to their capacitance, then trim it towards the
+branches' mean in damped steps, rerouting only the moved nets, since a full
+route moves the branches by some 10 ps.
+
+The top's registers are balanced to the registers of the partition that
+they face, which each partition's timing view puts its own insertion delay
+(its ``max_clock_tree_path``) behind its pin: each site's to its slice, the
+mouth's to the allocator, and the rest, with the port registers at the left
+edge, to the mean of those, where the ports' budgets count from. Each group
+has its own tree under a tap on the branch that it faces, behind a chain of
+``BUFx4_ASAP7_75t_L`` whose length is set on global routes once the tree is
+built (one to four buffers). ``clk_reg`` has a small tree at the left edge
+behind a chain of 22 buffers, which brings its registers to the mean of the
+``clk`` registers, because the tester runs both clocks in one phase while
+shifting and the register port's paths cross between them there.
+
+The scan enable, timed from the ports' clocks with no delay, would reach the
+2,300 enable pins ahead of the trees. Six buffers between its port and its
+tree delay it for all of them at once.
+
+.. list-table:: Clock arrivals on global routes (ps)
+   :header-rows: 1
+
+   * - corner
+     - partition pins
+     - registers in the slices, in the allocator
+     - site registers, mouth, rest
+   * - SS
+     - 407.3 to 426.1
+     - 658.8 to 662.2, 584.9
+     - 648.3 to 663.5, 582.6, 646.1
+   * - FF
+     - 292.9 to 314.6
+     - 448.8 to 466.7, 408.1
+     - 432.5 to 452.5, 391.5, 410.9
+
+The slices' views put 231 ps (SS) and 151 ps (FF) behind their pins, the
+allocator's 157 ps and 95 ps, so the allocator's registers lead the slices'
+by some 75 ps at SS, with the top's reference between them.
+
 Placement
 ~~~~~~~~~
 
@@ -590,10 +693,14 @@ Setup is repaired before detailed placement, since the strip's wires run up
 to 690 um.
 
 In the placement of record, setup at SS with the constraints' derates and
-uncertainty and ideal clocks misses on 12 endpoints, all of them scan ports
-of slices 2 and 3 in the functional mode, by up to 126 ps. The worst, from
-chain 0 of slice 3 (the far end of the strip, since the slice is mirrored)
-to ``scan_out[12]``, has 690 um of repeated wire. After the slice's own
-130 ps and the port's 333 ps, 345 ps are left for it, and with the
-placement's wire values its repeaters take 471 ps (0.68 ps/um). All other
-paths meet setup by 28 ps or more.
+uncertainty and ideal clocks meets by 27 ps, on the pair input into the
+allocator. The scan ports of the slices, which missed by up to 126 ps while
+their chains crossed the strip in one cycle, meet through the pipeline.
+
+After the clock tree and hold repair, on global routes, setup at SS misses
+only on the pair input (86 endpoints, up to 82 ps), because the top's
+reference stands some 60 ps after the allocator's registers. Hold is met by
+31 ps at SS and 6 ps at FF there, with 5,478 hold buffers, most of them on
+the band's operand and result ports. The clocks' insertion of some 650 ps at
+SS, with derates of 5% on each side, leaves every port path about 65 ps of
+hold to pad.

@@ -3,11 +3,15 @@ include tools/tools.mk
 endif
 
 PNR_DIR := $(BUILD)/pnr
-PNR_THREADS ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PNR_LEVELS := slice alc
 PYTHON ?= python3
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
+TCLSH ?= tclsh
+
+# Runs repeat exactly only with the same thread count, so it is fixed.
+PNR_THREADS := 4
 
 macros_slice := fakeregfile_128x64
 macros_alc := fakeram_256x128
@@ -15,7 +19,8 @@ macros_alc := fakeram_256x128
 # level, script, log, further environment
 define pnr_run
 LEVEL=$(1) BUILD_DIR=$(PNR_DIR)/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(PNR_THREADS) \
-NETLIST=$(SYNTH_DIR)/$(1)/synth.v SDC=constraints/$(1)_func.sdc $(4) \
+NETLIST=$(SYNTH_DIR)/$(1)/synth.v SDC=constraints/$(1)_func.sdc SHIFT_SDC=constraints/$(1)_shift.sdc \
+HOOKS=$(PNR_HOOKS) $(4) \
 $(PNR_EXE) -threads $(PNR_THREADS) -exit $(2) > $(PNR_DIR)/$(1)/logs/$(3).log 2>&1 \
   || { tail -20 $(PNR_DIR)/$(1)/logs/$(3).log; exit 1; }
 endef
@@ -38,8 +43,49 @@ $(call pnr_stage,$(1),scan_swap,flow/common/scan_swap.tcl,flow/common/scan.tcl $
 $(call pnr_stage,$(1),place_global,flow/common/place_global.tcl,$(PNR_DIR)/$(1)/scan_swap.odb)
 $(call pnr_stage,$(1),scan_stitch,flow/common/scan_stitch.tcl,flow/common/scan.tcl $(PNR_DIR)/$(1)/place_global.odb)
 $(call pnr_stage,$(1),placed,flow/common/place_detail.tcl,$(PNR_DIR)/$(1)/scan_stitch.odb)
+$(call pnr_stage,$(1),cts,flow/common/clock_tree.tcl,flow/common/clock.tcl $(PNR_HOOKS) $(PNR_DIR)/$(1)/placed.odb)
+$(call pnr_stage,$(1),hold,flow/common/hold.tcl,constraints/$(1)_shift.sdc $(PNR_DIR)/$(1)/cts.odb)
+$(call pnr_stage,$(1),route_global,flow/common/route_global.tcl,$(PNR_DIR)/$(1)/hold.odb)
+$(call pnr_stage,$(1),antenna,flow/common/antenna.tcl,$(PNR_DIR)/$(1)/route_global.odb)
+$(call pnr_stage,$(1),route,flow/common/route_detail.tcl,$(PNR_DIR)/$(1)/antenna.odb)
+$(call pnr_stage,$(1),fill,flow/common/fill.tcl,$(PNR_DIR)/$(1)/route.odb)
 
-$(PNR_DIR)/$(1)/placed.def: $(PNR_DIR)/$(1)/placed.odb
+# The final stage writes the database and DEF, checks the layout, times both
+# modes on the extracted wires and fails on any finding that the pending
+# list lacks. A
+# layout that fails is kept aside as final_rejected, so that no later step
+# or sign-off run takes it.
+$(PNR_DIR)/$(1)/final.odb: flow/common/final.tcl flow/common/checks.tcl \
+    flow/common/judge.tcl flow/$(1)/level.tcl flow/common/platform.tcl $(PNR_HOOKS) \
+    constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(PNR_DIR)/$(1)/fill.odb $(wildcard signoff/pending)
+	@echo "layout $(1) final"
+	@mkdir -p $(PNR_DIR)/$(1)/logs
+	@rm -f $(PNR_DIR)/$(1)/final_rejected.odb $(PNR_DIR)/$(1)/final_rejected.def $(PNR_DIR)/$(1)/reports/final_judge.txt
+	@start=$$$$(date +%s); \
+	( $(call pnr_run,$(1),flow/common/final.tcl,final); \
+	  $(TCLSH) flow/common/judge.tcl $(1) signoff/pending $(PNR_DIR)/$(1)/reports/final_findings.txt \
+	    > $(PNR_DIR)/$(1)/reports/final_judge.txt ); \
+	status=$$$$?; \
+	echo "final $$$$(( $$$$(date +%s) - start )) s" > $(PNR_DIR)/$(1)/logs/final.time; \
+	cat $(PNR_DIR)/$(1)/reports/final_judge.txt 2> /dev/null; \
+	if [ $$$$status -ne 0 ]; then \
+	  mv -f $(PNR_DIR)/$(1)/final.odb $(PNR_DIR)/$(1)/final_rejected.odb 2> /dev/null; \
+	  mv -f $(PNR_DIR)/$(1)/final.def $(PNR_DIR)/$(1)/final_rejected.def 2> /dev/null; \
+	  exit 1; \
+	fi
+
+$(PNR_DIR)/$(1)/final.def: $(PNR_DIR)/$(1)/final.odb
+
+# GDS: the routed DEF with the kit's cell layouts; the memories have none
+$(PNR_DIR)/$(1)/final.gds: flow/common/gds.py $(PNR_DIR)/$(1)/final.odb
+	@echo "layout $(1) gds"
+	@LAYERS=$(PLATFORM_DIR)/KLayout/asap7.lyt DEF=$(PNR_DIR)/$(1)/final.def GDS=$$@ ALLOW_EMPTY="fake*" \
+	LEFS="$$(firstword $$(wildcard $(PLATFORM_DIR)/lef/asap7_tech_*.lef)) \
+	  $$(foreach vt,R L SL,$$(firstword $$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$$(vt)_1x_*.lef))) \
+	  $$(foreach macro,$(macros_$(1)),$(PLATFORM_DIR)/lef/$$(macro).lef)" \
+	CELL_GDS="$$(foreach vt,R L SL,$$(firstword $$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$$(vt)_*.gds)))" \
+	$(KLAYOUT) -zz -r flow/common/gds.py > $(PNR_DIR)/$(1)/logs/gds.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/$(1)/logs/gds.log; exit 1; }
 
 $(PNR_DIR)/$(1)/reports/placed_timing.rpt: flow/common/timing.tcl $(PNR_DIR)/$(1)/placed.odb
 	@echo "layout $(1) placed timing"
@@ -52,12 +98,13 @@ $(PNR_DIR)/$(1)/reports/trial_area.txt: flow/common/trial.tcl $(PNR_DIR)/$(1)/pl
 	@$(call pnr_run,$(1),flow/common/trial.tcl,trial)
 	@cat $$@
 
-# views for the top: the constraints without the driving cells, one corner a session
+# views for the top from the routed design: the constraints without the
+# driving cells, one corner a session
 $(PNR_DIR)/$(1)/abstract/view.sdc: constraints/$(1)_func.sdc
 	@mkdir -p $$(@D)
 	grep -v '^ *set_driving_cell' $$< > $$@
 
-$(PNR_DIR)/$(1)/abstract/$(1)_%.lib: flow/common/abstract.tcl $(PNR_DIR)/$(1)/placed.odb $(PNR_DIR)/$(1)/abstract/view.sdc
+$(PNR_DIR)/$(1)/abstract/$(1)_%.lib: flow/common/abstract.tcl $(PNR_DIR)/$(1)/final.odb $(PNR_DIR)/$(1)/abstract/view.sdc
 	@echo "layout $(1) view $$*"
 	@$(call pnr_run,$(1),flow/common/abstract.tcl,abstract_$$*,SDC=$(PNR_DIR)/$(1)/abstract/view.sdc CORNER=$$*)
 
@@ -66,21 +113,46 @@ $(PNR_DIR)/$(1)/abstract/$(1).lef: $(PNR_DIR)/$(1)/abstract/$(1)_ss.lib
 $(PNR_DIR)/$(1)/images/placed.png: flow/common/image.tcl $(PNR_DIR)/$(1)/placed.odb
 	@echo "layout $(1) picture"
 	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(macros_$(1))" \
-	DEF=$(PNR_DIR)/$(1)/placed.def IMAGE=$$@ WIDTH=900 \
+	DEF=$(PNR_DIR)/$(1)/placed.def IMAGE=$$@ WIDTH=900 HIDDEN="M1 M2 M3 M4 M5 V1 V2 V3 V4 V5" \
 	$(OPENROAD) -threads $(PNR_THREADS) -exit flow/common/image.tcl > $(PNR_DIR)/$(1)/logs/image.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/$(1)/logs/image.log; exit 1; }
 
-.PHONY: pnr-$(1) pnr-$(1)-trial pnr-$(1)-abstract pnr-$(1)-check pnr-$(1)-early pnr-$(1)-image
-pnr-$(1): $(PNR_DIR)/$(1)/reports/placed_timing.rpt pnr-$(1)-check
+doc/images/$(1)_routed.png: flow/common/image.tcl $(PNR_DIR)/$(1)/final.odb
+	@echo "layout $(1) routed picture"
+	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(macros_$(1))" \
+	DEF=$(PNR_DIR)/$(1)/final.def IMAGE=$$@ WIDTH=$(image_width_$(1)) HIDDEN="$(routed_hidden)" \
+	$(OPENROAD) -threads $(PNR_THREADS) -exit flow/common/image.tcl > $(PNR_DIR)/$(1)/logs/image_routed.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/$(1)/logs/image_routed.log; exit 1; }
+
+.PHONY: pnr-$(1) pnr-$(1)-placed pnr-$(1)-trial pnr-$(1)-abstract pnr-$(1)-check pnr-$(1)-early
+.PHONY: pnr-$(1)-image pnr-$(1)-routed-image pnr-$(1)-signoff
+pnr-$(1): $(PNR_DIR)/$(1)/final.gds pnr-$(1)-check
+pnr-$(1)-placed: $(PNR_DIR)/$(1)/reports/placed_timing.rpt pnr-$(1)-check
 pnr-$(1)-trial: $(PNR_DIR)/$(1)/reports/trial_area.txt
 pnr-$(1)-abstract: $(foreach corner,ss ff tt,$(PNR_DIR)/$(1)/abstract/$(1)_$(corner).lib) $(PNR_DIR)/$(1)/abstract/$(1).lef
 pnr-$(1)-image: $(PNR_DIR)/$(1)/images/placed.png
+pnr-$(1)-routed-image: doc/images/$(1)_routed.png
 pnr-$(1)-check: $(PNR_DIR)/$(1)/placed.odb
 	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $(PNR_DIR)/$(1)/placed.def \
 	  --platform $(PLATFORM_DIR) --flow flow --limits signoff/$(1).limits.toml
 pnr-$(1)-early: $(PNR_DIR)/$(1)/placed.odb
 	signoff run signoff/$(1).toml --early $(PNR_DIR)/$(1)/placed.def --out $(BUILD)/signoff-early-placed/$(1)
+# the whole sign-off of the routed partition, one run on the machine at a time
+pnr-$(1)-signoff: $(PNR_DIR)/$(1)/final.gds
+	@if pgrep -f "signoff [r]un" > /dev/null; then echo "another sign-off run is going"; exit 1; fi
+	signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1)
 endef
+
+# The routed pictures show the memories and the M5 wires alone, since the
+# cells and the other layers fill them and make them large.
+image_width_slice := 360
+image_width_alc := 200
+routed_hidden := M1 M2 M3 M4 M6 V1 V2 V3 V4 V5 \
+  Instances/StdCells/Combinational Instances/StdCells/Sequential \
+  {Instances/StdCells/Buffers/Inverters/Timing opt.} Instances/StdCells/Buffers/Inverters/Netlist \
+  {Instances/StdCells/Clock tree/Buffer/Inverter} {Instances/StdCells/Clock tree/Clock gate} \
+  {Instances/StdCells/Level shifter} {Instances/Physical/Fill cell} Instances/Physical/Endcap \
+  Instances/Physical/Welltap {Instances/Physical/Tie high/low}
 
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
 

@@ -36,3 +36,19 @@ pnr-kelowna-2,2026-12-22,kelowna,placement,da2b2d5,-124.9,-423.1,19.4,491,,17112
 pnr-kelowna-3,2026-12-22,kelowna,placement,da2b2d5,-128.0,-428.4,19.5,216,,17098,1952.7,strip 60 rows and band 28 rows; die 4.32 um taller; first global route setup -177.0 from station 1 to site 3
 pnr-kelowna-4,2026-12-22,kelowna,placement,da2b2d5,-126.1,-484.6,19.4,151,,17106,1951.9,placement of record; strip 56 rows (15.12 um) and band 16 rows; die 729.216 x 223.56; 12 scan ports of slices 2 and 3 miss; first global route setup -246.2 from site 3's debug word and station 1 to site 3
 early-kelowna-5,2026-12-22,kelowna,early,da2b2d5,,,,,,17106,,PARTIAL on pnr-kelowna-4 placed.def: lock placement exceptions constrained sdc pass
+route-slice-1,2026-12-22,slice,route,2b2f97c,10.5,0,10.0,42,5427,,,working tree; pins widened by one pitch break the M3 and M5 width tables and RECTONLY; global route at 25% reserve
+route-slice-2,2026-12-22,slice,route,2b2f97c,0.7,0,10.0,83,1382,,,pins of least width; M4 patches at the register-file pins run into their supply rails; global route at 25% reserve
+route-slice-3,2026-12-22,slice,route,2b2f97c,0.7,0,10.0,83,28,,,M5 blocked over the memories' pin edges; 21 markers between memories 0.010 um apart and 7 at upper pins in the blocked strips
+route-slice-4,2026-12-22,slice,route,1a90ef0,1.6,0,10.0,48,0,,,second memory of a pair moved left onto the site grid; upper pins clear of the strips; 48 edges one track into the 25% reserve
+grt-slice-5,2026-12-22,slice,route_global,1a90ef0,2.4,0,10.1,0,,,,no rows in the pin channels and a 15% reserve; 21 edges into the reserve at 25%
+final-alc-1,2026-12-22,alc,final,1a90ef0,17.4,0,-1.6,0,0,,,hold repaired under the shift constraints and setup in the functional mode after it; shift hold at FF -1.6 ps on rac_addr
+final-alc-2,2026-12-22,alc,final,1a90ef0,28.6,0,8.1,0,0,,,both modes at both corners in every repair session
+signoff-alc-1,2026-12-22,alc,signoff,1a90ef0,30.9,0,7.8,0,0,7931,,FAIL bench coverage mutants gatesim power ir (no model for the slices' memory) structure (scan_out driven twice; 25 unread rac_wdata) electrical (150 ports without buffer) record
+final-alc-3,2026-12-22,alc,final,e7efed0,13.0,0,9.9,0,0,9748,2831.6,port buffers; dead scan_out drivers removed; 10% reserve; utilization 62.1%
+final-slice-6,2026-12-22,slice,final,e7efed0,7.2,0,7.7,1,0,41673,10366.1,new RTL (5252 flops); port buffers; 10% reserve with 1 edge into it; utilization 58.5%
+signoff-alc-2,2026-12-22,alc,signoff,e7efed0,12.9,0,9.9,0,0,7934,2831.6,FAIL structure:unread_input (RTL: rac_wdata[0] and [31:8]) and record (no row yet); all else passes; layout rebuilt identically while the run read it
+synth-kelowna-4,2026-12-22,kelowna,synthesis,b6cafd8,238.3,0,,,,5009,821.6,debug words ORed in a chain from site 3 to the mouth; kept links give one OR2 per site and bit; partitions as black boxes
+pnr-kelowna-5,2026-12-22,kelowna,placement,b6cafd8,27.4,0,6.6,0,,16743,1931.4,strip 44 rows (11.88 um) and band 28 rows; mouth left of the notch edge; strip nets on M4-M6; 64 scan pipeline flops; routed partition views; first global route without overflow; worst path seq_pair to u_alc
+pnr-kelowna-6,2026-12-22,kelowna,route_global,b6cafd8,-83.0,-5033.4,6.0,12,,22466,2577.8,wire-padded trunk and branches; partition pins 407.3-426.1 ps at SS and 292.9-314.6 at FF on global routes; register groups balanced to the partitions' views; 5478 hold buffers; setup misses only the pair input
+pnr-kelowna-7,2026-12-22,kelowna,route,b6cafd8,,,,,,22466,,FAIL DRT-0073: 4810 pins of the mirrored slices have no access point; the routed slice abstract has 0.024 um pins half a pitch off the top's M3 and M5 tracks
+early-kelowna-6,2026-12-22,kelowna,early,b6cafd8,,,,,,16743,,PARTIAL on pnr-kelowna-5 placed.def: lock placement exceptions constrained sdc pass; routed partition views

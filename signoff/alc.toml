@@ -76,3 +76,8 @@ scheme = "qualified"
 from = ["rac_we", "rac_addr", "rac_wdata"]
 modes = ["func"]
 reason = "held stable while rac_req is high and taken only when the synchronized request starts an access"
+
+# The bench runs the whole top, whose slices hold the register files.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]

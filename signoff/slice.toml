@@ -56,6 +56,11 @@ load_ff = 4.0
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# The bench runs the whole top, whose allocator holds the constant memory.
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,9 +1,16 @@
 source $::env(FLOW_DIR)/$::env(LEVEL)/level.tcl
 
-# one corner a session, so that each view keeps its own clock-to-output
+# Views of the routed partition for the top, one corner a session, so that
+# each view keeps its own clock-to-output. The constraints come without the
+# driving cells, which the model would count into every arc.
 set corner [string tolower $::env(CORNER)]
-open_stage placed [string toupper $corner]
-estimate_parasitics -placement
+read_libraries [string toupper $corner]
+read_db $build_dir/final.odb
+set_layer_values
+read_spef $build_dir/final.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 set folder $build_dir/abstract
 file mkdir $folder

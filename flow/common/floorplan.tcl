@@ -20,8 +20,9 @@ proc insert_taps {} {
 }
 
 # M1 and M2 rails under the rows, M5 straps over all and M6 straps in the
-# slice, whose upper layer gives the block's supply pins
-proc build_supply_grid {top_layer} {
+# slice, whose upper layer gives the block's supply pins. A pitch for the
+# memories adds M5 straps of their own over them.
+proc build_supply_grid {top_layer {macro_pitch 0} {strap_pitch 5.4}} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
   global_connect
@@ -30,7 +31,7 @@ proc build_supply_grid {top_layer} {
   define_pdn_grid -name core -pins $top_layer
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   if {$top_layer eq "M6"} {
@@ -41,6 +42,10 @@ proc build_supply_grid {top_layer} {
   # memories' M4 rails are strapped from M5
   set halo [lrepeat 4 $::keepout]
   define_pdn_grid -name macros -macro -cells $::macro_masters -halo $halo
+  if {$macro_pitch > 0} {
+    add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_pitch -offset 1.0
+    add_pdn_connect -grid macros -layers [list M5 $top_layer]
+  }
   add_pdn_connect -grid macros -layers {M4 M5}
   pdngen
 }

@@ -6,7 +6,11 @@ foreach vt {R L SL} {
 foreach macro $::env(MACROS) { read_lef $platform_dir/lef/$macro.lef }
 read_def $::env(DEF)
 
-# cells and the upper straps only, since signal layers hide the placement
+# A placement is shown by its cells and upper straps, since the signal
+# layers would hide it, and a routed design by its upper wires.
 set options {}
-foreach layer {M1 M2 M3 M4 M5 V1 V2 V3 V4 V5} { lappend options -display_option [list Layers/$layer false] }
+foreach item $::env(HIDDEN) {
+  if {![string match */* $item]} { set item Layers/$item }
+  lappend options -display_option [list $item false]
+}
 save_image -width $::env(WIDTH) {*}$options $::env(IMAGE)

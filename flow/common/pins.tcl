@@ -40,6 +40,30 @@ proc strap_spans {layer_name direction margin} {
   return $spans
 }
 
+# spans of the routing obstructions on a layer that reach an edge
+proc edge_obstruction_spans {layer_name edge margin} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set spans {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne $layer_name} continue
+    switch $edge {
+      top    { set reach [expr {[$box yMax] >= [$die yMax]}] }
+      bottom { set reach [expr {[$box yMin] <= [$die yMin]}] }
+      left   { set reach [expr {[$box xMin] <= [$die xMin]}] }
+      right  { set reach [expr {[$box xMax] >= [$die xMax]}] }
+    }
+    if {!$reach} continue
+    if {$edge in {top bottom}} {
+      lappend spans [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+    } else {
+      lappend spans [list [expr {[$box yMin] - $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  return $spans
+}
+
 proc track_positions {layer_name direction} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set grid [[ord::get_db_block] findTrackGrid $layer]
@@ -49,9 +73,7 @@ proc track_positions {layer_name direction} {
 
 # Puts pins in the given order along one edge between two points (microns),
 # spread evenly and cycled over the layers, each on a free track of its layer.
-# With a widening of one pitch, each pin also covers a track of a mirrored
-# copy, whose tracks fall half a pitch off this one's.
-proc place_pin_row {pins edge layers start end {widen 0}} {
+proc place_pin_row {pins edge layers start end} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set die [$block getDieArea]
@@ -67,8 +89,8 @@ proc place_pin_row {pins edge layers start end {widen 0}} {
   set cursor {}
   foreach layer_name $layers {
     set layer [$tech findLayer $layer_name]
-    set margin [expr {[$layer getSpacing] + [$layer getWidth] + ($widen ? [$layer getPitch] : 0)}]
-    set blocked [strap_spans $layer_name $direction $margin]
+    set margin [expr {[$layer getSpacing] + [$layer getWidth]}]
+    set blocked [concat [strap_spans $layer_name $direction $margin] [edge_obstruction_spans $layer_name $edge $margin]]
     set tracks {}
     foreach track [track_positions $layer_name $direction] {
       set clear 1
@@ -99,7 +121,6 @@ proc place_pin_row {pins edge layers start end {widen 0}} {
     set layer [$tech findLayer $layer_name]
     set width [microns [$layer getWidth]]
     set length [expr {4 * $width}]
-    if {$widen} { set width [expr {$width + [microns [$layer getPitch]]}] }
     switch $edge {
       top    { set location [list [microns $best] [microns [$die yMax]]]; set size [list $width $length] }
       bottom { set location [list [microns $best] [microns [$die yMin]]]; set size [list $width $length] }

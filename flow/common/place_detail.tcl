@@ -1,6 +1,8 @@
 source $::env(FLOW_DIR)/$::env(LEVEL)/level.tcl
 open_stage scan_stitch
 
+# a buffer of its own at every port, which the electrical rules ask
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -5,6 +5,14 @@ file mkdir $build_dir/reports $build_dir/images
 
 set_thread_count $::env(THREADS)
 
+# Settings that belong to one tool stand in a file of their own, and a
+# step that has none there runs the plain commands.
+proc hook {name args} {
+  if {[info procs ::hook_$name] eq ""} { return {} }
+  ::hook_$name {*}$args
+}
+if {[info exists ::env(HOOKS)] && $::env(HOOKS) ne ""} { source $::env(HOOKS) }
+
 # kit files
 set tech_lef [lindex [lsort [glob $platform_dir/lef/asap7_tech_*.lef]] 0]
 set vt_flavours {R L SL}
@@ -45,6 +53,16 @@ proc set_layer_values {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 }
 
+# hold margin at both corners, for the flat timing at the top, which read
+# hold inside a block some 5 ps worse than alone
+set hold_margin 10
+
+# routing
+# A reserve of 10% of the tracks, against the platform's 25%. The detailed
+# route closed from 48 gcell edges one track into the larger reserve.
+set route_adjustment 0.10
+set route_slack_floor 20
+
 proc set_layers {} {
   set_routing_layers -signal $::min_layer-$::max_layer -clock $::min_clock_layer-$::max_layer
 }
@@ -69,6 +87,42 @@ proc open_stage {stage {corners SS}} {
   set_layers
 }
 
+# Both modes at both corners in one session, so that every repair sees the
+# functional paths and the shift mode's hold checks (scan paths, and ports
+# that the functional mode leaves untimed) together. The corners' own
+# scenes take the functional mode, and the shift mode gets two of its own.
+set mode_scenes {ss {func SS} ff {func FF} ss_shift {shift SS} ff_shift {shift FF}}
+
+proc read_modes {} {
+  read_sdc -mode func $::env(SDC)
+  read_sdc -mode shift $::env(SHIFT_SDC)
+}
+
+proc open_modes {stage} {
+  read_libraries {SS FF}
+  read_db $::build_dir/$stage.odb
+  read_modes
+  foreach {scene mode_corner} $::mode_scenes {
+    lassign $mode_corner mode corner
+    if {$mode ne "func"} { define_scene $scene -mode $mode -liberty [liberty_files $corner] }
+  }
+  set_mode func
+  set_layer_values
+  set_layers
+}
+
+# After the tree, the constraints are read again: the port budgets then
+# count from the registers' mean clock arrival.
+proc follow_tree {} {
+  set ::clock_tree_built 1
+  read_modes
+  foreach mode {func shift} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
+}
+
 proc save_stage {stage} {
   write_db $::build_dir/$stage.odb
   write_def $::build_dir/$stage.def
@@ -84,6 +138,7 @@ proc report_placed_area {file} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master getType] eq "CORE_SPACER"} continue
     if {[$master isBlock]} {
       set kind macro
     } elseif {[$master getType] in {CORE_WELLTAP ENDCAP}} {
@@ -110,4 +165,30 @@ proc report_placed_area {file} {
   puts $out [format "utilization_pct %.2f" [expr {100.0 * $used / $core_area}]]
   puts $out [format "free_utilization_pct %.2f" [expr {100.0 * ([dict get $totals tap] + [dict get $totals cell]) / ($core_area - [dict get $totals macro])}]]
   close $out
+}
+
+# worst slack of each corner and the worst paths, after a stage
+proc report_stage_timing {stage} {
+  set report $::build_dir/reports/${stage}_timing.rpt
+  set lines {}
+  foreach scene [get_scenes *] {
+    set name [get_name $scene]
+    lappend lines [format "%s setup wns %.1f tns %.1f hold wns %.1f" $name \
+      [worst_slack -max -scene $name] [total_negative_slack -max -scene $name] [worst_slack -min -scene $name]]
+  }
+  set out [open $report w]
+  puts $out [join $lines \n]
+  close $out
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $report
+  report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $report
+  foreach line $lines { puts "timing: $stage $line" }
+}
+
+# markers in a report of the router's checker
+proc drc_markers {file} {
+  if {![file exists $file]} { return 0 }
+  set in [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $in]]
+  close $in
+  return $count
 }

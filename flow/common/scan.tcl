@@ -103,24 +103,36 @@ proc serpentine {flops band} {
   return $ordered
 }
 
-# drops the tie cell that held a scan output low before stitching
+# Removes the cells that drove a net which nothing reads any more, and then
+# those behind them.
+proc drop_dead_drivers {net} {
+  if {[llength [$net getBTerms]]} return
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} return
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { lappend inputs [$pin getNet] }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] { drop_dead_drivers $input }
+}
+
+# Drops the logic that held a scan output low before stitching (a tie cell,
+# and the buffer that synthesis may have put behind it). Left in place, its
+# net would keep the port's name and drive it a second time in a netlist
+# written from the layout.
 proc replace_port_driver {port_name} {
   set block [ord::get_db_block]
   set port [$block findBTerm $port_name]
   set old [$port getNet]
   if {$old ne "NULL"} {
     $port disconnect
-    foreach iterm [$old getITerms] {
-      set inst [$iterm getInst]
-      if {![string match TIE* [[$inst getMaster] getName]]} continue
-      set others 0
-      foreach pin [$inst getITerms] {
-        set net [$pin getNet]
-        if {$net ne "NULL" && $net ne $old && ![$net isSpecial]} { incr others }
-      }
-      if {$others == 0} { odb::dbInst_destroy $inst } else { $iterm disconnect }
-    }
-    if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} { odb::dbNet_destroy $old }
+    drop_dead_drivers $old
   }
   set net [odb::dbNet_create $block scan_[string map {[ _ ] {}} $port_name]]
   $port connect $net

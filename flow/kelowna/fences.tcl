@@ -34,31 +34,32 @@ proc instance_box {name} {
 }
 
 # Station 1, the write staging, the debug merge and the strip's reset stage
-# sit at the mouth of the strip, under the allocator's lower pins. Each slice
-# site's station 2, write copy, debug register and reset stage sit in the
-# lower rows of the strip above their slice, so that the upper rows stay
-# free for the repeaters of the strip's long wires. The register port and
-# the constant-load input registers sit at the left edge, beside their pins,
-# with a column of 4 um left to the port buffers.
+# sit at the mouth of the strip, under the allocator's lower pins and to the
+# left of the notch edge, since every wire to slices 1 to 3 crosses the strip
+# at that edge. The mouth reaches up beside the allocator for the staging.
+# Each slice site's station 2, write copy, debug register and reset stage
+# sit in the lower rows of the strip above their slice, so that the upper
+# rows stay free for the repeaters of the strip's long wires. The register
+# port and the constant-load input registers sit at the left edge, beside
+# their pins, with a column of 4 um left to the port buffers.
 proc make_fences {} {
   lassign [instance_box u_alc] alc_x notch_y alc_right alc_top
   lassign [instance_box u_slice1] notch_x slice_y
   set strip_y [lindex [instance_box u_slice0] 3]
   set low [expr {$strip_y + $::keepout}]
   set site_top [expr {$low + 16 * 0.27}]
-  set mouth_left [expr {$alc_x + 10.0}]
-  set mouth_right [expr {$notch_x + 20.0}]
+  set mouth_left [expr {$alc_x - 30.0}]
 
-  make_fence mouth [list [list $mouth_left $low $mouth_right $notch_y]] {
+  make_fence mouth [list [list $mouth_left $low [expr {$notch_x - 1.0}] $notch_y] \
+                         [list $mouth_left $notch_y [expr {$alc_x - 1.0}] [expr {$notch_y + 20.0}]]] {
     {^issue_station\[} {^write_station\[} {^const_station\[} {^write_stage\[} {^debug_merged\[}
     {^rst_strip_n\$} {^rst_station_n\$}
   }
 
   for {set slice 0} {$slice < 4} {incr slice} {
     lassign [instance_box u_slice$slice] left - right
-    set left [expr {max($left + 1.0, $slice == 1 ? $mouth_right + 1.0 : 0.0)}]
     set right [expr {$slice == 0 ? $mouth_left - 1.0 : $right - 1.0}]
-    make_fence site$slice [list [list $left $low $right $site_top]] [list \
+    make_fence site$slice [list [list [expr {$left + 1.0}] $low $right $site_top]] [list \
       "^site_(issue|const|write|debug)\\\[$slice\\\]" "^rst_slice_n\\\[$slice\\\]"]
   }
 

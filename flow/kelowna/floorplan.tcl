@@ -31,12 +31,11 @@ set alc_rows [expr {round($alc_height / $row_height)}]
 
 # Along the bottom edge a band of at least 16 rows holds the port buffers
 # between the die pins and the slices' pins. The strip above slices 1 to 3
-# is 56 rows (15.12 um) high: a first global route counts some 490 wires at
-# its mouth and 350 above slice 3, and a strip of 44 rows overflowed there.
-# The band grows until the notch, and the allocator on it, stand on a
-# multiple of 4.32 um, where the rows and the M2, M4 and M6 tracks meet, so
-# that the allocator's M4 pins lie on the top's tracks.
-set strip_rows 56
+# is 44 rows (11.88 um) high, the specification's limit of 12 um. The band
+# grows until the notch, and the allocator on it, stand on a multiple of
+# 4.32 um, where the rows and the M2, M4 and M6 tracks meet, so that the
+# allocator's M4 pins lie on the top's tracks.
+set strip_rows 44
 set band_rows 16
 while {($band_rows + $slice_rows + $strip_rows) % 16} { incr band_rows 2 }
 set channel_steps 6

@@ -6,6 +6,7 @@ set partitions {slice alc}
 set min_layer M2
 set max_layer M7
 set min_clock_layer M4
+set strip_adjustment 0.1
 
 # global placement
 set place_density 0.60
@@ -21,18 +22,23 @@ source [file dirname [info script]]/../common/platform.tcl
 
 # partition views
 # Each partition hands over its abstract and one Liberty view per corner,
-# which are read beside the kit's cells.
+# which are read beside the kit's cells. VIEW_DIR names another folder of
+# timing views, such as views of a partition taken before it is routed.
 set partition_dir [file dirname $build_dir]
 foreach partition $partitions {
   lappend cell_lefs $partition_dir/$partition/abstract/$partition.lef
 }
 
+proc view_file {partition corner} {
+  set name ${partition}_[string tolower $corner].lib
+  if {[info exists ::env(VIEW_DIR)] && $::env(VIEW_DIR) ne ""} { return $::env(VIEW_DIR)/$name }
+  return $::partition_dir/$partition/abstract/$name
+}
+
 rename liberty_files kit_liberty_files
 proc liberty_files {corner} {
   set files [kit_liberty_files $corner]
-  foreach partition $::partitions {
-    lappend files $::partition_dir/$partition/abstract/${partition}_[string tolower $corner].lib
-  }
+  foreach partition $::partitions { lappend files [view_file $partition $corner] }
   return $files
 }
 

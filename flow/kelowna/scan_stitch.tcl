@@ -1,5 +1,7 @@
 source $::env(FLOW_DIR)/$::env(LEVEL)/level.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/common/pins.tcl
+source $::env(FLOW_DIR)/kelowna/strip.tcl
 open_stage place_global
 
 # Orders a chain out along x and back, in bands of x, taking the lower half
@@ -103,6 +105,79 @@ proc stitch_top_chains {} {
   if {[dict size $domains]} { error "scan flops on no chain: [dict keys $domains]" }
 }
 
+# Each slice chain crosses the strip between two plain flip-flops of clk on
+# its way in and two on its way out: one at the left edge beside its port
+# and one above the slice beside its pin. Every strip crossing then has a
+# full cycle in the functional mode, where the slice's scan pins are still
+# timed. Two stages on each side keep the chain's polarity, since these
+# flip-flops give only QN. They belong to no chain of the top's own.
+set pipeline_master DFFHQNx1_ASAP7_75t_L
+set keepout 0.54
+
+proc add_pipeline_flop {name data x y} {
+  set block [ord::get_db_block]
+  set flop [odb::dbInst_create $block [[ord::get_db] findMaster $::pipeline_master] $name]
+  [$flop findITerm D] connect $data
+  [$flop findITerm CLK] connect [port_net clk]
+  set out [odb::dbNet_create $block ${name}_q]
+  [$flop findITerm QN] connect $out
+  set width [[$flop getMaster] getWidth]
+  $flop setLocation [expr {max($x - $width / 2, 0)}] $y
+  $flop setPlacementStatus PLACED
+
+  # a flop above a slice joins the fence that covers its place
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} continue
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        $group addInst $flop
+        break
+      }
+    }
+  }
+  return $out
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc insert_scan_pipeline {slices chains_per_slice} {
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  for {set slice 0} {$slice < $slices} {incr slice} {
+    set inst [$block findInst u_slice$slice]
+    set site_y [expr {[[$inst getBBox] yMax] + [dbu $::keepout] + $row_height}]
+    for {set index 0} {$index < $chains_per_slice} {incr index} {
+      set chain [expr {$slice * $chains_per_slice + $index}]
+
+      # in: port buffer, left edge, above the slice, slice pin
+      set pin [$inst findITerm scan_in\[$index\]]
+      set feed [$pin getNet]
+      $pin disconnect
+      lassign [port_point scan_in\[$chain\]] x y
+      set edge [add_pipeline_flop scan_pipe_in_edge_$chain $feed $x $y]
+      lassign [pin_centre $pin] x -
+      $pin connect [add_pipeline_flop scan_pipe_in_site_$chain $edge $x $site_y]
+
+      # out: slice pin, above the slice, left edge, port buffer
+      set pin [$inst findITerm scan_out\[$index\]]
+      set source [$pin getNet]
+      set loads [lsearch -all -inline -not -exact [$source getITerms] $pin]
+      foreach load $loads { $load disconnect }
+      lassign [pin_centre $pin] x -
+      set site [add_pipeline_flop scan_pipe_out_site_$chain $source $x $site_y]
+      lassign [port_point scan_out\[$chain\]] x y
+      set edge [add_pipeline_flop scan_pipe_out_edge_$chain $site $x $y]
+      foreach load $loads { $load connect $edge }
+    }
+  }
+  puts "scan: [expr {4 * $slices * $chains_per_slice}] pipeline flops on the slices' chains"
+}
+
 stitch_top_chains
+insert_scan_pipeline 4 4
 
 save_stage scan_stitch

@@ -1,0 +1,44 @@
+source $::env(FLOW_DIR)/$::env(LEVEL)/level.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+open_modes fill
+set ::clock_tree_built 1
+read_constraints func $::env(SDC)
+read_constraints shift $::env(SHIFT_SDC)
+foreach mode {func shift} {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode func
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+save_stage final
+
+# layout
+check_placement -verbose
+macro_findings
+supply_findings
+wiring_findings
+set markers [drc_markers $build_dir/reports/route_drc.rpt]
+if {$markers > 0} { finding routing drc $markers }
+foreach {item count} [hook routed_faults $build_dir/reports] {
+  if {$count > 0} { finding routing $item $count }
+}
+
+# timing on the extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_parasitics $build_dir/final.spef
+foreach mode {func shift} {
+  set_mode $mode
+  unconstrained $mode
+}
+set_mode func
+slack_findings
+limit_findings
+report_stage_timing final
+report_clock_skew -digits 1 > $build_dir/reports/final_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/final_limits.rpt
+report_placed_area $build_dir/reports/final_area.txt
+
+write_findings $build_dir/reports/final_findings.txt

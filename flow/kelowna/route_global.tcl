@@ -1,0 +1,45 @@
+source $::env(FLOW_DIR)/$::env(LEVEL)/level.tcl
+open_modes hold
+set_wire_rc -clock -layer M5
+follow_tree
+
+# The strip's long wires fill most of M4 and M6 there, so those layers keep
+# less in reserve than the others. The router writes its congestion report
+# only where there is congestion.
+set congestion $build_dir/reports/congestion.rpt
+file delete $congestion
+set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
+set_global_routing_layer_adjustment M4 $strip_adjustment
+set_global_routing_layer_adjustment M6 $strip_adjustment
+set overflow_limit 20
+global_route -congestion_report_file $congestion
+estimate_parasitics -global_routing
+report_stage_timing route_global_before
+
+# Setup, hold at both corners of both modes, and setup again where the
+# hold buffers took some, all on these routes. Repairing slew and load here
+# put 13,000 buffers on the nets into the partitions and lost 600 ps, so
+# that is left to the placement.
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -skip_pin_swap
+
+global_route -start_incremental
+detailed_placement
+file delete $congestion
+global_route -end_incremental -congestion_report_file $congestion
+check_placement -verbose
+
+save_stage route_global
+estimate_parasitics -global_routing
+report_stage_timing route_global
+
+# Detailed routing starts from a route with at most a few gcell edges over
+# their adjusted capacity, which it clears where the notch's corner meets
+# the strip. Setup that is still missed is left to the report, since at the
+# top much of it follows from the partitions' views.
+set overflow [drc_markers $congestion]
+puts "route: $overflow gcell edges over capacity"
+if {$overflow > $overflow_limit} {
+  error "global route leaves $overflow gcell edges over capacity, see reports/congestion.rpt"
+}
