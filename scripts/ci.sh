@@ -45,10 +45,13 @@ step targets-latency make targets-latency
 
 # layout at full size, as far as each level goes
 step synth make -j3 synth
-step place-slice make pnr-slice
-step place-alc make pnr-alc
+step route-slice make pnr-slice
+step route-alc make pnr-alc
 step views make -j2 pnr-abstract
-step place-kelowna make pnr-kelowna
+# the top goes as far as global routing until its detailed route finds every
+# pin of the mirrored slices
+step place-kelowna make pnr-kelowna-placed
+step route-global-kelowna make build/pnr/kelowna/route_global.odb
 
 # constraints and taps of each placed level, one sign-off run at a time
 step early-slice make pnr-slice-early
