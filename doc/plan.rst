@@ -339,25 +339,29 @@ of their mean arrival, measured flat.
 Floorplan
 ---------
 
-The die is an L in a bounding box of about 870 x 250 um. The sequencer's notch
-takes the upper right, about 655 um by 110 um, and is kept free of every layer
-by placement and routing blockages over it.
+The die is an L in a bounding box of 729.216 x 223.56 um. The sequencer's
+notch takes the upper right, 544.32 um (75% of the width) by 102.6 um, and is
+kept free of every layer by placement and routing blockages over it. The
+outlines follow from the partitions, which were sized from trial placements
+with scan and hold repair (see the floorplan document); the synthesized
+netlists came out at about half the planned cell counts, so the die is
+smaller than the 870 x 250 um first estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - region
      - place
-     - about
+   * - as built
    * - slices 0 to 3
      - a row on the bottom edge, left to right, slices 1 and 3 mirrored
-     - 210 x 126 um each, 10 um channels
+     - 174.528 x 101.52 um each, 10.368 um channels
    * - strip
      - above slices 1 to 3, under the notch edge
-     - 12 um high
+     - 44 rows, 11.88 um high
    * - ``alc``
      - left arm, against the notch's vertical edge
-     - 100 x 95 um
+     - 44.928 x 101.52 um
    * - top logic
      - left arm, between the left edge and ``alc``, and above slice 0
      - rest of the arm
@@ -394,30 +398,30 @@ Sizes and margins
      - derivation
      - value
    * - memory row of a slice
-     - 16 x 8.36 um wide, 33.6 um high
-     - 134 um of the 210 um width
+     - 16 x 8.36 um wide, 33.6 um high, with 5.1 um pin channels
+     - sets the slice width of 174.528 um
    * - memory area of a slice
-     - 16 x 8.36 x 33.6 um2
-     - 4,494 um2, 17% of 26,460 um2
+     - 16 x 8.36 x 33.6 um2 of 174.528 x 101.52 um2
+     - 4,494 of 17,718 um2, 25%
    * - cell area left in a slice at 56%
-     - 0.56 x 26,460 - 4,494
-     - about 10,300 um2
+     - 0.56 x 17,718 - 4,494
+     - about 5,430 um2
    * - constant memory area of ``alc``
-     - 16.72 x 84 um2
-     - 1,404 um2, 15% of 9,500 um2
+     - 16.72 x 84 um2 of 44.928 x 101.52 um2
+     - 1,404 of 4,561 um2, 31%
    * - cell area left in ``alc`` at 62%
-     - 0.62 x 9,500 - 1,404
-     - about 4,500 um2
+     - 0.62 x 4,561 - 1,404
+     - about 1,420 um2
    * - operand-edge pins of a slice
      - 2 + 1,536 + 512
-     - 2,050 on about 210 um, 9.8 per um
+     - 2,050 on 174.5 um, 11.7 per um
    * - vertical tracks on that edge
      - M3 at 0.036 um and M5 at 0.048 um
-     - 5,800 and 4,400
+     - 4,848 and 3,636
    * - strip wires
-     - write control 58, debug 4 x 32, reset, scan, clock trunk; issue
-       control and constants run in the strip once per slice site
-     - about 300 crossing the strip at any point
+     - issue control 126, constants 128 and write control 58 as one bus each,
+       one debug word in a chain, scan, reset and clock
+     - about 380 where slice 1 begins, on M4 and M6
    * - memory clock-to-output into the read data register
      - 218 ps x 1.10 + 50 ps setup margin of the next stage
      - about 290 ps of the 833 ps cycle
