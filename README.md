@@ -11,32 +11,41 @@ are written back with component masks. It is built hierarchically in ASAP7 at
 each), the allocator partition `alc` (with the constant memory) and the top
 level `kelowna`.
 
-![slice placed](doc/images/slice_placed.png)
+![top placed](doc/images/kelowna_placed.png)
 
-*The slice partition after placement (run pnr-slice-3): the 16 register-file
-memories in back-to-back pairs under the upper edge, the crossbar below.*
+*The top level after placement (run pnr-kelowna-5): the L die with the
+sequencer's notch blocked at the upper right, the four slices on the bottom
+edge (1 and 3 mirrored), the allocator against the notch edge and the 44-row
+strip above slices 1 to 3.*
 
 **Status: not signed off.** Every level is synthesized and placed at full
-size; clock trees, routing, GDS and the whole sign-off are under way and are
-listed in `signoff/pending` as they are run.
+size, and both partitions are routed to GDS. The top is placed and globally
+routed; its detailed route stops on the mirrored slices' pins, which sit half
+a track pitch off the top's tracks. The allocator's whole sign-off fails only
+on listed items; the slice's and the top's whole sign-off runs are not done.
+Every known miss stands in `signoff/pending` with its figure.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 833 ps, slack >= 0 | slice +15.7 ps, alc +48.4 ps placed (ideal clocks) | pnr-slice-3, pnr-alc-2 |
+| core clock, setup at SS with 5% OCV | 833 ps, slack >= 0 | alc +12.9 ps (sign-off), slice +7.2 ps routed, top +27.4 ps placed and -83.0 ps at global route | signoff-alc-2, final-slice-6, pnr-kelowna-5, pnr-kelowna-6 |
+| hold at SS and FF | slack >= 0 | alc +9.9 ps (sign-off), slice +7.7 ps routed | signoff-alc-2, final-slice-6 |
 | throughput, packed pairs per cycle | >= 1.0 | 1.0 | bench `+test=workload` |
 | sources per lane and cycle | >= 6.0 | 6.0 | bench `+test=workload` |
-| pair input to operand output | <= 10 cycles | 8 | bench, every run |
-| result input to forwarded operand | <= 3 cycles | 2 and 3 | bench, every run |
-| slice utilization (routed) | 56% | 55.5% expected (trial 54.3 to 55.9%) | pnr-slice-3 trial |
-| alc utilization (routed) | 62% | 61.4% expected (trial 60.8%) | pnr-alc-2 trial |
-| SLVT share of cells | <= 32% at every level | slice 0.45%, alc 8.6%, top 0% (synthesis) | first synthesis |
-| cells | slice about 55,000, alc 30,000, top 25,000 | 26,311, 8,157, 4,851 (synthesis) | first synthesis |
-| static IR drop | <= 3% per rail | not run yet | |
+| pair input to operand output | <= 10 cycles | 8 | bench, every run (targets-latency) |
+| result input to forwarded operand | <= 3 cycles | 3 at most | bench, every run (targets-latency) |
+| slice utilization (routed) | 56% | 58.5% (listed miss) | final-slice-6 |
+| alc utilization (routed) | 62% | 62.1% | final-alc-3 |
+| channels and strip | <= 12 um | channels 10.368 um, strip 11.88 um | pnr-kelowna-5 |
+| SLVT share of cells | <= 32% at every level | slice 0.5%, alc 9.9%, top 7.9% | targets-slvt on final-slice-6, final-alc-3, pnr-kelowna-5 |
+| static IR drop | <= 3% in all (1% per partition) | alc 0.86%; slice and top not run | signoff-alc-2 |
+| partition clock pins | within 15 ps | 18.8 ps at SS, 21.7 ps at FF (global route) | pnr-kelowna-6 |
+| mutants, coverage | sign-off bars, 90% | 30 of 30 and 20 of 20 caught; 100% of lines and branches | CI |
+| cells | slice about 55,000, alc 30,000, top 25,000 | 29,071, 7,935, 5,009 synthesized | first synthesis and its reruns |
 
-Figures from placement are estimates: the clocks are ideal and the memories
-have only a typical timing view.
+Figures from placement and the layout's own reports are estimates; sign-off
+figures are from its whole run. The memories have only a typical timing view.
 
 ## Using the repository
 
@@ -52,10 +61,14 @@ floorplan. The tools and their versions are described in `tools/README.rst`.
 | `make lanes` | lints the RTL at LANES 2, 3 and 4 |
 | `make lanes2` | simulates storage per pixel at LANES = 2 |
 | `make bench` | the sign-off design and bench checks (all testbench runs) |
-| `make mutants` | the sign-off mutation check |
+| `make coverage`, `make mutants` | the sign-off coverage and mutation checks |
 | `make synth` | synthesis of every level |
-| `make pnr` | floorplan and placement of the partitions; `make pnr-kelowna` the top |
+| `make pnr` | the partitions from floorplan to GDS; `make pnr-kelowna-placed` places the top |
+| `make pnr-slice-signoff` | a whole sign-off run of one level (likewise alc) |
 | `make early` | early sign-off of each placed level |
+| `make scan`, `make xcheck` | scan shift through every chain; the four-state reset check |
+| `make targets` | the targets that sign-off does not measure (SLVT, utilization, latency, IR sum) |
+| `make pnr-check`, `make pnr-kelowna-check` | floorplan and scan rules of the placed levels |
 | `make cases` | regenerates the testbench cases from the reference model |
 | `make model` | the protocol models (installs rumur; outside CI) |
 | `make ci` | everything that CI runs; `.ci/run` calls it |
