@@ -34,7 +34,9 @@ partition hands the top a LEF abstract and one Liberty view per corner.
 The die and the core coincide in both partitions. Every outline is a whole
 number of 1.728 um steps wide (the common multiple of the site width and of
 the M3, M5 and M7 pitches) and an even number of 0.27 um rows high, so a copy
-placed at a multiple of 1.728 um, mirrored or not, keeps the top's rows.
+keeps the top's rows. The M5 tracks of every level are made at an x offset of
+0.015 um instead of the platform's 0.012 um, so that a mirrored slice can
+stand where its pins meet the top's tracks (see Top level).
 
 Slice
 -----
@@ -77,11 +79,10 @@ stand inside their lane's quarter of the width.
 Slice pins
 ~~~~~~~~~~
 
-All slice pins are on vertical layers and on the slice's own tracks. Their
-shapes are widened by one pitch (0.072 um on M5, 0.054 um on M3), because the
-platform's track offsets are not symmetric about a multiple of 1.728 um. In a
-mirrored copy every track falls half a pitch off the top's tracks, and the
-wider shape keeps one of the top's tracks inside each pin in both copies.
+All slice pins are on vertical layers and on the slice's own tracks, at the
+layer's minimum width (0.018 um on M3, 0.024 um on M5). They meet the top's
+tracks in the mirrored copies too, which stand off the 1.728 um grid for this
+(see Top level).
 
 The upper edge is read in quarters of 43.632 um, one above each lane. Each
 quarter has its lane's scan input at its left end and its scan output at its
@@ -309,6 +310,8 @@ Checks
 the partition's flow settings and its limits file, and fails on any of these:
 
 * an outline off the 1.728 um grid or of an odd number of rows
+* M3 or M5 tracks along x other than one pattern of 0.009 um offset and
+  0.036 um pitch on M3, and of 0.015 um offset and 0.048 um pitch on M5
 * placed utilization above the routed target, or more than 8 points below it
 * a cell or a row within the 1.0 um keep-out of a macro, or overlapping macros
 * slice macros out of lane and bank order, off the upper edge, or with a pin
@@ -324,7 +327,12 @@ the partition's flow settings and its limits file, and fails on any of these:
   output, unbalanced chains, a chain count that differs from the plan, or a
   chain that ends on a synchronizer's first stage
 
-``tests/floorplan/run.py`` runs it on a small slice layout and on flow
+On the placed top it also fails where a partition that is not mirrored
+stands off the 1.728 um grid, a mirrored slice stands anywhere but 0.018 um
+left of it, or the M3 or M5 pins of a partition, taken on the partition's
+own tracks, miss the top's tracks.
+
+``tests/floorplan/run.py`` runs it on small slice and top layouts and on flow
 settings that break these rules, and expects each stated failure.
 
 Top level
@@ -358,7 +366,7 @@ floorplan is made.
      - 174.528 x 101.52
      - R0
    * - ``u_slice1``
-     - 184.896, 7.56
+     - 184.878, 7.56
      - 174.528 x 101.52
      - MY
    * - ``u_slice2``
@@ -366,7 +374,7 @@ floorplan is made.
      - 174.528 x 101.52
      - R0
    * - ``u_slice3``
-     - 554.688, 7.56
+     - 554.67, 7.56
      - 174.528 x 101.52
      - MY
    * - strip
@@ -382,12 +390,17 @@ floorplan is made.
      - 544.32 x 102.6
      -
 
-The channels between the slices are 10.368 um (6 steps) wide and hold no
-rows. Every slice origin is a whole number of 1.728 um steps and of row
-pairs. The mirrored slices are placed exactly as given: their pins lie half a
-pitch off the top's M3 and M5 tracks, which the macro placer's track
-alignment refuses, so each pin shape of the slice must be wide enough to
-cover one of the top's tracks, or the router finds no way into it. Rows keep
+The channels between the slices hold no rows and are 10.35, 10.386 and
+10.35 um wide from left to right. Every slice origin is a whole number of row
+pairs, and the origins of slices 0 and 2 are whole 1.728 um steps. A pin on
+the slice's track at x lands at x0 + W - x in a mirrored copy at x0, which
+lies on a top track of pitch p and offset o exactly when x0 + W = 2o (mod p).
+With the platform's offsets (0.009 um on M3, 0.012 um on M5) no x0 meets both
+layers, and with M5 at 0.015 um both hold where x0 + W = 0.126 um
+(mod 0.144 um). W is a multiple of 0.144 um, so slices 1 and 3 stand 0.018 um
+left of the 1.728 um grid, the side on which slice 3 stays inside the die.
+They are placed exactly as given, because the macro placer's track alignment
+would move them. Rows keep
 0.54 um from every partition, because the partitions' implant obstructions
 reach 23 nm past their outlines, and none are made in the notch.
 
@@ -470,9 +483,8 @@ Top pins
      - in that order upwards from the strip, spread evenly
 
 The bottom pins follow the slice pins, so their order reverses at the
-mirrored sites. Where no track of the top lies inside the slice pin, because
-an M5 strap of the band covers it or the pin is too narrow, the port takes
-the nearest free track instead. The notch pins touch the notch's
+mirrored sites. Where an M5 strap of the band covers the top's track inside
+the slice pin (355 ports), the port takes the nearest free track instead. The notch pins touch the notch's
 obstruction, which the pin placer reports as a warning.
 
 Every port but the two clocks has a cell of its own at its pin: a buffer,

@@ -366,10 +366,17 @@ smaller than the 870 x 250 um first estimate.
      - left arm, between the left edge and ``alc``, and above slice 0
      - rest of the arm
 
-The slice's width and every slice origin are multiples of 1.728 um (the least
-common multiple of the 0.054 um site and the 0.036, 0.048 and 0.064 um pitches
-of M3, M5 and M7), and its height is an even number of 0.27 um rows, so a
-mirrored copy stays on the top's tracks and rows.
+The slice's width W and the origins of slices 0 and 2 are multiples of
+1.728 um (the least common multiple of the 0.054 um site and the 0.036, 0.048
+and 0.064 um pitches of M3, M5 and M7), and its height is an even number of
+0.27 um rows. A mirrored slice at x0 puts a pin on its track at x onto
+x0 + W - x, which is a top track of pitch p and offset o exactly when
+x0 + W = 2o (mod p), and with the platform's offsets (0.009 um on M3,
+0.012 um on M5) the two conditions have no common solution, because
+2(0.009 - 0.012) um is no multiple of 0.012 um, the greatest common divisor of
+the pitches. Every level therefore makes its M5 tracks at an offset of
+0.015 um, which gives x0 + W = 0.126 um (mod 0.144 um), so slices 1 and 3
+stand 0.018 um left of the 1.728 um grid.
 
 Inside a slice the data flows from top to bottom. The 16 memories stand in one
 row under the upper edge, grouped by lane (even xy, even zw, odd xy, odd zw),

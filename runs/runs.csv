@@ -52,3 +52,4 @@ pnr-kelowna-5,2026-12-22,kelowna,placement,b6cafd8,27.4,0,6.6,0,,16743,1931.4,st
 pnr-kelowna-6,2026-12-22,kelowna,route_global,b6cafd8,-83.0,-5033.4,6.0,12,,22466,2577.8,wire-padded trunk and branches; partition pins 407.3-426.1 ps at SS and 292.9-314.6 at FF on global routes; register groups balanced to the partitions' views; 5478 hold buffers; setup misses only the pair input
 pnr-kelowna-7,2026-12-22,kelowna,route,b6cafd8,,,,,,22466,,FAIL DRT-0073: 4810 pins of the mirrored slices have no access point; the routed slice abstract has 0.024 um pins half a pitch off the top's M3 and M5 tracks
 early-kelowna-6,2026-12-22,kelowna,early,b6cafd8,,,,,,16743,,PARTIAL on pnr-kelowna-5 placed.def: lock placement exceptions constrained sdc pass; routed partition views
+pnr-kelowna-8,2026-12-22,kelowna,route,c053c03,-90.9,-5943.1,10.0,19,20498,21979,,FAIL 20498 violations; no DRT-0073 and every M3 and M5 pin of all four slices holds a top track; slices 1 and 3 0.018 um left of the 1.728 um grid; timing on global routes (extraction refuses the shorts); the slices' abstract obstructions cover their own pins on M1 to M6 and give the same 1024 M3 and 1026 M5 shorts at each slice

@@ -21,6 +21,15 @@ GROWTH_ALLOWANCE = 8.0
 OUTLINE_GRID = 1.728
 ROW_HEIGHT = 0.27
 
+# x tracks of the partitions' pin layers, offset and pitch, the same at every
+# level
+PIN_TRACKS = {"M3": (0.009, 0.036), "M5": (0.015, 0.048)}
+
+# A mirrored slice stands this far left of the outline grid. Its M3 and M5
+# pins land on the top's tracks only where x + width is 0.126 um modulo
+# 0.144 um, and the width is a multiple of 0.144 um.
+MIRROR_SHIFT = 0.018
+
 # macro keep-out, as the floorplan sets it
 KEEPOUT = 1.0
 
@@ -85,13 +94,20 @@ def read_def(path):
     with open(path) as handle:
         text = handle.read()
     design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "special_layers": set(),
-              "blockages": [], "vias": {}, "wires": [], "net_use": {}}
+              "blockages": [], "vias": {}, "wires": [], "net_use": {}, "tracks": {}}
     design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
     design["die"] = tuple(int(value) for value in die.groups())
     for row in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
         x, y, count, rows, step_x, step_y = (int(value) for value in row.groups())
         design["rows"].append((x, y, x + count * max(step_x, 1), y))
+    for track in re.finditer(r"^TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+\d+\s+STEP\s+(\d+)(?:\s+MASK\s+\d+(?:\s+SAMEMASK)?)?"
+                             r"\s+LAYER\s+([^;]+);", text, re.M):
+        for layer in track.group(4).split():
+            patterns = design["tracks"].setdefault((layer, track.group(1)), [])
+            pattern = (int(track.group(2)), int(track.group(3)))
+            if pattern not in patterns:
+                patterns.append(pattern)
 
     def section(name):
         match = re.search(r"^%s\s+\d+\s*;(.*?)^END %s" % (name, name), text, re.S | re.M)
@@ -305,6 +321,23 @@ def check_outline(design, level, failures):
     if abs(rows * ROW_HEIGHT - height) > 1e-6 or rows % 2:
         failures.add("outline", "height %.3f um is no even number of rows" % height)
     return width, height
+
+
+def check_tracks(design, failures):
+    """The x tracks of the pin layers, one pattern each, as planned."""
+    dbu = design["dbu"]
+    tracks = {}
+    for layer, (offset, pitch) in PIN_TRACKS.items():
+        patterns = design["tracks"].get((layer, "X"), [])
+        if not patterns:
+            failures.add("tracks", "the layout has no %s tracks along x" % layer)
+            continue
+        if patterns != [(round(offset * dbu), round(pitch * dbu))]:
+            failures.add("tracks", "the %s tracks along x are %s where every level has offset %.3f um and pitch %.3f um"
+                         % (layer, ", ".join("offset %.3f um pitch %.3f um" % (start / dbu, step / dbu)
+                                              for start, step in patterns), offset, pitch))
+        tracks[layer] = patterns[0]
+    return tracks
 
 
 def check_utilization(design, sizes, level, failures):
@@ -651,10 +684,17 @@ def check_partitions(design, sizes, boxes, notch, failures):
             failures.add("grid", "the %s is %.3f um wide, no multiple of %.3f um" % (master, width / dbu, OUTLINE_GRID))
         if height % row_pair:
             failures.add("grid", "the %s is %.3f um high, no even number of rows" % (master, height / dbu))
+    tracks = check_tracks(design, failures)
+    shift = round(MIRROR_SHIFT * dbu)
     for name in boxes:
         x, y, orientation = design["components"][name]["location"]
-        if (x - die[0]) % grid:
+        if name in MIRRORED:
+            if (x - die[0] + shift) % grid:
+                failures.add("grid", "%s stands at x %.3f um, not %.3f um left of the %.3f um grid"
+                             % (name, x / dbu, MIRROR_SHIFT, OUTLINE_GRID))
+        elif (x - die[0]) % grid:
             failures.add("grid", "%s stands at x %.3f um, off the %.3f um grid" % (name, x / dbu, OUTLINE_GRID))
+        check_pin_tracks(name, boxes[name], orientation, tracks, dbu, failures)
         if (y - die[1]) % row_pair:
             failures.add("grid", "%s stands at y %.3f um, not on a row pair" % (name, y / dbu))
         wanted = "FN" if name in MIRRORED else "N"
@@ -690,6 +730,19 @@ def check_partitions(design, sizes, boxes, notch, failures):
         if strip <= 0:
             failures.add("strip", "the notch reaches down to the slices")
     return channels, strip
+
+
+def check_pin_tracks(name, box, orientation, tracks, dbu, failures):
+    """A pin on the partition's track at x lands at x0 + x, or at x0 + width - x when mirrored."""
+    for layer, (start, step) in sorted(tracks.items()):
+        offset = round(PIN_TRACKS[layer][0] * dbu)
+        if orientation in ("FN", "S"):
+            landing = box[2] - offset
+        else:
+            landing = box[0] + offset
+        miss = (landing - start) % step
+        if miss:
+            failures.add("tracks", "%s's %s pins miss the top's tracks by %.3f um" % (name, layer, min(miss, step - miss) / dbu))
 
 
 def check_top_pins(design, notch, boxes, top_layer, failures):
@@ -1009,6 +1062,7 @@ def main():
         check_top(design, sizes, settings, limits, failures)
     else:
         width, height = check_outline(design, args.level, failures)
+        check_tracks(design, failures)
         utilization = check_utilization(design, sizes, args.level, failures)
         check_keepouts(design, sizes, failures)
         if args.level == "slice":

@@ -7,6 +7,12 @@ proc make_outline {steps rows} {
   if {$rows % 2} { error "an outline of $rows rows is no even number" }
   initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
   source $::platform_dir/openRoad/make_tracks.tcl
+
+  # M5 tracks are moved to an x offset of 15 nm so that a mirrored copy can
+  # stand where its M3 and M5 pins both meet the top's tracks.
+  set m5 [[ord::get_db_tech] findLayer M5]
+  odb::dbTrackGrid_destroy [[ord::get_db_block] findTrackGrid $m5]
+  make_tracks M5 -x_offset 0.015 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
   set_layers
   return [list $width $height]
 }

@@ -63,12 +63,19 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 }
 
 # partitions
-# Slices 1 and 3 are mirrored. Their pins lie half a track off the top's
-# grid by design (widened by a pitch to cover one of the top's tracks), so
-# they are placed exactly, without the macro placer's track alignment.
+# Slices 1 and 3 are mirrored and stand 0.018 um left of the 1.728 um grid,
+# which is 0.126 um right of a multiple of 0.144 um. With the slice's width a
+# multiple of 0.144 um, only there do the mirrored M3 and M5 pins meet the
+# top's tracks, so they are placed exactly, without the macro placer's track
+# alignment. Slice 3 ends at the die's right edge and cannot move right.
+set mirror_shift -0.018
 for {set slice 0} {$slice < 4} {incr slice} {
   set x [expr {$slice * ($slice_steps + $channel_steps) * $step}]
-  set orientation [expr {$slice % 2 ? "MY" : "R0"}]
+  set orientation R0
+  if {$slice % 2} {
+    set x [expr {$x + $mirror_shift}]
+    set orientation MY
+  }
   place_macro -macro_name u_slice$slice -location [list $x $slice_y] -orientation $orientation -exact
   [$block findInst u_slice$slice] setPlacementStatus FIRM
 }

@@ -7,6 +7,8 @@ DIEAREA ( 0 0 ) ( 117504 42390 ) ;
 ROW ROW_0 asap7sc7p5t 0 0 N DO 2176 BY 1 STEP 54 0 ;
 ROW ROW_56 asap7sc7p5t 0 15120 N DO 2176 BY 1 STEP 54 0 ;
 ROW ROW_130 asap7sc7p5t 0 35100 N DO 2000 BY 1 STEP 54 0 ;
+TRACKS X 12 DO 2448 STEP 48 LAYER M5 ;
+TRACKS X 9 DO 3264 STEP 36 LAYER M3 ;
 COMPONENTS 24 ;
     - u_slice0 slice + FIXED ( 0 4320 ) N ;
     - u_slice1 slice + FIXED ( 31104 4320 ) N ;

@@ -13,6 +13,9 @@ SLICE = ["--level", "slice", "--def", os.path.join(HERE, "bad_slice.def"),
 TOP = ["--level", "kelowna", "--def", os.path.join(HERE, "bad_top.def"),
        "--limits", os.path.join(ROOT, "signoff", "kelowna.limits.toml"),
        "--macro-lef", os.path.join(HERE, "partitions.lef")]
+MIRROR = ["--level", "kelowna", "--def", os.path.join(HERE, "bad_mirror.def"),
+          "--limits", os.path.join(ROOT, "signoff", "kelowna.limits.toml"),
+          "--macro-lef", os.path.join(HERE, "partitions.lef")]
 
 # name, arguments, flow settings, reasons that must be given, words that no
 # reason may contain
@@ -51,6 +54,7 @@ CASES = [
         "FAIL grid: the die's height 42.390 um is no even number of rows",
         "FAIL grid: the alc is 6.966 um wide, no multiple of 1.728 um",
         "FAIL grid: the alc is 10.530 um high, no even number of rows",
+        "FAIL tracks: the M5 tracks along x are offset 0.012 um pitch 0.048 um where every level has offset 0.015 um",
         "FAIL grid: u_alc stands at x 19.062 um, off the 1.728 um grid",
         "FAIL grid: u_alc stands at y 30.510 um, not on a row pair",
         "FAIL partitions: u_slice1 is placed R0, not MY",
@@ -72,6 +76,13 @@ CASES = [
         "FAIL chains: chain 18 of clk holds 1 flip-flops of another clock, such as t18b (clk_reg)",
         "FAIL chains: chain 19 does not reach scan_out[19]",
     ], ["pipeline_a", "pipeline_b", "scan_in[0] to", "scan_out[0]", "u_slice3 is placed", "u_core_reset"]),
+    # Slice 1 stands 0.018 um left of the grid, which is allowed, and slice
+    # 3 on the grid itself, where its mirrored pins fall between the tracks.
+    ("mirrored slice off the tracks", MIRROR, os.path.join(ROOT, "flow"), [
+        "FAIL grid: u_slice3 stands at x 93.312 um, not 0.018 um left of the 1.728 um grid",
+        "FAIL tracks: u_slice3's M3 pins miss the top's tracks by 0.018 um",
+        "FAIL tracks: u_slice3's M5 pins miss the top's tracks by 0.018 um",
+    ], ["u_slice1 stands", "u_slice1's", "u_slice0's", "u_slice2's", "u_alc", "tracks along x"]),
     ("bad top flow settings", TOP, os.path.join(HERE, "bad_flow"), [
         "FAIL layers: the flow routes up to M9 where the limit is M7",
         "FAIL chains: the flow stitches clk [18] clk_reg [19, 20] where the plan has clk chains 18 and 19",
