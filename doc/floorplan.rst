@@ -401,8 +401,8 @@ layers, and with M5 at 0.015 um both hold where x0 + W = 0.126 um
 left of the 1.728 um grid, the side on which slice 3 stays inside the die.
 They are placed exactly as given, because the macro placer's track alignment
 would move them. Rows keep
-0.54 um from every partition, because the partitions' implant obstructions
-reach 23 nm past their outlines, and none are made in the notch.
+0.54 um (one row pair) from every partition, and none are made in the notch.
+The partitions' abstracts keep their obstructions inside their outlines.
 
 The allocator's right edge stands 5.184 um (3 steps) from the notch edge,
 which leaves a column of rows for the pair port's buffers. Its lower edge
@@ -484,8 +484,9 @@ Top pins
 
 The bottom pins follow the slice pins, so their order reverses at the
 mirrored sites. Where an M5 strap of the band covers the top's track inside
-the slice pin (355 ports), the port takes the nearest free track instead. The notch pins touch the notch's
-obstruction, which the pin placer reports as a warning.
+the slice pin (355 ports), the port takes the nearest free track instead. The
+pair-port pins end 72 nm short of the notch edge, because the router treats
+the notch's obstruction as wide metal, which needs that spacing on M4.
 
 Every port but the two clocks has a cell of its own at its pin: a buffer,
 inserted as ``BUFx2_ASAP7_75t_R`` and sized by the repair, the first of the

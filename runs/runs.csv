@@ -53,3 +53,16 @@ pnr-kelowna-6,2026-12-22,kelowna,route_global,b6cafd8,-83.0,-5033.4,6.0,12,,2246
 pnr-kelowna-7,2026-12-22,kelowna,route,b6cafd8,,,,,,22466,,FAIL DRT-0073: 4810 pins of the mirrored slices have no access point; the routed slice abstract has 0.024 um pins half a pitch off the top's M3 and M5 tracks
 early-kelowna-6,2026-12-22,kelowna,early,b6cafd8,,,,,,16743,,PARTIAL on pnr-kelowna-5 placed.def: lock placement exceptions constrained sdc pass; routed partition views
 pnr-kelowna-8,2026-12-22,kelowna,route,c053c03,-90.9,-5943.1,10.0,19,20498,21979,,FAIL 20498 violations; no DRT-0073 and every M3 and M5 pin of all four slices holds a top track; slices 1 and 3 0.018 um left of the 1.728 um grid; timing on global routes (extraction refuses the shorts); the slices' abstract obstructions cover their own pins on M1 to M6 and give the same 1024 M3 and 1026 M5 shorts at each slice
+signoff-slice-1,2026-12-22,slice,signoff,e7efed0,18.6,0,2.2,1,0,29055,10366.1,FAIL ir (VDD 1.28% and VSS 1.22% at the memory centres) mutants structure (unread inputs); all timing layout and decks pass
+final-slice-7,2026-12-22,slice,final,1daecad,22.7,0,7.7,0,0,,,M5 straps of the memories' own at 2.16 um
+signoff-slice-2,2026-12-22,slice,signoff,1daecad,28.1,0,5.4,0,0,29055,,FAIL ir (VSS 1.18% in the buffer row below the memories); mutants and structure open
+final-slice-8,2026-12-22,slice,final,b6cafd8,36.8,0,5.7,1,0,41899,10362.2,core M5 straps at 2.7 um
+signoff-slice-3,2026-12-22,slice,signoff,b6cafd8,36.4,0,2.1,1,0,29055,10362.2,FAIL electrical (hold buffer slew 0.567 ns at SS against 0.32) bench and mutants (test cases of the working tree did not fit the bench); ir passes
+final-slice-9,2026-12-22,slice,final,828cfde,35.3,0,6.3,0,0,42419,10405.7,limits repaired again after each hold repair
+final-alc-4,2026-12-22,alc,final,828cfde,13.3,0,10.1,0,0,9780,2841.7,limits repaired again after each hold repair
+signoff-slice-4,2026-12-22,slice,signoff,828cfde,38.2,0,1.5,0,0,29055,10405.7,OPEN mutants structure; ir 0.50% VDD 0.58% VSS; power 193.8 mW
+final-slice-10,2026-12-22,slice,final,4824d1e,25.0,0,8.6,0,0,41951,10369.7,M5 tracks at a 15 nm offset for the mirrored copies
+final-alc-5,2026-12-22,alc,final,4824d1e,16.6,0,9.3,0,0,9663,2822.8,M5 tracks at a 15 nm offset
+pnr-kelowna-9,2026-12-22,kelowna,route,4824d1e,-97.0,-6487.9,-57.5,9,127,,,FAIL 127 M4 spacing faults; abstract obstructions cut back to the outlines; pair-port pins 48 nm short of the notch edge where the obstruction counts as wide metal and needs 72 nm; partitions rebuilt with M5 tracks at 15 nm; timing on global routes
+pnr-kelowna-10,2026-12-22,kelowna,final,4824d1e,-79.4,-4983.5,-48.0,10,0,21155,2437.8,route closes; pair-port pins 72 nm short of the notch edge; timing extracted; hold repair stops at its buffer limit (RSZ-0508); 44 findings: setup and hold slack and 39 slew limits
+early-kelowna-7,2026-12-22,kelowna,early,4824d1e,,,,,,16745,,PARTIAL on pnr-kelowna-10 placed.def: lock placement exceptions constrained sdc pass

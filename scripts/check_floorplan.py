@@ -65,6 +65,10 @@ NOTCH_EDGE_ALLOWANCE = 0.05
 
 EDGE_TOLERANCE = 0.005
 
+# The pair port may end short of the notch edge by the wide-metal spacing of
+# M4, which keeps it clear of the notch's obstruction.
+NOTCH_PIN_SETBACK = 0.072
+
 TOP_PIN_SIDES = [
     ("notch", ["seq_*"]),
     ("bottom", ["opnd_*", "res_*"]),
@@ -772,7 +776,9 @@ def check_top_pins(design, notch, boxes, top_layer, failures):
         elif wanted == "bottom":
             right = abs(box[1] - die[1]) <= tolerance
         else:
-            right = notch is not None and abs(box[2] - notch[0]) <= tolerance and notch[1] <= box[1] and box[3] <= notch[3]
+            setback = round(NOTCH_PIN_SETBACK * design["dbu"])
+            right = (notch is not None and -tolerance <= notch[0] - box[2] <= setback + tolerance
+                     and notch[1] <= box[1] and box[3] <= notch[3])
         if not right:
             wrong.append("%s (not on the %s edge)" % (name, wanted))
         if wanted == "bottom":

@@ -48,10 +48,10 @@ step synth make -j3 synth
 step route-slice make pnr-slice
 step route-alc make pnr-alc
 step views make -j2 pnr-abstract
-# the top goes as far as global routing until its detailed route finds every
-# pin of the mirrored slices
+# The top's final stage keeps a layout with findings, because some follow
+# from the partitions' views, so its verdict is read here.
 step place-kelowna make pnr-kelowna-placed
-step route-global-kelowna make build/pnr/kelowna/route_global.odb
+step route-kelowna bash -c 'make pnr-kelowna && tail -1 build/pnr/kelowna/reports/final_judge.txt && tail -1 build/pnr/kelowna/reports/final_judge.txt | grep -q " 0 not on the pending list"'
 
 # constraints and taps of each placed level, one sign-off run at a time
 step early-slice make pnr-slice-early

@@ -17,4 +17,34 @@ file mkdir $folder
 write_timing_model -library_name ${level}_$corner -cell_name $level $folder/${level}_$corner.lib
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $folder/$level.lef
+
+  # The obstructions take the bounding box of each layer's shapes, and the
+  # rails and implants reach 23 nm past the outline, where every top wire to
+  # an edge pin would cross them. They are cut back to the outline.
+  set die [[ord::get_db_block] getDieArea]
+  set scale [[ord::get_db_block] getDbUnitsPerMicron]
+  set right [expr {double([$die dx]) / $scale}]
+  set top [expr {double([$die dy]) / $scale}]
+  set file [open $folder/$level.lef]
+  set lines [split [read -nonewline $file] "\n"]
+  close $file
+  set clipped {}
+  set inside 0
+  set cut 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set inside 1
+    } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
+      set inside 0
+    } elseif {$inside && [regexp {^(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)( ;.*)$} $line -> head x0 y0 x1 y1 tail]} {
+      if {$x0 < 0 || $y0 < 0 || $x1 > $right || $y1 > $top} { incr cut }
+      set box [list [expr {max($x0, 0.0)}] [expr {max($y0, 0.0)}] [expr {min($x1, $right)}] [expr {min($y1, $top)}]]
+      set line "$head[join [lmap value $box {format %.3f $value}] { }]$tail"
+    }
+    lappend clipped $line
+  }
+  set file [open $folder/$level.lef w]
+  puts $file [join $clipped "\n"]
+  close $file
+  puts "abstract: $cut obstructions cut back to the outline"
 }

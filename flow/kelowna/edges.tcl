@@ -102,14 +102,18 @@ proc place_slice_pins {} {
   puts [format "pins: %d slice ports off their pin's track by up to %.3f um" [llength $moved] [microns $worst]]
 }
 
-# pair port on the notch's vertical edge, level with the allocator's pins
+# Pair port at the notch's vertical edge, level with the allocator's pins.
+# The pins end 72 nm short of the edge, because the notch's obstruction
+# starts on the edge and counts as wide metal, which needs that spacing on
+# M4. A pin on the edge touches it.
 proc place_notch_pins {} {
   set tracks [track_positions M4 y]
   lassign [pin_shape M4] width length
+  set setback 0.072
   foreach port [concat seq_valid [port_bits seq_pair] seq_stall] {
     set box [[partition_pin $port u_alc] getBBox]
     set track [nearest_track $tracks [expr {([$box yMin] + [$box yMax]) / 2}]]
-    place_pin -pin_name $port -layer M4 -location [list [expr {$::notch_x - $length / 2}] [microns $track]] \
+    place_pin -pin_name $port -layer M4 -location [list [expr {$::notch_x - $setback - $length / 2}] [microns $track]] \
       -pin_size [list $length $width]
   }
 }

@@ -7,8 +7,7 @@ open_netlist SS
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-# Rows stop one row pair short of the partitions. The slices' implant
-# obstructions reach 23 nm past their outlines.
+# rows stop one row pair short of the partitions
 set keepout 0.54
 
 # partition sizes, read from their abstracts
