@@ -18,34 +18,36 @@ sequencer's notch blocked at the upper right, the four slices on the bottom
 edge (1 and 3 mirrored), the allocator against the notch edge and the 44-row
 strip above slices 1 to 3.*
 
-**Status: not signed off.** Every level is synthesized and placed at full
-size, and both partitions are routed to GDS. The top is placed and globally
-routed; its detailed route stops on the mirrored slices' pins, which sit half
-a track pitch off the top's tracks. The allocator's whole sign-off fails only
-on listed items; the slice's and the top's whole sign-off runs are not done.
-Every known miss stands in `signoff/pending` with its figure.
+**Status: not signed off.** Every level is synthesized, placed and routed
+at full size, and the top's GDS is assembled with the partitions' GDS. The
+slice's whole sign-off is OPEN (every miss listed) and the allocator's fails
+only on listed items and its record; the top's whole sign-off has not been
+run, and its routed timing misses (setup on the pair input, hold on input
+ports). Every known miss stands in `signoff/pending` with its figure.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 833 ps, slack >= 0 | alc +12.9 ps (sign-off), slice +7.2 ps routed, top +27.4 ps placed and -83.0 ps at global route | signoff-alc-2, final-slice-6, pnr-kelowna-5, pnr-kelowna-6 |
-| hold at SS and FF | slack >= 0 | alc +9.9 ps (sign-off), slice +7.7 ps routed | signoff-alc-2, final-slice-6 |
+| core clock, setup at SS with 5% OCV | 833 ps, slack >= 0 | slice +38.2 ps and alc +12.9 ps (sign-off); top -79.4 ps routed (listed) | signoff-slice-4, signoff-alc-2, pnr-kelowna-10 |
+| hold at SS and FF | slack >= 0 | slice +1.5 ps and alc +9.9 ps (sign-off); top -48.0 ps at FF routed (listed) | signoff-slice-4, signoff-alc-2, pnr-kelowna-10 |
 | throughput, packed pairs per cycle | >= 1.0 | 1.0 | bench `+test=workload` |
 | sources per lane and cycle | >= 6.0 | 6.0 | bench `+test=workload` |
 | pair input to operand output | <= 10 cycles | 8 | bench, every run (targets-latency) |
 | result input to forwarded operand | <= 3 cycles | 3 at most | bench, every run (targets-latency) |
-| slice utilization (routed) | 56% | 58.5% (listed miss) | final-slice-6 |
+| slice utilization (routed) | 56% | 58.5% (listed) | final-slice-6 |
 | alc utilization (routed) | 62% | 62.1% | final-alc-3 |
-| channels and strip | <= 12 um | channels 10.368 um, strip 11.88 um | pnr-kelowna-5 |
+| channels and strip | <= 12 um | channels 10.350 to 10.386 um, strip 11.88 um | pnr-kelowna-10 |
 | SLVT share of cells | <= 32% at every level | slice 0.5%, alc 9.9%, top 7.9% | targets-slvt on final-slice-6, final-alc-3, pnr-kelowna-5 |
-| static IR drop | <= 3% in all (1% per partition) | alc 0.86%; slice and top not run | signoff-alc-2 |
+| static IR drop | <= 3% in all (1% per partition, 2% top) | slice 0.58%, alc 0.86%; top not run | signoff-slice-4, signoff-alc-2 |
 | partition clock pins | within 15 ps | 18.8 ps at SS, 21.7 ps at FF (global route) | pnr-kelowna-6 |
+| router DRC | none | 0 at every level | final-slice-10, final-alc-5, pnr-kelowna-10 |
 | mutants, coverage | sign-off bars, 90% | 30 of 30 and 20 of 20 caught; 100% of lines and branches | CI |
 | cells | slice about 55,000, alc 30,000, top 25,000 | 29,071, 7,935, 5,009 synthesized | first synthesis and its reruns |
 
-Figures from placement and the layout's own reports are estimates; sign-off
-figures are from its whole run. The memories have only a typical timing view.
+Figures of the layout's own reports are estimates; sign-off figures are from
+its whole run. The memories have only a typical timing view, so every timing
+figure that crosses one is an estimate too.
 
 ## Using the repository
 
