@@ -66,3 +66,7 @@ final-alc-5,2026-12-22,alc,final,4824d1e,16.6,0,9.3,0,0,9663,2822.8,M5 tracks at
 pnr-kelowna-9,2026-12-22,kelowna,route,4824d1e,-97.0,-6487.9,-57.5,9,127,,,FAIL 127 M4 spacing faults; abstract obstructions cut back to the outlines; pair-port pins 48 nm short of the notch edge where the obstruction counts as wide metal and needs 72 nm; partitions rebuilt with M5 tracks at 15 nm; timing on global routes
 pnr-kelowna-10,2026-12-22,kelowna,final,4824d1e,-79.4,-4983.5,-48.0,10,0,21155,2437.8,route closes; pair-port pins 72 nm short of the notch edge; timing extracted; hold repair stops at its buffer limit (RSZ-0508); 44 findings: setup and hold slack and 39 slew limits
 early-kelowna-7,2026-12-22,kelowna,early,4824d1e,,,,,,16745,,PARTIAL on pnr-kelowna-10 placed.def: lock placement exceptions constrained sdc pass
+signoff-slice-5,2026-12-22,slice,signoff,4824d1e,24.5,0,6.8,0,0,29055,10369.7,OPEN mutants structure; 376 rows at 58.5%
+signoff-alc-3,2026-12-22,alc,signoff,4824d1e,20.5,0,8.2,0,0,7934,2822.8,OPEN structure (unread rac_wdata); ir 0.70% VDD; power 13.9 mW; mutants pass
+final-slice-11,2026-12-22,slice,final,4824d1e,22.5,0,7.7,3,0,41638,10375.2,not landed in this submission: outline sized again to 400 rows (108.0 um) from the routed area; utilization 55.0%
+signoff-slice-6,2026-12-22,slice,signoff,4824d1e,23.8,0,8.2,3,0,29055,10375.2,not landed (400-row outline): OPEN mutants structure; ir 0.55% VDD 0.70% VSS; power 193.6 mW
