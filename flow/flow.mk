@@ -52,9 +52,8 @@ $(call pnr_stage,$(1),fill,flow/common/fill.tcl,$(PNR_DIR)/$(1)/route.odb)
 
 # The final stage writes the database and DEF, checks the layout, times both
 # modes on the extracted wires and fails on any finding that the pending
-# list lacks. A
-# layout that fails is kept aside as final_rejected, so that no later step
-# or sign-off run takes it.
+# list lacks. A layout that fails is kept aside as final_rejected, so that
+# no later step or sign-off run takes it.
 $(PNR_DIR)/$(1)/final.odb: flow/common/final.tcl flow/common/checks.tcl \
     flow/common/judge.tcl flow/$(1)/level.tcl flow/common/platform.tcl $(PNR_HOOKS) \
     constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(PNR_DIR)/$(1)/fill.odb $(wildcard signoff/pending)
@@ -145,7 +144,7 @@ endef
 
 # The routed pictures show the memories and the M5 wires alone, since the
 # cells and the other layers fill them and make them large.
-image_width_slice := 360
+image_width_slice := 340
 image_width_alc := 200
 routed_hidden := M1 M2 M3 M4 M6 V1 V2 V3 V4 V5 \
   Instances/StdCells/Combinational Instances/StdCells/Sequential \

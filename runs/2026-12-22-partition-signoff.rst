@@ -51,6 +51,52 @@ fans out to the memory's mask pins had a slew of 0.567 ns at SS, against a
 limit of 0.32 ns. The limits are now repaired again after each hold repair,
 and the final stage fails on a slew or capacitance over its limit.
 
+The slice's netlist had grown by 11% of cell area since its outline was
+sized, and the routed slice filled 58.5% against its target of 56%. The
+outline was sized again from the routed figures: 10,370 um2 of cells, taps
+and memories fill 55.0% of 400 rows (108.0 um), against 376 rows before. A
+multiple of eight rows keeps the memories flush with the upper edge and
+their pins on M4 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - rows
+     - utilization
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - drop VDD / VSS
+     - verdict
+   * - slice, first
+     - 376
+     - 58.5%
+     - +18.6
+     - +2.2
+     - 1.28% / 1.22%
+     - FAIL
+   * - slice, grid and limits repaired
+     - 376
+     - 58.5%
+     - +24.5
+     - +6.8
+     - under 1%
+     - OPEN
+   * - slice, outline sized again
+     - 400
+     - 55.0%
+     - +23.8
+     - +8.2
+     - 0.55% / 0.70%
+     - OPEN
+   * - allocator
+     - 376
+     - 61.9%
+     - +20.5
+     - +8.2
+     - 0.70% / 0.39%
+     - OPEN
+
 Left open
 ---------
 

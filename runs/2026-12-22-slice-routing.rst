@@ -12,10 +12,9 @@ The slice pins had been widened by one pitch (0.072 um on M5, 0.054 um on
 M3), so that a mirrored copy keeps one of the top's tracks inside each pin.
 Neither width is in the width tables of M3 and M5 (0.018, 0.09 and up on M3,
 0.024, 0.12 and up on M5), so every widened pin was a marker by itself, and
-a wire that joined one broke the rule that shapes stay rectangles::
-
-    Violations left: 1381 Width Table on M5, 1024 Width Table on M3, ...
-    130 Rect Only on M3, 117 Rect Only on M5
+a wire that joined one broke the rule that shapes stay rectangles. The
+router's report counted 1,381 width-table markers on M5 and 1,024 on M3,
+about one for each widened pin, and 247 on the rectangle rule.
 
 A legal width that still covers both track grids does not fit either: a
 0.12 um M5 pin needs 0.072 um of spacing, four tracks a pin, where the
@@ -32,10 +31,9 @@ on M4. Each pin is a 0.024 um square at the memory's edge, and 78 of the
 0.024 um away in x. The router dropped onto most pins from an M5 track
 right at the edge, and the M4 left between via and pin was shorter than
 the least area of M4 (0.002 um2). Its patch then ran 0.057 um into the
-memory, past the start of the rails at 0.048 um::
-
-    Violations left: 705 Metal Spacing on M4, 297 Short on M4, 195 Lef58EolKeepOut on M4
-    21 at ( 13.44 76.32 ) - ( 13.55 77.69 ): pins or wires hemmed in by obstructions or supply wires
+memory, past the start of the rails at 0.048 um. The router's report gave
+705 spacing markers, 297 shorts and 195 end-of-line markers on M4, nearly
+all within 0.1 um of a memory's pin edge.
 
 These were tried at the detailed route, from one global route:
 

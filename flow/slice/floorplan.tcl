@@ -4,8 +4,11 @@ source $::env(FLOW_DIR)/common/floorplan.tcl
 open_netlist SS
 set block [ord::get_db_block]
 
-# outline in steps of the top's grid and in rows
-lassign [make_outline 101 376] width height
+# Outline in steps of the top's grid and in rows. The routed cells, taps
+# and memories of the grown netlist (10,370 um2) fill 55% of 400 rows. The
+# row count is a multiple of eight, which keeps the memories flush with the
+# upper edge and their pins on M4 tracks.
+lassign [make_outline 101 400] width height
 
 # register-file row under the upper edge
 # Each lane holds even xy, even zw, odd xy and odd zw from left to right. The
@@ -21,6 +24,7 @@ set pair_pitch [expr {$width / 8}]
 set channel [expr {$pair_pitch - 2 * $macro_width}]
 set site 0.054
 set macro_y [expr {floor(($height - $macro_height) / 0.048) * 0.048}]
+
 # The second macro of a pair is moved left onto the site grid, so that its
 # obstructions on M1 to M3 stay a spacing clear of the next pair's.
 set position 0
@@ -47,7 +51,7 @@ set m5 [[ord::get_db_tech] findLayer M5]
 foreach inst $macros {
   set box [$inst getBBox]
   set edge [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
-  odb::dbObstruction_create $block $m5 [expr {$edge - [dbu 0.04]}] [$box yMin] [expr {$edge + [dbu 0.04]}] [$box yMax]
+  odb::dbObstruction_create $block $m5 [expr {$edge - [dbu 0.04]}] [$box yMin] [expr {$edge + [dbu 0.04]}] [dbu $height]
 }
 
 # taps, then straps on M5 and M6, the upper ones the block's supply pins
@@ -76,6 +80,7 @@ foreach row [$block getRows] {
     break
   }
 }
+
 # Each memory draws some 14 mA at the workload. The core straps alone, one
 # pair or two over each memory, left 1.3% of drop at the memories' centres,
 # where the limit is 1%. With straps of their own over the memories, the
