@@ -50,3 +50,5 @@ tools-check:
 	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do command -v $$tool > /dev/null || { echo "missing: $$tool"; exit 1; }; done
 	@$(SYNTH) --version | head -1
 	@$(PNR) -version 2>&1 | head -1
+
+include tools/equiv.mk
