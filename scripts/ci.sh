@@ -53,6 +53,12 @@ step views make -j2 pnr-abstract
 step place-kelowna make pnr-kelowna-placed
 step route-kelowna bash -c 'make pnr-kelowna && tail -1 build/pnr/kelowna/reports/final_judge.txt && tail -1 build/pnr/kelowna/reports/final_judge.txt | grep -q " 0 not on the pending list"'
 
+# each routed netlist against the RTL, and a netlist with one gate changed
+step equiv-slice make equiv-slice
+step equiv-alc make equiv-alc
+step equiv-kelowna make equiv-kelowna
+step equiv-faults make equiv-faults
+
 # constraints and taps of each placed level, one sign-off run at a time
 step early-slice make pnr-slice-early
 step early-alc make pnr-alc-early
