@@ -81,3 +81,35 @@ reason = "held stable while rac_req is high and taken only when the synchronized
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+
+# register-port word bits that the allocator does not take
+[[allow]]
+what = "unread_input"
+names = [
+  "rac_wdata[0]",
+  "rac_wdata[8]",
+  "rac_wdata[9]",
+  "rac_wdata[10]",
+  "rac_wdata[11]",
+  "rac_wdata[12]",
+  "rac_wdata[13]",
+  "rac_wdata[14]",
+  "rac_wdata[15]",
+  "rac_wdata[16]",
+  "rac_wdata[17]",
+  "rac_wdata[18]",
+  "rac_wdata[19]",
+  "rac_wdata[20]",
+  "rac_wdata[21]",
+  "rac_wdata[22]",
+  "rac_wdata[23]",
+  "rac_wdata[24]",
+  "rac_wdata[25]",
+  "rac_wdata[26]",
+  "rac_wdata[27]",
+  "rac_wdata[28]",
+  "rac_wdata[29]",
+  "rac_wdata[30]",
+  "rac_wdata[31]",
+]
+reason = "the only write data that the register port stores are bits 7:1 of a BASE word (bit 0 reads as 0); a PAIRS write clears the count whatever its data, and every other word is read-only"

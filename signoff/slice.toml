@@ -66,3 +66,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by place after global placement"
+
+# bundle fields that every slice receives but does not use
+[[allow]]
+what = "unread_input"
+names = ["issue_ctl[2]", "issue_ctl[3]", "write_ctl[0]", "write_ctl[1]", "issue_ctl[117]", "issue_ctl[118]"]
+reason = "with four lanes every operation takes one phase, so the phase fields of the issue and write bundles, which a build with fewer lanes decodes, are constant in meaning and unread; the top qualifies the debug enable with the debug slice number before the bundle reaches a slice"
