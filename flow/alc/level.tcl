@@ -5,6 +5,14 @@ set min_layer M2
 set max_layer M5
 set min_clock_layer M4
 
+# clock
+# The allocator's tree is shallower than a slice's and reached its
+# registers 66 ps earlier at SS in sign-off (139 against 205 ps). Buffers at
+# its root make up the difference, so that the top's equal branches give
+# every partition the same register arrival and the port budgets hold at
+# the mean.
+set clock_root_delay 66.0
+
 # global placement
 set place_density 0.65
 

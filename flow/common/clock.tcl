@@ -97,3 +97,52 @@ proc hang_macro_clocks {detached buffer_master} {
       [microns $best_distance]]
   }
 }
+
+# mean latest clock arrival at the registers, in ps
+proc mean_register_arrival {} {
+  set times {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    lappend times [get_property $pin arrival_max_rise]
+  }
+  if {![llength $times]} { error "no register clock pins to measure" }
+  expr {[tcl::mathop::+ {*}$times] / double([llength $times])}
+}
+
+# Buffers between the clock port and the root of the tree, one at a time
+# beside the port, until the registers' mean arrival has grown by the given
+# delay.
+proc lengthen_clock_root {port_name delay master} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster $master]
+  set bterm [$block findBTerm $port_name]
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set inward [expr {$x < [[$block getDieArea] xMax] / 2 ? 1 : -1}]
+  set down [expr {$y > [[$block getDieArea] yMax] / 2 ? -1 : 1}]
+  set net [$bterm getNet]
+  estimate_parasitics -placement
+  set start [mean_register_arrival]
+  set added 0.0
+  set step 0.0
+  for {set index 0} {$added + $step / 2 < $delay} {incr index} {
+    if {$index >= 12} { error "clock root: $index buffers added only [format %.1f $added] ps of $delay" }
+    set loads [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]]
+    set buffer [odb::dbInst_create $block $buffer_master clock_root_delay_$index]
+    set out [odb::dbNet_create $block clock_root_delay_${index}_net]
+    $out setSigType CLOCK
+    foreach load $loads { $load disconnect }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    foreach load $loads { $load connect $out }
+    $buffer setLocation [expr {$x + $inward * [dbu 3.0]}] [expr {$y + $down * [dbu [expr {2.0 + 1.08 * $index}]]}]
+    $buffer setPlacementStatus PLACED
+    set net $out
+    estimate_parasitics -placement
+    set before $added
+    set added [expr {[mean_register_arrival] - $start}]
+    set step [expr {$added - $before}]
+  }
+  puts [format "clock: %d buffers at the root add %.1f ps of %.1f ps" $index $added $delay]
+}

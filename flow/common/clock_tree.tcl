@@ -13,6 +13,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set detached [detach_macro_clocks clk]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L {*}[hook clock_tree_options]
 hang_macro_clocks $detached BUFx8_ASAP7_75t_L
+if {[info exists clock_root_delay]} {
+  set_propagated_clock [all_clocks]
+  lengthen_clock_root clk $clock_root_delay BUFx4_ASAP7_75t_L
+}
 detailed_placement
 
 # port budgets follow the tree from here on
