@@ -3,7 +3,7 @@ proc clock_buffer {name master input x y {type CLOCK} {status FIRM}} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   [$inst findITerm A] connect $input
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType $type
   [$inst findITerm Y] connect $net
   move_centre $inst $x $y $status

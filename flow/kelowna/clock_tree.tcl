@@ -293,7 +293,8 @@ puts [format "clock: partition pins at %.1f to %.1f ps on global routes" \
 # trunk, branches and chains stay as they are from here on
 set chain [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] clock_*delay_*]
 set_dont_touch [get_cells [concat $trunk_cells $chain]]
-set_dont_touch [get_nets [concat $trunk_nets $chain]]
+set chain_nets [lmap name $chain { [[[$block findInst $name] findITerm Y] getNet] getName }]
+set_dont_touch [get_nets [concat $trunk_nets $chain_nets]]
 foreach name [concat $trunk_cells $chain] {
   puts [format "clock: %s at %.1f ps" $name [arrival $name/Y]]
 }
@@ -304,7 +305,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-repair_design
+# The station and strip nets came out of routing up to 14% slower in slew
+# than their placement estimate, so their limits are met here with a
+# margin of 20%.
+repair_design -slew_margin 20
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose

@@ -61,6 +61,15 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
     [dbu $notch_x] [dbu [expr {$notch_y + 0.045}]] [dbu $width] [dbu $height]
 }
 
+# The gap between the allocator and the notch carries the pair port's wires
+# from the notch edge to the allocator's pins. Cells placed there drove
+# nets both ways through the strip's corner below, where every wire to
+# slices 1 to 3 already passes, and global routing overflowed there.
+set alc_right [expr {$alc_x + $alc_width}]
+# The blockage is soft, so the port buffers of the pair port still stand there.
+set gap [odb::dbBlockage_create $block [dbu $alc_right] [dbu $notch_y] [dbu $notch_x] [dbu [expr {$notch_y + $alc_height}]]]
+$gap setSoft
+
 # partitions
 # Slices 1 and 3 are mirrored and stand 0.018 um left of the 1.728 um grid,
 # which is 0.126 um right of a multiple of 0.144 um. With the slice's width a

@@ -21,7 +21,15 @@ report_stage_timing route_global_before
 # put 13,000 buffers on the nets into the partitions and lost 600 ps, so
 # that is left to the placement.
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+
+# Every port path needs some 70 ps of hold delay at SS, since the port
+# budgets count from a reference register whose early arrival is 5% under,
+# and the other register's late arrival 5% over, a clock latency of about
+# 650 ps. With buffers alone some 2,600 endpoints took over 12,000 of them
+# and stopped at the limit, so the kit's delay cells, which the platform
+# bars, are freed for this repair.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 100
 repair_timing -setup -skip_pin_swap
 
 global_route -start_incremental
