@@ -70,3 +70,6 @@ signoff-slice-5,2026-12-22,slice,signoff,4824d1e,24.5,0,6.8,0,0,29055,10369.7,OP
 signoff-alc-3,2026-12-22,alc,signoff,4824d1e,20.5,0,8.2,0,0,7934,2822.8,OPEN structure (unread rac_wdata); ir 0.70% VDD; power 13.9 mW; mutants pass
 final-slice-11,2026-12-22,slice,final,4824d1e,22.5,0,7.7,3,0,41638,10375.2,not landed in this submission: outline sized again to 400 rows (108.0 um) from the routed area; utilization 55.0%
 signoff-slice-6,2026-12-22,slice,signoff,4824d1e,23.8,0,8.2,3,0,29055,10375.2,not landed (400-row outline): OPEN mutants structure; ir 0.55% VDD 0.70% VSS; power 193.6 mW
+final-slice-12,2026-12-22,slice,final,0dab594,22.5,0,7.7,3,0,41638,10375.2,400-row outline rebuilt on a new machine; same figures as final-slice-11
+final-alc-6,2026-12-22,alc,final,c0467f1,21.5,0,8.8,0,0,9765,2818.5,three buffers ahead of the tree root add 74.3 ps of clock delay
+pnr-kelowna-11,2026-12-22,kelowna,final,95f5c54,-17.2,-285.4,-13.9,14,0,27826,3007.1,partitions of final-slice-12 and final-alc-6; delay cells for hold (10963 added); notch gap blocked; 14 findings: setup and hold on the pair input into the allocator and 9 slew limits
