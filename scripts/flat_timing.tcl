@@ -211,6 +211,58 @@ foreach instance $slices {
   }
 }
 
+# worst slack through each group of partition ports at every site, for
+# the port budgets
+set port_groups {
+  slice control {issue_ctl* const_data* write_ctl*}
+  slice debug {dbg_rdata*}
+  slice operands {opnd_valid* opnd_data*}
+  slice results {res_data*}
+  slice scan {scan_in* scan_out*}
+  alc pair {seq_valid seq_pair*}
+  alc stall {seq_stall}
+  alc constant_load {cl_valid cl_addr* cl_data*}
+  alc constant_ready {cl_ready}
+  alc debug {dbg_rdata*}
+  alc control {issue_ctl* const_data* write_ctl*}
+  alc scan {scan_in* scan_out*}
+}
+proc worst_through {pins side} {
+  set ends [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} { return "" }
+  set worst ""
+  foreach end $ends {
+    # the property is in the user's unit already
+    set slack [get_property $end slack]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+set ports [open $out_dir/ports.csv w]
+puts $ports "level,group,site,setup_ps,hold_ps"
+foreach {level group patterns} $port_groups {
+  foreach instance [expr {$level eq "slice" ? $slices : "u_alc"}] {
+    set pins {}
+    foreach pattern $patterns { set pins [concat $pins [get_pins -quiet $instance/$pattern]] }
+    if {![llength $pins]} {
+      judge 0 "no pins $patterns at $instance"
+      continue
+    }
+    set values {}
+    foreach side {max min} {
+      if {$side eq "max" && $corner ne "SS"} {
+        lappend values -
+        continue
+      }
+      set slack [worst_through $pins $side]
+      lappend values [expr {$slack eq "" ? "none" : [format %.1f $slack]}]
+    }
+    puts $ports [join [concat $level $group $instance $values] ,]
+  }
+}
+close $ports
+note "$tag $mode $corner: worst slack through each partition port group written to ports.csv"
+
 if {$trial} {
   note "FLAT TIMING TRIAL $mode $corner: the script ran on netlists without parasitics; no result is claimed"
 } elseif {$failures} {
