@@ -38,7 +38,9 @@ set_output_delay {*}$core -min 0 [get_ports {dbg_rdata[*]}]
 set_output_delay {*}$core -max 320 [get_ports {opnd_valid[*] opnd_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {opnd_valid[*] opnd_data[*]}]
 set_input_delay {*}$core -max 435 [get_ports {res_data[*]}]
-set_input_delay {*}$core -min 0 [get_ports {res_data[*]}]
+# The results' hold is kept inside the slice, 25 ps early, since the top's
+# path from the bottom edge to these pins is a buffer and a short wire.
+set_input_delay {*}$core -min -25 [get_ports {res_data[*]}]
 
 # scan, from the left edge along the strip to the farthest site
 set_input_delay {*}$core -max 613 [get_ports {scan_en scan_in[*]}]

@@ -14,7 +14,7 @@ sdc = ["constraints/alc_func.sdc"]
 name = "shift"
 sdc = ["constraints/alc_shift.sdc"]
 
-# port budgets, version 1 (Partition port budgets)
+# port budgets, version 2 (Partition port budgets)
 [[timing.port]]
 name = ["seq_*"]
 modes = ["func"]

@@ -14,7 +14,7 @@ sdc = ["constraints/slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/slice_shift.sdc"]
 
-# port budgets, version 1 (Partition port budgets)
+# port budgets, version 2 (Partition port budgets)
 [[timing.port]]
 name = ["rst_n", "issue_ctl*", "const_data*", "write_ctl*"]
 modes = ["func"]
@@ -33,7 +33,7 @@ output_ns = [0.0, 0.320]
 [[timing.port]]
 name = ["res_data*"]
 modes = ["func"]
-input_ns = [0.0, 0.435]
+input_ns = [-0.025, 0.435]
 
 [[timing.port]]
 name = ["scan_*"]

@@ -87,6 +87,18 @@ proc middle_of {name x y} {
   list [expr {($root_x + $x) / 2}] $strip_y
 }
 
+# The last buffer stands at the partition's clock pin. Fed from the turn
+# over some 100 um of wire, the pins saw slews that the partitions' views,
+# written with an ideal clock edge, do not have. In flat timing the
+# allocator's first clock buffer then took 83 ps where its own layout gives
+# it about 25, and hold on the pair input was missed by 42 ps.
+proc beside_pin {name} {
+  global pin
+  lassign $pin($name) x y
+  if {$name eq "u_alc"} { return [list [expr {$x - 1.5}] $y] }
+  list $x [expr {$y + 0.7}]
+}
+
 set offset 0
 dict for {name plan} $branches {
   lassign $plan x y dx dy
@@ -94,6 +106,7 @@ dict for {name plan} $branches {
   incr offset 1
   set net [clock_buffer clock_${name}_1 $trunk_cell $head {*}[middle_of $name $x $y]]
   set net [clock_buffer clock_${name}_2 $trunk_cell $net $x $y]
+  set net [clock_buffer clock_${name}_3 $trunk_cell $net {*}[beside_pin $name]]
   [dict get $partition_pins $name] connect $net
 }
 
