@@ -17,8 +17,8 @@ partition hands the top a LEF abstract and one Liberty view per corner.
      - supply straps
      - scan chains
    * - ``slice``
-     - 174.528 x 101.52
-     - 376
+     - 174.528 x 108.0
+     - 400
      - 16 ``fakeregfile_128x64``
      - M2 to M6
      - M5, M6 (block pins on M6)
@@ -245,7 +245,7 @@ routed cell area *C* and macro area *M*:
    * - core area *A* (um2)
      - 17,570
      - 4,516
-   * - outline chosen (um)
+   * - first outline (um)
      - 174.528 x 101.52
      - 44.928 x 101.52
    * - utilization expected at routing
@@ -258,6 +258,12 @@ rows. 376 rows are taken, which keep the largest of the trials within the
 target (56.2%) and put the smallest at 54.9%. In the allocator the memory and
 the pin band fix the height (84 um of memory, 1 um of keep-out and 16.5 um of
 band make 376 rows), and the width follows from the area as 26 steps.
+
+The per-lane copies of the slice's issue control, added after these trials,
+took the routed slice to 58.5% of its 376 rows (run final-slice-10). Its
+outline was therefore sized again from the routed cell area of that run:
+400 rows (108.0 um) give 55.0% (run final-slice-11), and the width stays at
+101 steps.
 
 The netlists came in at half the plan's estimates (55,000 and 30,000 cells),
 so both outlines are far smaller than the plan's 210 x 126 um and
@@ -338,7 +344,7 @@ settings that break these rules, and expects each stated failure.
 Top level
 ---------
 
-The top ``kelowna`` is an L. Its die is a box of 729.216 x 223.56 um, from
+The top ``kelowna`` is an L. Its die is a box of 729.216 x 227.88 um, from
 whose upper right the sequencer's notch of 544.32 x 102.6 um is cut by a
 placement blockage and by routing obstructions on M1 to M9. The four slices
 stand in a row on the bottom edge, the allocator in the left arm against the
@@ -355,38 +361,38 @@ floorplan is made.
      - orientation
    * - die
      - 0, 0
-     - 729.216 x 223.56 (422 steps, 828 rows)
+     - 729.216 x 227.88 (422 steps, 844 rows)
      -
    * - port band
      - 0, 0
-     - 729.216 x 7.56 (28 rows)
+     - 729.216 x 5.4 (20 rows)
      -
    * - ``u_slice0``
-     - 0, 7.56
-     - 174.528 x 101.52
+     - 0, 5.4
+     - 174.528 x 108.0
      - R0
    * - ``u_slice1``
-     - 184.878, 7.56
-     - 174.528 x 101.52
+     - 184.878, 5.4
+     - 174.528 x 108.0
      - MY
    * - ``u_slice2``
-     - 369.792, 7.56
-     - 174.528 x 101.52
+     - 369.792, 5.4
+     - 174.528 x 108.0
      - R0
    * - ``u_slice3``
-     - 554.67, 7.56
-     - 174.528 x 101.52
+     - 554.67, 5.4
+     - 174.528 x 108.0
      - MY
    * - strip
-     - 0, 109.08
+     - 0, 113.4
      - 729.216 x 11.88 (44 rows)
      -
    * - ``u_alc``
-     - 134.784, 120.96
+     - 134.784, 125.28
      - 44.928 x 101.52
      - R0
    * - notch
-     - 184.896, 120.96
+     - 184.896, 125.28
      - 544.32 x 102.6
      -
 
@@ -408,7 +414,7 @@ The allocator's right edge stands 5.184 um (3 steps) from the notch edge,
 which leaves a column of rows for the pair port's buffers. Its lower edge
 lies on the notch's lower edge at a multiple of 4.32 um, where the rows and
 the M2, M4 and M6 tracks meet, so its M4 pins lie on the top's tracks. The
-band grows in row pairs, from 16 rows, until this holds, which gives it 28
+band grows in row pairs, from 16 rows, until this holds, which gives it 20
 rows with the strip of 44.
 
 Strip

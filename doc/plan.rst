@@ -339,7 +339,7 @@ of their mean arrival, measured flat.
 Floorplan
 ---------
 
-The die is an L in a bounding box of 729.216 x 223.56 um. The sequencer's
+The die is an L in a bounding box of 729.216 x 227.88 um. The sequencer's
 notch takes the upper right, 544.32 um (75% of the width) by 102.6 um, and is
 kept free of every layer by placement and routing blockages over it. The
 outlines follow from the partitions, which were sized from trial placements
@@ -355,7 +355,7 @@ smaller than the 870 x 250 um first estimate.
    * - as built
    * - slices 0 to 3
      - a row on the bottom edge, left to right, slices 1 and 3 mirrored
-     - 174.528 x 101.52 um each, 10.368 um channels
+     - 174.528 x 108.0 um each, 10.368 um channels
    * - strip
      - above slices 1 to 3, under the notch edge
      - 44 rows, 11.88 um high
@@ -408,11 +408,11 @@ Sizes and margins
      - 16 x 8.36 um wide, 33.6 um high, with 5.1 um pin channels
      - sets the slice width of 174.528 um
    * - memory area of a slice
-     - 16 x 8.36 x 33.6 um2 of 174.528 x 101.52 um2
-     - 4,494 of 17,718 um2, 25%
+     - 16 x 8.36 x 33.6 um2 of 174.528 x 108.0 um2
+     - 4,494 of 18,849 um2, 24%
    * - cell area left in a slice at 56%
-     - 0.56 x 17,718 - 4,494
-     - about 5,430 um2
+     - 0.56 x 18,849 - 4,494
+     - about 6,060 um2
    * - constant memory area of ``alc``
      - 16.72 x 84 um2 of 44.928 x 101.52 um2
      - 1,404 of 4,561 um2, 31%
