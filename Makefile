@@ -13,7 +13,7 @@ RTL_PACKAGE := rtl/common/kelowna_pkg.sv
 RTL_FILES := $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv rtl/alc/*.sv rtl/top/*.sv)))
 MODEL_FILES := $(sort $(wildcard models/*.v))
 
-.PHONY: all lint lanes lanes2 bench coverage mutants early model ci
+.PHONY: all lint lanes lanes2 bench coverage mutants early model ci signoff
 
 all: bench pnr
 
@@ -49,6 +49,11 @@ model:
 # storage per pixel at LANES = 2, on a package copy
 lanes2:
 	BUILD_DIR=$(abspath $(BUILD)) bash tests/lanes2/run.sh
+
+# every level to GDS, a whole sign-off run of each, and the project's own
+# checks on them
+signoff:
+	bash scripts/signoff.sh
 
 # every check of a landing
 ci:

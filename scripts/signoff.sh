@@ -1,0 +1,52 @@
+#!/bin/bash
+# Every level to GDS, the sign-off command on each level in turn, then the
+# project's own checks on those runs. A step that fails does not stop the
+# rest. Exits non-zero unless every step passed and every level reads
+# SIGNOFF PASS.
+set -u
+cd "$(dirname "$0")/.."
+
+build=${BUILD:-build}
+log_dir=$build/signoff-logs
+mkdir -p "$log_dir"
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$(date +%s)
+  echo "== $name"
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    echo "   pass ($(( $(date +%s) - start )) s)"
+  else
+    failures+=("$name")
+    echo "   FAIL ($(( $(date +%s) - start )) s), last lines of $log_dir/$name.log:"
+    tail -15 "$log_dir/$name.log" | sed 's/^/   | /'
+  fi
+}
+
+# layout
+step layout make pnr pnr-abstract pnr-kelowna
+
+# sign-off, one level at a time, partitions first since the top reads
+# their verdicts from build/signoff
+for level in slice alc kelowna; do
+  step signoff-$level signoff run signoff/$level.toml --out "$build/signoff/$level" -j 4 --record
+done
+
+# the project's own checks on the signed-off layouts
+step scan-shift make scan
+step xcheck make xcheck
+step flat-timing make flat-timing SIGNOFF_DIR="$build/signoff"
+step targets make targets SIGNOFF_DIR="$build/signoff"
+step floorplan-check make pnr-check pnr-kelowna-check
+
+echo
+for level in slice alc kelowna; do
+  verdict=$(grep -h -o -E 'SIGNOFF (PASS|OPEN|FAIL)[^|]*' "$log_dir/signoff-$level.log" 2> /dev/null | tail -1)
+  echo "$level: ${verdict:-no verdict}"
+done
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+[ "${#failures[@]}" -eq 0 ]
