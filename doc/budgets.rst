@@ -4,7 +4,8 @@ Partition port budgets
 The slice and allocator partitions are closed alone, each against delays at
 its ports that stand for the top level around it. This document gives
 version 1 of those budgets, derived from the floorplan before any layout
-exists. Version 2 follows the first flat extraction across both levels.
+existed, and version 2, revised after the first flat extraction across both
+levels. Both are compared with the flat timing of the routed levels below.
 
 Derivation
 ----------
@@ -150,3 +151,329 @@ slice, which leaves 398 ps before the result input register, and
 ``cl_ready``, which must leave the allocator straight from its register. The
 pair input, at 483 ps, carries the allocator's decode ahead of the pair
 input register and is the one most likely to change in version 2.
+
+Version 2
+---------
+
+Version 2 changes one budget of the slice. Every other port of both
+partitions keeps its version 1 budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - ports
+     - version 1
+     - version 2
+     - reason
+   * - ``res_data`` (slice)
+     - max 435 ps, min 0
+     - max 435 ps, min -25 ps
+     - Flat timing missed hold on the result inputs at FF by up to 14.6 ps
+       (slice 2). The top's path from the bottom edge to these pins is one
+       port buffer and a short wire, which is also the setup path, while
+       inside the slice the short paths to the result registers part from
+       the long ones. The hold margin is therefore kept inside the slice.
+
+The allocator's pair input (``seq_valid``, ``seq_pair``) was also tried with
+a minimum of -40 ps, after flat timing missed hold there by 42.4 ps. Its
+hold repair then added 1,013 buffers, which took the allocator to 63.2% of
+its outline against the 62% target, and the top's setup on the pair input
+fell from -17.2 to -43.5 ps at global route, since the buffers stood on
+the input nets that the decode shares. That budget stays at version 1.
+
+Flat timing against the budgets
+-------------------------------
+
+The tables give the worst slack through each slice port group at each of
+the four sites in the flat timing of both levels (the top with each
+partition copy and its own parasitics, in the functional mode). The worst
+setup slack is at SS and the worst hold slack at SS and FF. Port groups
+whose slack is large in both versions are kept in the tables, so that all
+four sites of every group stand side by side.
+
+Version 1, on the layouts of run pnr-kelowna-11 (partitions final-slice-12
+and final-alc-6), parasitics from the sign-off extraction:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 14 14 14
+
+   * - ports
+     - budget, max / min (ps)
+     - site
+     - setup at SS (ps)
+     - hold at SS (ps)
+     - hold at FF (ps)
+   * - ``issue_ctl``, ``const_data``, ``write_ctl``
+     - 292 / 0
+     - ``u_slice0``
+     - 179.1
+     - 144.9
+     - 62.9
+   * - ``issue_ctl``, ``const_data``, ``write_ctl``
+     - 292 / 0
+     - ``u_slice1``
+     - 414.8
+     - 124.9
+     - 46.9
+   * - ``issue_ctl``, ``const_data``, ``write_ctl``
+     - 292 / 0
+     - ``u_slice2``
+     - 397.1
+     - 129.0
+     - 52.1
+   * - ``issue_ctl``, ``const_data``, ``write_ctl``
+     - 292 / 0
+     - ``u_slice3``
+     - 310.2
+     - 151.6
+     - 60.8
+   * - ``dbg_rdata``
+     - 292 / 0
+     - ``u_slice0``
+     - 419.8
+     - 90.5
+     - 38.1
+   * - ``dbg_rdata``
+     - 292 / 0
+     - ``u_slice1``
+     - 411.8
+     - 108.7
+     - 46.0
+   * - ``dbg_rdata``
+     - 292 / 0
+     - ``u_slice2``
+     - 420.5
+     - 103.7
+     - 45.4
+   * - ``dbg_rdata``
+     - 292 / 0
+     - ``u_slice3``
+     - 370.4
+     - 145.1
+     - 77.2
+   * - ``opnd_valid``, ``opnd_data``
+     - 320 / 0
+     - ``u_slice0``
+     - 219.2
+     - 144.7
+     - 67.5
+   * - ``opnd_valid``, ``opnd_data``
+     - 320 / 0
+     - ``u_slice1``
+     - 168.1
+     - 173.7
+     - 77.9
+   * - ``opnd_valid``, ``opnd_data``
+     - 320 / 0
+     - ``u_slice2``
+     - 149.2
+     - 193.0
+     - 91.1
+   * - ``opnd_valid``, ``opnd_data``
+     - 320 / 0
+     - ``u_slice3``
+     - 150.7
+     - 185.3
+     - 82.3
+   * - ``res_data``
+     - 435 / 0
+     - ``u_slice0``
+     - 67.7
+     - 34.9
+     - -5.2
+   * - ``res_data``
+     - 435 / 0
+     - ``u_slice1``
+     - 57.0
+     - 41.2
+     - 2.8
+   * - ``res_data``
+     - 435 / 0
+     - ``u_slice2``
+     - 78.4
+     - 17.9
+     - -14.6
+   * - ``res_data``
+     - 435 / 0
+     - ``u_slice3``
+     - 64.5
+     - 20.3
+     - -5.7
+   * - ``scan_in``, ``scan_out``
+     - 613 / 0
+     - ``u_slice0``
+     - 511.6
+     - 91.9
+     - 47.6
+   * - ``scan_in``, ``scan_out``
+     - 613 / 0
+     - ``u_slice1``
+     - 514.4
+     - 98.5
+     - 38.1
+   * - ``scan_in``, ``scan_out``
+     - 613 / 0
+     - ``u_slice2``
+     - 481.9
+     - 80.3
+     - 46.8
+   * - ``scan_in``, ``scan_out``
+     - 613 / 0
+     - ``u_slice3``
+     - 489.7
+     - 71.3
+     - 42.0
+
+Version 2, on the layouts of run pnr-kelowna-12, in which the partitions were
+rebuilt with the version 2 budgets and each partition clock pin is driven
+from a buffer beside it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 14 14 14
+
+   * - ports
+     - budget, max / min (ps)
+     - site
+     - setup at SS (ps)
+     - hold at SS (ps)
+     - hold at FF (ps)
+   * - ``issue_ctl``, ``const_data``, ``write_ctl``
+     - 292 / 0
+     - ``u_slice0``
+     - 184.0
+     - 155.7
+     - 67.4
+   * - ``issue_ctl``, ``const_data``, ``write_ctl``
+     - 292 / 0
+     - ``u_slice1``
+     - 410.9
+     - 135.8
+     - 54.0
+   * - ``issue_ctl``, ``const_data``, ``write_ctl``
+     - 292 / 0
+     - ``u_slice2``
+     - 401.9
+     - 135.9
+     - 56.1
+   * - ``issue_ctl``, ``const_data``, ``write_ctl``
+     - 292 / 0
+     - ``u_slice3``
+     - 311.4
+     - 160.0
+     - 65.9
+   * - ``dbg_rdata``
+     - 292 / 0
+     - ``u_slice0``
+     - 419.2
+     - 89.2
+     - 39.6
+   * - ``dbg_rdata``
+     - 292 / 0
+     - ``u_slice1``
+     - 431.4
+     - 93.3
+     - 38.8
+   * - ``dbg_rdata``
+     - 292 / 0
+     - ``u_slice2``
+     - 430.0
+     - 102.7
+     - 43.8
+   * - ``dbg_rdata``
+     - 292 / 0
+     - ``u_slice3``
+     - 362.9
+     - 141.3
+     - 73.3
+   * - ``opnd_valid``, ``opnd_data``
+     - 320 / 0
+     - ``u_slice0``
+     - 213.5
+     - 112.8
+     - 44.8
+   * - ``opnd_valid``, ``opnd_data``
+     - 320 / 0
+     - ``u_slice1``
+     - 187.1
+     - 133.7
+     - 64.0
+   * - ``opnd_valid``, ``opnd_data``
+     - 320 / 0
+     - ``u_slice2``
+     - 162.9
+     - 144.1
+     - 64.3
+   * - ``opnd_valid``, ``opnd_data``
+     - 320 / 0
+     - ``u_slice3``
+     - 174.9
+     - 134.6
+     - 62.5
+   * - ``res_data``
+     - 435 / -25
+     - ``u_slice0``
+     - -2.7
+     - 103.2
+     - 35.3
+   * - ``res_data``
+     - 435 / -25
+     - ``u_slice1``
+     - 19.4
+     - 75.2
+     - 13.9
+   * - ``res_data``
+     - 435 / -25
+     - ``u_slice2``
+     - 13.6
+     - 77.8
+     - 20.5
+   * - ``res_data``
+     - 435 / -25
+     - ``u_slice3``
+     - 16.1
+     - 82.9
+     - 18.6
+   * - ``scan_in``, ``scan_out``
+     - 613 / 0
+     - ``u_slice0``
+     - 503.3
+     - 112.1
+     - 55.3
+   * - ``scan_in``, ``scan_out``
+     - 613 / 0
+     - ``u_slice1``
+     - 370.3
+     - 138.3
+     - 49.2
+   * - ``scan_in``, ``scan_out``
+     - 613 / 0
+     - ``u_slice2``
+     - 497.8
+     - 130.1
+     - 57.1
+   * - ``scan_in``, ``scan_out``
+     - 613 / 0
+     - ``u_slice3``
+     - 473.2
+     - 118.2
+     - 59.4
+
+The result inputs now keep hold at every site and corner (at least +13.9 ps
+at FF), but their setup fell from at least +57.0 ps to -2.7 ps at slice 0,
+whose clock pin came 20 ps before the others in that run, and to +13.6 to
++19.4 ps at the other sites. The slice's own worst setup slack fell from
++22.5 to +11.2 ps at SS in its final stage with the new budget's hold
+repair. The other groups keep more than 38 ps at every site.
+
+The allocator's pair input is the one port of either partition that misses
+in both versions: setup +18.4 and +12.5 ps, hold -42.4 and -35.3 ps at SS
+(-39.0 and -34.1 ps at FF). Its window is short because the allocator's
+decode path and its direct capture of the pair into the skid and issue
+records both start at the pin, while in the worst hold check the
+allocator's register is clocked 117 ps after the port's reference register
+at SS (666.8 ps late against 549.6 ps early), with no reconvergence credit
+for the clock trunk that both share. The remedy lies in the allocator's
+pair input, which is not changed in this version.

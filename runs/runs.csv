@@ -73,3 +73,8 @@ signoff-slice-6,2026-12-22,slice,signoff,4824d1e,23.8,0,8.2,3,0,29055,10375.2,no
 final-slice-12,2026-12-22,slice,final,0dab594,22.5,0,7.7,3,0,41638,10375.2,400-row outline rebuilt on a new machine; same figures as final-slice-11
 final-alc-6,2026-12-22,alc,final,c0467f1,21.5,0,8.8,0,0,9765,2818.5,three buffers ahead of the tree root add 74.3 ps of clock delay
 pnr-kelowna-11,2026-12-22,kelowna,final,95f5c54,-17.2,-285.4,-13.9,14,0,27826,3007.1,partitions of final-slice-12 and final-alc-6; delay cells for hold (10963 added); notch gap blocked; 14 findings: setup and hold on the pair input into the allocator and 9 slew limits
+final-slice-13,2026-12-22,slice,final,1116f65,11.2,0,6.9,3,0,42620,10468.0,port budgets version 2: result inputs keep 25 ps of hold inside; utilization 55.5%
+final-alc-7,2026-12-22,alc,final,1116f65,21.5,0,8.8,0,0,9765,2818.5,same as final-alc-6; a trial with the pair input's minimum at -40 ps reached 63.2% and was not kept
+pnr-kelowna-12,2026-12-22,kelowna,final,1116f65,-9.8,-224.1,-22.6,5,0,21388,2580.1,a buffer beside each partition clock pin; 4673 hold cells; 19 findings: setup and hold on the pair input and 14 slew limits
+flat-timing-1,2026-12-22,kelowna,flat,82f456e,18.4,,-42.4,,,,,layouts of pnr-kelowna-11; hold -39.0 at FF on the pair input; partition clock pins 30.9 ps apart at SS; port registers within 11.6 ps
+flat-timing-2,2026-12-22,kelowna,flat,1116f65,-3.5,,-35.3,,,,,layouts of pnr-kelowna-12; setup on the top's constant-load input registers; hold -34.1 at FF on the pair input; partition clock pins 27.2 ps apart at SS; port registers within 11.3 ps
