@@ -69,6 +69,35 @@ for cell in list(layout.each_cell()):
 if missing:
     sys.exit("gds: no layout for " + ", ".join(sorted(missing)[:20]))
 
+# The DEF reader places a partition at its DEF location whatever its
+# orientation, which leaves a mirrored copy one width to the left of its
+# place. Each partition instance is moved so that its outline, as its LEF
+# gives it, starts at that location again.
+sizes = {}
+for path in lefdef.lef_files:
+    with open(path) as lef:
+        name = None
+        for line in lef:
+            words = line.replace(";", " ").split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name in partitions and len(words) >= 4 and words[0] == "SIZE":
+                sizes[name] = db.DBox(0, 0, float(words[1]), float(words[3]))
+moved = 0
+for inst in list(top.each_inst()):
+    name = layout.cell(inst.cell_index).name
+    if name not in partitions:
+        continue
+    if name not in sizes:
+        sys.exit(f"gds: no SIZE for partition {name} in the LEF files")
+    trans = inst.dcplx_trans
+    placed = trans * sizes[name]
+    shift = db.DVector(trans.disp.x - placed.left, trans.disp.y - placed.bottom)
+    if shift.length() > 0:
+        inst.dcplx_trans = db.DCplxTrans(shift) * trans
+        moved += 1
+print(f"gds: {moved} mirrored or rotated partition copies moved onto their outlines")
+
 # A partition's GDS overwrites the cells of the same name: its own top cell,
 # which was only its abstract, and the kit cells, which are the same.
 merge = db.LoadLayoutOptions()
