@@ -63,6 +63,7 @@
       "+test=loads",
       "+test=regport",
       "+test=resets",
+      "+test=reset_pulses",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

@@ -51,6 +51,7 @@
       "+test=loads",
       "+test=regport",
       "+test=resets",
+      "+test=reset_pulses",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

@@ -67,10 +67,25 @@ that older pairs hold back, so that all these edges give the same value,
 except in the sweep of the ``loads`` run against a load's entry, where a load
 that enters among these edges leaves either value.
 
-After a core reset the model marks as unknown every register component that a
-pair in flight could have written and every constant that a load in flight
-could have written. Unknown words are not compared until they are written
-again.
+A core reset is asserted in some model cycle *c*. The model then sorts the
+register writes by the edge at which they are made (edge *w* + 13 for issue
+cycle *w*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - write edge
+     - the component after the reset
+   * - *c* or earlier
+     - holds the written value
+   * - *c* + 1 to *c* + 6
+     - unknown, since the reset may or may not have taken effect
+   * - *c* + 7 or later
+     - holds the value from before the write, which belongs to a lost pair
+
+Pairs in the input and skid registers write nothing. Every constant that a
+load in flight could have written is unknown. Unknown words are not compared
+until they are written again.
 
 Case files
 ----------
@@ -238,19 +253,25 @@ Runs
        under reads of both banks in every cycle, ``STATUS`` and ``PAIRS``
        under split pairs
    * - ``+test=resets``
-     - 9,488
+     - 9,423
      - core resets in mid-traffic with a pair and a load offered inside the
        reset, register-port resets with an access cut off and the next access
        at once, register-port resets at 8 delays inside a ``REG`` read,
        register-port resets at 26 delays over a ``BASE`` write and its
        acknowledge, core resets at 13 delays inside a register read
+   * - ``+test=reset_pulses``
+     - 845
+     - core resets of 5 to 9 cycles, each asserted in a stream of pairs
+       that write xyz + w, or one vec3 and one scalar component, of a
+       different register in every cycle, even and odd in turn. Every
+       register of the stream is read back after the reset.
    * - ``+test=random +seed=1`` to ``3``
      - about 5,200 each
      - 1,300 random pairs in four groups with their own bases, random loads,
        gaps and register-port reads
 
-All ten runs take about 13 s together in the testbench's own build and 31 to
-37 s in the sign-off build, depending on the load of the machine.
+All eleven runs take about 8 s together in the testbench's own build and 27
+to 28 s in the sign-off build, depending on the load of the machine.
 
 Further seeds of the random case, and a denser ``stress`` case with core
 resets at random points, are written by ``model/gen_cases.py --seeds 4-40
@@ -355,6 +376,12 @@ Test plan
      - pair and load offered inside the core reset are taken in the first
        cycle with ``seq_stall`` low; a register read is raised at the first
        ``clk_reg`` edge after ``rst_reg_n`` rises
+   * - core reset with register writes in flight, released while their
+       write controls are still on their way to the slices
+     - ``reset_pulses``
+     - a write made before the assertion is read back with its value, and a
+       write of a lost pair leaves the older value in every memory of both
+       banks
    * - register-port reset after the core has taken a ``REG`` read and before
        it is done
      - ``resets``
@@ -403,8 +430,8 @@ Test plan
 Coverage and mutants
 --------------------
 
-The sign-off command measures line and branch coverage over the ten runs and
-plays the mutants of its draw against them. The ten runs cover every line and
+The sign-off command measures line and branch coverage over the eleven runs
+and plays the mutants of its draw against them. The runs cover every line and
 branch that a legal input can reach. Three places are excluded in
 ``signoff/kelowna.toml``, each with its reason: the phase counter of the
 allocator, which stays at zero at ``LANES`` = 4, the default of the slice's
@@ -424,14 +451,44 @@ acknowledge to fall, which has always fallen by then.
    * - branches
      - 100% (176 of 176)
      - 90%
-   * - mutants over all modules
-     - 30 of 30 caught
-     - 26 of 30
-   * - mutants in control logic
-     - 20 of 20 caught
-     - 14 of 20
 
-No mutant of the draw survives.
+Each partition's configuration draws its own mutants from its own RTL and
+plays them against the same runs. A mutant proved equivalent is replaced and
+not counted.
+
+.. list-table:: Mutants caught
+   :header-rows: 1
+
+   * - draw
+     - ``kelowna``
+     - ``slice``
+     - ``alc``
+     - bar
+   * - over all modules
+     - 30 of 30
+     - 30 of 30
+     - 27 of 30
+     - 85%
+   * - in control logic
+     - 19 of 20
+     - 2 of 4
+     - 19 of 20
+     - 70%
+
+The slice's control draw finds only four mutants that are not equivalent,
+and two of them survive: ``ren_even_e5`` and ``ren_odd_e5`` stuck at 1. No
+output can show them. The allocator raises a bank's read enable in every
+issue word in which a loading operand slot or a debug read selects that bank.
+A read that the mutant adds therefore changes only the memory's read data,
+and every slot or debug word that takes this data is preceded by a read of
+its own, which replaces it. The only other way to the outputs is the test
+enable of the operand clock gates, and ``scan_en`` is low outside scan shift.
+The miss stands in the pending list.
+
+A slice write enable stuck at 1 writes the row, mask and data of a write that
+the reset has cleared but whose controls are still on their way to the slices
+when they leave reset. Only ``reset_pulses`` shows it, since a core reset of 8
+cycles or more lets those controls drain before the slices leave reset.
 
 Fewer lanes
 -----------
@@ -463,6 +520,10 @@ readings.
 * The reset latencies are bounds (6 cycles to take effect, 10 cycles from the
   release of ``rst_n`` to ``seq_stall`` low), since the specification counts
   stations but not the edge of the asynchronous assertion.
+* A pair is lost, and writes nothing, when its write would come after the
+  core reset has taken effect, so its results stay out of the register file
+  even where the reset is released before they return. A write between the
+  assertion and that point may or may not be made.
 * At ``LANES`` = 2 each phase of a delivery raises ``opnd_valid``.
 * A register-port request reaches the core 9 to 21 cycles after the model
   cycle from which the testbench may raise it. The testbench raises it at the

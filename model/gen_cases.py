@@ -838,6 +838,59 @@ def case_resets(out, command):
     b.write(out, command)
 
 
+def case_reset_pulses(out, command):
+    b = Builder('reset_pulses', 59)
+    rng = b.rng
+    consts = list(range(8))
+    targets = list(range(32))
+    steady = list(range(40, 48))
+    b.setup(consts, targets + steady)
+
+    def stream(count, masked):
+        # one register per pair, even and odd in turn, so that every memory has writes in flight
+        for i in range(count):
+            p = targets[i % len(targets)]
+            c = rng.choice(consts)
+            q = rng.choice(steady)
+            src = [b.const_vsrc(c), b.reg_vsrc(0, q)]
+            if masked:
+                comp = i % 4
+                b.pair(0, vmask=1 << comp, vdst=p, sdst=p, scomp=3 - comp, vsrc=src,
+                       ssrc=[b.const_ssrc(c)], hold=1)
+            else:
+                b.pair(0, vmask=0x7, vdst=p, sdst=p, scomp=3, vsrc=src, ssrc=[b.reg_ssrc(0, q)], hold=1)
+
+    # a short core reset with a pair issuing in every cycle, so that the reset meets writes in flight
+    # The shortest reset is 5 cycles, because the model's first cycle after it must come after the
+    # 6 cycles in which the reset takes effect.
+    for length, masked in ((5, False), (6, False), (7, False), (8, False), (5, True), (6, True), (9, True)):
+        first = len(b.m.stim)
+        stream(len(targets), masked)
+        meet = b.m.stim[first + 16 + rng.randrange(3)]
+        while meet.accepted is None:
+            b.m.step()
+        before = dict(b.m.coverage)
+        align = b.m.core_reset(length)
+        while b.cycle < align + 2:
+            b.m.step()
+        for memory in range(4):
+            name = 'write lost to a core reset, memory %d' % memory
+            if b.m.coverage.get(name, 0) <= before.get(name, 0):
+                raise ValueError('reset_pulses: the reset of length %d meets no write of memory %d'
+                                 % (length, memory))
+        b.drain(4)
+        for p in targets:
+            b.readback(p)
+        b.drain()
+        lost = sorted({p for p in targets for comp in range(4) if b.m.reg_value(p, comp, b.cycle + 100)[0] is None})
+        b.init_regs(lost)
+        b.drain()
+    for p in steady:
+        b.readback(p)
+    b.drain()
+    b.write(out, command)
+
+
 def case_stress(seed, out, command):
     # dense loads, register reads and resets at random points; for seeds beyond the bench runs
     b = Builder('stress_%d' % seed, 5000 + seed)
@@ -902,6 +955,7 @@ CASES = {
     'loads': case_loads,
     'regport': case_regport,
     'resets': case_resets,
+    'reset_pulses': case_reset_pulses,
     'stress': None,
 }
 RANDOM_SEEDS = (1, 2, 3)

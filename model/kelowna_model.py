@@ -31,6 +31,8 @@ PARAMS_VALUE = PKG['LANES'] | (ALU_LATENCY << 8) | (PKG['SLICES'] << 16)
 # register-port bounds, clk_reg cycles; windows in clk cycles assume 0.833 ns against 5 ns
 ACK_BOUND = 12
 ACK_WINDOW = 80
+# cycles from the assertion of rst_n within which the core reset takes effect
+RESET_EFFECT = 6
 # cycles from an access's start to the edge at which the core takes it, for ordered CONST reads
 ENTER_FIRST = 9
 ENTER_LAST = 21
@@ -411,13 +413,24 @@ class Model:
     def enter_reset(self, c):
         self.in_reset = True
         self.reset_assert = c
-        lost = [e for e in (self.inreg, self.skid) if e is not None]
-        for (p, comp), entries in self.history.items():
-            if entries and entries[-1][0] + RESULT_EDGE + 1 >= c:
-                entries.append((c, UNKNOWN))
-        for entry in lost:
-            for p, comp in entry.dest_comps():
-                self.history.setdefault((p, comp), []).append((c, UNKNOWN))
+        # A write whose edge comes before the assertion stands. One whose edge comes after the reset has taken
+        # effect belongs to a lost pair and is never made, so the component keeps its older value. Between the
+        # two the write may or may not be made. Pairs in the input and skid registers write nothing.
+        for key, entries in self.history.items():
+            kept = []
+            for w, values in entries:
+                edge = w + RESULT_EDGE + 1
+                if edge <= c:
+                    kept.append((w, values))
+                elif edge <= c + RESET_EFFECT:
+                    kept.append((w, UNKNOWN))
+                    self.cover('write left unknown by a core reset')
+                else:
+                    self.cover('write lost to a core reset, memory %d' % (2 * (key[0] & 1) + key[1] // 2))
+            entries[:] = kept
+        for entry in (self.inreg, self.skid):
+            if entry is not None:
+                self.cover('pair lost in the input or skid register')
         for load in self.buffer + ([self.pipe] if self.pipe else []):
             self.const_history.setdefault(load.addr, []).append((c, UNKNOWN))
         for stim in self.stim[self.next_pair:]:
