@@ -245,11 +245,12 @@ Runs
        load that two older pairs hold back, 450 random pairs with loads on
        four constants
    * - ``+test=regport``
-     - 9,548
+     - 9,709
      - every address space at rest, writes to read-only and unmapped words,
        ``PAIRS`` and its clear, ``BASE`` of six groups, a base change under
        pairs in flight, ``REG`` reads on the write edge of their row, ``REG``
-       reads of a component written in every other cycle, a ``REG`` read
+       reads of a component written in every other cycle, a ``REG`` read of
+       the odd bank under even-bank reads in every cycle, a ``REG`` read
        under reads of both banks in every cycle, ``STATUS`` and ``PAIRS``
        under split pairs
    * - ``+test=resets``
@@ -394,6 +395,10 @@ Test plan
    * - ``REG`` read from each forwarding register
      - ``regport``
      - one of the component's values over the access
+   * - ``REG`` read of the odd bank while every pair reads the even bank
+     - ``regport``
+     - served in an issue cycle of a pair, so no forced cycle and no extra
+       ``seq_stall``
    * - pipeline model case P1: scalar-wins component read back through
        forwarding
      - ``interlock``
@@ -467,10 +472,10 @@ not counted.
    * - over all modules
      - 30 of 30
      - 30 of 30
-     - 27 of 30
+     - 28 of 30
      - 85%
    * - in control logic
-     - 19 of 20
+     - 20 of 20
      - 2 of 4
      - 19 of 20
      - 70%

@@ -713,6 +713,15 @@ def case_regport(out, command):
         b.access(0, reg_addr(2, 1, 12, comp), start=start + 10)
         b.drain()
 
+    # a REG read of the odd bank while every pair reads the even bank and a constant
+    with b.own_random(43):
+        start = b.cycle
+        for i in range(REG_GAP + 40):
+            b.pair(0, vmask=0x7, vdst=28 + 2 * (i % 2), sdst=28 + 2 * (i % 2),
+                   vsrc=[b.reg_vsrc(0, 2 * (i % 5))], ssrc=[b.const_ssrc(1)])
+        b.access(0, reg_addr(2, 2, 13, 1), start=start + 12)
+        b.drain()
+
     # a REG read with both banks read in every cycle
     start = b.cycle
     for i in range(REG_GAP + 40):
