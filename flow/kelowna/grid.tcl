@@ -10,7 +10,6 @@ proc build_top_grid {} {
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
   add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
   add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
   add_pdn_connect -grid core -layers {M1 M2}
@@ -18,12 +17,8 @@ proc build_top_grid {} {
   add_pdn_connect -grid core -layers {M5 M6}
 
   # Cuts above M6 keep a wider pitch than pdngen's default, which breaks
-  # the via spacing rules of V6 and V8. A stack straight from M6 to M9 got
-  # no cuts at that pitch, which left the top's own rows fed only through
-  # the slices' pins (a static drop of 689% in sign-off), so the rows reach
-  # M8 through M7 straps of their own, as the slices do.
-  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-  add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
+  # the via spacing rules of V6 and V8.
+  add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
   # The slices join the mesh through M7 straps of their own. A stack from
