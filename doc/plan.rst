@@ -436,3 +436,30 @@ Sizes and margins
 The outlines are set from a trial placement that includes scan and hold
 repair, since these, the clock tree and timing repair add 15 to 40% to the
 synthesized cell area. The floorplan document gives the measured outlines.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``72646d4`` (the last change to ``rtl/``), after
+the first routed pass of every level. From here on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit. The
+outlines that the utilization targets led to are fixed with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline (um)
+     - area (um2)
+   * - ``slice`` (four copies)
+     - 174.528 x 108.0
+     - 18,849.0
+   * - ``alc``
+     - 44.928 x 101.52
+     - 4,561.1
+   * - ``kelowna``, bounding box
+     - 729.216 x 227.88
+     - 166,173.7
+   * - ``kelowna``, the L without the notch (544.32 x 102.6 um)
+     -
+     - 110,326.5

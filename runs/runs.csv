@@ -78,3 +78,6 @@ final-alc-7,2026-12-22,alc,final,1116f65,21.5,0,8.8,0,0,9765,2818.5,same as fina
 pnr-kelowna-12,2026-12-22,kelowna,final,1116f65,-9.8,-224.1,-22.6,5,0,21388,2580.1,a buffer beside each partition clock pin; 4673 hold cells; 19 findings: setup and hold on the pair input and 14 slew limits
 flat-timing-1,2026-12-22,kelowna,flat,82f456e,18.4,,-42.4,,,,,layouts of pnr-kelowna-11; hold -39.0 at FF on the pair input; partition clock pins 30.9 ps apart at SS; port registers within 11.6 ps
 flat-timing-2,2026-12-22,kelowna,flat,1116f65,-3.5,,-35.3,,,,,layouts of pnr-kelowna-12; setup on the top's constant-load input registers; hold -34.1 at FF on the pair input; partition clock pins 27.2 ps apart at SS; port registers within 11.3 ps
+signoff-slice-7,2026-12-22,slice,signoff,d981d4b,11.8,0,8.8,3,0,29055,10468.0,OPEN mutants (2 of 4 control; listed); make signoff; power 194.2 mW
+signoff-alc-4,2026-12-22,alc,signoff,d981d4b,27.8,0,9.6,0,0,7934,2818.5,PASS; make signoff; power 14.0 mW
+signoff-kelowna-1,2026-12-22,kelowna,signoff,d981d4b,-12.0,,-33.3,5,0,,2580.1,stopped before its verdict after drc had started: FAIL equiv lvs electrical rtl ir and placement (tool error); slack open; the GDS was rewritten during the run to put the mirrored slices in place

@@ -11,43 +11,61 @@ are written back with component masks. It is built hierarchically in ASAP7 at
 each), the allocator partition `alc` (with the constant memory) and the top
 level `kelowna`.
 
-![top placed](doc/images/kelowna_placed.png)
+![top routed](doc/images/kelowna_routed.png)
 
-*The top level after placement (run pnr-kelowna-5): the L die with the
-sequencer's notch blocked at the upper right, the four slices on the bottom
-edge (1 and 3 mirrored), the allocator against the notch edge and the 44-row
-strip above slices 1 to 3.*
+*The routed top by its M4 to M7 wires (run pnr-kelowna-12, commit
+1116f65): the L die with the sequencer's notch at the upper right, the four
+slices on the bottom edge (1 and 3 mirrored), the allocator against the
+notch edge and the 44-row strip above slices 1 to 3.*
 
-**Status: not signed off.** Every level is synthesized, placed and routed
-at full size, and the top's GDS is assembled with the partitions' GDS. The
-slice's whole sign-off is OPEN (every miss listed) and the allocator's fails
-only on listed items and its record; the top's whole sign-off has not been
-run, and its routed timing misses (setup on the pair input, hold on input
-ports). Every known miss stands in `signoff/pending` with its figure.
+**Status: not signed off.** Every level is synthesized, placed, routed and
+streamed to GDS at full size, and `make signoff` runs the sign-off command
+on each level in turn. The allocator's whole sign-off passes (signoff-alc-4)
+and the slice's is OPEN with one listed miss, two slice control mutants
+that no output of the top can show (signoff-slice-7). The top's first whole
+sign-off (signoff-kelowna-1) found misses that are listed with their
+figures in `signoff/pending`: setup and hold on the pair and constant-load
+inputs, 12 slew limits, the far slices' scan inputs behind the layout's
+scan pipeline, the top's static drop (its own rows reach the supply mesh
+only through the slices), and a placement check that stops on the top's
+rows. Flat timing across both levels misses hold on the pair input and the
+15 ps spread of the partition clock pins (flat-timing-2).
+
+The sign-off command cannot judge one item: its placement check stops with
+a range error on the top's rows. That item stands in `signoff/pending` with
+a reason that starts with `tool:`, and the layout's own legality check,
+which passes after detailed placement and after global routing of the top,
+stands in for it.
+
+The RTL is frozen at commit `72646d4`; the plan document gives the
+outlines fixed with it. An RTL change after the freeze names its reason
+from a report, a review or a failing test.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 833 ps, slack >= 0 | slice +38.2 ps and alc +12.9 ps (sign-off); top -79.4 ps routed (listed) | signoff-slice-4, signoff-alc-2, pnr-kelowna-10 |
-| hold at SS and FF | slack >= 0 | slice +1.5 ps and alc +9.9 ps (sign-off); top -48.0 ps at FF routed (listed) | signoff-slice-4, signoff-alc-2, pnr-kelowna-10 |
+| core clock, setup at SS with 5% OCV | 833 ps, slack >= 0 | slice +11.8 ps, alc +27.8 ps (sign-off); top -12.0 ps (sign-off, listed); flat -3.5 ps | signoff-slice-7, signoff-alc-4, signoff-kelowna-1, flat-timing-2 |
+| hold at SS and FF | slack >= 0 | slice +8.8 ps, alc +9.6 ps (sign-off); top -33.3 ps at FF (sign-off, listed); flat -35.3 ps | signoff-slice-7, signoff-alc-4, signoff-kelowna-1, flat-timing-2 |
 | throughput, packed pairs per cycle | >= 1.0 | 1.0 | bench `+test=workload` |
 | sources per lane and cycle | >= 6.0 | 6.0 | bench `+test=workload` |
 | pair input to operand output | <= 10 cycles | 8 | bench, every run (targets-latency) |
 | result input to forwarded operand | <= 3 cycles | 3 at most | bench, every run (targets-latency) |
-| slice utilization (routed) | 56% | 58.5% (listed) | final-slice-6 |
-| alc utilization (routed) | 62% | 62.1% | final-alc-3 |
-| channels and strip | <= 12 um | channels 10.350 to 10.386 um, strip 11.88 um | pnr-kelowna-10 |
-| SLVT share of cells | <= 32% at every level | slice 0.5%, alc 9.9%, top 7.9% | targets-slvt on final-slice-6, final-alc-3, pnr-kelowna-5 |
-| static IR drop | <= 3% in all (1% per partition, 2% top) | slice 0.58%, alc 0.86%; top not run | signoff-slice-4, signoff-alc-2 |
-| partition clock pins | within 15 ps | 18.8 ps at SS, 21.7 ps at FF (global route) | pnr-kelowna-6 |
-| router DRC | none | 0 at every level | final-slice-10, final-alc-5, pnr-kelowna-10 |
-| mutants, coverage | sign-off bars, 90% | 30 of 30 and 20 of 20 caught; 100% of lines and branches | CI |
-| cells | slice about 55,000, alc 30,000, top 25,000 | 29,071, 7,935, 5,009 synthesized | first synthesis and its reruns |
+| slice utilization (routed) | 56% | 55.5% | final-slice-13 (targets-utilization) |
+| alc utilization (routed) | 62% | 61.8% | final-alc-7 (targets-utilization) |
+| channels and strip | <= 12 um | channels 10.350 to 10.386 um, strip 11.88 um | pnr-kelowna-12 (floorplan check) |
+| SLVT share of cells | <= 32% at every level | slice 0.0%, alc 10.8%, top 7.9% | targets-slvt on final-slice-13, final-alc-7, pnr-kelowna-12 |
+| static IR drop | <= 3% in all (1% per partition, 2% top) | slice 0.50% VDD, 0.64% VSS; alc 0.70% VDD, 0.39% VSS (sign-off); top 689% (listed) | signoff-slice-7, signoff-alc-4, signoff-kelowna-1 |
+| partition clock pins | within 15 ps | 27.2 ps at SS, 20.9 ps at FF (flat) | flat-timing-2 |
+| port registers of each slice site | within 30 ps | 11.3 ps at SS (flat) | flat-timing-2 |
+| router DRC | none | 0 at every level | final-slice-13, final-alc-7, pnr-kelowna-12 |
+| mutants, coverage | sign-off bars, 90% | slice 30 of 30 over all modules, 2 of 4 control (listed); alc and top pass; 100% of lines and branches | signoff-slice-7, signoff-alc-4, CI |
+| cells | slice about 55,000, alc 30,000, top 25,000 | 42,620, 9,765 and 21,388 routed; 201,633 with four slices | final-slice-13, final-alc-7, pnr-kelowna-12 |
 
 Figures of the layout's own reports are estimates; sign-off figures are from
 its whole run. The memories have only a typical timing view, so every timing
-figure that crosses one is an estimate too.
+figure that crosses one is an estimate too. The run records are in `runs/`
+(`runs.csv` for every run, `signoff.csv` for the sign-off figures).
 
 ## Using the repository
 
@@ -66,7 +84,9 @@ floorplan. The tools and their versions are described in `tools/README.rst`.
 | `make coverage`, `make mutants` | the sign-off coverage and mutation checks |
 | `make synth` | synthesis of every level |
 | `make pnr` | the partitions from floorplan to GDS; `make pnr-kelowna-placed` places the top |
+| `make signoff` | every level to GDS, a whole sign-off run of each level in turn, then the project's own checks |
 | `make pnr-slice-signoff` | a whole sign-off run of one level (likewise alc) |
+| `make flat-timing` | flat timing of both levels at SS and FF in both modes, on the sign-off extractions |
 | `make early` | early sign-off of each placed level |
 | `make scan`, `make xcheck` | scan shift through every chain; the four-state reset check |
 | `make targets` | the targets that sign-off does not measure (SLVT, utilization, latency, IR sum) |
