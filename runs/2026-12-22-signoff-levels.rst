@@ -66,3 +66,26 @@ What followed from it:
   slices 0 and 1 meets the strip (up to 332%), so that change was taken out
   and the drop is listed.
 - Setup, hold and slew misses were listed with these figures.
+
+The top was rebuilt from its floorplan on the same flow (the layout and its
+figures equal pnr-kelowna-12), its GDS streamed with the partitions in
+place, and signed off whole again (signoff-kelowna-2, commit ``6ba7a31``,
+``-j 8``, 49 minutes)::
+
+    PASS  lvs          7 of 7 items passed, 1204 s
+    OPEN  equiv, rtl, electrical, slack, placement, ir (each on its listed row)
+    FAIL  drc          3 of 6 items passed, 2935 s
+            fail rule/M6.W.2: 29 of 'Max. vertical width of M6 : 640nm' at (135.08, 142.40) in kelowna, ...
+            fail rule/M7.W.2: 13 of 'Max. horizontal width of M7 : 640nm' at (23.60, 227.31) in kelowna, ...
+            fail rule/V6.S.1-2-3: 138 of 'Min. spacing between V6 : 45nm' at (26.32, 227.81) in kelowna, ...
+            note: the deck ran on 336 of the die's 1679 windows; --seed draws others
+    FAIL  levels       0 of 2 items passed, 0 s
+            fail alc: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL kelowna (not signed off): 21 passed; failed: drc, levels; open: equiv, rtl, placement, ir, slack, electrical
+
+The DRC markers lie in the supply grid's via stacks, along the die's upper
+edge and along the allocator's left edge. The levels check failed because
+the partitions' final stages ran again after their whole runs, when the
+pending list changed, and streamed their GDS anew from the same databases.
+Both are listed. Flat timing on this run's extraction (flat-timing-3) gave
+the figures of flat-timing-2.

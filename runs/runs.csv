@@ -81,3 +81,5 @@ flat-timing-2,2026-12-22,kelowna,flat,1116f65,-3.5,,-35.3,,,,,layouts of pnr-kel
 signoff-slice-7,2026-12-22,slice,signoff,d981d4b,11.8,0,8.8,3,0,29055,10468.0,OPEN mutants (2 of 4 control; listed); make signoff; power 194.2 mW
 signoff-alc-4,2026-12-22,alc,signoff,d981d4b,27.8,0,9.6,0,0,7934,2818.5,PASS; make signoff; power 14.0 mW
 signoff-kelowna-1,2026-12-22,kelowna,signoff,d981d4b,-12.0,,-33.3,5,0,,2580.1,stopped before its verdict after drc had started: FAIL equiv lvs electrical rtl ir and placement (tool error); slack open; the GDS was rewritten during the run to put the mirrored slices in place
+flat-timing-3,2026-12-23,kelowna,flat,6ba7a31,-3.5,,-35.3,,,,,make flat-timing on the extraction of the whole sign-off runs (signoff-slice-7; signoff-alc-4; signoff-kelowna-2) of the layouts of pnr-kelowna-12: the figures of flat-timing-2
+signoff-kelowna-2,2026-12-23,kelowna,signoff,6ba7a31,-12.0,,-33.3,5,0,5004,2580.1,FAIL drc (180 markers in 3 supply-grid rules on 336 windows) and levels (partition GDS streamed again after their runs); open: equiv rtl placement ir slack electrical; lvs passes; power 22.1 mW

@@ -22,14 +22,17 @@ notch edge and the 44-row strip above slices 1 to 3.*
 streamed to GDS at full size, and `make signoff` runs the sign-off command
 on each level in turn. The allocator's whole sign-off passes (signoff-alc-4)
 and the slice's is OPEN with one listed miss, two slice control mutants
-that no output of the top can show (signoff-slice-7). The top's first whole
-sign-off (signoff-kelowna-1) found misses that are listed with their
-figures in `signoff/pending`: setup and hold on the pair and constant-load
-inputs, 12 slew limits, the far slices' scan inputs behind the layout's
-scan pipeline, the top's static drop (its own rows reach the supply mesh
-only through the slices), and a placement check that stops on the top's
-rows. Flat timing across both levels misses hold on the pair input and the
-15 ps spread of the partition clock pins (flat-timing-2).
+that no output of the top can show (signoff-slice-7). The top's whole
+sign-off fails (signoff-kelowna-2): its DRC finds 180 markers in three
+rules of the supply grid's via stacks, and its levels check finds the
+partitions' GDS streamed again after their own runs. Its other misses are
+open and listed with their figures in `signoff/pending`: setup and hold on
+the pair and constant-load inputs, 12 slew limits, the far slices' scan
+inputs behind the layout's scan pipeline, the top's static drop (its own
+rows reach the supply mesh only through the slices), and a placement check
+that stops on the top's rows. LVS passes at every level. Flat timing across
+both levels misses hold on the pair input and the 15 ps spread of the
+partition clock pins (flat-timing-2 and flat-timing-3).
 
 The sign-off command cannot judge one item: its placement check stops with
 a range error on the top's rows. That item stands in `signoff/pending` with
@@ -45,8 +48,8 @@ from a report, a review or a failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 833 ps, slack >= 0 | slice +11.8 ps, alc +27.8 ps (sign-off); top -12.0 ps (sign-off, listed); flat -3.5 ps | signoff-slice-7, signoff-alc-4, signoff-kelowna-1, flat-timing-2 |
-| hold at SS and FF | slack >= 0 | slice +8.8 ps, alc +9.6 ps (sign-off); top -33.3 ps at FF (sign-off, listed); flat -35.3 ps | signoff-slice-7, signoff-alc-4, signoff-kelowna-1, flat-timing-2 |
+| core clock, setup at SS with 5% OCV | 833 ps, slack >= 0 | slice +11.8 ps, alc +27.8 ps (sign-off); top -12.0 ps (sign-off, listed); flat -3.5 ps | signoff-slice-7, signoff-alc-4, signoff-kelowna-2, flat-timing-2 |
+| hold at SS and FF | slack >= 0 | slice +8.8 ps, alc +9.6 ps (sign-off); top -33.3 ps at FF (sign-off, listed); flat -35.3 ps | signoff-slice-7, signoff-alc-4, signoff-kelowna-2, flat-timing-2 |
 | throughput, packed pairs per cycle | >= 1.0 | 1.0 | bench `+test=workload` |
 | sources per lane and cycle | >= 6.0 | 6.0 | bench `+test=workload` |
 | pair input to operand output | <= 10 cycles | 8 | bench, every run (targets-latency) |
@@ -55,10 +58,10 @@ from a report, a review or a failing test.
 | alc utilization (routed) | 62% | 61.8% | final-alc-7 (targets-utilization) |
 | channels and strip | <= 12 um | channels 10.350 to 10.386 um, strip 11.88 um | pnr-kelowna-12 (floorplan check) |
 | SLVT share of cells | <= 32% at every level | slice 0.0%, alc 10.8%, top 7.9% | targets-slvt on final-slice-13, final-alc-7, pnr-kelowna-12 |
-| static IR drop | <= 3% in all (1% per partition, 2% top) | slice 0.50% VDD, 0.64% VSS; alc 0.70% VDD, 0.39% VSS (sign-off); top 689% (listed) | signoff-slice-7, signoff-alc-4, signoff-kelowna-1 |
+| static IR drop | <= 3% in all (1% per partition, 2% top) | slice 0.50% VDD, 0.64% VSS; alc 0.70% VDD, 0.39% VSS (sign-off); top 689% (listed) | signoff-slice-7, signoff-alc-4, signoff-kelowna-2 |
 | partition clock pins | within 15 ps | 27.2 ps at SS, 20.9 ps at FF (flat) | flat-timing-2 |
 | port registers of each slice site | within 30 ps | 11.3 ps at SS (flat) | flat-timing-2 |
-| router DRC | none | 0 at every level | final-slice-13, final-alc-7, pnr-kelowna-12 |
+| router DRC, sign-off DRC | none | router 0 at every level; sign-off DRC passes at slice and alc, 180 markers at the top (listed) | final-slice-13, final-alc-7, pnr-kelowna-12, signoff-kelowna-2 |
 | mutants, coverage | sign-off bars, 90% | slice 30 of 30 over all modules, 2 of 4 control (listed); alc and top pass; 100% of lines and branches | signoff-slice-7, signoff-alc-4, CI |
 | cells | slice about 55,000, alc 30,000, top 25,000 | 42,620, 9,765 and 21,388 routed; 201,633 with four slices | final-slice-13, final-alc-7, pnr-kelowna-12 |
 
