@@ -50,33 +50,32 @@ $(call pnr_stage,$(1),antenna,flow/common/antenna.tcl,$(PNR_DIR)/$(1)/route_glob
 $(call pnr_stage,$(1),route,flow/common/route_detail.tcl,$(PNR_DIR)/$(1)/antenna.odb)
 $(call pnr_stage,$(1),fill,flow/common/fill.tcl,$(PNR_DIR)/$(1)/route.odb)
 
-# The final stage writes the database and DEF, checks the layout, times both
-# modes on the extracted wires and fails on any finding that the pending
-# list lacks. A layout that fails is kept aside as final_rejected, so that
-# no later step or sign-off run takes it.
+# The final stage writes the database and DEF, checks the layout and times
+# both modes on the extracted wires. The judge then holds its findings
+# against the pending list and fails on any that the list lacks; it is a
+# step of its own, so that a new pending list judges the same layout again
+# and rebuilds nothing. The GDS and the views wait for a passing judge, and
+# a failing one removes a GDS of the level, so that no sign-off run takes it.
 $(PNR_DIR)/$(1)/final.odb: flow/common/final.tcl flow/common/checks.tcl \
-    flow/common/judge.tcl flow/$(1)/level.tcl flow/common/platform.tcl $(PNR_HOOKS) \
-    constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(PNR_DIR)/$(1)/fill.odb $(wildcard signoff/pending)
+    flow/$(1)/level.tcl flow/common/platform.tcl $(PNR_HOOKS) \
+    constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(PNR_DIR)/$(1)/fill.odb
 	@echo "layout $(1) final"
 	@mkdir -p $(PNR_DIR)/$(1)/logs
-	@rm -f $(PNR_DIR)/$(1)/final_rejected.odb $(PNR_DIR)/$(1)/final_rejected.def $(PNR_DIR)/$(1)/reports/final_judge.txt
 	@start=$$$$(date +%s); \
-	( $(call pnr_run,$(1),flow/common/final.tcl,final); \
-	  $(TCLSH) flow/common/judge.tcl $(1) signoff/pending $(PNR_DIR)/$(1)/reports/final_findings.txt \
-	    > $(PNR_DIR)/$(1)/reports/final_judge.txt ); \
-	status=$$$$?; \
-	echo "final $$$$(( $$$$(date +%s) - start )) s" > $(PNR_DIR)/$(1)/logs/final.time; \
-	cat $(PNR_DIR)/$(1)/reports/final_judge.txt 2> /dev/null; \
-	if [ $$$$status -ne 0 ]; then \
-	  mv -f $(PNR_DIR)/$(1)/final.odb $(PNR_DIR)/$(1)/final_rejected.odb 2> /dev/null; \
-	  mv -f $(PNR_DIR)/$(1)/final.def $(PNR_DIR)/$(1)/final_rejected.def 2> /dev/null; \
-	  exit 1; \
+	$(call pnr_run,$(1),flow/common/final.tcl,final); \
+	echo "final $$$$(( $$$$(date +%s) - start )) s" > $(PNR_DIR)/$(1)/logs/final.time
+
+$(PNR_DIR)/$(1)/reports/final_judge.txt: flow/common/judge.tcl $(PNR_DIR)/$(1)/final.odb $(wildcard signoff/pending)
+	@if $(TCLSH) flow/common/judge.tcl $(1) signoff/pending $(PNR_DIR)/$(1)/reports/final_findings.txt > $$@.new; then \
+	  mv -f $$@.new $$@; cat $$@; \
+	else \
+	  cat $$@.new; rm -f $$@.new $$@ $(PNR_DIR)/$(1)/final.gds; exit 1; \
 	fi
 
 $(PNR_DIR)/$(1)/final.def: $(PNR_DIR)/$(1)/final.odb
 
 # GDS: the routed DEF with the kit's cell layouts; the memories have none
-$(PNR_DIR)/$(1)/final.gds: flow/common/gds.py $(PNR_DIR)/$(1)/final.odb
+$(PNR_DIR)/$(1)/final.gds: flow/common/gds.py $(PNR_DIR)/$(1)/final.odb | $(PNR_DIR)/$(1)/reports/final_judge.txt
 	@echo "layout $(1) gds"
 	@LAYERS=$(PLATFORM_DIR)/KLayout/asap7.lyt DEF=$(PNR_DIR)/$(1)/final.def GDS=$$@ ALLOW_EMPTY="fake*" \
 	LEFS="$$(firstword $$(wildcard $(PLATFORM_DIR)/lef/asap7_tech_*.lef)) \
@@ -103,7 +102,8 @@ $(PNR_DIR)/$(1)/abstract/view.sdc: constraints/$(1)_func.sdc
 	@mkdir -p $$(@D)
 	grep -v '^ *set_driving_cell' $$< > $$@
 
-$(PNR_DIR)/$(1)/abstract/$(1)_%.lib: flow/common/abstract.tcl $(PNR_DIR)/$(1)/final.odb $(PNR_DIR)/$(1)/abstract/view.sdc
+$(PNR_DIR)/$(1)/abstract/$(1)_%.lib: flow/common/abstract.tcl $(PNR_DIR)/$(1)/final.odb $(PNR_DIR)/$(1)/abstract/view.sdc \
+    | $(PNR_DIR)/$(1)/reports/final_judge.txt
 	@echo "layout $(1) view $$*"
 	@$(call pnr_run,$(1),flow/common/abstract.tcl,abstract_$$*,SDC=$(PNR_DIR)/$(1)/abstract/view.sdc CORNER=$$*)
 

@@ -60,5 +60,8 @@ for cell in list(layout.each_cell()):
 if missing:
     sys.exit("gds: no layout for " + ", ".join(sorted(missing)[:20]))
 
-layout.write(os.environ["GDS"])
+# without time stamps, so that the same database streams to the same bytes
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(os.environ["GDS"], options)
 print(f"gds: {replaced} cells from the kit, top {top.name}, written to {os.environ['GDS']}")

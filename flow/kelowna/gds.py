@@ -110,6 +110,9 @@ for name, path in partitions.items():
 tops = [cell.name for cell in layout.top_cells()]
 if tops != [top.name]:
     sys.exit("gds: more than one top cell: " + ", ".join(tops))
-layout.write(os.environ["GDS"])
+# without time stamps, so that the same database streams to the same bytes
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(os.environ["GDS"], options)
 print(f"gds: {replaced} cells from the kit, partitions {', '.join(sorted(partitions))}, "
       f"top {top.name}, written to {os.environ['GDS']}")

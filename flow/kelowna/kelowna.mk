@@ -46,21 +46,24 @@ $(eval $(call kelowna_stage,antenna,flow/common/antenna.tcl,$(KELOWNA_DIR)/route
 $(eval $(call kelowna_stage,route,flow/common/route_detail.tcl,$(KELOWNA_DIR)/antenna.odb))
 $(eval $(call kelowna_stage,fill,flow/common/fill.tcl,$(KELOWNA_DIR)/route.odb))
 
-# The final stage writes the database and DEF, times both modes on the
-# extracted wires and holds the findings against the pending list. Unlike
-# the partitions' final stage it keeps a layout that has findings, since
-# some of the top's follow from the partitions' views, which sign-off
-# judges again. The judge's verdict is kept in reports/final_judge.txt.
-$(KELOWNA_DIR)/final.odb: flow/common/final.tcl flow/common/checks.tcl flow/common/judge.tcl \
+# The final stage writes the database and DEF and times both modes on the
+# extracted wires; the judge, a step of its own as at the partitions, holds
+# the findings against the pending list. Unlike the partitions' judge it
+# passes a layout that has findings, since some of the top's follow from the
+# partitions' views, which sign-off judges again. Its verdict is kept in
+# reports/final_judge.txt.
+$(KELOWNA_DIR)/final.odb: flow/common/final.tcl flow/common/checks.tcl \
     flow/kelowna/level.tcl flow/common/platform.tcl $(PNR_HOOKS) $(KELOWNA_HOOKS) $(KELOWNA_INPUTS) \
-    constraints/kelowna_func.sdc constraints/kelowna_shift.sdc $(KELOWNA_DIR)/fill.odb $(wildcard signoff/pending)
+    constraints/kelowna_func.sdc constraints/kelowna_shift.sdc $(KELOWNA_DIR)/fill.odb
 	@echo "layout kelowna final"
 	@start=$$(date +%s); \
 	$(call pnr_run,kelowna,flow/common/final.tcl,final,HOOKS=$(KELOWNA_HOOKS) VIEW_DIR=$(KELOWNA_VIEWS)); \
 	echo "final $$(( $$(date +%s) - start )) s" > $(KELOWNA_DIR)/logs/final.time
+
+$(KELOWNA_DIR)/reports/final_judge.txt: flow/common/judge.tcl $(KELOWNA_DIR)/final.odb $(wildcard signoff/pending)
 	@$(TCLSH) flow/common/judge.tcl kelowna signoff/pending $(KELOWNA_DIR)/reports/final_findings.txt \
-	  > $(KELOWNA_DIR)/reports/final_judge.txt || true
-	@cat $(KELOWNA_DIR)/reports/final_judge.txt
+	  > $@ || true
+	@cat $@
 
 $(KELOWNA_DIR)/final.def: $(KELOWNA_DIR)/final.odb
 
@@ -69,7 +72,7 @@ KELOWNA_LEFS = $(firstword $(wildcard $(PLATFORM_DIR)/lef/asap7_tech_*.lef)) \
   $(foreach vt,R L SL,$(firstword $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_*.lef))) \
   $(PARTITION_LEFS)
 $(KELOWNA_DIR)/final.gds: flow/kelowna/gds.py $(KELOWNA_DIR)/final.odb \
-    $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/final.gds)
+    $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/final.gds) | $(KELOWNA_DIR)/reports/final_judge.txt
 	@echo "layout kelowna gds"
 	@LAYERS=$(PLATFORM_DIR)/KLayout/asap7.lyt DEF=$(KELOWNA_DIR)/final.def GDS=$@ ALLOW_EMPTY="fake*" \
 	LEFS="$(KELOWNA_LEFS)" \
