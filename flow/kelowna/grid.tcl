@@ -10,15 +10,22 @@ proc build_top_grid {} {
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+  # At an M8 offset of 2.0 the generator placed only 17 of the stacks from
+  # M6 to M9 below, all on the die's upper edge; at 3.0 it places them at
+  # every crossing.
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 3.0
   add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
 
-  # Cuts above M6 keep a wider pitch than pdngen's default, which breaks
-  # the via spacing rules of V6 and V8.
-  add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+  # The top's own rows reach the mesh by stacks from M6 to M9 where the
+  # straps cross. V6 takes bar cuts 0.288 um long, which stand 0.034 um
+  # apart at the generator's pitch and need 0.045 (V6.S.1-2-3), hence the
+  # pitch of 0.34 across. One column keeps the stack's M7 pad 0.288 um wide:
+  # M7 runs upright and allows 0.64 um across (M7.W.2), where a pad as wide
+  # as the M9 strap broke the rule. V7 and V8 keep a pitch of 0.114.
+  add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 1
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
   # The slices join the mesh through M7 straps of their own. A stack from
@@ -28,8 +35,10 @@ proc build_top_grid {} {
   add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid slices -layers {M7 M8} -cut_pitch 0.114
 
-  # allocator from its M5 pins
+  # allocator from its M5 pins; four rows of cuts keep the stack's M6 pad
+  # 0.374 um tall, where one as tall as the M8 strap broke M6's limit of
+  # 0.64 um across its direction (M6.W.2)
   define_pdn_grid -name allocator -macro -cells {^alc$} -halo [lrepeat 4 $::keepout]
-  add_pdn_connect -grid allocator -layers {M5 M8} -cut_pitch 0.114
+  add_pdn_connect -grid allocator -layers {M5 M8} -cut_pitch 0.114 -max_rows 4
   pdngen
 }
