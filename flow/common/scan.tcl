@@ -28,9 +28,14 @@ proc swap_scan_flops {} {
   set enable [port_net scan_en]
   set swapped 0
   set kept {}
+  set skip [expr {[info exists ::scan_skip] ? $::scan_skip : {}}]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![$master isSequential]} continue
+    if {[llength [lmap pattern $skip { if {[regexp $pattern [$inst getName]]} { list 1 } else continue }]]} {
+      lappend kept "[$inst getName] [$master getName]"
+      continue
+    }
     set target [scan_master_for [$master getName]]
     if {$target eq ""} {
       if {[string match ICG* [$master getName]]} continue

@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
   if {$clock eq "NULL"} continue
   set group [$inst getGroup]
   set name [expr {$group eq "NULL" ? "rest" : [$group getName]}]
-  if {[regexp {^scan_pipe_(in|out)_site_(\d+)$} [$inst getName] -> - chain]} { set name site[expr {$chain / 4}] }
+  if {[regexp {^scan_pipe_(in|out)_site\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> - chain]} { set name site[expr {$chain / 4}] }
   if {$name ni {mouth site0 site1 site2 site3}} { set name rest }
   dict lappend groups $name [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
 }

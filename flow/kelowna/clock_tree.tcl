@@ -247,7 +247,7 @@ foreach iterm $registers {
   set inst [$iterm getInst]
   set group [$inst getGroup]
   set name [expr {$group eq "NULL" ? "" : [$group getName]}]
-  if {[regexp {^scan_pipe_(in|out)_site_(\d+)$} [$inst getName] -> - chain]} {
+  if {[regexp {^scan_pipe_(in|out)_site\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> - chain]} {
     set name site[expr {$chain / 4}]
   }
   if {$name ni {mouth site0 site1 site2 site3}} { set name rest }

@@ -17,6 +17,8 @@ set place_density 0.60
 # first stage must not end a chain.
 set scan_chains {clk {18 19} clk_reg {20}}
 set scan_avoid_last {*u_ack_sync.meta*}
+# The RTL's scan pipeline of the slices' chains stays plain flip-flops.
+set scan_skip {{^scan_pipe_}}
 
 source [file dirname [info script]]/../common/platform.tcl
 

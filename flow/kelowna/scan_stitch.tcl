@@ -106,21 +106,25 @@ proc stitch_top_chains {} {
 }
 
 # Each slice chain crosses the strip between two plain flip-flops of clk on
-# its way in and two on its way out: one at the left edge beside its port
-# and one above the slice beside its pin. Every strip crossing then has a
-# full cycle in the functional mode, where the slice's scan pins are still
-# timed. Two stages on each side keep the chain's polarity, since these
-# flip-flops give only QN. They belong to no chain of the top's own.
-set pipeline_master DFFHQNx1_ASAP7_75t_L
+# its way in and two on its way out, which the RTL declares: one at the left
+# edge beside its port and one above the slice beside its pin. They are
+# placed there, and stand on no chain of the top's own.
 set keepout 0.54
 
-proc add_pipeline_flop {name data x y} {
+proc pipeline_flop {stage chain} {
+  # the database keeps the netlist's escapes in the names
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string first "scan_pipe_${stage}\[$chain\]" [string map {\\ {}} [$inst getName]]] == 0} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} { error "scan: [llength $found] flip-flops for scan_pipe_${stage}\[$chain\]" }
+  lindex $found 0
+}
+
+proc place_pipeline_flop {flop x y} {
   set block [ord::get_db_block]
-  set flop [odb::dbInst_create $block [[ord::get_db] findMaster $::pipeline_master] $name]
-  [$flop findITerm D] connect $data
-  [$flop findITerm CLK] connect [port_net clk]
-  set out [odb::dbNet_create $block ${name}_q]
-  [$flop findITerm QN] connect $out
   set width [[$flop getMaster] getWidth]
   $flop setLocation [expr {max($x - $width / 2, 0)}] $y
   $flop setPlacementStatus PLACED
@@ -136,7 +140,6 @@ proc add_pipeline_flop {name data x y} {
       }
     }
   }
-  return $out
 }
 
 proc pin_centre {iterm} {
@@ -144,40 +147,30 @@ proc pin_centre {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc insert_scan_pipeline {slices chains_per_slice} {
+proc place_scan_pipeline {slices chains_per_slice} {
   set block [ord::get_db_block]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set placed 0
   for {set slice 0} {$slice < $slices} {incr slice} {
     set inst [$block findInst u_slice$slice]
     set site_y [expr {[[$inst getBBox] yMax] + [dbu $::keepout] + $row_height}]
     for {set index 0} {$index < $chains_per_slice} {incr index} {
       set chain [expr {$slice * $chains_per_slice + $index}]
-
-      # in: port buffer, left edge, above the slice, slice pin
-      set pin [$inst findITerm scan_in\[$index\]]
-      set feed [$pin getNet]
-      $pin disconnect
+      lassign [pin_centre [$inst findITerm scan_in\[$index\]]] in_x -
+      lassign [pin_centre [$inst findITerm scan_out\[$index\]]] out_x -
       lassign [port_point scan_in\[$chain\]] x y
-      set edge [add_pipeline_flop scan_pipe_in_edge_$chain $feed $x $y]
-      lassign [pin_centre $pin] x -
-      $pin connect [add_pipeline_flop scan_pipe_in_site_$chain $edge $x $site_y]
-
-      # out: slice pin, above the slice, left edge, port buffer
-      set pin [$inst findITerm scan_out\[$index\]]
-      set source [$pin getNet]
-      set loads [lsearch -all -inline -not -exact [$source getITerms] $pin]
-      foreach load $loads { $load disconnect }
-      lassign [pin_centre $pin] x -
-      set site [add_pipeline_flop scan_pipe_out_site_$chain $source $x $site_y]
+      place_pipeline_flop [pipeline_flop in_edge $chain] $x $y
+      place_pipeline_flop [pipeline_flop in_site $chain] $in_x $site_y
+      place_pipeline_flop [pipeline_flop out_site $chain] $out_x $site_y
       lassign [port_point scan_out\[$chain\]] x y
-      set edge [add_pipeline_flop scan_pipe_out_edge_$chain $site $x $y]
-      foreach load $loads { $load connect $edge }
+      place_pipeline_flop [pipeline_flop out_edge $chain] $x $y
+      incr placed 4
     }
   }
-  puts "scan: [expr {4 * $slices * $chains_per_slice}] pipeline flops on the slices' chains"
+  puts "scan: $placed pipeline flops of the slices' chains placed"
 }
 
 stitch_top_chains
-insert_scan_pipeline 4 4
+place_scan_pipeline 4 4
 
 save_stage scan_stitch

@@ -270,6 +270,28 @@ module kelowna
     debug_merged <= debug_chain[0];
   end
 
+  // Each slice chain crosses the strip between two flip-flops of clk on its
+  // way in and two on its way out: one beside its port at the left edge and
+  // one above the slice beside its pin, so that every crossing of the strip
+  // has a full cycle in the functional mode too, where the slices' scan pins
+  // are still timed. They take no reset and stand on no chain of the top's
+  // own.
+  localparam int SLICE_SCAN = SLICES * SLICE_CHAINS;
+  logic [SLICE_SCAN-1:0] scan_pipe_in_edge;
+  logic [SLICE_SCAN-1:0] scan_pipe_in_site;
+  logic [SLICE_SCAN-1:0] scan_pipe_out_site;
+  logic [SLICE_SCAN-1:0] scan_pipe_out_edge;
+  logic [SLICE_SCAN-1:0] slice_scan_out;
+
+  always_ff @(posedge clk) begin
+    scan_pipe_in_edge  <= scan_in[SLICE_SCAN-1:0];
+    scan_pipe_in_site  <= scan_pipe_in_edge;
+    scan_pipe_out_site <= slice_scan_out;
+    scan_pipe_out_edge <= scan_pipe_out_site;
+  end
+
+  assign scan_out[SLICE_SCAN-1:0] = scan_pipe_out_edge;
+
   // slices
   slice u_slice0 (
     .clk        (clk),
@@ -282,8 +304,8 @@ module kelowna
     .res_data   (res_data_s0),
     .dbg_rdata  (slice_debug[0]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[0*SLICE_CHAINS +: SLICE_CHAINS]),
-    .scan_out   (scan_out[0*SLICE_CHAINS +: SLICE_CHAINS])
+    .scan_in    (scan_pipe_in_site[0*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out   (slice_scan_out[0*SLICE_CHAINS +: SLICE_CHAINS])
   );
 
   slice u_slice1 (
@@ -297,8 +319,8 @@ module kelowna
     .res_data   (res_data_s1),
     .dbg_rdata  (slice_debug[1]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[1*SLICE_CHAINS +: SLICE_CHAINS]),
-    .scan_out   (scan_out[1*SLICE_CHAINS +: SLICE_CHAINS])
+    .scan_in    (scan_pipe_in_site[1*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out   (slice_scan_out[1*SLICE_CHAINS +: SLICE_CHAINS])
   );
 
   slice u_slice2 (
@@ -312,8 +334,8 @@ module kelowna
     .res_data   (res_data_s2),
     .dbg_rdata  (slice_debug[2]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[2*SLICE_CHAINS +: SLICE_CHAINS]),
-    .scan_out   (scan_out[2*SLICE_CHAINS +: SLICE_CHAINS])
+    .scan_in    (scan_pipe_in_site[2*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out   (slice_scan_out[2*SLICE_CHAINS +: SLICE_CHAINS])
   );
 
   slice u_slice3 (
@@ -327,8 +349,8 @@ module kelowna
     .res_data   (res_data_s3),
     .dbg_rdata  (slice_debug[3]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[3*SLICE_CHAINS +: SLICE_CHAINS]),
-    .scan_out   (scan_out[3*SLICE_CHAINS +: SLICE_CHAINS])
+    .scan_in    (scan_pipe_in_site[3*SLICE_CHAINS +: SLICE_CHAINS]),
+    .scan_out   (slice_scan_out[3*SLICE_CHAINS +: SLICE_CHAINS])
   );
 
   // top chains
