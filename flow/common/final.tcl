@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/$::env(LEVEL)/level.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
-open_modes fill
+# the last stage before this one: fill, or a level's ECO round
+open_modes [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "fill"}]
 set ::clock_tree_built 1
 read_constraints func $::env(SDC)
 read_constraints shift $::env(SHIFT_SDC)

@@ -45,6 +45,7 @@ $(eval $(call kelowna_stage,route_global,flow/kelowna/route_global.tcl,$(KELOWNA
 $(eval $(call kelowna_stage,antenna,flow/common/antenna.tcl,$(KELOWNA_DIR)/route_global.odb))
 $(eval $(call kelowna_stage,route,flow/common/route_detail.tcl,$(KELOWNA_DIR)/antenna.odb))
 $(eval $(call kelowna_stage,fill,flow/common/fill.tcl,$(KELOWNA_DIR)/route.odb))
+$(eval $(call kelowna_stage,eco,flow/kelowna/eco.tcl,flow/common/checks.tcl $(KELOWNA_DIR)/fill.odb))
 
 # The final stage writes the database and DEF and times both modes on the
 # extracted wires; the judge, a step of its own as at the partitions, holds
@@ -54,10 +55,10 @@ $(eval $(call kelowna_stage,fill,flow/common/fill.tcl,$(KELOWNA_DIR)/route.odb))
 # reports/final_judge.txt.
 $(KELOWNA_DIR)/final.odb: flow/common/final.tcl flow/common/checks.tcl \
     flow/kelowna/level.tcl flow/common/platform.tcl $(PNR_HOOKS) $(KELOWNA_HOOKS) $(KELOWNA_INPUTS) \
-    constraints/kelowna_func.sdc constraints/kelowna_shift.sdc $(KELOWNA_DIR)/fill.odb
+    constraints/kelowna_func.sdc constraints/kelowna_shift.sdc $(KELOWNA_DIR)/eco.odb
 	@echo "layout kelowna final"
 	@start=$$(date +%s); \
-	$(call pnr_run,kelowna,flow/common/final.tcl,final,HOOKS=$(KELOWNA_HOOKS) VIEW_DIR=$(KELOWNA_VIEWS)); \
+	$(call pnr_run,kelowna,flow/common/final.tcl,final,HOOKS=$(KELOWNA_HOOKS) VIEW_DIR=$(KELOWNA_VIEWS) FINAL_SOURCE=eco); \
 	echo "final $$(( $$(date +%s) - start )) s" > $(KELOWNA_DIR)/logs/final.time
 
 $(KELOWNA_DIR)/reports/final_judge.txt: flow/common/judge.tcl $(KELOWNA_DIR)/final.odb $(wildcard signoff/pending)
