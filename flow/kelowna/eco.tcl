@@ -81,24 +81,68 @@ proc slew_violators {} {
   return [lsort -unique $pins]
 }
 
-set upsized 0
-for {set round 0} {$round < 4} {incr round} {
-  set pins [slew_violators]
-  if {![llength $pins]} break
-  foreach name $pins {
+# The pins are judged against 300 ps here, 20 ps under the kit's limit of
+# 320, since routing the changed nets again moved some by up to 13 ps.
+set_max_transition 300 [current_design]
+
+proc fix_slew {} {
+  set upsized 0
+  for {set round 0} {$round < 4} {incr round} {
+    set pins [slew_violators]
+    if {![llength $pins]} break
+    foreach name $pins {
+      set pin [get_pins $name]
+      set net [get_nets -of_objects $pin]
+      set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+      if {$driver eq ""} continue
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      set next [stronger $master]
+      # a delay cell that drives a long wire gives way to a buffer where
+      # hold keeps its margin
+      if {$next eq "" && [regexp {^HB\dxp67(_ASAP7_75t_\w+)$} $master -> flavour]} { set next BUFx2$flavour }
+      if {$next eq ""} continue
+      replace_cell [get_full_name $cell] $next
+      if {[string match HB* $master] && [worst_hold_at $driver] < $::hold_margin} {
+        replace_cell [get_full_name $cell] $master
+        continue
+      }
+      incr upsized
+    }
+  }
+  set left [slew_violators]
+  puts "eco: $upsized drivers made stronger, [llength $left] pins over the slew limit: [lrange $left 0 9]"
+
+  # A pin that the strongest driver still reaches too slowly gets a buffer
+  # of its own halfway along the wire.
+  set block [ord::get_db_block]
+  set added 0
+  foreach name $left {
     set pin [get_pins $name]
     set net [get_nets -of_objects $pin]
     set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
     if {$driver eq ""} continue
-    set cell [get_cells -of_objects $driver]
-    set next [stronger [get_property $cell ref_name]]
-    if {$next eq ""} continue
-    replace_cell [get_full_name $cell] $next
-    incr upsized
+    set points {}
+    foreach end [list $driver $pin] {
+      set iterm [$block findITerm [get_full_name $end]]
+      if {$iterm eq "NULL"} { set points {}; break }
+      lassign [$iterm getAvgXY] - x y
+      lappend points [expr {$x / 1000.0}] [expr {$y / 1000.0}]
+    }
+    if {[llength $points] != 4} continue
+    lassign $points x0 y0 x1 y1
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pin \
+      -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] -buffer_name eco_slew -net_name eco_slew
+    incr added
   }
+  if {$added} {
+    set left [slew_violators]
+    puts "eco: $added buffers halfway along long wires, [llength $left] pins over the slew limit: [lrange $left 0 9]"
+  }
+
 }
-set left [slew_violators]
-puts "eco: $upsized drivers made stronger, [llength $left] pins over the slew limit: [lrange $left 0 9]"
+
+fix_slew
 report_eco "after stronger drivers"
 
 # 2. setup on paths through delay cells
@@ -150,6 +194,8 @@ if {[catch {repair_timing -hold -hold_margin 0 -setup_margin 10 -max_buffer_perc
   puts "eco: hold repair stopped: $message"
 }
 report_eco "after hold repair"
+fix_slew
+report_eco "after slew again"
 
 # place the new and resized cells among the others, which stay put
 set changed {}
