@@ -58,15 +58,18 @@ report_eco before
 # 1. slew: a stronger driver of the same function for each net over its
 # limit. A repair_design here also rebuffered nets that met their limits,
 # on estimated wires, and cost 200 ps of setup.
+# Flip-flops keep their size: a larger one loads its clock net, which then
+# needs routing again, and signoff-kelowna-4 read 61 ps of clock slew at TT
+# (limit 60) where this stage had made nine of them stronger.
 proc stronger {master} {
+  if {[string match SDF* $master] || [string match DFF* $master]} { return {} }
   if {![regexp {^(.*x)(\d+)(f?)(_ASAP7_75t_\w+)$} $master -> stem drive f flavour]} { return {} }
   set best {}
   set best_drive 1e9
   foreach cell [get_lib_cells ${stem}*$flavour] {
     set name [get_name $cell]
     if {![regexp {^(.*x)(\d+)(f?)(_ASAP7_75t_\w+)$} $name -> s d - v] || $s ne $stem || $v ne $flavour} continue
-    # scan flip-flops are barred from synthesis, not from a stronger copy here
-    if {![string match SDF* $name] && ![catch {get_property $cell dont_use} barred] && $barred} continue
+    if {![catch {get_property $cell dont_use} barred] && $barred} continue
     if {$d > $drive && $d < $best_drive} { set best $name; set best_drive $d }
   }
   return $best
@@ -124,15 +127,25 @@ proc fix_slew {} {
     if {$driver eq ""} continue
     set points {}
     foreach end [list $driver $pin] {
-      set iterm [$block findITerm [get_full_name $end]]
-      if {$iterm eq "NULL"} { set points {}; break }
+      set iterm [sta::sta_to_db_pin $end]
+      if {$iterm eq "NULL" || $iterm eq ""} { set points {}; break }
       lassign [$iterm getAvgXY] - x y
       lappend points [expr {$x / 1000.0}] [expr {$y / 1000.0}]
     }
     if {[llength $points] != 4} continue
     lassign $points x0 y0 x1 y1
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pin \
-      -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] -buffer_name eco_slew -net_name eco_slew
+    # a driver's own pin over the limit gets a buffer beside it for the
+    # whole net, a load's pin one halfway along its wire
+    if {[get_property $pin direction] eq "output"} {
+      set command [list insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $net -location [list $x0 $y0]]
+    } else {
+      set command [list insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pin \
+        -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]]
+    }
+    if {[catch {{*}$command -buffer_name eco_slew -net_name eco_slew} message]} {
+      puts "eco: no buffer for $name: $message"
+      continue
+    }
     incr added
   }
   if {$added} {
@@ -197,54 +210,82 @@ report_eco "after hold repair"
 fix_slew
 report_eco "after slew again"
 
-# place the new and resized cells among the others, which stay put
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+# places the new and resized cells among the others, which stay put, and
+# routes the nets at their pins again
+proc commit_changes {masters_before} {
+  global build_dir vt_flavours
+  set block [ord::get_db_block]
+  # place the new and resized cells among the others, which stay put
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $masters_before [$inst getName]]} {
-    $inst setPlacementStatus PLACED
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $masters_before [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+    }
   }
-}
-check_placement -verbose
-puts "eco: [llength $changed] new or resized cells"
+  check_placement -verbose
+  puts "eco: [llength $changed] new or resized cells"
 
-# route the nets at their pins again
-set nets [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set nets [$net getName] $net
+  # route the nets at their pins again
+  set nets [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+      dict set nets [$net getName] $net
+    }
   }
-}
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [dict size $nets] nets routed again"
-global_route -end_incremental
-file delete $build_dir/reports/eco_drc.rpt
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
-set markers [drc_markers $build_dir/reports/eco_drc.rpt]
-puts "eco: $markers router violations left"
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "eco: [dict size $nets] nets routed again"
+  global_route -end_incremental
+  file delete $build_dir/reports/eco_drc.rpt
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+  set markers [drc_markers $build_dir/reports/eco_drc.rpt]
+  puts "eco: $markers router violations left"
 
-set fillers {}
-foreach vt $vt_flavours { lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
-filler_placement $fillers
-global_connect
-check_placement -verbose
-save_stage eco
-if {$markers > 0} { error "eco: $markers router violations left, see reports/eco_drc.rpt" }
+  set fillers {}
+  foreach vt $vt_flavours { lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+  set ::eco_markers $markers
+}
 
+commit_changes $masters_before
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco_after.spef
 read_parasitics $build_dir/eco_after.spef
 report_eco after
+
+# A second round for pins that routing the changed nets again took over the
+# kit's limit: their drivers and wires are mended as above and routed again.
+set_max_transition 320 [current_design]
+set over [slew_violators]
+puts "eco: [llength $over] pins over 320 ps after routing: [lrange $over 0 9]"
+if {[llength $over]} {
+  set masters_before [dict create]
+  foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
+  remove_fillers
+  global_route -start_incremental
+  set_max_transition 300 [current_design]
+  fix_slew
+  commit_changes $masters_before
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/eco_after.spef
+  read_parasitics $build_dir/eco_after.spef
+  set_max_transition 320 [current_design]
+  report_eco "after the second round"
+}
+save_stage eco
+if {$::eco_markers > 0} { error "eco: $::eco_markers router violations left, see reports/eco_drc.rpt" }

@@ -22,10 +22,11 @@ proc build_top_grid {} {
   # The top's own rows reach the mesh by stacks from M6 to M9 where the
   # straps cross. V6 takes bar cuts 0.288 um long, which stand 0.034 um
   # apart at the generator's pitch and need 0.045 (V6.S.1-2-3), hence the
-  # pitch of 0.34 across. One column keeps the stack's M7 pad 0.288 um wide:
+  # pitch of 0.34 across. Two columns keep the stack's M7 pad 0.628 um wide:
   # M7 runs upright and allows 0.64 um across (M7.W.2), where a pad as wide
-  # as the M9 strap broke the rule. V7 and V8 keep a pitch of 0.114.
-  add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 1
+  # as the M9 strap broke the rule; one column left M8 pads 0.054 um wide,
+  # under M8's 0.06 (M8.W.2). V7 and V8 keep a pitch of 0.114.
+  add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 2
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
   # The slices join the mesh through M7 straps of their own. A stack from
@@ -41,4 +42,21 @@ proc build_top_grid {} {
   define_pdn_grid -name allocator -macro -cells {^alc$} -halo [lrepeat 4 $::keepout]
   add_pdn_connect -grid allocator -layers {M5 M8} -cut_pitch 0.114 -max_rows 4
   pdngen
+
+  # Where an M9 strap meets M6 over only 0.172 um, the stack gets one column
+  # and M8 pads 0.054 um wide (M8.W.2): those few stacks are taken out.
+  set block [ord::get_db_block]
+  set removed 0
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+        if {[regexp {^via[678]_[0-9]+_172_288_} [[$box getBlockVia] getName]]} {
+          odb::dbSBox_destroy $box
+          incr removed
+        }
+      }
+    }
+  }
+  puts "grid: $removed vias of narrow stacks taken out"
 }
