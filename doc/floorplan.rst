@@ -574,12 +574,31 @@ Supply grid
      - 2.0
      - the whole L, the design's supply pins on M9
 
-The rows' grid joins M6 to the mesh by via stacks to M9. Each slice joins
-it from its M6 pins through the M7 straps to M8, and the allocator from its
-M5 pins by via stacks to M8. The cuts of V6 are set 0.078 um apart and those
-above 0.114 um apart, since the default arrays break the via spacing rules.
-M8 and M9 get the resistance of the extraction rules (8.4 and 8.9 mohm/um),
-which the kit leaves out.
+The rows' grid joins M6 to the mesh by via stacks to M9 wherever the straps
+cross: 67 to 69 on each net along the strip and the bottom band, 14 on every
+M6 row of the left arm and one on each M6 row of every channel. Each slice
+joins the mesh from its M6 pins through the M7 straps to M8, and the
+allocator from its M5 pins by via stacks to M8. The M8 straps stand at an
+offset of 3.0 um (the table's 2.0 is that of M9): at 2.0 the grid generator
+placed the stacks from M6 to M9 only on the die's upper edge, and the top's
+rows reached the mesh through the slices' pins alone (a static drop of 689%
+in signoff-kelowna-2). V6 in those stacks takes bar cuts 0.288 um long,
+0.34 um apart across (V6.S.1-2-3 wants 0.045 um between cuts), in two
+columns, which keeps the stack's M7 pad 0.628 um wide (M7.W.2 allows 0.64 um
+across M7's direction) and its M8 pads 0.394 um wide (one column left them
+0.054 um wide, under M8.W.2's 0.06); the 27 vias of stacks where an M9 strap
+meets M6 over only 0.172 um, which still get one column, are taken out after
+the grid is built. The allocator's stacks take four rows of cuts, which keeps
+their M6 pads 0.374 um tall (M6.W.2). The slices' V6 cuts are 0.078 um apart
+and every other cut 0.114 um. M8 and M9 get the resistance of the extraction
+rules (8.4 and 8.9 mohm/um), which the kit leaves out. The strip's drop is
+highest at the clock buffers of the allocator's mouth registers, at the
+mouth of the channel between slices 0 and 1, where the M1 and M2 rails
+carry their current up to 5 um to an M5 strap, and at those of slice 1's site
+registers on the strip's top row (6.1% on VDD and 8.5% on VSS in
+signoff-kelowna-5); M5 straps every 5.4 um took M4 tracks at the notch
+corner by their via stacks and overflowed global route (32 gcell edges, run
+pnr-kelowna-17), so M5 stays at 10.8 um.
 
 Scan
 ~~~~
@@ -611,13 +630,14 @@ flip-flops of the two reset synchronizers keep their asynchronous reset and
 are not scanned. No chain ends on the acknowledge synchronizer's first stage.
 
 Each slice chain (chains 0 to 15) crosses the strip between plain
-flip-flops of ``clk`` (``DFFHQNx1``), which are inserted in layout and
-belong to no chain of the top's own: one at the left edge beside the
-chain's port and one above the slice beside its pin on the way in, and the
-same on the way out. Every crossing of the strip then has a full cycle in
-the functional mode, in which the slice's scan pins are still timed, and
-the slice's scan ports face a top station. Two stages on each side keep the
-chain's polarity, since these flip-flops give only QN.
+flip-flops of ``clk`` (``DFFHQNx1``), which the top's RTL declares
+(``scan_pipe_in_edge``, ``scan_pipe_in_site``, ``scan_pipe_out_site`` and
+``scan_pipe_out_edge``, one bit for each chain) and which belong to no chain
+of the top's own: the scan swap leaves them plain, and the scan stage places
+one at the left edge beside the chain's port and one above the slice beside
+its pin on the way in, and the same on the way out. Every crossing of the
+strip then has a full cycle in the functional mode, in which the slice's
+scan pins are still timed, and the slice's scan ports face a top station.
 
 .. list-table:: Scan pipeline of chain *c* (slice *c* / 4, chain *c* mod 4)
    :header-rows: 1
@@ -626,16 +646,16 @@ chain's polarity, since these flip-flops give only QN.
      - instance
      - place
    * - in, 1
-     - ``scan_pipe_in_edge_<c>``
+     - ``scan_pipe_in_edge[c]``
      - left edge, at ``scan_in[c]``
    * - in, 2
-     - ``scan_pipe_in_site_<c>``
+     - ``scan_pipe_in_site[c]``
      - above the slice, at its ``scan_in``
    * - out, 1
-     - ``scan_pipe_out_site_<c>``
+     - ``scan_pipe_out_site[c]``
      - above the slice, at its ``scan_out``
    * - out, 2
-     - ``scan_pipe_out_edge_<c>``
+     - ``scan_pipe_out_edge[c]``
      - left edge, at ``scan_out[c]``
 
 The pipeline flip-flops take every ``clk`` edge, the capture edge too, and

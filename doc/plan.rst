@@ -463,3 +463,17 @@ outlines that the utilization targets led to are fixed with it.
    * - ``kelowna``, the L without the notch (544.32 x 102.6 um)
      -
      - 110,326.5
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - ``e266bd3``
+     - the top declares the four scan pipeline flip-flops of each slice
+       chain, which the layout used to add
+     - the top's sign-off (signoff-kelowna-1 and -2) found 16 slice scan
+       inputs behind flip-flops that the RTL lacked (equiv and rtl, macros)

@@ -83,3 +83,17 @@ signoff-alc-4,2026-12-22,alc,signoff,d981d4b,27.8,0,9.6,0,0,7934,2818.5,PASS; ma
 signoff-kelowna-1,2026-12-22,kelowna,signoff,d981d4b,-12.0,,-33.3,5,0,,2580.1,stopped before its verdict after drc had started: FAIL equiv lvs electrical rtl ir and placement (tool error); slack open; the GDS was rewritten during the run to put the mirrored slices in place
 flat-timing-3,2026-12-23,kelowna,flat,6ba7a31,-3.5,,-35.3,,,,,make flat-timing on the extraction of the whole sign-off runs (signoff-slice-7; signoff-alc-4; signoff-kelowna-2) of the layouts of pnr-kelowna-12: the figures of flat-timing-2
 signoff-kelowna-2,2026-12-23,kelowna,signoff,6ba7a31,-12.0,,-33.3,5,0,5004,2580.1,FAIL drc (180 markers in 3 supply-grid rules on 336 windows) and levels (partition GDS streamed again after their runs); open: equiv rtl placement ir slack electrical; lvs passes; power 22.1 mW
+signoff-slice-8,2026-12-23,slice,signoff,f3b640e,11.8,0,8.8,3,0,29055,10468.0,OPEN mutants (2 of 4 control; listed); on the GDS that the top reads; power 194.2 mW
+signoff-alc-5,2026-12-23,alc,signoff,f3b640e,27.8,0,9.6,0,0,7934,2818.5,PASS; on the GDS that the top reads; power 14.0 mW
+pnr-kelowna-13,2026-12-23,kelowna,final,1a81463,0.1,,-30.9,19,0,,,stacks from M6 to M9 at every crossing (M8 offset 3.0; V6 0.34 um across; one column); 41 slew findings
+pnr-kelowna-14,2026-12-23,kelowna,final,e266bd3,-51.8,,-16.7,,0,,,scan pipeline in the RTL; first ECO stage (uncommitted); hold repair padded the pair input
+pnr-kelowna-15,2026-12-23,kelowna,final,e266bd3,-50.1,,-29.3,,0,,,hold repair kept off the pair input's nets but resized its port buffers (uncommitted)
+pnr-kelowna-16,2026-12-23,kelowna,final,7c7f89c,-18.3,-134.2,-30.6,7,0,,,pair input's nets and port buffers kept from hold repair; ECO stage; 1 slew pin
+pnr-kelowna-17,2026-12-23,kelowna,route_global,7c7f89c,,,,32,,,,M5 straps every 5.4 um (uncommitted): global route stopped at 32 gcell edges over capacity at the notch corner; taken out
+pnr-kelowna-18,2026-12-23,kelowna,final,6d34ded,-16.6,-110.9,-30.1,7,0,21776,2448.1,ECO runs eco-1 to eco-4 on one routed layout; eco-4 kept: no slew pin over the limit; 4947 hold cells
+signoff-kelowna-3,2026-12-23,kelowna,signoff,7c7f89c,-12.8,,-32.6,,,,,--only equiv rtl ir placement slack electrical levels on pnr-kelowna-16: equiv rtl electrical pass (their rows removed); IR 6.36% VDD 3.85% VSS; placement tool error again (1.6d)
+signoff-kelowna-4,2026-12-23,kelowna,signoff,6d34ded,-11.0,,-32.0,,,,,stopped after 21 checks on pnr-kelowna-18: FAIL clocks (clock slew 61.0 ps at TT on 9 pins after the ECO stage resized flip-flops); M8.W.2 on the stacks' M8 pads in the DRC windows done; IR 6.36% VDD 4.33% VSS
+flat-timing-4,2026-12-23,kelowna,flat,6d34ded,-4.1,,-29.7,,,,,SS sessions only (FF stopped with signoff-kelowna-4) on pnr-kelowna-18: pair input; partition clock pins spread 23.9 ps
+pnr-kelowna-19,2026-12-23,kelowna,final,4ddd549,-14.6,,-17.7,13,0,18485,2253.3,stacks with two columns of cuts (narrow ones taken out); ECO stage leaves flip-flops and clock nets alone and mends slew in a second round; no pin over a limit
+signoff-kelowna-5,2026-12-23,kelowna,signoff,4ddd549,-18.8,,-16.0,13,0,5132,2253.3,OPEN placement (tool) ir slack levels; 25 pass incl. drc lvs equiv rtl clocks electrical; IR 6.08% VDD 8.48% VSS; power 811.8 mW with the partitions
+flat-timing-5,2026-12-23,kelowna,flat,4ddd549,-14.8,,-9.6,,,,,make flat-timing on the extraction of signoff-slice-8 signoff-alc-5 signoff-kelowna-5: pair input only; partition clock pins spread 29.2 ps SS 26.9 ps FF; port registers within 11.3 ps

@@ -18,19 +18,19 @@ alc,wire_length_um,68742.2
 kelowna,bench_cycles,1741
 kelowna,bench_packed_pairs_per_cycle,1
 kelowna,bench_sources_per_lane_cycle,6
-kelowna,cell_area_um2,2476.4
+kelowna,cell_area_um2,2253.31
 kelowna,core_area_um2,166174
 kelowna,die_area_um2,166174
 kelowna,excepted_endpoints,174
 kelowna,exceptions,7
-kelowna,hold_slack_ns,-0.033292
+kelowna,hold_slack_ns,-0.015986
 kelowna,max_delays_ns,0.833
 kelowna,period_ns,0.833
-kelowna,power_mw,22.119
-kelowna,setup_slack_ns,-0.011964
-kelowna,synth_cells,5004
+kelowna,power_mw,811.814
+kelowna,setup_slack_ns,-0.018772
+kelowna,synth_cells,5132
 kelowna,timed_endpoints,31606
-kelowna,wire_length_um,396225
+kelowna,wire_length_um,400279
 slice,bench_cycles,1741
 slice,bench_packed_pairs_per_cycle,1
 slice,bench_sources_per_lane_cycle,6

@@ -20,50 +20,54 @@ notch edge and the 44-row strip above slices 1 to 3.*
 
 **Status: not signed off.** Every level is synthesized, placed, routed and
 streamed to GDS at full size, and `make signoff` runs the sign-off command
-on each level in turn. The allocator's whole sign-off passes (signoff-alc-4)
+on each level in turn. The allocator's whole sign-off passes (signoff-alc-5)
 and the slice's is OPEN with one listed miss, two slice control mutants
-that no output of the top can show (signoff-slice-7). The top's whole
-sign-off fails (signoff-kelowna-2): its DRC finds 180 markers in three
-rules of the supply grid's via stacks, and its levels check finds the
-partitions' GDS streamed again after their own runs. Its other misses are
-open and listed with their figures in `signoff/pending`: setup and hold on
-the pair and constant-load inputs, 12 slew limits, the far slices' scan
-inputs behind the layout's scan pipeline, the top's static drop (its own
-rows reach the supply mesh only through the slices), and a placement check
-that stops on the top's rows. LVS passes at every level. Flat timing across
-both levels misses hold on the pair input and the 15 ps spread of the
-partition clock pins (flat-timing-2 and flat-timing-3).
+that no output of the top can show (signoff-slice-8), both on the GDS that
+the top reads. The top's whole sign-off (signoff-kelowna-5) is OPEN: DRC,
+LVS, equivalence, clocks and the electrical limits pass, and each miss
+stands in `signoff/pending` with its figures: setup and hold on the pair
+input into the allocator (-18.8 ps at SS, -16.0 ps at FF), whose window at
+the pins is shorter than both checks need together (the fix is a pair input
+register in the allocator, at a cycle of latency), and setup on the
+constant-load input (-7.6 ps); the top's static drop, 6.1% on VDD and 8.5%
+on VSS at the strip's clock buffers, against 2%; a placement check that
+stops on the top's rows; and the levels check, which takes only a PASS
+from the slice. Flat timing across both levels misses setup and hold on the
+pair input and the 15 ps spread of the partition clock pins
+(flat-timing-5).
 
 The sign-off command cannot judge one item: its placement check stops with
-a range error on the top's rows. That item stands in `signoff/pending` with
-a reason that starts with `tool:`, and the layout's own legality check,
-which passes after detailed placement and after global routing of the top,
-stands in for it.
+a range error on the top's rows (tried again with sign-off 1.6d). That item
+stands in `signoff/pending` with a reason that starts with `tool:`, and the
+layout's own legality check, which passes after detailed placement, after
+global routing and after the ECO stage of the top, stands in for it.
 
 The RTL is frozen at commit `72646d4`; the plan document gives the
-outlines fixed with it. An RTL change after the freeze names its reason
-from a report, a review or a failing test.
+outlines fixed with it and the one change since (`e266bd3`: the slices'
+scan pipeline declared in the top's RTL, for the sign-off's equivalence
+check). An RTL change after the freeze names its reason from a report, a
+review or a failing test.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 833 ps, slack >= 0 | slice +11.8 ps, alc +27.8 ps (sign-off); top -12.0 ps (sign-off, listed); flat -3.5 ps | signoff-slice-7, signoff-alc-4, signoff-kelowna-2, flat-timing-2 |
-| hold at SS and FF | slack >= 0 | slice +8.8 ps, alc +9.6 ps (sign-off); top -33.3 ps at FF (sign-off, listed); flat -35.3 ps | signoff-slice-7, signoff-alc-4, signoff-kelowna-2, flat-timing-2 |
+| core clock, setup at SS with 5% OCV | 833 ps, slack >= 0 | slice +11.8 ps, alc +27.8 ps (sign-off); top -18.8 ps on the pair input (sign-off, listed); flat -14.8 ps on the pair input | signoff-slice-8, signoff-alc-5, signoff-kelowna-5, flat-timing-5 |
+| hold at SS and FF | slack >= 0 | slice +8.8 ps, alc +9.6 ps (sign-off); top -16.0 ps at FF on the pair input (sign-off, listed); flat -5.1 ps at SS and -9.6 ps at FF on the pair input | signoff-slice-8, signoff-alc-5, signoff-kelowna-5, flat-timing-5 |
 | throughput, packed pairs per cycle | >= 1.0 | 1.0 | bench `+test=workload` |
 | sources per lane and cycle | >= 6.0 | 6.0 | bench `+test=workload` |
 | pair input to operand output | <= 10 cycles | 8 | bench, every run (targets-latency) |
 | result input to forwarded operand | <= 3 cycles | 3 at most | bench, every run (targets-latency) |
 | slice utilization (routed) | 56% | 55.5% | final-slice-13 (targets-utilization) |
 | alc utilization (routed) | 62% | 61.8% | final-alc-7 (targets-utilization) |
-| channels and strip | <= 12 um | channels 10.350 to 10.386 um, strip 11.88 um | pnr-kelowna-12 (floorplan check) |
-| SLVT share of cells | <= 32% at every level | slice 0.0%, alc 10.8%, top 7.9% | targets-slvt on final-slice-13, final-alc-7, pnr-kelowna-12 |
-| static IR drop | <= 3% in all (1% per partition, 2% top) | slice 0.50% VDD, 0.64% VSS; alc 0.70% VDD, 0.39% VSS (sign-off); top 689% (listed) | signoff-slice-7, signoff-alc-4, signoff-kelowna-2 |
-| partition clock pins | within 15 ps | 27.2 ps at SS, 20.9 ps at FF (flat) | flat-timing-2 |
-| port registers of each slice site | within 30 ps | 11.3 ps at SS (flat) | flat-timing-2 |
-| router DRC, sign-off DRC | none | router 0 at every level; sign-off DRC passes at slice and alc, 180 markers at the top (listed) | final-slice-13, final-alc-7, pnr-kelowna-12, signoff-kelowna-2 |
-| mutants, coverage | sign-off bars, 90% | slice 30 of 30 over all modules, 2 of 4 control (listed); alc and top pass; 100% of lines and branches | signoff-slice-7, signoff-alc-4, CI |
-| cells | slice about 55,000, alc 30,000, top 25,000 | 42,620, 9,765 and 21,388 routed; 201,633 with four slices | final-slice-13, final-alc-7, pnr-kelowna-12 |
+| channels and strip | <= 12 um | channels 10.350 to 10.386 um, strip 11.88 um | pnr-kelowna-19 (floorplan check) |
+| SLVT share of cells | <= 32% at every level | slice 0.0%, alc 10.8%, top 9.8% | targets-slvt on final-slice-13, final-alc-7, pnr-kelowna-19 |
+| static IR drop | <= 3% in all (1% per partition, 2% top) | slice 0.50% VDD, 0.64% VSS; alc 0.70% VDD, 0.39% VSS (sign-off); top 6.08% VDD, 8.48% VSS at the strip's clock buffers (listed; 689% in signoff-kelowna-2); top and a partition together 9.19% at most (targets-ir) | signoff-slice-8, signoff-alc-5, signoff-kelowna-5 |
+| partition clock pins | within 15 ps | 29.2 ps at SS, 26.9 ps at FF (flat) | flat-timing-5 |
+| port registers of each slice site | within 30 ps | 11.3 ps at SS, 10.4 ps at FF (flat) | flat-timing-5 |
+| router DRC, sign-off DRC | none | router 0 at every level; sign-off DRC passes at slice and alc, and at the top (180 markers in signoff-kelowna-2) | final-slice-13, final-alc-7, pnr-kelowna-19, signoff-kelowna-5 |
+| mutants, coverage | sign-off bars, 90% | slice 30 of 30 over all modules, 2 of 4 control (listed); alc and top pass; 100% of lines and branches | signoff-slice-8, signoff-alc-5, signoff-kelowna-5, CI |
+| cells | slice about 55,000, alc 30,000, top 25,000 | 42,620, 9,765 and 18,485 routed; 198,730 with four slices | final-slice-13, final-alc-7, pnr-kelowna-19 |
 
 Figures of the layout's own reports are estimates; sign-off figures are from
 its whole run. The memories have only a typical timing view, so every timing
