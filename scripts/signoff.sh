@@ -25,13 +25,16 @@ step() {
   fi
 }
 
-# layout
-step layout make pnr pnr-abstract pnr-kelowna
+# layout: the two partitions side by side, then their views and the top
+step layout make -j2 synth pnr pnr-abstract pnr-kelowna
 
 # sign-off, one level at a time, partitions first since the top reads
 # their verdicts from build/signoff
+# (the top at 8 jobs, since its DRC is most of its run)
 for level in slice alc kelowna; do
-  step signoff-$level signoff run signoff/$level.toml --out "$build/signoff/$level" -j 4 --record
+  jobs=4
+  [ "$level" = kelowna ] && jobs=8
+  step signoff-$level signoff run signoff/$level.toml --out "$build/signoff/$level" -j $jobs --record
 done
 
 # the project's own checks on the signed-off layouts
