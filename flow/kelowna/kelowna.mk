@@ -138,3 +138,10 @@ pnr-kelowna-congestion: $(KELOWNA_DIR)/reports/congestion.txt
 pnr-kelowna-image: doc/images/kelowna_placed.png
 pnr-kelowna-early: $(KELOWNA_DIR)/placed.def
 	signoff run signoff/kelowna.toml --early $< --out $(BUILD)/signoff-early-placed/kelowna -j $(PNR_THREADS)
+
+# the router's own static drop estimate of the top's rows (not a sign-off
+# figure), for judging supply grids between layouts
+.PHONY: pnr-kelowna-drop
+pnr-kelowna-drop: $(KELOWNA_DIR)/reports/final_drop.txt
+$(KELOWNA_DIR)/reports/final_drop.txt: flow/kelowna/drop.tcl $(KELOWNA_DIR)/final.odb
+	@$(call pnr_run,kelowna,flow/kelowna/drop.tcl,drop,HOOKS=$(KELOWNA_HOOKS) VIEW_DIR=$(KELOWNA_VIEWS))
