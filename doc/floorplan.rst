@@ -408,6 +408,12 @@ left of the 1.728 um grid, the side on which slice 3 stays inside the die.
 They are placed exactly as given, because the macro placer's track alignment
 would move them. Rows keep
 0.54 um (one row pair) from every partition, and none are made in the notch.
+The strip's rows start one row pair above the slices' upper edge across the
+whole width, over the channels' mouths too, and its top row ends at the
+notch edge: the supply grid reaches neither the rails of the two rows over a
+mouth, which ran some 9 um to the channel's one M5 strap, nor the upper rail
+of the top row under the notch, which lies on the notch edge where no via
+stack fits under the notch's obstruction (see the supply grid).
 The partitions' abstracts keep their obstructions inside their outlines.
 
 The allocator's right edge stands 5.184 um (3 steps) from the notch edge,
@@ -506,7 +512,8 @@ Fences
 
 The top's registers are fenced by their instance names. Repair buffers would
 join the group of the cell that drives them, so every cell but a register
-leaves its fence before detailed placement.
+leaves its fence before detailed placement. Once the clock tree is built,
+the buffers of each group's tree join the group's fence.
 
 .. list-table::
    :header-rows: 1
@@ -552,7 +559,7 @@ Supply grid
    * - M5 straps
      - 0.12
      - 0.072
-     - 10.8
+     - 5.4 (10.8 at the notch corner)
      - 0.3
      - the top's rows
    * - M6 straps
@@ -591,14 +598,30 @@ meets M6 over only 0.172 um, which still get one column, are taken out after
 the grid is built. The allocator's stacks take four rows of cuts, which keeps
 their M6 pads 0.374 um tall (M6.W.2). The slices' V6 cuts are 0.078 um apart
 and every other cut 0.114 um. M8 and M9 get the resistance of the extraction
-rules (8.4 and 8.9 mohm/um), which the kit leaves out. The strip's drop is
-highest at the clock buffers of the allocator's mouth registers, at the
-mouth of the channel between slices 0 and 1, where the M1 and M2 rails
-carry their current up to 5 um to an M5 strap, and at those of slice 1's site
-registers on the strip's top row (6.1% on VDD and 8.5% on VSS in
-signoff-kelowna-5); M5 straps every 5.4 um took M4 tracks at the notch
-corner by their via stacks and overflowed global route (32 gcell edges, run
-pnr-kelowna-17), so M5 stays at 10.8 um.
+rules (8.4 and 8.9 mohm/um), which the kit leaves out.
+
+The top's static drop (6.1% on VDD and 8.5% on VSS in signoff-kelowna-5)
+came from three causes, each seen on the drop map of the router's own
+analysis at the typical corner (``make pnr-kelowna-drop``; runs
+pnr-kelowna-20 to -22 in the run records):
+
+- rails that the grid does not reach: the two rows over each channel's mouth
+  had rails about 9 um long fed from one end, and the top row under the
+  notch an upper rail 545 um long fed at one point. Those rows are not made
+  (see the top floorplan).
+- clock buffers in a line: the tree builder's buffers of each register
+  group's tree belong to no fence, so legalization put them along the
+  fence's edge, 14 ``BUFx12f_ASAP7_75t_L`` of the mouth's tree in one row.
+  They now stand at the centre of their loads and join their group's fence
+  (see the clock tree).
+- the rails' run to the nearest M5 strap, which at a pitch of 10.8 um made
+  most of the rest. M5 straps stand every 5.4 um, as in the partitions,
+  except between x = 150 and 215 um at the notch corner, where every wire to
+  slices 1 to 3 turns and the extra straps' via stacks took the M3 and M4
+  tracks (32 gcell edges over capacity in pnr-kelowna-17 with straps every
+  5.4 um throughout): there the extra straps and their vias are taken out
+  after the grid is built. A second M6 pair in the strip's height barely
+  moved the drop.
 
 Scan
 ~~~~
@@ -694,7 +717,10 @@ mouth's to the allocator, and the rest, with the port registers at the left
 edge, to the mean of those, where the ports' budgets count from. Each group
 has its own tree under a tap on the branch that it faces, behind a chain of
 ``BUFx4_ASAP7_75t_L`` whose length is set on global routes once the tree is
-built (one to four buffers). ``clk_reg`` has a small tree at the left edge
+built (one to four buffers). The tree builder's buffers of each group
+then stand at the centre of their loads, leaves first, and join the group's
+fence, so that legalization keeps them among their registers rather than in
+a line at the fence's edge. ``clk_reg`` has a small tree at the left edge
 behind a chain of 22 buffers, which brings its registers to the mean of the
 ``clk`` registers, because the tester runs both clocks in one phase while
 shifting and the register port's paths cross between them there.

@@ -274,6 +274,45 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
   -clk_nets [concat [lmap net [dict values $group_nets] { $net getName }] clk_reg] {*}[hook clock_tree_options]
 set_propagated_clock [all_clocks]
+
+# Each group's tree buffers join its fence and stand at the centre of
+# their loads, leaves first. As the tree builder left them, they were
+# legalized in a line at the fence's edge (14 of the mouth's BUFx12f in one
+# row, or in the two rows over a channel's mouth), where their current made
+# the top's worst static drop.
+proc load_centre {inst} {
+  set net [[$inst findITerm Y] getNet]
+  set sx 0.0
+  set sy 0.0
+  set n 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    set box [[$iterm getInst] getBBox]
+    set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr n
+  }
+  if {$n == 0} { return {} }
+  list [expr {$sx / $n}] [expr {$sy / $n}]
+}
+dict for {name net} $group_nets {
+  set group [$block findGroup $name]
+  set buffers [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] "clkbuf_*_[$net getName]"]
+  # leaves, then the levels above them
+  set ordered [concat [lsearch -all -inline -glob $buffers clkbuf_leaf_*] \
+                      [lsort -decreasing [lsearch -all -inline -not -glob $buffers clkbuf_leaf_*]]]
+  foreach buffer_name $ordered {
+    set inst [$block findInst $buffer_name]
+    set centre [load_centre $inst]
+    if {$centre ne {}} {
+      set master [$inst getMaster]
+      lassign $centre x y
+      $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+    }
+    if {$group ne "NULL"} { $group addInst $inst }
+  }
+  puts "clock: [llength $buffers] buffers of the $name tree at their loads' centres"
+}
 global_route -start_incremental
 detailed_placement
 reroute_edits

@@ -90,13 +90,19 @@ for {set slice 0} {$slice < 4} {incr slice} {
 place_macro -macro_name u_alc -location [list $alc_x $notch_y] -exact
 [$block findInst u_alc] setPlacementStatus FIRM
 
-# rows: none beside the slices, and none in the notch
+# rows: none beside the slices, none in the notch, and none along the edges
+# of the strip where the supply grid cannot reach their rails. The strip's
+# two lowest rows stand over the channels' mouths only, between the slices'
+# keep-outs, where their rails ran some 9 um to the channel's one M5 strap;
+# the strip's top row under the notch has its upper rail on the notch edge,
+# which no M5 strap reaches by a via under the notch's obstruction.
 set slice_top [dbu $strip_y]
+set strip_floor [dbu [expr {$strip_y + $keepout}]]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] >= [dbu $slice_y] && [$box yMax] <= $slice_top} {
+  if {[$box yMin] >= [dbu $slice_y] && [$box yMax] <= $strip_floor} {
     odb::dbRow_destroy $row
-  } elseif {[$box yMin] >= [dbu $notch_y]} {
+  } elseif {[$box yMax] == [dbu $notch_y] || [$box yMin] >= [dbu $notch_y]} {
     set site [$row getSite]
     set sites [expr {[dbu $notch_x] / [$site getWidth]}]
     lassign [$row getOrigin] x y

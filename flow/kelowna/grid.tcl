@@ -8,7 +8,7 @@ proc build_top_grid {} {
   define_pdn_grid -name core -pins M9
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
   # At an M8 offset of 2.0 the generator placed only 17 of the stacks from
   # M6 to M9 below, all on the die's upper edge; at 3.0 it places them at
@@ -59,4 +59,53 @@ proc build_top_grid {} {
     }
   }
   puts "grid: $removed vias of narrow stacks taken out"
+  thin_corner_straps
+}
+
+# M5 straps stand every 5.4 um, as in the partitions, since the rails' run to
+# the nearest strap made most of the drop at 10.8 um. At the notch corner,
+# where every wire to slices 1 to 3 turns, the via stacks of the extra
+# straps took the M3 and M4 tracks and global route overflowed (run
+# pnr-kelowna-17): there every other strap pair is taken out again, with
+# its vias and their pads.
+set corner_span {150.0 215.0}
+proc thin_corner_straps {} {
+  set block [ord::get_db_block]
+  lassign $::corner_span low high
+  set pitch [dbu 10.8]
+  set straps 0
+  set vias 0
+  foreach name {VDD VSS} {
+    set spans {}
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {$centre < [dbu $low] || $centre > [dbu $high]} continue
+        # the pairs of the 10.8 um grid start within 0.5 um of a multiple of
+        # 10.8 um, the extra pairs 5.4 um on
+        if {[$box xMin] % $pitch < [dbu 5.3]} continue
+        lappend spans [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        odb::dbSBox_destroy $box
+        incr straps
+      }
+    }
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        # the stacks' vias and their M3 and M4 pads
+        if {![$box isVia] && [[$box getTechLayer] getName] ni {M3 M4}} continue
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach span $spans {
+          lassign $span x0 x1 y0 y1
+          if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            odb::dbSBox_destroy $box
+            incr vias
+            break
+          }
+        }
+      }
+    }
+  }
+  puts "grid: $straps M5 straps and $vias vias taken out at the notch corner"
 }
