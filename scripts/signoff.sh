@@ -7,6 +7,10 @@ set -u
 cd "$(dirname "$0")/.."
 
 build=${BUILD:-build}
+# SIGNOFF_LEVELS names the levels to sign off again, for a change that
+# leaves the others' inputs as they were; the summary still reads every
+# level's last log.
+levels=${SIGNOFF_LEVELS:-slice alc kelowna}
 log_dir=$build/signoff-logs
 mkdir -p "$log_dir"
 failures=()
@@ -31,7 +35,7 @@ step layout make -j2 synth pnr pnr-abstract pnr-kelowna
 # sign-off, one level at a time, partitions first since the top reads
 # their verdicts from build/signoff
 # (the top at 8 jobs, since its DRC is most of its run)
-for level in slice alc kelowna; do
+for level in $levels; do
   jobs=4
   [ "$level" = kelowna ] && jobs=8
   step signoff-$level signoff run signoff/$level.toml --out "$build/signoff/$level" -j $jobs --record
