@@ -603,7 +603,7 @@ rules (8.4 and 8.9 mohm/um), which the kit leaves out.
 The top's static drop (6.1% on VDD and 8.5% on VSS in signoff-kelowna-5)
 came from three causes, each seen on the drop map of the router's own
 analysis at the typical corner (``make pnr-kelowna-drop``; runs
-pnr-kelowna-20 to -22 in the run records):
+pnr-kelowna-21 to -23 in the run records):
 
 - rails that the grid does not reach: the two rows over each channel's mouth
   had rails about 9 um long fed from one end, and the top row under the
