@@ -623,6 +623,20 @@ pnr-kelowna-21 to -23 in the run records):
   after the grid is built. A second M6 pair in the strip's height barely
   moved the drop.
 
+.. figure:: images/kelowna_drop_vss_before.png
+
+   VSS drop of the top's rows before (pnr-kelowna-20, commit ``d36c93b``),
+   in the router's estimate at the typical corner, 1 um a pixel, red at
+   14 mV and above (worst 39.1 mV, along the strip's top rail under the
+   notch). Drawn by ``scripts/drop_map.py`` from the pin voltages of
+   ``make pnr-kelowna-drop``; the partitions' area is black.
+
+.. figure:: images/kelowna_drop_vss_after.png
+
+   The same after (pnr-kelowna-24, commit ``01cbd4a``): worst 5.0 mV in the
+   estimate. The sign-off reads 1.78% (12.5 mV) on VSS and 1.84% on VDD,
+   at the mouth's registers beside the allocator (signoff-kelowna-6).
+
 Scan
 ~~~~
 
