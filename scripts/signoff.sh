@@ -44,7 +44,7 @@ done
 # the project's own checks on the signed-off layouts
 step scan-shift make scan
 step xcheck make xcheck
-step flat-timing make flat-timing SIGNOFF_DIR="$build/signoff"
+step flat-timing make -k flat-timing SIGNOFF_DIR="$build/signoff"
 step targets make targets SIGNOFF_DIR="$build/signoff"
 step floorplan-check make pnr-check pnr-kelowna-check
 
