@@ -634,8 +634,16 @@ pnr-kelowna-21 to -23 in the run records):
 .. figure:: images/kelowna_drop_vss_after.png
 
    The same after (pnr-kelowna-24, commit ``01cbd4a``): worst 5.0 mV in the
-   estimate. The sign-off reads 1.78% (12.5 mV) on VSS and 1.84% on VDD,
-   at the mouth's registers beside the allocator (signoff-kelowna-6).
+   estimate. In the sign-off the top's own cells read 1.78% (12.5 mV) on
+   VSS and 1.84% on VDD, at the mouth's registers beside the allocator, and
+   the partitions' supply pins, where each partition's power is drawn,
+   3.73% and 3.77% (signoff-kelowna-6; listed).
+
+The mesh from the M9 pins down to the partitions' pins (M8, the slices' M7
+straps every 10.8 um, the allocator's stacks) is the top's worst drop once
+the rows are fed: 22 to 26 mV at every slice's pins and 26.4 mV at the
+allocator's, against the limit of 14 mV (2%). The router's estimate leaves
+the partitions' current out and does not show it.
 
 Scan
 ~~~~

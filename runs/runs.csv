@@ -97,3 +97,14 @@ flat-timing-4,2026-12-23,kelowna,flat,6d34ded,-4.1,,-29.7,,,,,SS sessions only (
 pnr-kelowna-19,2026-12-23,kelowna,final,4ddd549,-14.6,,-17.7,13,0,18485,2253.3,stacks with two columns of cuts (narrow ones taken out); ECO stage leaves flip-flops and clock nets alone and mends slew in a second round; no pin over a limit
 signoff-kelowna-5,2026-12-23,kelowna,signoff,4ddd549,-18.8,,-16.0,13,0,5132,2253.3,OPEN placement (tool) ir slack levels; 25 pass incl. drc lvs equiv rtl clocks electrical; IR 6.08% VDD 8.48% VSS; power 811.8 mW with the partitions
 flat-timing-5,2026-12-23,kelowna,flat,4ddd549,-14.8,,-9.6,,,,,make flat-timing on the extraction of signoff-slice-8 signoff-alc-5 signoff-kelowna-5: pair input only; partition clock pins spread 29.2 ps SS 26.9 ps FF; port registers within 11.3 ps
+pnr-kelowna-20,2026-12-23,kelowna,final,d36c93b,-14.6,,-17.7,13,0,18485,2253.3,make signoff from a clean checkout on a new machine: pnr-kelowna-19 again (same judge findings and figures); router's drop estimate 4.86% VDD 5.59% VSS
+signoff-slice-9,2026-12-23,slice,signoff,d36c93b,11.8,,8.8,,,,,make signoff: OPEN on the listed control mutants; every figure equal to signoff-slice-8; IR 0.50% VDD 0.64% VSS; 3814 s
+signoff-alc-6,2026-12-23,alc,signoff,d36c93b,27.8,,9.6,,,,,make signoff: PASS; every figure equal to signoff-alc-5; IR 0.70% VDD 0.39% VSS; 1639 s
+pnr-kelowna-21,2026-12-23,kelowna,final,,-25.7,,-6.4,,0,,,no rows over the channel mouths or under the notch edge; group tree buffers at their loads' centres and in their fences (uncommitted); router's drop estimate 1.45% VDD 1.21% VSS
+pnr-kelowna-22,2026-12-23,kelowna,final,,-32.9,,-24.7,16,0,,,and M5 every 5.4 um but at the notch corner (uncommitted): judge FAIL on the grid (M3 pads of removed stacks unconnected)
+pnr-kelowna-23,2026-12-23,kelowna,final,1ac5422,-29.2,,-13.1,10,0,26399,2821.4,and the removed stacks' pads taken out; router's drop estimate 0.80% VDD 0.71% VSS; 9019 hold buffers at global route
+signoff-kelowna-ir-1,2026-12-23,kelowna,signoff,f3d3593,,,,,,,,--only ir on pnr-kelowna-23 in a build without the partitions' reports: 1.84% VDD 1.78% VSS with the partitions' power left out (misleading; the row was put back)
+pnr-kelowna-24,2026-12-23,kelowna,final,01cbd4a,-29.2,,-13.1,10,0,26399,2821.4,make signoff SIGNOFF_LEVELS=kelowna: pnr-kelowna-23 again (same DEF)
+pnr-kelowna-25,2026-12-23,kelowna,cts,,,,,,,,,the best round's branch padding put back after the rounds (uncommitted): 24.8 ps against 11.8 ps left by the last round; stopped and not kept
+signoff-kelowna-6,2026-12-23,kelowna,signoff,01cbd4a,-14.8,,-27.0,10,0,5132,2821.4,make signoff SIGNOFF_LEVELS=kelowna: FAIL on ir only (row off the list); IR 3.77% VDD 3.73% VSS at the partitions' pins and 1.84%/1.78% at the top's cells; 25 pass incl. drc lvs equiv clocks electrical; power 813.7 mW
+signoff-kelowna-7,2026-12-23,kelowna,signoff,814b5dc,-14.8,,-27.0,10,0,5132,2821.4,whole run again with the ir row back: OPEN placement (tool) ir slack levels; same figures as signoff-kelowna-6

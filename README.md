@@ -13,34 +13,40 @@ level `kelowna`.
 
 ![top routed](doc/images/kelowna_routed.png)
 
-*The routed top by its M4 to M7 wires (run pnr-kelowna-12, commit
-1116f65): the L die with the sequencer's notch at the upper right, the four
+*The routed top by its M4 to M7 wires (run pnr-kelowna-24, commit
+01cbd4a): the L die with the sequencer's notch at the upper right, the four
 slices on the bottom edge (1 and 3 mirrored), the allocator against the
 notch edge and the 44-row strip above slices 1 to 3.*
 
 **Status: not signed off.** Every level is synthesized, placed, routed and
-streamed to GDS at full size, and `make signoff` runs the sign-off command
-on each level in turn. The allocator's whole sign-off passes (signoff-alc-5)
-and the slice's is OPEN with one listed miss, two slice control mutants
-that no output of the top can show (signoff-slice-8), both on the GDS that
-the top reads. The top's whole sign-off (signoff-kelowna-5) is OPEN: DRC,
-LVS, equivalence, clocks and the electrical limits pass, and each miss
-stands in `signoff/pending` with its figures: setup and hold on the pair
-input into the allocator (-18.8 ps at SS, -16.0 ps at FF), whose window at
-the pins is shorter than both checks need together (the fix is a pair input
-register in the allocator, at a cycle of latency), and setup on the
-constant-load input (-7.6 ps); the top's static drop, 6.1% on VDD and 8.5%
-on VSS at the strip's clock buffers, against 2%; a placement check that
-stops on the top's rows; and the levels check, which takes only a PASS
-from the slice. Flat timing across both levels misses setup and hold on the
-pair input and the 15 ps spread of the partition clock pins
-(flat-timing-5).
+streamed to GDS at full size, and `make signoff` builds every level from a
+clean checkout and runs the sign-off command on each level in turn. On a
+new machine it rebuilt every layout as before and signed off the
+partitions: the allocator passes (signoff-alc-6) and the slice is OPEN with
+one listed miss, two slice control mutants that no output of the top can
+show (signoff-slice-9). The top, rebuilt with a new supply (commit
+01cbd4a), is OPEN in its whole sign-off (signoff-kelowna-7): DRC, LVS,
+equivalence, clocks and the electrical limits pass, and each miss stands
+in `signoff/pending` with its figures: setup and hold on the pair input
+into the allocator (-14.8 ps at SS, -27.0 ps at FF), whose window at the
+pins is shorter than both checks need together (the fix is a pair input
+register in the allocator, at a cycle of latency); the static drop, 1.84%
+at the top's own cells (6.1% and 8.5% before the strip's rails and clock
+buffers were mended) but 3.77% at the partitions' supply pins, against 2%;
+a placement check that stops on the top's rows; and the levels check,
+which takes only a PASS from the slice. Flat timing across both levels
+meets setup (+2.2 ps at SS) and the 15 ps spread of the partition clock
+pins (8.6 ps at SS), and misses hold on the pair input (flat-timing-6).
 
 The sign-off command cannot judge one item: its placement check stops with
-a range error on the top's rows (tried again with sign-off 1.6d). That item
-stands in `signoff/pending` with a reason that starts with `tool:`, and the
-layout's own legality check, which passes after detailed placement, after
-global routing and after the ECO stage of the top, stands in for it.
+a range error on the top's rows (tried again with sign-off 1.6d), which
+have no rows beside the slices. That item stands in `signoff/pending` with
+a reason that starts with `tool:`, and the layout's own legality check,
+which passes after detailed placement, after global routing and after the
+ECO stage of the top, stands in for it. OpenROAD's own check, run on the
+same layout with rows added in one channel, reports 300 instances against
+the fences' regions, which the layout's check does not judge; that is
+listed too.
 
 The RTL is frozen at commit `72646d4`; the plan document gives the
 outlines fixed with it and the one change since (`e266bd3`: the slices'
@@ -52,22 +58,22 @@ review or a failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 833 ps, slack >= 0 | slice +11.8 ps, alc +27.8 ps (sign-off); top -18.8 ps on the pair input (sign-off, listed); flat -14.8 ps on the pair input | signoff-slice-8, signoff-alc-5, signoff-kelowna-5, flat-timing-5 |
-| hold at SS and FF | slack >= 0 | slice +8.8 ps, alc +9.6 ps (sign-off); top -16.0 ps at FF on the pair input (sign-off, listed); flat -5.1 ps at SS and -9.6 ps at FF on the pair input | signoff-slice-8, signoff-alc-5, signoff-kelowna-5, flat-timing-5 |
+| core clock, setup at SS with 5% OCV | 833 ps, slack >= 0 | slice +11.8 ps, alc +27.8 ps (sign-off); top -14.8 ps on the pair input (sign-off, listed); flat +2.2 ps | signoff-slice-9, signoff-alc-6, signoff-kelowna-7, flat-timing-6 |
+| hold at SS and FF | slack >= 0 | slice +8.8 ps, alc +9.6 ps (sign-off); top -27.0 ps at FF on the pair input (sign-off, listed); flat -27.9 ps at SS on the pair input | signoff-slice-9, signoff-alc-6, signoff-kelowna-7, flat-timing-6 |
 | throughput, packed pairs per cycle | >= 1.0 | 1.0 | bench `+test=workload` |
 | sources per lane and cycle | >= 6.0 | 6.0 | bench `+test=workload` |
 | pair input to operand output | <= 10 cycles | 8 | bench, every run (targets-latency) |
 | result input to forwarded operand | <= 3 cycles | 3 at most | bench, every run (targets-latency) |
 | slice utilization (routed) | 56% | 55.5% | final-slice-13 (targets-utilization) |
 | alc utilization (routed) | 62% | 61.8% | final-alc-7 (targets-utilization) |
-| channels and strip | <= 12 um | channels 10.350 to 10.386 um, strip 11.88 um | pnr-kelowna-19 (floorplan check) |
-| SLVT share of cells | <= 32% at every level | slice 0.0%, alc 10.8%, top 9.8% | targets-slvt on final-slice-13, final-alc-7, pnr-kelowna-19 |
-| static IR drop | <= 3% in all (1% per partition, 2% top) | slice 0.50% VDD, 0.64% VSS; alc 0.70% VDD, 0.39% VSS (sign-off); top 6.08% VDD, 8.48% VSS at the strip's clock buffers (listed; 689% in signoff-kelowna-2); top and a partition together 9.19% at most (targets-ir) | signoff-slice-8, signoff-alc-5, signoff-kelowna-5 |
-| partition clock pins | within 15 ps | 29.2 ps at SS, 26.9 ps at FF (flat) | flat-timing-5 |
-| port registers of each slice site | within 30 ps | 11.3 ps at SS, 10.4 ps at FF (flat) | flat-timing-5 |
-| router DRC, sign-off DRC | none | router 0 at every level; sign-off DRC passes at slice and alc, and at the top (180 markers in signoff-kelowna-2) | final-slice-13, final-alc-7, pnr-kelowna-19, signoff-kelowna-5 |
-| mutants, coverage | sign-off bars, 90% | slice 30 of 30 over all modules, 2 of 4 control (listed); alc and top pass; 100% of lines and branches | signoff-slice-8, signoff-alc-5, signoff-kelowna-5, CI |
-| cells | slice about 55,000, alc 30,000, top 25,000 | 42,620, 9,765 and 18,485 routed; 198,730 with four slices | final-slice-13, final-alc-7, pnr-kelowna-19 |
+| channels and strip | <= 12 um | channels 10.350 to 10.386 um, strip 11.88 um | pnr-kelowna-24 (floorplan check) |
+| SLVT share of cells | <= 32% at every level | slice 0.0%, alc 10.8%, top 9.9% | targets-slvt on final-slice-13, final-alc-7, pnr-kelowna-24 |
+| static IR drop | <= 3% in all (1% per partition, 2% top) | slice 0.50% VDD, 0.64% VSS; alc 0.70% VDD, 0.39% VSS (sign-off); top 1.84% VDD, 1.78% VSS at its own cells and 3.77% VDD, 3.73% VSS at the partitions' supply pins (listed; 6.08% and 8.48% at the strip's clock buffers in signoff-kelowna-5); top and a partition together 4.47% at most (targets-ir fails) | signoff-slice-9, signoff-alc-6, signoff-kelowna-7 |
+| partition clock pins | within 15 ps | 8.6 ps at SS (flat; FF below) | flat-timing-6 |
+| port registers of each slice site | within 30 ps | 11.3 ps at SS (flat) | flat-timing-6 |
+| router DRC, sign-off DRC | none | router 0 at every level; sign-off DRC passes at every level (336 of the top's 1,679 windows) | final-slice-13, final-alc-7, pnr-kelowna-24, signoff-kelowna-7 |
+| mutants, coverage | sign-off bars, 90% | slice 30 of 30 over all modules, 2 of 4 control (listed); alc and top pass; 100% of lines and branches | signoff-slice-9, signoff-alc-6, signoff-kelowna-7, CI |
+| cells | slice about 55,000, alc 30,000, top 25,000 | 42,620, 9,765 and 26,399 routed (9,600 of the top's are hold cells); 206,644 with four slices | final-slice-13, final-alc-7, pnr-kelowna-24 |
 
 Figures of the layout's own reports are estimates; sign-off figures are from
 its whole run. The memories have only a typical timing view, so every timing
@@ -91,9 +97,10 @@ floorplan. The tools and their versions are described in `tools/README.rst`.
 | `make coverage`, `make mutants` | the sign-off coverage and mutation checks |
 | `make synth` | synthesis of every level |
 | `make pnr` | the partitions from floorplan to GDS; `make pnr-kelowna-placed` places the top |
-| `make signoff` | every level to GDS, a whole sign-off run of each level in turn, then the project's own checks |
+| `make signoff` | every level to GDS, a whole sign-off run of each level in turn, then the project's own checks; `SIGNOFF_LEVELS=kelowna` signs off only the named levels again |
 | `make pnr-slice-signoff` | a whole sign-off run of one level (likewise alc) |
 | `make flat-timing` | flat timing of both levels at SS and FF in both modes, on the sign-off extractions |
+| `make pnr-kelowna-drop` | the router's static drop estimate of the top's rows (not a sign-off figure) |
 | `make early` | early sign-off of each placed level |
 | `make scan`, `make xcheck` | scan shift through every chain; the four-state reset check |
 | `make targets` | the targets that sign-off does not measure (SLVT, utilization, latency, IR sum) |
