@@ -235,3 +235,17 @@ below). At SS, functional mode::
 The hold miss is on the pair input (``seq_pair[73]`` to
 ``u_alc/u_issue.sk_rec[190]``); through the port groups the slices' result
 inputs keep +6.2 ps of setup and +79 ps of hold or more at every site.
+
+The other sessions of flat-timing-6 (``make -k -j3 flat-timing``)::
+
+    FAIL flat timing func FF: worst hold slack -29.2 ps
+    flat timing func FF: partition clock pins u_slice0 288.4, u_slice1 292.4, u_slice2 287.3, u_slice3 290.6, u_alc 294.3 ps, spread 7.0 ps (target 15)
+    flat timing shift SS: worst setup slack 3094.6 ps
+    FAIL flat timing shift SS: worst hold slack -27.9 ps
+    FAIL flat timing shift FF: worst hold slack -29.2 ps
+    flat timing shift FF: u_slice0 port registers: 2388, mean arrival 399.9 ps, within 10.4 ps of it (target 30)
+
+Every hold miss is on the pair input. The partition clock pins meet the
+15 ps target at both corners (8.6 ps at SS, 7.0 ps at FF; 29.2 and 26.9 ps
+in flat-timing-5), and the port registers of every slice site stand within
+11.3 ps (SS) and 10.4 ps (FF).

@@ -108,3 +108,4 @@ pnr-kelowna-24,2026-12-23,kelowna,final,01cbd4a,-29.2,,-13.1,10,0,26399,2821.4,m
 pnr-kelowna-25,2026-12-23,kelowna,cts,,,,,,,,,the best round's branch padding put back after the rounds (uncommitted): 24.8 ps against 11.8 ps left by the last round; stopped and not kept
 signoff-kelowna-6,2026-12-23,kelowna,signoff,01cbd4a,-14.8,,-27.0,10,0,5132,2821.4,make signoff SIGNOFF_LEVELS=kelowna: FAIL on ir only (row off the list); IR 3.77% VDD 3.73% VSS at the partitions' pins and 1.84%/1.78% at the top's cells; 25 pass incl. drc lvs equiv clocks electrical; power 813.7 mW
 signoff-kelowna-7,2026-12-23,kelowna,signoff,814b5dc,-14.8,,-27.0,10,0,5132,2821.4,whole run again with the ir row back: OPEN placement (tool) ir slack levels; same figures as signoff-kelowna-6
+flat-timing-6,2026-12-23,kelowna,flat,814b5dc,2.2,,-29.2,,,,,flat timing on the extraction of signoff-slice-9 signoff-alc-6 signoff-kelowna-6: hold misses on the pair input only; partition clock pins spread 8.6 ps SS 7.0 ps FF; port registers within 11.3 ps

@@ -59,7 +59,7 @@ review or a failing test.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, setup at SS with 5% OCV | 833 ps, slack >= 0 | slice +11.8 ps, alc +27.8 ps (sign-off); top -14.8 ps on the pair input (sign-off, listed); flat +2.2 ps | signoff-slice-9, signoff-alc-6, signoff-kelowna-7, flat-timing-6 |
-| hold at SS and FF | slack >= 0 | slice +8.8 ps, alc +9.6 ps (sign-off); top -27.0 ps at FF on the pair input (sign-off, listed); flat -27.9 ps at SS on the pair input | signoff-slice-9, signoff-alc-6, signoff-kelowna-7, flat-timing-6 |
+| hold at SS and FF | slack >= 0 | slice +8.8 ps, alc +9.6 ps (sign-off); top -27.0 ps at FF on the pair input (sign-off, listed); flat -27.9 ps at SS and -29.2 ps at FF on the pair input | signoff-slice-9, signoff-alc-6, signoff-kelowna-7, flat-timing-6 |
 | throughput, packed pairs per cycle | >= 1.0 | 1.0 | bench `+test=workload` |
 | sources per lane and cycle | >= 6.0 | 6.0 | bench `+test=workload` |
 | pair input to operand output | <= 10 cycles | 8 | bench, every run (targets-latency) |
@@ -69,8 +69,8 @@ review or a failing test.
 | channels and strip | <= 12 um | channels 10.350 to 10.386 um, strip 11.88 um | pnr-kelowna-24 (floorplan check) |
 | SLVT share of cells | <= 32% at every level | slice 0.0%, alc 10.8%, top 9.9% | targets-slvt on final-slice-13, final-alc-7, pnr-kelowna-24 |
 | static IR drop | <= 3% in all (1% per partition, 2% top) | slice 0.50% VDD, 0.64% VSS; alc 0.70% VDD, 0.39% VSS (sign-off); top 1.84% VDD, 1.78% VSS at its own cells and 3.77% VDD, 3.73% VSS at the partitions' supply pins (listed; 6.08% and 8.48% at the strip's clock buffers in signoff-kelowna-5); top and a partition together 4.47% at most (targets-ir fails) | signoff-slice-9, signoff-alc-6, signoff-kelowna-7 |
-| partition clock pins | within 15 ps | 8.6 ps at SS (flat; FF below) | flat-timing-6 |
-| port registers of each slice site | within 30 ps | 11.3 ps at SS (flat) | flat-timing-6 |
+| partition clock pins | within 15 ps | 8.6 ps at SS, 7.0 ps at FF (flat) | flat-timing-6 |
+| port registers of each slice site | within 30 ps | 11.3 ps at SS, 10.4 ps at FF (flat) | flat-timing-6 |
 | router DRC, sign-off DRC | none | router 0 at every level; sign-off DRC passes at every level (336 of the top's 1,679 windows) | final-slice-13, final-alc-7, pnr-kelowna-24, signoff-kelowna-7 |
 | mutants, coverage | sign-off bars, 90% | slice 30 of 30 over all modules, 2 of 4 control (listed); alc and top pass; 100% of lines and branches | signoff-slice-9, signoff-alc-6, signoff-kelowna-7, CI |
 | cells | slice about 55,000, alc 30,000, top 25,000 | 42,620, 9,765 and 26,399 routed (9,600 of the top's are hold cells); 206,644 with four slices | final-slice-13, final-alc-7, pnr-kelowna-24 |
