@@ -12,8 +12,12 @@ foreach mode {func shift} {
 set_mode func
 
 # The database and DEF are written before extraction, which drops the
-# router's patches.
-save_stage final
+# router's patches. A level's fences guide placement only: the database
+# keeps them for the reports that group registers by them, and the DEF that
+# is handed over, and signed off, has none.
+write_db $::build_dir/final.odb
+if {[info exists ::handoff_without_fences] && $::handoff_without_fences} { drop_fences }
+write_def $::build_dir/final.def
 
 # layout
 check_placement -verbose

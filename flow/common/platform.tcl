@@ -128,6 +128,26 @@ proc save_stage {stage} {
   write_def $::build_dir/$stage.def
 }
 
+# removes every fence: each group's members leave it, then the group and its
+# region go
+proc drop_fences {} {
+  set block [ord::get_db_block]
+  set groups 0
+  set members 0
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+      incr members
+    }
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} { odb::dbRegion_destroy $region }
+    incr groups
+  }
+  foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+  puts "fences: $groups groups of $members instances dropped"
+}
+
 proc report_placed_area {file} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

@@ -90,19 +90,21 @@ for {set slice 0} {$slice < 4} {incr slice} {
 place_macro -macro_name u_alc -location [list $alc_x $notch_y] -exact
 [$block findInst u_alc] setPlacementStatus FIRM
 
-# rows: none beside the slices, none in the notch, and none along the edges
-# of the strip where the supply grid cannot reach their rails. The strip's
-# two lowest rows stand over the channels' mouths only, between the slices'
-# keep-outs, where their rails ran some 9 um to the channel's one M5 strap;
-# the strip's top row under the notch has its upper rail on the notch edge,
-# which no M5 strap reaches by a via under the notch's obstruction.
-set slice_top [dbu $strip_y]
-set strip_floor [dbu [expr {$strip_y + $keepout}]]
+# rows: no cells beside the slices, none in the notch, and no rows along
+# the edges of the strip where the supply grid cannot reach their rails.
+# The rows in the channels between the slices, and the strip's two lowest
+# rows, which stand over the channels' mouths only, between the slices'
+# keep-outs, are kept but closed to cells: their rails ran some 9 um to the
+# channel's one M5 strap. Kept, they number the rows without a gap from the
+# die's lower edge up, which the placement check of the sign-off needs: it
+# indexes its row table by that number and stopped with a range error on
+# the gap. The tap insertion cuts them to the channels. The strip's top row
+# under the notch has its upper rail on the notch edge, which no M5 strap
+# reaches by a via under the notch's obstruction.
+set strip_floor [expr {$strip_y + $keepout}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] >= [dbu $slice_y] && [$box yMax] <= $strip_floor} {
-    odb::dbRow_destroy $row
-  } elseif {[$box yMax] == [dbu $notch_y] || [$box yMin] >= [dbu $notch_y]} {
+  if {[$box yMax] == [dbu $notch_y] || [$box yMin] >= [dbu $notch_y]} {
     set site [$row getSite]
     set sites [expr {[dbu $notch_x] / [$site getWidth]}]
     lassign [$row getOrigin] x y
@@ -112,8 +114,33 @@ foreach row [$block getRows] {
     odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites [$site getWidth]
   }
 }
+set channels {}
+for {set slice 0} {$slice < 3} {incr slice} {
+  set left [[[$block findInst u_slice$slice] getBBox] xMax]
+  set right [[[$block findInst u_slice[expr {$slice + 1}]] getBBox] xMin]
+  odb::dbBlockage_create $block $left [dbu $slice_y] $right [dbu $strip_floor]
+  lappend channels [list $left [dbu $slice_y] $right [dbu $strip_floor]]
+  puts [format "channel closed to cells: x %.3f to %.3f um, y %.3f to %.3f um" \
+    [microns $left] [microns $right] $slice_y $strip_floor]
+}
 
+# The tap insertion fills the channels' rows too; those taps, which nothing
+# needs there, would stand under the blockages, so they are taken out.
 insert_taps
+set taps 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isCore]} continue
+  set box [$inst getBBox]
+  foreach channel $channels {
+    lassign $channel x1 y1 x2 y2
+    if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2} {
+      odb::dbInst_destroy $inst
+      incr taps
+      break
+    }
+  }
+}
+puts "channels: $taps taps taken out"
 build_top_grid
 
 # pins: the slices' operands and results below their own pins, the pair

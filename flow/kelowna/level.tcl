@@ -11,6 +11,10 @@ set strip_adjustment 0.1
 # global placement
 set place_density 0.60
 
+# The fences of the top's register groups guide placement only; the DEF that
+# is handed over leaves them out (flow/common/final.tcl).
+set handoff_without_fences 1
+
 # scan
 # The top's own chains follow the partitions' on the scan ports, two of clk
 # flip-flops and one of clk_reg flip-flops. The acknowledge synchronizer's
