@@ -34,7 +34,9 @@ proc move_centre {inst x y {status FIRM}} {
   set row_y [[$best getBBox] yMin]
   set left [expr {$origin + round(double($left - $origin) / $site) * $site}]
   set taken [fixed_spans $row_y $inst $site]
-  foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+  set shifts {0}
+  for {set step 1} {$step <= 40} {incr step} { lappend shifts $step [expr {-$step}] }
+  foreach shift $shifts {
     set trial [expr {$left + $shift * $site}]
     set clear 1
     foreach span $taken {
@@ -42,6 +44,7 @@ proc move_centre {inst x y {status FIRM}} {
     }
     if {$clear} break
   }
+  if {!$clear} { error "no free sites for [$inst getName] within 40 sites of $x $y" }
   $inst setPlacementStatus PLACED
   $inst setOrient [$best getOrient]
   $inst setLocation $trial $row_y
