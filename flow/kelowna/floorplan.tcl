@@ -70,6 +70,14 @@ set alc_right [expr {$alc_x + $alc_width}]
 set gap [odb::dbBlockage_create $block [dbu $alc_right] [dbu $notch_y] [dbu $notch_x] [dbu [expr {$notch_y + $alc_height}]]]
 $gap setSoft
 
+# Under the notch's corner every wire to slices 1 to 3 turns into the strip,
+# and global routing ran over capacity there (19 to 26 gcell edges at
+# x = 183 um in trial layouts). The strip's cells keep 5 um left of the
+# corner and 1.5 um right of it, below the two rows under the notch edge,
+# whose end caps stand there.
+odb::dbBlockage_create $block [dbu [expr {$notch_x - 5.0}]] [dbu [expr {$strip_y + $keepout}]] \
+  [dbu [expr {$notch_x + 1.5}]] [dbu [expr {$notch_y - 2 * $row_height}]]
+
 # partitions
 # Slices 1 and 3 are mirrored and stand 0.018 um left of the 1.728 um grid,
 # which is 0.126 um right of a multiple of 0.144 um. With the slice's width a
