@@ -35,7 +35,7 @@ proc move_centre {inst x y {status FIRM}} {
   set left [expr {$origin + round(double($left - $origin) / $site) * $site}]
   set taken [fixed_spans $row_y $inst $site]
   set shifts {0}
-  for {set step 1} {$step <= 40} {incr step} { lappend shifts $step [expr {-$step}] }
+  for {set step 1} {$step <= 150} {incr step} { lappend shifts $step [expr {-$step}] }
   foreach shift $shifts {
     set trial [expr {$left + $shift * $site}]
     set clear 1
@@ -44,15 +44,15 @@ proc move_centre {inst x y {status FIRM}} {
     }
     if {$clear} break
   }
-  if {!$clear} { error "no free sites for [$inst getName] within 40 sites of $x $y" }
+  if {!$clear} { error "no free sites for [$inst getName] within 150 sites of $x $y" }
   $inst setPlacementStatus PLACED
   $inst setOrient [$best getOrient]
   $inst setLocation $trial $row_y
   $inst setPlacementStatus $status
 }
 
-# x spans of the fixed cells in the row at this height, a site wider on
-# each side for the placement padding
+# x spans of the fixed cells and the hard placement blockages in the row at
+# this height, a site wider on each side for the placement padding
 proc fixed_spans {row_y self site} {
   set spans {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -60,6 +60,12 @@ proc fixed_spans {row_y self site} {
     set box [$inst getBBox]
     if {[$box yMin] > $row_y || [$box yMax] <= $row_y} continue
     lappend spans [list [expr {[$box xMin] - $site}] [expr {[$box xMax] + $site}]]
+  }
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    if {[$box yMin] > $row_y || [$box yMax] <= $row_y} continue
+    lappend spans [list [$box xMin] [$box xMax]]
   }
   return $spans
 }
