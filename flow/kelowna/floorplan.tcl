@@ -122,33 +122,35 @@ foreach row [$block getRows] {
     odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites [$site getWidth]
   }
 }
-set channels {}
+
+# The tap insertion fills the channels' rows too, with an end cap at each
+# end of each row. The caps stay, so that no row lies far from a tap, and
+# each channel is closed to cells by a hard blockage between them.
+insert_taps
 for {set slice 0} {$slice < 3} {incr slice} {
   set left [[[$block findInst u_slice$slice] getBBox] xMax]
   set right [[[$block findInst u_slice[expr {$slice + 1}]] getBBox] xMin]
-  odb::dbBlockage_create $block $left [dbu $slice_y] $right [dbu $strip_floor]
-  lappend channels [list $left [dbu $slice_y] $right [dbu $strip_floor]]
-  puts [format "channel closed to cells: x %.3f to %.3f um, y %.3f to %.3f um" \
-    [microns $left] [microns $right] $slice_y $strip_floor]
-}
-
-# The tap insertion fills the channels' rows too; those taps, which nothing
-# needs there, would stand under the blockages, so they are taken out.
-insert_taps
-set taps 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isCore]} continue
-  set box [$inst getBBox]
-  foreach channel $channels {
-    lassign $channel x1 y1 x2 y2
-    if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2} {
-      odb::dbInst_destroy $inst
-      incr taps
-      break
+  set low [dbu $slice_y]
+  set high [dbu $strip_floor]
+  set middle [expr {($left + $right) / 2}]
+  set inner_left $left
+  set inner_right $right
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isCore]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] < $left || [$box xMax] > $right || [$box yMin] < $low || [$box yMax] > $high} continue
+    if {[$box xMax] < $middle} {
+      set inner_left [expr {max($inner_left, [$box xMax])}]
+    } elseif {[$box xMin] > $middle} {
+      set inner_right [expr {min($inner_right, [$box xMin])}]
+    } else {
+      error "floorplan: a tap in the middle of channel $slice: [$inst getName]"
     }
   }
+  odb::dbBlockage_create $block $inner_left $low $inner_right $high
+  puts [format "channel closed to cells: x %.3f to %.3f um, y %.3f to %.3f um" \
+    [microns $inner_left] [microns $inner_right] $slice_y $strip_floor]
 }
-puts "channels: $taps taps taken out"
 build_top_grid
 
 # pins: the slices' operands and results below their own pins, the pair
