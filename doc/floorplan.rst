@@ -408,12 +408,16 @@ left of the 1.728 um grid, the side on which slice 3 stays inside the die.
 They are placed exactly as given, because the macro placer's track alignment
 would move them. Rows keep
 0.54 um (one row pair) from every partition, and none are made in the notch.
-The strip's rows start one row pair above the slices' upper edge across the
-whole width, over the channels' mouths too, and its top row ends at the
-notch edge: the supply grid reaches neither the rails of the two rows over a
-mouth, which ran some 9 um to the channel's one M5 strap, nor the upper rail
-of the top row under the notch, which lies on the notch edge where no via
-stack fits under the notch's obstruction (see the supply grid).
+The rows in the channels, up to one row pair above the slices' upper edge
+(over the channels' mouths), are closed to cells by hard blockages and hold
+no taps: the supply grid does not reach the rails of the two rows over a
+mouth, which ran some 9 um to the channel's one M5 strap. They are kept so
+that the rows are numbered without a gap from the die's lower edge up,
+which the sign-off's placement check needs (it indexes its row table by
+that number, and stopped with a range error while the channels had no
+rows). The strip's top row ends at the notch edge, since the upper rail of
+a row under the notch would lie on the notch edge, where no via stack fits
+under the notch's obstruction (see the supply grid).
 The partitions' abstracts keep their obstructions inside their outlines.
 
 The allocator's right edge stands 5.184 um (3 steps) from the notch edge,
@@ -442,7 +446,12 @@ Station 1, the write staging and the debug merge stand left of the notch
 edge, since every wire to slices 1 to 3 crosses the strip there. With the
 staging 20 um past that edge, as before, the registers' own wires crowded
 the corner of the notch and the router led strip wires down the channel
-between slices 0 and 1.
+between slices 0 and 1. The strip itself holds no cells from 5 um left of
+the notch's corner to 1.5 um right of it, below its two top rows, whose end
+caps stand there: in trial layouts with cells there, global routing ran
+19 to 26 gcell edges over capacity in the column at x = 183 um, over the
+detailed router's gate of 20, and one layout with that blockage ran
+1 edge over.
 
 .. list-table:: Strip at a first global route of the placed design
    :header-rows: 1
@@ -572,21 +581,33 @@ Supply grid
      - 0.544
      - 0.544
      - 10.8
-     - 2.0
+     - 0.272, from the slice's left edge
      - over each slice
-   * - M8, M9 mesh
+   * - M8 straps
+     - 1.6
+     - 1.6
+     - 10.8
+     - 3.0
+     - the whole L
+   * - M8 narrow straps
+     - 0.6
+     - 0.6
+     - 10.8
+     - 9.0
+     - the whole L
+   * - M9 straps
      - 1.6
      - 1.6
      - 10.8
      - 2.0
-     - the whole L, the design's supply pins on M9
+     - the whole L, the design's supply pins
 
 The rows' grid joins M6 to the mesh by via stacks to M9 wherever the straps
 cross: 67 to 69 on each net along the strip and the bottom band, 14 on every
 M6 row of the left arm and one on each M6 row of every channel. Each slice
 joins the mesh from its M6 pins through the M7 straps to M8, and the
-allocator from its M5 pins by via stacks to M8. The M8 straps stand at an
-offset of 3.0 um (the table's 2.0 is that of M9): at 2.0 the grid generator
+allocator from its M5 pins by via stacks to M8. The wide M8 straps stand at an
+offset of 3.0 um: at 2.0 the grid generator
 placed the stacks from M6 to M9 only on the die's upper edge, and the top's
 rows reached the mesh through the slices' pins alone (a static drop of 689%
 in signoff-kelowna-2). V6 in those stacks takes bar cuts 0.288 um long,
@@ -637,13 +658,46 @@ pnr-kelowna-21 to -23 in the run records):
    estimate. In the sign-off the top's own cells read 1.78% (12.5 mV) on
    VSS and 1.84% on VDD, at the mouth's registers beside the allocator, and
    the partitions' supply pins, where each partition's power is drawn,
-   3.73% and 3.77% (signoff-kelowna-6; listed).
+   3.73% and 3.77% (signoff-kelowna-6), which the supply described below
+   mended.
 
-The mesh from the M9 pins down to the partitions' pins (M8, the slices' M7
-straps every 10.8 um, the allocator's stacks) is the top's worst drop once
-the rows are fed: 22 to 26 mV at every slice's pins and 26.4 mV at the
-allocator's, against the limit of 14 mV (2%). The router's estimate leaves
-the partitions' current out and does not show it.
+The partitions' supply pins
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The sign-off's drop analysis draws each partition's power (its own run's:
+194.2 mW a slice, 14.0 mW the allocator) at both ends and the middle of
+each of its supply pin shapes, as its current file shows (run record "The
+partitions' supply pins, the channels' rows and the notch's corner",
+section "Where the partitions' drop came from"). With the slices' M7 straps 2.0 um from the
+slice's edge, those points lay up to 10 um of the pins' M6 from the nearest
+strap, and the allocator's pins' middles 2.8 um of their 0.12 um M5 from
+the nearest VDD stack: 22 to 26 mV at every partition (signoff-kelowna-7),
+against the top's limit of 14 mV (2%). Now:
+
+- the slices' M7 straps start at the slice's edge (offset 0.272 um), so a
+  VSS strap covers the pins' left ends, the middle lies 0.3 um from a VSS
+  strap and 0.2 um from a VDD one, and a VDD strap ends over the right
+  ends; the mirrored copies keep this, since the points are symmetric;
+- a narrow M8 pair (0.6 um, VSS at 9.0 um and VDD at 10.2 um in each
+  10.8 um) halves the run on M7 from a pin to M8. It keeps clear of the
+  stacks on the M6 straps; the generator would not place a narrow VSS strap
+  1.1 um from a wide VDD one, nor two narrow pairs given one net each;
+- over the allocator the VSS strap that covers the pins' middles gets two
+  more stacks on each pin, 0.53 um above and below its own, built from the
+  generator's stack whose M8 part is only as tall as its cuts; the VDD
+  strap above is widened to M8's largest width (2.0 um) and gets a stack
+  2 um from the middles and one more beside its own; at each VDD pin's
+  middle, and 0.53 um either side, cuts from M5 to M7 meet an M7 wire
+  0.544 um wide, on an M7 track 0.13 um clear of the VSS stacks, which runs
+  up to the widened strap's stack. The narrow straps' stacks over the
+  allocator are taken out, since their pads closed tracks over it.
+
+In the top's whole sign-off on this supply (signoff-kelowna-9, layout
+pnr-kelowna-34) the drop passes: 1.66% on VDD (11.6 mV) and 1.57% on VSS
+(11.0 mV), both at the top's buffers beside the allocator, near
+(133.5, 146) um. The slices' pins read 8.0 to 10.7 mV and the allocator's
+9.0 mV on VDD and 7.4 mV on VSS (the same in signoff-kelowna-8, on
+pnr-kelowna-33).
 
 Scan
 ~~~~

@@ -109,3 +109,18 @@ pnr-kelowna-25,2026-12-23,kelowna,cts,,,,,,,,,the best round's branch padding pu
 signoff-kelowna-6,2026-12-23,kelowna,signoff,01cbd4a,-14.8,,-27.0,10,0,5132,2821.4,make signoff SIGNOFF_LEVELS=kelowna: FAIL on ir only (row off the list); IR 3.77% VDD 3.73% VSS at the partitions' pins and 1.84%/1.78% at the top's cells; 25 pass incl. drc lvs equiv clocks electrical; power 813.7 mW
 signoff-kelowna-7,2026-12-23,kelowna,signoff,814b5dc,-14.8,,-27.0,10,0,5132,2821.4,whole run again with the ir row back: OPEN placement (tool) ir slack levels; same figures as signoff-kelowna-6
 flat-timing-6,2026-12-23,kelowna,flat,814b5dc,2.2,,-29.2,,,,,flat timing on the extraction of signoff-slice-9 signoff-alc-6 signoff-kelowna-6: hold misses on the pair input only; partition clock pins spread 8.6 ps SS 7.0 ps FF; port registers within 11.3 ps
+signoff-kelowna-ir-2,2026-12-23,kelowna,signoff,0b002bc,,,,,,,,--only ir on the routed top of pnr-kelowna-24 with the slices' M7 straps from the slice's edge and a VDD M8 strap below the allocator's middle put in (experiment's DEF): 1.99% at slice 3 VSS
+signoff-kelowna-ir-3,2026-12-23,kelowna,signoff,0b002bc,,,,,,,,--only ir likewise with narrow M8 straps (VDD only) and the allocator's VDD strap widened: 2.33% at the allocator's VDD pins
+signoff-kelowna-ir-4,2026-12-23,kelowna,signoff,0b002bc,,,,,,,,--only ir likewise with the narrow M8 pair and M7 wires from the allocator's pin middles: 1.84% at the top's own cells; slices 10.7 mV; allocator 8.4 mV
+pnr-kelowna-26,2026-12-23,kelowna,route_global,,,,,,,,,slices' straps from the edge and allocator feeds (uncommitted): global route stopped with 6270 overflow after 9417 hold buffers
+pnr-kelowna-27,2026-12-23,kelowna,final,,0.1,,-30.9,19,19,,,and rows in the channels closed to cells and a DEF without fences (uncommitted): 19 router violations on the allocator's added M8
+signoff-kelowna-pl-1,2026-12-23,kelowna,signoff,,,,,,,,,--only placement on the DEF of pnr-kelowna-27: PASS 4 of 4 items
+pnr-kelowna-28,2026-12-23,kelowna,route_global,,-31.2,,-14.1,26,,,,and the narrow M8 pair and the allocator's widened strap and M7 wires (uncommitted): 26 gcell edges over the gate of 20
+pnr-kelowna-29,2026-12-23,kelowna,cts,,,,,,,,,and the narrow straps' stacks taken out over the allocator (uncommitted): a trunk buffer over a tap
+pnr-kelowna-30,2026-12-23,kelowna,route,,,,,11,27,,,and a wider search for tree buffers' sites (uncommitted): 27 M7 spacing violations at the allocator's new M7 wires
+pnr-kelowna-31,2026-12-23,kelowna,route,,-36.6,,-19.2,1,27,,,and the strip closed to cells at the notch's corner (uncommitted): 1 gcell edge over; the same 27 violations
+pnr-kelowna-32,2026-12-23,kelowna,cts,,,,,,,,,and the M7 wires on a track (uncommitted): slice 0's trunk buffer inside the corner's blockage
+pnr-kelowna-33,2026-12-23,kelowna,final,940c46d,-32.8,,-25.8,5,0,24428,2731.1,make signoff SIGNOFF_LEVELS=kelowna: the new supply and the channel rows without taps and the corner's blockage; 6291 hold buffers at global route; same DEF as the scratch build of the same commit
+signoff-kelowna-8,2026-12-23,kelowna,signoff,940c46d,-33.5,,-25.7,5,0,5132,2731.1,FAIL only where the ir and placement rows were stale: IR 1.63% VDD 1.53% VSS (rows removed); placement PASS; 26 pass incl. drc lvs equiv clocks electrical; OPEN slack (pair input; 157 setup endpoints) and levels; power 813.7 mW; the early run in CI then failed on the channels' rows without taps
+pnr-kelowna-34,2026-12-23,kelowna,final,68a1923,-41.5,,-8.9,12,0,28833,2969.6,make signoff SIGNOFF_LEVELS=kelowna: the channels' rows keep their end caps; 11353 hold buffers at global route; setup misses on the pair input only in the layout's report
+signoff-kelowna-9,2026-12-23,kelowna,signoff,68a1923,-38.2,,-12.3,12,0,5132,2969.6,make signoff SIGNOFF_LEVELS=kelowna: OPEN slack (pair input: setup 74 endpoints; hold at TT and FF) and levels; 27 pass incl. drc lvs equiv clocks electrical placement ir; IR 1.66% VDD 1.57% VSS

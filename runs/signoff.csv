@@ -18,19 +18,19 @@ alc,wire_length_um,68742.2
 kelowna,bench_cycles,1741
 kelowna,bench_packed_pairs_per_cycle,1
 kelowna,bench_sources_per_lane_cycle,6
-kelowna,cell_area_um2,2821.42
+kelowna,cell_area_um2,2969.58
 kelowna,core_area_um2,166174
 kelowna,die_area_um2,166174
 kelowna,excepted_endpoints,174
 kelowna,exceptions,7
-kelowna,hold_slack_ns,-0.026974
+kelowna,hold_slack_ns,-0.012337
 kelowna,max_delays_ns,0.833
 kelowna,period_ns,0.833
-kelowna,power_mw,813.701
-kelowna,setup_slack_ns,-0.01478
+kelowna,power_mw,814.264
+kelowna,setup_slack_ns,-0.038199
 kelowna,synth_cells,5132
 kelowna,timed_endpoints,31606
-kelowna,wire_length_um,405202
+kelowna,wire_length_um,416250
 slice,bench_cycles,1741
 slice,bench_packed_pairs_per_cycle,1
 slice,bench_sources_per_lane_cycle,6

@@ -13,40 +13,27 @@ level `kelowna`.
 
 ![top routed](doc/images/kelowna_routed.png)
 
-*The routed top by its M4 to M7 wires (run pnr-kelowna-24, commit
-01cbd4a): the L die with the sequencer's notch at the upper right, the four
+*The routed top by its M4 to M7 wires (run pnr-kelowna-34, commit
+68a1923): the L die with the sequencer's notch at the upper right, the four
 slices on the bottom edge (1 and 3 mirrored), the allocator against the
 notch edge and the 44-row strip above slices 1 to 3.*
 
 **Status: not signed off.** Every level is synthesized, placed, routed and
 streamed to GDS at full size, and `make signoff` builds every level from a
-clean checkout and runs the sign-off command on each level in turn. On a
-new machine it rebuilt every layout as before and signed off the
-partitions: the allocator passes (signoff-alc-6) and the slice is OPEN with
-one listed miss, two slice control mutants that no output of the top can
-show (signoff-slice-9). The top, rebuilt with a new supply (commit
-01cbd4a), is OPEN in its whole sign-off (signoff-kelowna-7): DRC, LVS,
-equivalence, clocks and the electrical limits pass, and each miss stands
-in `signoff/pending` with its figures: setup and hold on the pair input
-into the allocator (-14.8 ps at SS, -27.0 ps at FF), whose window at the
+clean checkout and runs the sign-off command on each level in turn. The
+allocator passes (signoff-alc-6) and the slice is OPEN with one listed
+miss, two slice control mutants that no output of the top can show
+(signoff-slice-9). The top, rebuilt with a new supply to the partitions'
+pins, rows in the channels and the strip closed to cells at the notch's
+corner (commit 68a1923), passes in its whole sign-off (signoff-kelowna-9)
+DRC, LVS, equivalence, clocks, the electrical limits, placement and the
+static drop (1.66% on VDD, 1.57% on VSS, against 2%; 3.77% before, at the
+partitions' supply pins). It stays open on setup and hold of the pair input
+into the allocator (-38.2 ps at SS, -12.3 ps at FF), whose window at the
 pins is shorter than both checks need together (the fix is a pair input
-register in the allocator, at a cycle of latency); the static drop, 1.84%
-at the top's own cells (6.1% and 8.5% before the strip's rails and clock
-buffers were mended) but 3.77% at the partitions' supply pins, against 2%;
-a placement check that stops on the top's rows; and the levels check,
-which takes only a PASS from the slice. Flat timing across both levels
-meets setup (+2.2 ps at SS) and the 15 ps spread of the partition clock
-pins (8.6 ps at SS), and misses hold on the pair input (flat-timing-6).
-
-The sign-off command cannot judge one item: its placement check stops with
-a range error on the top's rows (tried again with sign-off 1.6d), which
-have no rows beside the slices. That item stands in `signoff/pending` with
-a reason that starts with `tool:`, and the layout's own legality check,
-which passes after detailed placement, after global routing and after the
-ECO stage of the top, stands in for it. OpenROAD's own check, run on the
-same layout with rows added in one channel, reports 300 instances against
-the fences' regions, which the layout's check does not judge; that is
-listed too.
+register in the allocator, at a cycle of latency), and on the levels check,
+which takes only a PASS from the slice. Each miss stands in
+`signoff/pending` with its figures.
 
 The RTL is frozen at commit `72646d4`; the plan document gives the
 outlines fixed with it and the one change since (`e266bd3`: the slices'
