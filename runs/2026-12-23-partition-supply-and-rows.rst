@@ -196,3 +196,37 @@ PASS from the slice (OPEN on its two control mutants).
 
 The rehearsal of CI in a fresh clone of commit ``68a1923`` with an empty
 home passed: 29 checks passed, 0 failed.
+
+The project's checks after it
+-----------------------------
+
+The same ``make signoff`` went on with the project's checks: scan shift,
+the four-state check, the targets and the floorplan check passed; flat
+timing (flat-timing-7, on the extractions of signoff-slice-9, signoff-alc-6
+and signoff-kelowna-9) failed on the pair input alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup (ps)
+     - hold (ps)
+     - partition clock pins
+     - port registers
+   * - func SS
+     - -14.3 (``seq_pair[51]`` into the skid record)
+     - -11.8 (``seq_pair[67]``, ``[73]``)
+     - 10.4 ps apart
+     - within 11.3 ps
+   * - func FF
+     - met
+     - -19.9 (``seq_pair[67]``)
+     - 10.2 ps apart
+     - within 10.4 ps
+
+The shift mode misses the same hold paths. Flat setup was +2.2 ps in
+flat-timing-6 on pnr-kelowna-24: the pair input's window moves with the
+clock tree from layout to layout, as its pending rows say. The targets:
+static drop of the top and a partition together 2.36% at most (limit 3%),
+SLVT 12.4% of the top's cells, channels 10.350 to 10.386 um and the strip
+11.88 um.

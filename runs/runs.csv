@@ -124,3 +124,4 @@ pnr-kelowna-33,2026-12-23,kelowna,final,940c46d,-32.8,,-25.8,5,0,24428,2731.1,ma
 signoff-kelowna-8,2026-12-23,kelowna,signoff,940c46d,-33.5,,-25.7,5,0,5132,2731.1,FAIL only where the ir and placement rows were stale: IR 1.63% VDD 1.53% VSS (rows removed); placement PASS; 26 pass incl. drc lvs equiv clocks electrical; OPEN slack (pair input; 157 setup endpoints) and levels; power 813.7 mW; the early run in CI then failed on the channels' rows without taps
 pnr-kelowna-34,2026-12-23,kelowna,final,68a1923,-41.5,,-8.9,12,0,28833,2969.6,make signoff SIGNOFF_LEVELS=kelowna: the channels' rows keep their end caps; 11353 hold buffers at global route; setup misses on the pair input only in the layout's report
 signoff-kelowna-9,2026-12-23,kelowna,signoff,68a1923,-38.2,,-12.3,12,0,5132,2969.6,make signoff SIGNOFF_LEVELS=kelowna: OPEN slack (pair input: setup 74 endpoints; hold at TT and FF) and levels; 27 pass incl. drc lvs equiv clocks electrical placement ir; IR 1.66% VDD 1.57% VSS
+flat-timing-7,2026-12-23,kelowna,flat,68a1923,-14.3,,-19.9,,,,,flat timing on the extraction of signoff-slice-9 signoff-alc-6 signoff-kelowna-9: setup and hold miss on the pair input only; partition clock pins spread 10.4 ps SS 10.2 ps FF; port registers within 11.3 ps

@@ -33,7 +33,10 @@ into the allocator (-38.2 ps at SS, -12.3 ps at FF), whose window at the
 pins is shorter than both checks need together (the fix is a pair input
 register in the allocator, at a cycle of latency), and on the levels check,
 which takes only a PASS from the slice. Each miss stands in
-`signoff/pending` with its figures.
+`signoff/pending` with its figures. Flat timing across both levels meets
+the 15 ps spread of the partition clock pins (10.4 ps at SS) and misses
+setup and hold on the pair input only (-14.3 ps at SS, -19.9 ps at FF;
+flat-timing-7).
 
 The RTL is frozen at commit `72646d4`; the plan document gives the
 outlines fixed with it and the one change since (`e266bd3`: the slices'
@@ -45,22 +48,22 @@ review or a failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 833 ps, slack >= 0 | slice +11.8 ps, alc +27.8 ps (sign-off); top -14.8 ps on the pair input (sign-off, listed); flat +2.2 ps | signoff-slice-9, signoff-alc-6, signoff-kelowna-7, flat-timing-6 |
-| hold at SS and FF | slack >= 0 | slice +8.8 ps, alc +9.6 ps (sign-off); top -27.0 ps at FF on the pair input (sign-off, listed); flat -27.9 ps at SS and -29.2 ps at FF on the pair input | signoff-slice-9, signoff-alc-6, signoff-kelowna-7, flat-timing-6 |
+| core clock, setup at SS with 5% OCV | 833 ps, slack >= 0 | slice +11.8 ps, alc +27.8 ps (sign-off); top -38.2 ps on the pair input (sign-off, listed); flat -14.3 ps on the pair input | signoff-slice-9, signoff-alc-6, signoff-kelowna-9, flat-timing-7 |
+| hold at SS and FF | slack >= 0 | slice +8.8 ps, alc +9.6 ps (sign-off); top -12.3 ps at FF on the pair input (sign-off, listed); flat -11.8 ps at SS and -19.9 ps at FF on the pair input | signoff-slice-9, signoff-alc-6, signoff-kelowna-9, flat-timing-7 |
 | throughput, packed pairs per cycle | >= 1.0 | 1.0 | bench `+test=workload` |
 | sources per lane and cycle | >= 6.0 | 6.0 | bench `+test=workload` |
 | pair input to operand output | <= 10 cycles | 8 | bench, every run (targets-latency) |
 | result input to forwarded operand | <= 3 cycles | 3 at most | bench, every run (targets-latency) |
 | slice utilization (routed) | 56% | 55.5% | final-slice-13 (targets-utilization) |
 | alc utilization (routed) | 62% | 61.8% | final-alc-7 (targets-utilization) |
-| channels and strip | <= 12 um | channels 10.350 to 10.386 um, strip 11.88 um | pnr-kelowna-24 (floorplan check) |
-| SLVT share of cells | <= 32% at every level | slice 0.0%, alc 10.8%, top 9.9% | targets-slvt on final-slice-13, final-alc-7, pnr-kelowna-24 |
-| static IR drop | <= 3% in all (1% per partition, 2% top) | slice 0.50% VDD, 0.64% VSS; alc 0.70% VDD, 0.39% VSS (sign-off); top 1.84% VDD, 1.78% VSS at its own cells and 3.77% VDD, 3.73% VSS at the partitions' supply pins (listed; 6.08% and 8.48% at the strip's clock buffers in signoff-kelowna-5); top and a partition together 4.47% at most (targets-ir fails) | signoff-slice-9, signoff-alc-6, signoff-kelowna-7 |
-| partition clock pins | within 15 ps | 8.6 ps at SS, 7.0 ps at FF (flat) | flat-timing-6 |
-| port registers of each slice site | within 30 ps | 11.3 ps at SS, 10.4 ps at FF (flat) | flat-timing-6 |
-| router DRC, sign-off DRC | none | router 0 at every level; sign-off DRC passes at every level (336 of the top's 1,679 windows) | final-slice-13, final-alc-7, pnr-kelowna-24, signoff-kelowna-7 |
-| mutants, coverage | sign-off bars, 90% | slice 30 of 30 over all modules, 2 of 4 control (listed); alc and top pass; 100% of lines and branches | signoff-slice-9, signoff-alc-6, signoff-kelowna-7, CI |
-| cells | slice about 55,000, alc 30,000, top 25,000 | 42,620, 9,765 and 26,399 routed (9,600 of the top's are hold cells); 206,644 with four slices | final-slice-13, final-alc-7, pnr-kelowna-24 |
+| channels and strip | <= 12 um | channels 10.350 to 10.386 um, strip 11.88 um | pnr-kelowna-34 (floorplan check) |
+| SLVT share of cells | <= 32% at every level | slice 0.0%, alc 10.8%, top 12.4% | targets-slvt on final-slice-13, final-alc-7, pnr-kelowna-34 |
+| static IR drop | <= 3% in all (1% per partition, 2% top) | slice 0.50% VDD, 0.64% VSS; alc 0.70% VDD, 0.39% VSS; top 1.66% VDD, 1.57% VSS (sign-off; 3.77% at the partitions' pins in signoff-kelowna-7); top and a partition together 2.36% at most (targets-ir) | signoff-slice-9, signoff-alc-6, signoff-kelowna-9 |
+| partition clock pins | within 15 ps | 10.4 ps at SS, 10.2 ps at FF (flat) | flat-timing-7 |
+| port registers of each slice site | within 30 ps | 11.3 ps at SS, 10.4 ps at FF (flat) | flat-timing-7 |
+| router DRC, sign-off DRC | none | router 0 at every level; sign-off DRC passes at every level (336 of the top's 1,679 windows) | final-slice-13, final-alc-7, pnr-kelowna-34, signoff-kelowna-9 |
+| mutants, coverage | sign-off bars, 90% | slice 30 of 30 over all modules, 2 of 4 control (listed); alc and top pass; 100% of lines and branches | signoff-slice-9, signoff-alc-6, signoff-kelowna-9, CI |
+| cells | slice about 55,000, alc 30,000, top 25,000 | 42,620, 9,765 and 28,833 routed (about 11,400 of the top's are hold cells); 209,078 with four slices | final-slice-13, final-alc-7, pnr-kelowna-34 |
 
 Figures of the layout's own reports are estimates; sign-off figures are from
 its whole run. The memories have only a typical timing view, so every timing
