@@ -91,3 +91,8 @@ min = 1.0
 [[goal]]
 figure = "bench_sources_per_lane_cycle"
 min = 6.0
+
+# outline fixed at RTL freeze: bounding box 729.216 x 227.88 um, notch 544.32 x 102.6 um
+[[goal]]
+figure = "die_area_um2"
+max = 166174

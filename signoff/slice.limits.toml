@@ -26,3 +26,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# outline fixed at RTL freeze: 174.528 x 108.0 um, routed utilization 56%
+[[goal]]
+figure = "die_area_um2"
+max = 18850
