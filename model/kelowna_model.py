@@ -22,7 +22,10 @@ SLOTS = PKG['SLOTS']
 INTERLOCK = PKG['INTERLOCK_DISTANCE']
 FORCE_WAIT = PKG['FORCE_WAIT']
 ALU_LATENCY = PKG['ALU_LATENCY']
-DELIVERY_EDGE = 8
+# the model counts a pair's issue cycles from the cycle in which it sits in the
+# pair input register; the issue register follows a clock later, and its
+# operands load 8 edges after that
+DELIVERY_EDGE = 9
 RESULT_EDGE = DELIVERY_EDGE + ALU_LATENCY
 
 ID_VALUE = 0x4B524601

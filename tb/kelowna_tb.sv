@@ -19,6 +19,7 @@ module kelowna_tb;
   localparam int SPARE_CYCLES = 4000;
 
   localparam int RESULT_DISTANCE = 6;
+  localparam int REFERENCE_LATENCY = 9;
   localparam int NOCHECK = -2;
   localparam int IDLE = -1;
 
@@ -437,11 +438,11 @@ module kelowna_tb;
         if (dut_cycle - accept_edge[pair_number] != expect_latency)
           fail($sformatf("pair %0d delivered %0d edges after acceptance, expected %0d", pair_number,
                          dut_cycle - accept_edge[pair_number], expect_latency));
-        if (word[11] && expect_latency == 8) begin
+        if (word[11] && expect_latency == REFERENCE_LATENCY) begin
           reference_pairs++;
           if (dut_cycle - accept_edge[pair_number] > input_latency_max)
             input_latency_max = dut_cycle - accept_edge[pair_number];
-          if (dut_cycle - accept_edge[pair_number] != 8)
+          if (dut_cycle - accept_edge[pair_number] != REFERENCE_LATENCY)
             fail($sformatf("pair %0d misses the latency reference", pair_number));
         end
       end
@@ -529,8 +530,9 @@ module kelowna_tb;
     if (frozen || detected)
       offset++;
 
-    // operands loaded at this cycle's edge, for DUT issue cycle dut_cycle-8
-    issue = dut_cycle - 8;
+    // operands loaded at this cycle's edge, for the model cycle that the
+    // record of dut_cycle-REFERENCE_LATENCY gave
+    issue = dut_cycle - REFERENCE_LATENCY;
     if (issue >= 0) begin
       apply_results(issue - RESULT_DISTANCE);
       r = rec_of[issue % RING];

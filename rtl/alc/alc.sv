@@ -35,8 +35,17 @@ module alc
 
   logic [GROUPS-1:0][ROW_W-1:0] base_table;
 
-  logic load_wait;
-  logic const_force;
+  logic rst_core_n;
+  logic load_wait_next;
+  logic const_force_next;
+  logic const_use_next;
+  logic ir_valid_next;
+  logic ir_fresh_next;
+  logic [5:0] ir_rd_const_next;
+  logic [5:0][INDEX_W-1:0] ir_addr_next;
+  logic sk_valid_next;
+  logic [5:0] sk_rd_const_next;
+  logic [5:0][INDEX_W-1:0] sk_addr_next;
   logic [1:0] load_count;
   logic const_use;
   logic [INDEX_W-1:0] const_addr;
@@ -55,14 +64,15 @@ module alc
 
   logic cr_enter;
   logic cr_pending;
-  logic cr_aged;
+  logic cr_pending_next;
+  logic cr_aged_next;
   logic [INDEX_W-1:0] cr_addr;
   logic cr_grant;
   logic cr_done;
   logic [VEC_W-1:0] ram_rdata;
 
   logic reg_pending;
-  logic reg_aged;
+  logic reg_aged_next;
   logic [INDEX_W-1:0] reg_reg;
   logic [1:0] reg_comp;
   logic [1:0] reg_slice;
@@ -102,17 +112,26 @@ module alc
 
   assign scan_out = '0;
 
+  // The pair, load and register-port inputs each pass one more register
+  // before the issue logic, so the issue logic leaves reset a clock later
+  // too. Only the stall and the load ready, taken from the next clock's
+  // state, keep the reset at the port.
+  always_ff @(posedge clk) begin
+    rst_core_n <= rst_n;
+  end
+
   alc_issue u_issue (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_core_n),
+    .rst_port_n   (rst_n),
     .seq_valid    (seq_valid),
     .seq_pair     (seq_pair),
     .seq_stall    (seq_stall),
     .base_table   (base_table),
-    .load_wait    (load_wait),
-    .const_force  (const_force),
+    .load_wait_next (load_wait_next),
+    .const_force_next (const_force_next),
     .reg_pending  (reg_pending),
-    .reg_aged     (reg_aged),
+    .reg_aged_next (reg_aged_next),
     .reg_reg      (reg_reg),
     .reg_comp     (reg_comp),
     .reg_slice    (reg_slice),
@@ -131,6 +150,14 @@ module alc
     .ir_take_skid (ir_take_skid),
     .sk_take_port (sk_take_port),
     .pair_done    (pair_done),
+    .const_use_next (const_use_next),
+    .ir_valid_next (ir_valid_next),
+    .ir_fresh_next (ir_fresh_next),
+    .ir_rd_const_next (ir_rd_const_next),
+    .ir_addr_next (ir_addr_next),
+    .sk_valid_next (sk_valid_next),
+    .sk_rd_const_next (sk_rd_const_next),
+    .sk_addr_next (sk_addr_next),
     .a_deliver    (a_deliver),
     .a_load       (a_load),
     .a_rd_reg     (a_rd_reg),
@@ -163,7 +190,7 @@ module alc
 
   alc_output u_output (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_core_n),
     .a_deliver    (a_deliver),
     .a_load       (a_load),
     .a_rd_reg     (a_rd_reg),
@@ -198,7 +225,8 @@ module alc
 
   alc_const u_const (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_core_n),
+    .rst_port_n   (rst_n),
     .cl_valid     (cl_valid),
     .cl_addr      (cl_addr),
     .cl_data      (cl_data),
@@ -215,12 +243,21 @@ module alc
     .ir_take_port (ir_take_port),
     .ir_take_skid (ir_take_skid),
     .sk_take_port (sk_take_port),
-    .load_wait    (load_wait),
-    .const_force  (const_force),
+    .const_use_next (const_use_next),
+    .ir_valid_next (ir_valid_next),
+    .ir_fresh_next (ir_fresh_next),
+    .ir_rd_const_next (ir_rd_const_next),
+    .ir_addr_next (ir_addr_next),
+    .sk_valid_next (sk_valid_next),
+    .sk_rd_const_next (sk_rd_const_next),
+    .sk_addr_next (sk_addr_next),
+    .load_wait_next (load_wait_next),
+    .const_force_next (const_force_next),
     .load_count   (load_count),
     .cr_enter     (cr_enter),
     .cr_pending   (cr_pending),
-    .cr_aged      (cr_aged),
+    .cr_pending_next (cr_pending_next),
+    .cr_aged_next (cr_aged_next),
     .cr_addr      (cr_addr),
     .cr_grant     (cr_grant),
     .cr_done      (cr_done),
@@ -230,7 +267,7 @@ module alc
 
   alc_regport u_regport (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_core_n),
     .rac_req      (rac_req),
     .rac_we       (rac_we),
     .rac_addr     (rac_addr),
@@ -245,13 +282,14 @@ module alc
     .base_table   (base_table),
     .cr_enter     (cr_enter),
     .cr_pending   (cr_pending),
-    .cr_aged      (cr_aged),
+    .cr_pending_next (cr_pending_next),
+    .cr_aged_next (cr_aged_next),
     .cr_addr      (cr_addr),
     .cr_grant     (cr_grant),
     .cr_done      (cr_done),
     .ram_rdata    (ram_rdata),
     .reg_pending  (reg_pending),
-    .reg_aged     (reg_aged),
+    .reg_aged_next (reg_aged_next),
     .reg_reg      (reg_reg),
     .reg_comp     (reg_comp),
     .reg_slice    (reg_slice),

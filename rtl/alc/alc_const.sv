@@ -3,6 +3,7 @@ module alc_const
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        rst_port_n,
 
   input  logic                        cl_valid,
   input  logic [INDEX_W-1:0]          cl_addr,
@@ -22,13 +23,22 @@ module alc_const
   input  logic                        ir_take_port,
   input  logic                        ir_take_skid,
   input  logic                        sk_take_port,
-  output logic                        load_wait,
-  output logic                        const_force,
+  input  logic                        const_use_next,
+  input  logic                        ir_valid_next,
+  input  logic                        ir_fresh_next,
+  input  logic [5:0]                  ir_rd_const_next,
+  input  logic [5:0][INDEX_W-1:0]     ir_addr_next,
+  input  logic                        sk_valid_next,
+  input  logic [5:0]                  sk_rd_const_next,
+  input  logic [5:0][INDEX_W-1:0]     sk_addr_next,
+  output logic                        load_wait_next,
+  output logic                        const_force_next,
   output logic [1:0]                  load_count,
 
   input  logic                        cr_enter,
   input  logic                        cr_pending,
-  input  logic                        cr_aged,
+  input  logic                        cr_pending_next,
+  input  logic                        cr_aged_next,
   input  logic [INDEX_W-1:0]          cr_addr,
   output logic                        cr_grant,
   output logic                        cr_done,
@@ -49,6 +59,28 @@ module alc_const
   logic [1:0][AGE_W-1:0] lb_age;
   logic rd_ptr;
   logic wr_ptr;
+
+  logic cl_valid_q;
+  logic [INDEX_W-1:0] cl_addr_q;
+  logic [VEC_W-1:0] cl_data_q;
+
+  logic [1:0] lb_valid_next;
+  logic [1:0][INDEX_W-1:0] lb_addr_next;
+  logic [1:0][VEC_W-1:0] lb_data_next;
+  logic [1:0] lb_old_ir_next;
+  logic [1:0] lb_old_sk_next;
+  logic [1:0][AGE_W-1:0] lb_age_next;
+  logic rd_ptr_next;
+  logic wr_ptr_next;
+  logic [1:0] cr_ahead_next;
+  logic [1:0] ir_hit_next;
+  logic [1:0] sk_hit_next;
+  logic [1:0] held_next;
+  logic cr_first_next;
+  logic head_ok_next;
+  logic pop_next;
+  logic [1:0] load_count_next;
+  logic [1:0] count_ahead;
 
   logic ready_next;
   logic push;
@@ -78,8 +110,6 @@ module alc_const
     end
   end
 
-  assign load_wait = |(lb_valid & lb_old_ir & ir_hit);
-
   // constant port, the pair first and then the oldest request not held back
   assign cr_first = cr_pending & (cr_ahead == 2'd0);
   assign head_ok = lb_valid[rd_ptr] & ~held[rd_ptr];
@@ -88,8 +118,6 @@ module alc_const
   assign ram_ce = const_use | cr_grant | pop;
   assign ram_we = pop;
   assign ram_addr = const_use ? const_addr : (cr_first ? cr_addr : lb_addr[rd_ptr]);
-
-  assign const_force = cr_first ? cr_aged : (head_ok & (lb_age[rd_ptr] == AGE_W'(FORCE_WAIT)));
 
   const_ram u_const_ram (
     .clk   (clk),
@@ -100,73 +128,121 @@ module alc_const
     .rdata (ram_rdata)
   );
 
-  // ready leaves room for the load already on its way from the port
-  assign push = cl_valid;
-  assign load_count = {1'b0, lb_valid[0]} + {1'b0, lb_valid[1]};
-  assign count_next = load_count + {1'b0, push} - {1'b0, pop};
-  assign ready_next = ({1'b0, count_next} + {2'b00, cl_ready}) <= 3'd1;
-
+  // load input register, with no logic ahead of it
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cl_ready <= 1'b0;
-    end else begin
-      cl_ready <= ready_next;
-    end
+    cl_valid_q <= cl_valid;
+    cl_addr_q <= cl_addr;
+    cl_data_q <= cl_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lb_valid <= '0;
-      lb_addr <= '0;
-      lb_data <= '0;
-      lb_old_ir <= '0;
-      lb_old_sk <= '0;
-      lb_age <= '0;
-      rd_ptr <= 1'b0;
-      wr_ptr <= 1'b0;
-    end else begin
-      for (int e = 0; e < 2; e++) begin
-        if (push && (wr_ptr == e[0])) begin
-          lb_valid[e] <= 1'b1;
-          lb_addr[e] <= cl_addr;
-          lb_data[e] <= cl_data;
-          lb_old_ir[e] <= ir_take_port;
-          lb_old_sk[e] <= sk_take_port;
-          lb_age[e] <= '0;
-        end else begin
-          if (pop && (rd_ptr == e[0])) begin
-            lb_valid[e] <= 1'b0;
-          end
-          if (ir_take_port) begin
-            lb_old_ir[e] <= 1'b1;
-          end else if (ir_take_skid) begin
-            lb_old_ir[e] <= lb_old_sk[e];
-          end
-          if (sk_take_port) begin
-            lb_old_sk[e] <= 1'b1;
-          end
-          if (lb_age[e] != AGE_W'(FORCE_WAIT)) begin
-            lb_age[e] <= lb_age[e] + 1'b1;
-          end
+  assign push = cl_valid_q;
+  assign load_count = {1'b0, lb_valid[0]} + {1'b0, lb_valid[1]};
+  assign count_next = load_count + {1'b0, push} - {1'b0, pop};
+
+  always_comb begin
+    lb_valid_next = lb_valid;
+    lb_addr_next = lb_addr;
+    lb_data_next = lb_data;
+    lb_old_ir_next = lb_old_ir;
+    lb_old_sk_next = lb_old_sk;
+    lb_age_next = lb_age;
+    for (int e = 0; e < 2; e++) begin
+      if (push && (wr_ptr == e[0])) begin
+        lb_valid_next[e] = 1'b1;
+        lb_addr_next[e] = cl_addr_q;
+        lb_data_next[e] = cl_data_q;
+        lb_old_ir_next[e] = ir_take_port;
+        lb_old_sk_next[e] = sk_take_port;
+        lb_age_next[e] = '0;
+      end else begin
+        if (pop && (rd_ptr == e[0])) begin
+          lb_valid_next[e] = 1'b0;
+        end
+        if (ir_take_port) begin
+          lb_old_ir_next[e] = 1'b1;
+        end else if (ir_take_skid) begin
+          lb_old_ir_next[e] = lb_old_sk[e];
+        end
+        if (sk_take_port) begin
+          lb_old_sk_next[e] = 1'b1;
+        end
+        if (lb_age[e] != AGE_W'(FORCE_WAIT)) begin
+          lb_age_next[e] = lb_age[e] + 1'b1;
         end
       end
-      if (push) begin
-        wr_ptr <= ~wr_ptr;
-      end
-      if (pop) begin
-        rd_ptr <= ~rd_ptr;
-      end
+    end
+    wr_ptr_next = wr_ptr ^ push;
+    rd_ptr_next = rd_ptr ^ pop;
+    if (!rst_n) begin
+      lb_valid_next = '0;
+      lb_addr_next = '0;
+      lb_data_next = '0;
+      lb_old_ir_next = '0;
+      lb_old_sk_next = '0;
+      lb_age_next = '0;
+      rd_ptr_next = 1'b0;
+      wr_ptr_next = 1'b0;
     end
   end
 
   // loads ahead of a register-port constant read
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cr_ahead <= '0;
-    end else if (cr_enter) begin
-      cr_ahead <= count_next;
+  always_comb begin
+    cr_ahead_next = cr_ahead;
+    if (cr_enter) begin
+      cr_ahead_next = count_next;
     end else if (pop && (cr_ahead != 2'd0)) begin
-      cr_ahead <= cr_ahead - 1'b1;
+      cr_ahead_next = cr_ahead - 1'b1;
+    end
+    if (!rst_n) begin
+      cr_ahead_next = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lb_valid <= lb_valid_next;
+    lb_addr <= lb_addr_next;
+    lb_data <= lb_data_next;
+    lb_old_ir <= lb_old_ir_next;
+    lb_old_sk <= lb_old_sk_next;
+    lb_age <= lb_age_next;
+    rd_ptr <= rd_ptr_next;
+    wr_ptr <= wr_ptr_next;
+    cr_ahead <= cr_ahead_next;
+  end
+
+  // decisions of the next clock
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      ir_hit_next[e] = 1'b0;
+      sk_hit_next[e] = 1'b0;
+      for (int i = 0; i < SOURCES; i++) begin
+        ir_hit_next[e] = ir_hit_next[e] | (ir_rd_const_next[i] & (ir_addr_next[i] == lb_addr_next[e]));
+        sk_hit_next[e] = sk_hit_next[e] | (sk_rd_const_next[i] & (sk_addr_next[i] == lb_addr_next[e]));
+      end
+      held_next[e] = (ir_valid_next & ir_fresh_next & ~lb_old_ir_next[e] & ir_hit_next[e])
+                   | (sk_valid_next & ~lb_old_sk_next[e] & sk_hit_next[e]);
+    end
+  end
+
+  assign load_wait_next = |(lb_valid_next & lb_old_ir_next & ir_hit_next);
+  assign cr_first_next = cr_pending_next & (cr_ahead_next == 2'd0);
+  assign head_ok_next = lb_valid_next[rd_ptr_next] & ~held_next[rd_ptr_next];
+  assign const_force_next = cr_first_next ? cr_aged_next
+                          : (head_ok_next & (lb_age_next[rd_ptr_next] == AGE_W'(FORCE_WAIT)));
+  assign pop_next = rst_port_n & ~const_use_next & ~cr_first_next & head_ok_next;
+
+  // ready leaves room for the load already on its way from the port
+  // It counts the next clock's buffer, since the load input register adds a
+  // clock between the port and the buffer.
+  assign load_count_next = {1'b0, lb_valid_next[0]} + {1'b0, lb_valid_next[1]};
+  assign count_ahead = load_count_next + {1'b0, cl_valid} - {1'b0, pop_next};
+  assign ready_next = ({1'b0, count_ahead} + {2'b00, cl_ready}) <= 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_port_n) begin
+      cl_ready <= 1'b0;
+    end else begin
+      cl_ready <= ready_next;
     end
   end
 

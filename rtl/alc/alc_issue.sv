@@ -3,16 +3,17 @@ module alc_issue
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 rst_port_n,
 
   input  logic                                 seq_valid,
   input  logic [PAIR_W-1:0]                    seq_pair,
   output logic                                 seq_stall,
   input  logic [GROUPS-1:0][ROW_W-1:0]         base_table,
 
-  input  logic                                 load_wait,
-  input  logic                                 const_force,
+  input  logic                                 load_wait_next,
+  input  logic                                 const_force_next,
   input  logic                                 reg_pending,
-  input  logic                                 reg_aged,
+  input  logic                                 reg_aged_next,
   input  logic [INDEX_W-1:0]                   reg_reg,
   input  logic [1:0]                           reg_comp,
   input  logic [1:0]                           reg_slice,
@@ -33,6 +34,14 @@ module alc_issue
   output logic                                 ir_take_skid,
   output logic                                 sk_take_port,
   output logic                                 pair_done,
+  output logic                                 const_use_next,
+  output logic                                 ir_valid_next,
+  output logic                                 ir_fresh_next,
+  output logic [5:0]                           ir_rd_const_next,
+  output logic [5:0][INDEX_W-1:0]              ir_addr_next,
+  output logic                                 sk_valid_next,
+  output logic [5:0]                           sk_rd_const_next,
+  output logic [5:0][INDEX_W-1:0]              sk_addr_next,
 
   output logic [1:0]                           a_deliver,
   output logic [5:0]                           a_load,
@@ -91,17 +100,23 @@ module alc_issue
   logic [INDEX_W-1:0] d_sreg;
   logic [1:0] d_scomp;
 
+  logic p_valid;
+  logic p_stalled;
+  logic [PAIR_W-1:0] p_pair;
+
   logic [REC_W-1:0] port_rec;
   logic [REC_W-1:0] ir_rec;
   logic [REC_W-1:0] sk_rec;
   logic [REC_W-1:0] ir_shifted;
+  logic [REC_W-1:0] ir_rec_next;
+  logic [REC_W-1:0] sk_rec_next;
 
   // input register fields
   logic ir_started;
   logic [5:0] ir_rd_reg;
   logic [5:0][3:0] ir_rmask;
   logic [5:0][5:0] ir_cycle;
-  logic [5:0][5:0] ir_cycle_next;
+  logic [5:0][5:0] ir_cycle_shift;
   logic [SLOTS-1:0][1:0] ir_comp;
   logic [SLOTS-1:0] ir_neg;
   logic [SLOTS-1:0] ir_abs;
@@ -134,13 +149,34 @@ module alc_issue
   logic [2:1] dbg_vec_hit;
   logic [2:1] dbg_sca_hit;
 
+  // state of the next clock, for the decisions taken a clock ahead
+  logic ir_started_next;
+  logic [PHASE_W-1:0] phase_next;
+  logic [5:0][3:0] ir_rmask_next;
+  logic [5:0][5:0] ir_cycle_ahead;
+  logic ir_last_now_next;
+  logic [MATCH_DEPTH-1:0][PHASE_W-1:0] w_tag_next;
+  logic [MATCH_DEPTH-1:0] w_vwe_next;
+  logic [MATCH_DEPTH-1:0][INDEX_W-1:0] w_vreg_next;
+  logic [DEPTH-1:0][3:0] w_vmask_next;
+  logic [DEPTH-1:0][3:0][1:0] w_vvalue_next;
+  logic [MATCH_DEPTH-1:0] w_swe_next;
+  logic [MATCH_DEPTH-1:0][INDEX_W-1:0] w_sreg_next;
+  logic [DEPTH-1:0][1:0] w_scomp_next;
+  logic hazard_next;
+  logic hold_next;
+  logic hold_q;
+  logic cont_next;
+  logic pair_on_next;
+  logic leave_next;
+  logic now_const_next;
+
   logic [PHASE_W-1:0] phase;
   logic [PHASE_W-1:0] clock_phase;
   logic [PHASE_W-1:0] reg_phase;
   logic now_even;
   logic now_odd;
   logic now_const;
-  logic hazard;
   logic cont;
   logic hold;
   logic start;
@@ -154,8 +190,15 @@ module alc_issue
   logic use_even;
   logic use_odd;
 
+  // pair input register, with no logic ahead of it
+  always_ff @(posedge clk) begin
+    p_valid <= seq_valid;
+    p_stalled <= seq_stall;
+    p_pair <= seq_pair;
+  end
+
   alc_decode u_decode (
-    .pair        (seq_pair),
+    .pair        (p_pair),
     .base_table  (base_table),
     .rd_reg      (d_rd_reg),
     .rd_const    (d_rd_const),
@@ -187,11 +230,11 @@ module alc_issue
 
   always_comb begin
     for (int i = 0; i < SOURCES; i++) begin
-      ir_cycle_next[i] = ir_cycle[i] >> 1;
+      ir_cycle_shift[i] = ir_cycle[i] >> 1;
     end
   end
 
-  assign ir_shifted = {ir_rd_const, ir_addr, ir_rd_reg, ir_rmask, ir_cycle_next, ir_comp, ir_neg, ir_abs,
+  assign ir_shifted = {ir_rd_const, ir_addr, ir_rd_reg, ir_rmask, ir_cycle_shift, ir_comp, ir_neg, ir_abs,
                        ir_last >> 1, ir_dvec >> 1, ir_dsca >> 1, ir_vwe, ir_vreg, ir_vmask, ir_vvalue,
                        ir_swe, ir_sreg, ir_scomp};
 
@@ -209,16 +252,18 @@ module alc_issue
     end
   end
 
-  // data interlock against the previous five issue clocks
+  // data interlock against the previous five issue clocks, for the next clock
   always_comb begin
-    hazard = 1'b0;
+    hazard_next = 1'b0;
     for (int d = 0; d < INTERLOCK_DISTANCE - 1; d++) begin
       for (int i = 0; i < SOURCES; i++) begin
-        if ((w_tag[d] == '0) && w_vwe[d] && (w_vreg[d] == ir_addr[i]) && |(w_vmask[d] & ir_rmask[i])) begin
-          hazard = 1'b1;
+        if ((w_tag_next[d] == '0) && w_vwe_next[d] && (w_vreg_next[d] == ir_addr_next[i])
+            && |(w_vmask_next[d] & ir_rmask_next[i])) begin
+          hazard_next = 1'b1;
         end
-        if ((w_tag[d] == '0) && w_swe[d] && (w_sreg[d] == ir_addr[i]) && ir_rmask[i][w_scomp[d]]) begin
-          hazard = 1'b1;
+        if ((w_tag_next[d] == '0) && w_swe_next[d] && (w_sreg_next[d] == ir_addr_next[i])
+            && ir_rmask_next[i][w_scomp_next[d]]) begin
+          hazard_next = 1'b1;
         end
       end
     end
@@ -227,7 +272,7 @@ module alc_issue
   // issue decision
   assign cont = (phase != '0);
   assign ir_fresh = ~ir_started;
-  assign hold = ir_fresh & (hazard | load_wait | const_force | reg_aged);
+  assign hold = hold_q;
   assign start = ir_valid & ~cont & ~hold;
   assign pair_on = start | cont;
   assign last_phase = (phase == PHASE_W'(PHASES - 1));
@@ -261,61 +306,101 @@ module alc_issue
     end
   end
 
-  // input and skid registers
-  // The pair on the port is decoded after the issue decision is known, so
-  // it enters the input register through the last choice.
-  assign accept = seq_valid & ~seq_stall;
+  // issue and skid registers
+  // The pair in the input register is decoded while the issue decision is
+  // made, so it enters the issue register through the last choice.
+  assign accept = p_valid & ~p_stalled;
   assign ir_free = ~ir_valid | leave;
   assign ir_take_skid = ir_free & sk_valid;
   assign ir_take_port = ir_free & ~sk_valid & accept;
   assign sk_take_port = accept & ~ir_free;
   assign ir_step = ir_valid & cycle_end & ~ir_last[0];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ir_valid <= 1'b0;
-      ir_started <= 1'b0;
-    end else if (!ir_valid) begin
-      ir_valid <= sk_valid | accept;
-      ir_started <= 1'b0;
+  always_comb begin
+    ir_valid_next = ir_valid;
+    ir_started_next = ir_started;
+    if (!ir_valid) begin
+      ir_valid_next = sk_valid | accept;
+      ir_started_next = 1'b0;
     end else if (cycle_end) begin
-      ir_valid <= ~ir_last[0] | sk_valid | accept;
-      ir_started <= ~ir_last[0];
+      ir_valid_next = ~ir_last[0] | sk_valid | accept;
+      ir_started_next = ~ir_last[0];
+    end
+    if (!rst_n) begin
+      ir_valid_next = 1'b0;
+      ir_started_next = 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    ir_rec_next = ir_rec;
     if (!rst_n) begin
-      ir_rec <= '0;
+      ir_rec_next = '0;
     end else if (ir_take_port) begin
-      ir_rec <= port_rec;
+      ir_rec_next = port_rec;
     end else if (ir_take_skid) begin
-      ir_rec <= sk_rec;
+      ir_rec_next = sk_rec;
     end else if (ir_step) begin
-      ir_rec <= ir_shifted;
+      ir_rec_next = ir_shifted;
     end
   end
 
   // a skid register that is not full may take any offered pair, only its valid bit counts
-  always_ff @(posedge clk) begin
+  always_comb begin
+    sk_valid_next = (sk_valid | accept) & ~ir_free;
+    sk_rec_next = sk_rec;
+    if (!sk_valid && accept) begin
+      sk_rec_next = port_rec;
+    end
     if (!rst_n) begin
-      sk_valid <= 1'b0;
-      sk_rec <= '0;
-    end else begin
-      sk_valid <= (sk_valid | accept) & ~ir_free;
-      if (!sk_valid && accept) begin
-        sk_rec <= port_rec;
-      end
+      sk_valid_next = 1'b0;
+      sk_rec_next = '0;
     end
   end
 
+  assign phase_next = (rst_n && pair_on && !last_phase) ? phase + 1'b1 : '0;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    ir_valid <= ir_valid_next;
+    ir_started <= ir_started_next;
+    ir_rec <= ir_rec_next;
+    sk_valid <= sk_valid_next;
+    sk_rec <= sk_rec_next;
+    phase <= phase_next;
+  end
+
+  // decisions of the next clock
+  // The stall is a register output that must show the state of the clock
+  // in which it is seen, so it and the hold are taken from the next state.
+  assign ir_fresh_next = ~ir_started_next;
+  assign ir_rd_const_next = ir_rec_next[REC_W-1 -: SOURCES];
+  assign ir_addr_next = ir_rec_next[REC_W-SOURCES-1 -: SOURCES * INDEX_W];
+  assign ir_rmask_next = ir_rec_next[REC_W-SOURCES-SOURCES*INDEX_W-SOURCES-1 -: SOURCES * 4];
+  assign ir_cycle_ahead = ir_rec_next[REC_W-SOURCES-SOURCES*INDEX_W-SOURCES-SOURCES*4-1 -: SOURCES * 6];
+  assign ir_last_now_next = ir_rec_next[WRITE_W + 2 * 7];
+  assign sk_rd_const_next = sk_rec_next[REC_W-1 -: SOURCES];
+  assign sk_addr_next = sk_rec_next[REC_W-SOURCES-1 -: SOURCES * INDEX_W];
+
+  assign hold_next = ir_fresh_next & (hazard_next | load_wait_next | const_force_next | reg_aged_next);
+  assign cont_next = (phase_next != '0);
+  assign pair_on_next = (ir_valid_next & ~cont_next & ~hold_next) | cont_next;
+  assign leave_next = pair_on_next & (phase_next == PHASE_W'(PHASES - 1)) & ir_last_now_next;
+
+  always_comb begin
+    now_const_next = 1'b0;
+    for (int i = 0; i < SOURCES; i++) begin
+      now_const_next = now_const_next | (ir_rd_const_next[i] & ir_cycle_ahead[i][0]);
+    end
+  end
+
+  assign const_use_next = pair_on_next & now_const_next;
+
+  always_ff @(posedge clk) begin
+    hold_q <= hold_next;
+    if (!rst_port_n) begin
       seq_stall <= 1'b1;
-      phase <= '0;
     end else begin
-      seq_stall <= ir_valid & ~leave;
-      phase <= (pair_on & ~last_phase) ? phase + 1'b1 : '0;
+      seq_stall <= ir_valid_next & ~leave_next;
     end
   end
 
@@ -363,38 +448,48 @@ module alc_issue
   end
 
   // write record of this clock, then the issue history
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      w_tag <= '0;
-      w_vwe <= '0;
-      w_vreg <= '0;
-      w_vmask <= '0;
-      w_vvalue <= '0;
-      w_swe <= '0;
-      w_sreg <= '0;
-      w_scomp <= '0;
-    end else begin
-      w_tag[0] <= clock_phase;
-      w_vwe[0] <= pair_on & ir_dvec[0] & ir_vwe;
-      w_vreg[0] <= ir_vreg;
-      w_vmask[0] <= ir_vmask;
-      w_vvalue[0] <= ir_vvalue;
-      w_swe[0] <= pair_on & ir_dsca[0] & ir_swe;
-      w_sreg[0] <= ir_sreg;
-      w_scomp[0] <= ir_scomp;
-      for (int k = 1; k < MATCH_DEPTH; k++) begin
-        w_tag[k] <= w_tag[k-1];
-        w_vwe[k] <= w_vwe[k-1];
-        w_vreg[k] <= w_vreg[k-1];
-        w_swe[k] <= w_swe[k-1];
-        w_sreg[k] <= w_sreg[k-1];
-      end
-      for (int k = 1; k < DEPTH; k++) begin
-        w_vmask[k] <= w_vmask[k-1];
-        w_vvalue[k] <= w_vvalue[k-1];
-        w_scomp[k] <= w_scomp[k-1];
-      end
+  always_comb begin
+    w_tag_next[0] = clock_phase;
+    w_vwe_next[0] = pair_on & ir_dvec[0] & ir_vwe;
+    w_vreg_next[0] = ir_vreg;
+    w_vmask_next[0] = ir_vmask;
+    w_vvalue_next[0] = ir_vvalue;
+    w_swe_next[0] = pair_on & ir_dsca[0] & ir_swe;
+    w_sreg_next[0] = ir_sreg;
+    w_scomp_next[0] = ir_scomp;
+    for (int k = 1; k < MATCH_DEPTH; k++) begin
+      w_tag_next[k] = w_tag[k-1];
+      w_vwe_next[k] = w_vwe[k-1];
+      w_vreg_next[k] = w_vreg[k-1];
+      w_swe_next[k] = w_swe[k-1];
+      w_sreg_next[k] = w_sreg[k-1];
     end
+    for (int k = 1; k < DEPTH; k++) begin
+      w_vmask_next[k] = w_vmask[k-1];
+      w_vvalue_next[k] = w_vvalue[k-1];
+      w_scomp_next[k] = w_scomp[k-1];
+    end
+    if (!rst_n) begin
+      w_tag_next = '0;
+      w_vwe_next = '0;
+      w_vreg_next = '0;
+      w_vmask_next = '0;
+      w_vvalue_next = '0;
+      w_swe_next = '0;
+      w_sreg_next = '0;
+      w_scomp_next = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    w_tag <= w_tag_next;
+    w_vwe <= w_vwe_next;
+    w_vreg <= w_vreg_next;
+    w_vmask <= w_vmask_next;
+    w_vvalue <= w_vvalue_next;
+    w_swe <= w_swe_next;
+    w_sreg <= w_sreg_next;
+    w_scomp <= w_scomp_next;
   end
 
   // write record of the allocation register, and masks and values of issue clocks t-6 and t-7

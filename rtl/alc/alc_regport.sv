@@ -23,14 +23,15 @@ module alc_regport
 
   output logic                         cr_enter,
   output logic                         cr_pending,
-  output logic                         cr_aged,
+  output logic                         cr_pending_next,
+  output logic                         cr_aged_next,
   output logic [INDEX_W-1:0]           cr_addr,
   input  logic                         cr_grant,
   input  logic                         cr_done,
   input  logic [VEC_W-1:0]             ram_rdata,
 
   output logic                         reg_pending,
-  output logic                         reg_aged,
+  output logic                         reg_aged_next,
   output logic [INDEX_W-1:0]           reg_reg,
   output logic [1:0]                   reg_comp,
   output logic [1:0]                   reg_slice,
@@ -44,6 +45,11 @@ module alc_regport
   localparam int DBG_RETURN = 11;
 
   logic req_sync;
+  logic req_core;
+  logic pending_next;
+  logic op_const_next;
+  logic op_reg_next;
+  logic [AGE_W-1:0] age_next;
   logic busy;
   logic pending;
   logic op_we;
@@ -74,10 +80,15 @@ module alc_regport
     .q     (req_sync)
   );
 
+  // one clock more, to match the clock that the pair and load input registers add
+  always_ff @(posedge clk) begin
+    req_core <= req_sync;
+  end
+
   // address map
   assign port_const = (rac_addr[15:10] == 6'b000100);
   assign port_reg = (rac_addr[15:14] == 2'b10);
-  assign start = req_sync & ~busy & ~rac_ack;
+  assign start = req_core & ~busy & ~rac_ack;
   assign cr_enter = rst_n & start & ~rac_we & port_const;
 
   assign cr_addr = op_addr[9:2];
@@ -87,8 +98,9 @@ module alc_regport
   assign reg_slice = op_addr[13:12];
   assign cr_pending = pending & op_const;
   assign reg_pending = pending & op_reg;
-  assign cr_aged = (age == AGE_W'(FORCE_WAIT));
-  assign reg_aged = reg_pending & (age == AGE_W'(FORCE_WAIT));
+  assign cr_pending_next = pending_next & op_const_next;
+  assign cr_aged_next = (age_next == AGE_W'(FORCE_WAIT));
+  assign reg_aged_next = pending_next & op_reg_next & (age_next == AGE_W'(FORCE_WAIT));
 
   always_comb begin
     simple_rdata = '0;
@@ -108,47 +120,66 @@ module alc_regport
   assign const_word = ram_rdata[op_addr[1:0] * WORD_W +: WORD_W];
 
   assign simple = busy & ~op_const & ~op_reg;
-  assign done = busy & req_sync & (simple | cr_done | (dbg_count == 4'd1));
+  assign done = busy & req_core & (simple | cr_done | (dbg_count == 4'd1));
   assign write_pairs = done & simple & op_we & (op_addr == 16'h0003);
   assign write_base = done & simple & op_we & (op_addr[15:4] == 12'h010);
 
   // access sequence
+  always_comb begin
+    pending_next = pending;
+    op_const_next = op_const;
+    op_reg_next = op_reg;
+    age_next = age;
+    if (!rst_n) begin
+      pending_next = 1'b0;
+      op_const_next = 1'b0;
+      op_reg_next = 1'b0;
+      age_next = '0;
+    end else if (start) begin
+      pending_next = ~rac_we & (port_const | port_reg);
+      op_const_next = ~rac_we & port_const;
+      op_reg_next = ~rac_we & port_reg;
+      age_next = '0;
+    end else if (busy && !req_core) begin
+      pending_next = 1'b0;
+    end else begin
+      if (cr_grant || reg_grant) begin
+        pending_next = 1'b0;
+      end
+      if (age != AGE_W'(FORCE_WAIT)) begin
+        age_next = age + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending <= pending_next;
+    op_const <= op_const_next;
+    op_reg <= op_reg_next;
+    age <= age_next;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      pending <= 1'b0;
       op_we <= 1'b0;
-      op_const <= 1'b0;
-      op_reg <= 1'b0;
       op_addr <= '0;
       op_base <= '0;
-      age <= '0;
       dbg_count <= '0;
-      rac_ack <= rac_ack & req_sync;
+      rac_ack <= rac_ack & req_core;
     end else begin
       if (start) begin
         busy <= 1'b1;
-        pending <= ~rac_we & (port_const | port_reg);
         op_we <= rac_we;
-        op_const <= ~rac_we & port_const;
-        op_reg <= ~rac_we & port_reg;
         op_addr <= rac_addr;
         op_base <= rac_wdata[ROW_W:1];
-        age <= '0;
-      end else if (busy && !req_sync) begin
+      end else if (busy && !req_core) begin
         busy <= 1'b0;
-        pending <= 1'b0;
         dbg_count <= '0;
       end else begin
         if (done) begin
           busy <= 1'b0;
           rac_ack <= 1'b1;
-        end
-        if (cr_grant || reg_grant) begin
-          pending <= 1'b0;
-        end
-        if (age != AGE_W'(FORCE_WAIT)) begin
-          age <= age + 1'b1;
         end
         if (reg_grant) begin
           dbg_count <= 4'(DBG_RETURN - 1);
@@ -156,7 +187,7 @@ module alc_regport
           dbg_count <= dbg_count - 1'b1;
         end
       end
-      if (rac_ack && !req_sync) begin
+      if (rac_ack && !req_core) begin
         rac_ack <= 1'b0;
       end
     end
