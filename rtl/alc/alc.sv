@@ -51,12 +51,7 @@ module alc
   logic [INDEX_W-1:0] const_addr;
 
   logic ir_valid;
-  logic ir_fresh;
-  logic [5:0] ir_rd_const;
-  logic [5:0][INDEX_W-1:0] ir_addr;
   logic sk_valid;
-  logic [5:0] sk_rd_const;
-  logic [5:0][INDEX_W-1:0] sk_addr;
   logic ir_take_port;
   logic ir_take_skid;
   logic sk_take_port;
@@ -140,12 +135,7 @@ module alc
     .const_use    (const_use),
     .const_addr   (const_addr),
     .ir_valid     (ir_valid),
-    .ir_fresh     (ir_fresh),
-    .ir_rd_const  (ir_rd_const),
-    .ir_addr      (ir_addr),
     .sk_valid     (sk_valid),
-    .sk_rd_const  (sk_rd_const),
-    .sk_addr      (sk_addr),
     .ir_take_port (ir_take_port),
     .ir_take_skid (ir_take_skid),
     .sk_take_port (sk_take_port),
@@ -233,13 +223,6 @@ module alc
     .cl_ready     (cl_ready),
     .const_use    (const_use),
     .const_addr   (const_addr),
-    .ir_valid     (ir_valid),
-    .ir_fresh     (ir_fresh),
-    .ir_rd_const  (ir_rd_const),
-    .ir_addr      (ir_addr),
-    .sk_valid     (sk_valid),
-    .sk_rd_const  (sk_rd_const),
-    .sk_addr      (sk_addr),
     .ir_take_port (ir_take_port),
     .ir_take_skid (ir_take_skid),
     .sk_take_port (sk_take_port),

@@ -13,13 +13,6 @@ module alc_const
   input  logic                        const_use,
   input  logic [INDEX_W-1:0]          const_addr,
 
-  input  logic                        ir_valid,
-  input  logic                        ir_fresh,
-  input  logic [5:0]                  ir_rd_const,
-  input  logic [5:0][INDEX_W-1:0]     ir_addr,
-  input  logic                        sk_valid,
-  input  logic [5:0]                  sk_rd_const,
-  input  logic [5:0][INDEX_W-1:0]     sk_addr,
   input  logic                        ir_take_port,
   input  logic                        ir_take_skid,
   input  logic                        sk_take_port,
@@ -61,8 +54,6 @@ module alc_const
   logic wr_ptr;
 
   logic cl_valid_q;
-  logic [INDEX_W-1:0] cl_addr_q;
-  logic [VEC_W-1:0] cl_data_q;
 
   logic [1:0] lb_valid_next;
   logic [1:0][INDEX_W-1:0] lb_addr_next;
@@ -86,35 +77,16 @@ module alc_const
   logic push;
   logic pop;
   logic [1:0] count_next;
-  logic [1:0] ir_hit;
-  logic [1:0] sk_hit;
-  logic [1:0] held;
   logic [1:0] cr_ahead;
   logic cr_first;
-  logic head_ok;
   logic ram_ce;
   logic ram_we;
   logic [INDEX_W-1:0] ram_addr;
   logic pair_read;
 
-  // order of loads against the pairs in the input and skid registers
-  always_comb begin
-    for (int e = 0; e < 2; e++) begin
-      ir_hit[e] = 1'b0;
-      sk_hit[e] = 1'b0;
-      for (int i = 0; i < SOURCES; i++) begin
-        ir_hit[e] = ir_hit[e] | (ir_rd_const[i] & (ir_addr[i] == lb_addr[e]));
-        sk_hit[e] = sk_hit[e] | (sk_rd_const[i] & (sk_addr[i] == lb_addr[e]));
-      end
-      held[e] = (ir_valid & ir_fresh & ~lb_old_ir[e] & ir_hit[e]) | (sk_valid & ~lb_old_sk[e] & sk_hit[e]);
-    end
-  end
-
   // constant port, the pair first and then the oldest request not held back
   assign cr_first = cr_pending & (cr_ahead == 2'd0);
-  assign head_ok = lb_valid[rd_ptr] & ~held[rd_ptr];
   assign cr_grant = rst_n & ~const_use & cr_first;
-  assign pop = rst_n & ~const_use & ~cr_first & head_ok;
   assign ram_ce = const_use | cr_grant | pop;
   assign ram_we = pop;
   assign ram_addr = const_use ? const_addr : (cr_first ? cr_addr : lb_addr[rd_ptr]);
@@ -128,16 +100,19 @@ module alc_const
     .rdata (ram_rdata)
   );
 
-  // load input register, with no logic ahead of it
+  // load input register, valid bit only
+  // The address and data go straight into the buffer entry that the load
+  // will take at the next edge. That entry is empty, or is written to the
+  // memory in this clock, and nothing reads an empty entry's fields.
   always_ff @(posedge clk) begin
     cl_valid_q <= cl_valid;
-    cl_addr_q <= cl_addr;
-    cl_data_q <= cl_data;
   end
 
   assign push = cl_valid_q;
   assign load_count = {1'b0, lb_valid[0]} + {1'b0, lb_valid[1]};
   assign count_next = load_count + {1'b0, push} - {1'b0, pop};
+
+  assign wr_ptr_next = rst_n ? (wr_ptr ^ push) : 1'b0;
 
   always_comb begin
     lb_valid_next = lb_valid;
@@ -147,10 +122,12 @@ module alc_const
     lb_old_sk_next = lb_old_sk;
     lb_age_next = lb_age;
     for (int e = 0; e < 2; e++) begin
+      if (cl_valid && (wr_ptr_next == e[0])) begin
+        lb_addr_next[e] = cl_addr;
+        lb_data_next[e] = cl_data;
+      end
       if (push && (wr_ptr == e[0])) begin
         lb_valid_next[e] = 1'b1;
-        lb_addr_next[e] = cl_addr_q;
-        lb_data_next[e] = cl_data_q;
         lb_old_ir_next[e] = ir_take_port;
         lb_old_sk_next[e] = sk_take_port;
         lb_age_next[e] = '0;
@@ -171,7 +148,6 @@ module alc_const
         end
       end
     end
-    wr_ptr_next = wr_ptr ^ push;
     rd_ptr_next = rd_ptr ^ pop;
     if (!rst_n) begin
       lb_valid_next = '0;
@@ -181,7 +157,6 @@ module alc_const
       lb_old_sk_next = '0;
       lb_age_next = '0;
       rd_ptr_next = 1'b0;
-      wr_ptr_next = 1'b0;
     end
   end
 
@@ -208,6 +183,7 @@ module alc_const
     rd_ptr <= rd_ptr_next;
     wr_ptr <= wr_ptr_next;
     cr_ahead <= cr_ahead_next;
+    pop <= pop_next;
   end
 
   // decisions of the next clock

@@ -24,12 +24,7 @@ module alc_issue
   output logic [INDEX_W-1:0]                   const_addr,
 
   output logic                                 ir_valid,
-  output logic                                 ir_fresh,
-  output logic [5:0]                           ir_rd_const,
-  output logic [5:0][INDEX_W-1:0]              ir_addr,
   output logic                                 sk_valid,
-  output logic [5:0]                           sk_rd_const,
-  output logic [5:0][INDEX_W-1:0]              sk_addr,
   output logic                                 ir_take_port,
   output logic                                 ir_take_skid,
   output logic                                 sk_take_port,
@@ -111,8 +106,10 @@ module alc_issue
   logic [REC_W-1:0] ir_rec_next;
   logic [REC_W-1:0] sk_rec_next;
 
-  // input register fields
+  // issue register fields
   logic ir_started;
+  logic [5:0] ir_rd_const;
+  logic [5:0][INDEX_W-1:0] ir_addr;
   logic [5:0] ir_rd_reg;
   logic [5:0][3:0] ir_rmask;
   logic [5:0][5:0] ir_cycle;
@@ -225,8 +222,6 @@ module alc_issue
                      d_last, d_dvec, d_dsca, d_vwe, d_vreg, d_vmask, d_vvalue, d_swe, d_sreg, d_scomp};
   assign {ir_rd_const, ir_addr, ir_rd_reg, ir_rmask, ir_cycle, ir_comp, ir_neg, ir_abs,
           ir_last, ir_dvec, ir_dsca, ir_vwe, ir_vreg, ir_vmask, ir_vvalue, ir_swe, ir_sreg, ir_scomp} = ir_rec;
-  assign sk_rd_const = sk_rec[REC_W-1 -: SOURCES];
-  assign sk_addr = sk_rec[REC_W-SOURCES-1 -: SOURCES * INDEX_W];
 
   always_comb begin
     for (int i = 0; i < SOURCES; i++) begin
@@ -271,7 +266,6 @@ module alc_issue
 
   // issue decision
   assign cont = (phase != '0);
-  assign ir_fresh = ~ir_started;
   assign hold = hold_q;
   assign start = ir_valid & ~cont & ~hold;
   assign pair_on = start | cont;
