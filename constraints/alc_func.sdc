@@ -29,8 +29,10 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # sequencer, across the notch edge
-set_input_delay {*}$core -max 350 [get_ports {seq_valid seq_pair[*]}]
-set_input_delay {*}$core -min 0 [get_ports {seq_valid seq_pair[*]}]
+# The pair pins feed only the pair input register, so the top takes most of
+# the period, and its hold repair pads the pins' minimum delay too.
+set_input_delay {*}$core -max 600 [get_ports {seq_valid seq_pair[*]}]
+set_input_delay {*}$core -min 30 [get_ports {seq_valid seq_pair[*]}]
 set_output_delay {*}$core -max 320 [get_ports seq_stall]
 set_output_delay {*}$core -min 0 [get_ports seq_stall]
 

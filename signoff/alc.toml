@@ -14,11 +14,11 @@ sdc = ["constraints/alc_func.sdc"]
 name = "shift"
 sdc = ["constraints/alc_shift.sdc"]
 
-# port budgets, version 2 (Partition port budgets)
+# port budgets, version 3 (Partition port budgets)
 [[timing.port]]
 name = ["seq_*"]
 modes = ["func"]
-input_ns = [0.0, 0.350]
+input_ns = [0.030, 0.600]
 output_ns = [0.0, 0.320]
 
 [[timing.port]]

@@ -6,6 +6,9 @@ follow_tree
 
 # Hold at both corners of both modes, with a margin. The memories ask 50 ps
 # of hold at every input, which their Liberty states.
+if {[info exists hold_delay_cells]} {
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+}
 repair_timing -hold -hold_margin $hold_margin
 repair_design
 detailed_placement

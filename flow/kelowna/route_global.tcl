@@ -28,22 +28,8 @@ repair_timing -setup -skip_pin_swap
 # 650 ps. With buffers alone some 2,600 endpoints took over 12,000 of them
 # and stopped at the limit, so the kit's delay cells, which the platform
 # bars, are freed for this repair.
-#
-# The pair input into the allocator, its nets and port buffers, is left
-# out: its window at the pins is
-# shorter than its setup and hold need together, since inside the allocator
-# the pair's decode and its direct capture start at the same pins. Delay
-# here bought hold with setup (one build went from +0.1 ps setup and -30.9
-# ps hold to -51.9 and -16.6), so the pins keep their setup and the hold
-# miss stays with the allocator's input.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
-set pair_nets [get_nets -of_objects [concat [get_ports {seq_valid seq_pair[*]}] [get_pins {u_alc/seq_valid u_alc/seq_pair[*]}]]]
-set pair_buffers [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins {u_alc/seq_valid u_alc/seq_pair[*]}]] -filter "direction == output"]]
-set_dont_touch $pair_nets
-set_dont_touch $pair_buffers
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 100
-unset_dont_touch $pair_nets
-unset_dont_touch $pair_buffers
 repair_timing -setup -skip_pin_swap
 
 global_route -start_incremental
