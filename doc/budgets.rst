@@ -182,6 +182,30 @@ its outline against the 62% target, and the top's setup on the pair input
 fell from -17.2 to -43.5 ps at global route, since the buffers stood on
 the input nets that the decode shares. That budget stays at version 1.
 
+Version 3
+---------
+
+Version 3 changes the allocator's pair input, after the allocator gained a
+plain pair input register at its pins (see the plan's changes after the
+freeze). Every other budget keeps its version 2 value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - ports
+     - version 2
+     - version 3
+     - reason
+   * - ``seq_valid``, ``seq_pair`` (allocator)
+     - max 350 ps, min 0
+     - max 600 ps, min 30 ps
+     - The pins now feed only the pair input register, so the allocator
+       needs little of the period and the top gets the rest. The top's hold
+       repair pads the pins' minimum delay, which keeps some 200 hold
+       buffers out of the allocator, whose outline has no room left at its
+       62% utilization.
+
 Flat timing against the budgets
 -------------------------------
 

@@ -269,16 +269,24 @@ Pair acceptance and ``seq_stall``
 ---------------------------------
 
 A pair is accepted at edge *t* when ``seq_valid`` is high and ``seq_stall`` is
-low in cycle *t*-1. ``seq_pair`` is ignored when ``seq_valid`` is low.
+low in cycle *t*-1. ``seq_pair`` is ignored when ``seq_valid`` is low. The
+accepted pair is held in the pair input register in cycle *t* and moves to the
+issue register, or to the skid register, at edge *t*+1.
+
 ``seq_stall`` is a register output. It is high in cycle *t*+1 exactly when
 
-* the core is in reset (see Resets), or
-* the pair in the input register in cycle *t* has issue cycles left after
-  cycle *t*, or did not issue in cycle *t* because it waits on the data
+* the core was in reset in cycle *t* (see Resets), or
+* the pair in the issue register in cycle *t*+1 has issue cycles left after
+  cycle *t*+1, or does not issue in cycle *t*+1 because it waits on the data
   interlock or on a forced cycle.
 
-A pair accepted while the input register still holds the previous pair is
-kept in a one-entry skid register and enters the input register at the edge
+``seq_stall`` thus shows the issue register of the same cycle, and the block
+decides it a cycle ahead from the pair in the pair input register and the
+state that the issue register will have. A pair that needs a stall therefore
+raises it in the cycle after its acceptance.
+
+A pair that reaches the issue register while it still holds the previous pair
+is kept in a one-entry skid register and enters the issue register at the edge
 at which the previous pair leaves it. No pair is dropped, duplicated or
 reordered, and the sequencer may present a new pair in every cycle in which
 ``seq_stall`` is low, whatever ``seq_stall`` was before.
@@ -286,10 +294,10 @@ reordered, and the sequencer may present a new pair in every cycle in which
 Issue cycles
 ------------
 
-A pair enters the input register at edge *e* (the edge at which it is
-accepted, or at which it moves in from the skid register). Its first issue
+A pair enters the issue register at edge *e* (the edge after its acceptance,
+or the edge at which it moves in from the skid register). Its first issue
 cycle is the first cycle *t* >= *e* in which it does not wait. It then issues
-in *k* consecutive cycles and leaves the input register at the edge after the
+in *k* consecutive cycles and leaves the issue register at the edge after the
 last. Cycles in which no pair issues are idle issue cycles. Each issue cycle,
 idle or not, counts in the distances below.
 
@@ -362,7 +370,7 @@ Data interlock
 
 A pair does not take its first issue cycle *t* while any component that one
 of its register sources reads (the components that its swizzle names) was
-written by an issue cycle in *t* - 5 to *t* - 1. It waits in the input
+written by an issue cycle in *t* - 5 to *t* - 1. It waits in the issue
 register, with ``seq_stall`` high, until the distance is at least 6
 (``ALU_LATENCY`` + 2). Because the rule is applied at the first issue cycle,
 it also holds for the pair's later issue cycles.
@@ -389,12 +397,12 @@ back. A request's age counts clock cycles.
 Latency
 ~~~~~~~
 
-For a pair that enters the input register at edge *e* and issues at once, the
+For a pair that enters the issue register at edge *e* and issues at once, the
 operands are in the operand register from edge *e* + 8 (the latency reference:
 8 edges from the issue cycle). For every other pair, each issue cycle *t*
 reaches the operand register at edge *t* + 8, and the delays that ``seq_stall``
 shows are the only ones. A pair that is accepted into an empty pipeline is
-therefore delivered 8 edges after its acceptance.
+therefore delivered 9 edges after its acceptance.
 
 Results
 -------
@@ -417,16 +425,16 @@ two loads ahead of their writes, and writes them in order, each in a cycle
 without a pair's constant read, or in a forced cycle.
 
 ``cload_ready`` is high in cycle *t* + 1 exactly when the core is out of reset
-and the loads in the buffer after edge *t* + 1, plus one if ``cload_ready``
+and the loads in the buffer after edge *t* + 2, plus one if ``cload_ready``
 was high in cycle *t*, number at most one. This leaves room for the load that
 may be on its way, so a steady stream of loads is taken at two in every three
 cycles.
 
-A load transferred at edge *t* enters the load buffer at edge *t* + 1 and can
-be written in cycle *t* + 1 at the earliest.
-Acceptance order between a load and a pair is the order of those edges: a pair
-accepted at edge *t* + 1 or later is younger than the load, and one accepted at
-edge *t* or earlier is older. Then:
+A load transferred at edge *t* is held in the allocator's load input register
+in cycle *t* + 1, enters the load buffer at edge *t* + 2 and can be written in
+cycle *t* + 2 at the earliest. Between a load transferred at edge *t* and a
+pair, a pair accepted at edge *t* + 1 or later is younger than the load, and
+one accepted at edge *t* or earlier is older. Then:
 
 * A pair does not take its first issue cycle while an older load of a
   constant that it reads is still in the buffer. It waits with ``seq_stall``
@@ -472,9 +480,9 @@ writes to them and to read-only words are acknowledged and have no effect.
    * - 0x0002
      - ``STATUS``
      - read
-     - [0] a pair is in the input register, [1] the skid register is full,
-       [3:2] loads in the buffer (not counting a load still in the top's
-       input register)
+     - [0] a pair is in the issue register, [1] the skid register is full,
+       [3:2] loads in the buffer (not counting a load still in the top's or
+       the allocator's load input register)
    * - 0x0003
      - ``PAIRS``
      - read, write clears
@@ -501,7 +509,8 @@ Access timing
 
 The core side starts an access at edge *e*, the first edge after it sees the
 synchronized request high while its acknowledge is low and the core is out of
-reset. ``reg_we``, ``reg_addr`` and ``reg_wdata`` are taken at that edge.
+reset. The synchronized request passes one more register before the core side
+sees it. ``reg_we``, ``reg_addr`` and ``reg_wdata`` are taken at that edge.
 
 * ``ID``, ``PARAMS``, ``STATUS``, ``PAIRS``, ``BASE``, unmapped words and every
   write are made in cycle *e*, and the core's acknowledge rises at edge
@@ -518,7 +527,7 @@ reset. ``reg_we``, ``reg_addr`` and ``reg_wdata`` are taken at that edge.
   request low, also while it is in reset. A request that falls before its
   access is made is dropped and not acknowledged.
 
-On the ``clk_reg`` side a request reaches the core through two ``clk``
+On the ``clk_reg`` side a request reaches the core through three ``clk``
 flip-flops, and the acknowledge returns through two ``clk_reg`` flip-flops,
 so an access that needs no port is acknowledged at ``reg_ack`` about four
 ``clk_reg`` cycles after ``reg_req`` rises.
@@ -526,9 +535,9 @@ so an access that needs no port is acknowledged at ``reg_ack`` about four
 Ordering at the register port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* A ``BASE`` write takes effect for pairs accepted after the edge that ends
-  the cycle in which the write is made. Pairs accepted earlier, including those
-  still waiting in the input or skid register, and results in flight keep the
+* A ``BASE`` write takes effect for pairs accepted at or after the edge that
+  ends the cycle in which the write is made. Pairs accepted earlier, including
+  those still waiting in the issue or skid register, and results in flight keep the
   rows of the old base. ``reg_ack`` rises after the write, so a pair accepted
   after ``reg_ack`` is seen high uses the new base.
 * A ``CONST`` read takes its turn with the loads by the order of entry (see
@@ -567,8 +576,10 @@ While the core is in reset:
 Pairs in flight when the core reset is asserted are lost. The register file,
 the constant file and the register-port read data are not reset. ``BASE``,
 ``PAIRS``, the load buffer and the issue history are cleared. ``seq_stall``
-falls in the cycle after the allocator leaves reset, and ``cload_ready`` rises
-in the same cycle; a pair or a load offered in that cycle is taken.
+falls in the cycle after the allocator's reset input is released, and
+``cload_ready`` rises in the same cycle; a pair or a load offered in that cycle
+is taken. The allocator's issue logic leaves reset one cycle after its reset
+input, in step with its pair, load and register-port input registers.
 
 While the register-port domain is in reset, ``reg_ack`` is low from the
 first ``clk_reg`` edge after the assertion, and ``reg_req`` is ignored. The core side sees the request fall, ends any access

@@ -41,8 +41,10 @@ specification. This plan gives the structure behind them.
 Pipeline
 --------
 
-Edges are counted from the edge that captures a pair into the input register,
-for a pair that issues in that cycle (issue cycle *t* = edge 0).
+Edges are counted from the edge at which a pair enters the issue register,
+for a pair that issues in that cycle (issue cycle *t* = edge 0). The pair
+input register captures it one edge earlier, at acceptance, so a pair that
+issues on entry reaches the operand register 9 edges after its acceptance.
 
 .. list-table::
    :header-rows: 1
@@ -50,12 +52,17 @@ for a pair that issues in that cycle (issue cycle *t* = edge 0).
    * - edge
      - level
      - register
+   * - -1
+     - alc
+     - pair input register at the notch edge; load input register;
+       register-port request register
    * - 0
      - alc
-     - pair input register and skid register, at the notch edge
+     - issue register and skid register; ``seq_stall`` and hold decision,
+       both taken from the issue register's next state
    * - 1
      - alc
-     - allocation register and ``seq_stall``; constant memory read
+     - allocation register; constant memory read
    * - 2
      - alc
      - output register (issue control, constant data, write control)
@@ -477,3 +484,13 @@ Changes after the freeze:
        chain, which the layout used to add
      - the top's sign-off (signoff-kelowna-1 and -2) found 16 slice scan
        inputs behind flip-flops that the RTL lacked (equiv and rtl, macros)
+   * - ``2382101``
+     - the allocator captures ``seq_valid`` and ``seq_pair`` in a plain pair
+       input register, with the decode behind it; the load port and the
+       register-port request pass one register each, and the issue logic is
+       the old one a clock later, with ``seq_stall``, ``cl_ready`` and the
+       hold decision taken from its next state; latency from acceptance 9
+       edges instead of 8
+     - the top's sign-off (signoff-kelowna-9) missed setup (-38.2 ps at SS)
+       and hold (-12.3 ps at FF) on ``seq_pair`` into the allocator, whose
+       pins fed both the decode and direct captures
