@@ -9,6 +9,8 @@ PNR_EXE := $(shell command -v $(PNR))
 PNR_HOOKS := tools/pnr_hooks.tcl
 SIM_RUN := $(SIM) sim
 SIM_VERILATE := $(SIM) verilate
+# four-state run for scripts/check_mutants.py, which fills in {top} and {files}
+SIM_TRACE = $(SIM_RUN) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps --seed 1 --top {top} -f {files}
 EQUIV_RUN := $(EQUIV) --config
 
 BUILD ?= build
