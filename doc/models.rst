@@ -37,9 +37,9 @@ target.
      - 0.2 s
      - 4 MB
    * - ``pipeline.m``
-     - 16,817,477
-     - 45,202,082
-     - 138 to 159 s
+     - 16,817,479
+     - 45,202,087
+     - 147 s
      - 1.1 GB
 
 The pipeline checker is generated with ``--pack-state off``, which takes 40%
@@ -198,14 +198,44 @@ Pipeline model
 --------------
 
 Each clock cycle is three rules. The issue rule takes a forced cycle or the
-issue decision of the pair in the input register, checks the reads of the
+issue decision of the pair in the issue register, checks the reads of the
 issue cycle, makes the deliveries, lets the requests use the ports that are
-left free, and writes the bank. The mark rule may give one of the cycle's new
-results the marked value. The edge rule applies the inputs of the cycle and
-the edge: a pair offered to the input or skid register, a load transferred to
-the load input register or a register-port access that starts, and the new
-``seq_stall`` and ``cload_ready``. The issue rule has no inputs, so its work
-is done once for every state, and the edge rule only branches.
+left free, writes the bank, and sets ``seq_stall`` and ``cload_ready`` of the
+cycle. The mark rule may give one of the cycle's new results the marked value.
+The edge rule applies the inputs of the cycle and the edge: a pair that moves
+from the pair input register to the issue or skid register, a load that moves
+from the top's load input register to the allocator's or a register-port
+access that starts, and the load in the allocator's load input register, which
+enters the buffer. The issue rule has no inputs, so its work is done once for
+every state, and the edge rule only branches.
+
+The allocator captures ``seq_valid`` and ``seq_pair`` in the pair input
+register, with no logic ahead of it, and decodes the pair behind it. A pair
+accepted at edge *t* enters the issue or skid register at edge *t* + 1. A load
+transferred at edge *t* passes the top's load input register and the
+allocator's own, and enters the buffer at edge *t* + 2. Nothing reads the pair
+input register or the top's load input register before its content moves on,
+so the model keeps each as the bit that it captured (``seq_stall`` or
+``cload_ready`` of the cycle before) and chooses the pair or the load at the
+edge at which it moves on. The extra register on the register port's
+synchronized request (``req_core``) only delays the start of an access, which
+the model chooses freely.
+
+``seq_stall`` and ``cload_ready`` keep their timing at the pins, so the RTL
+computes each from the state of the next cycle and registers it. The model
+computes them in the issue rule of that cycle from the same state, which gives
+the same values and adds no state. ``seq_stall`` is high when the issue
+register holds a pair that has issue cycles left after the cycle or does not
+issue in it because it waits. ``cload_ready`` is high when the loads in the
+buffer after the cycle's edge, plus one for a high ``cload_ready`` in the cycle
+before, are at most one.
+
+The model has 16,817,479 states and fires 45,202,087 rules in 147 s on 2
+threads, with 1.1 GB of memory. That is two states more than before the
+input registers were added (the first cycle, in which both are still closed),
+because the change is a retiming. The issue logic sees every input one clock
+later, and the stall and ready that admit the inputs are the same functions of
+its state as before.
 
 .. list-table:: Tables
    :header-rows: 1
@@ -213,7 +243,9 @@ is done once for every state, and the edge rule only branches.
 
    * - table
      - content
-   * - input and skid registers
+   * - pair input register
+     - the ``seq_stall`` that it captured
+   * - issue and skid registers
      - the pair, the issue cycles it has taken, its acceptance tag and the
        constants as left by the loads accepted before it
    * - issue history
@@ -223,9 +255,10 @@ is done once for every state, and the edge rule only branches.
        read edge)
    * - bank
      - the writes of issue cycles up to *t* - 5
-   * - constant file, load input register and load buffer
-     - two loads in the buffer with their ages and their order against the
-       pairs in the input and skid registers
+   * - constant file, load input registers and load buffer
+     - the ``cload_ready`` that the top's load input register captured, the
+       load in the allocator's, and two loads in the buffer with their ages
+       and their order against the pairs in the issue and skid registers
    * - register-port access
      - a ``REG`` read of one bank, or a ``CONST`` read with the loads that
        entered before it and its expected value, and its age
@@ -328,16 +361,17 @@ marked value finds every misrouted read.
        order. No issue cycle reads a constant while an older load of it is in
        the buffer.
    * - completion
-     - A pair waits at most 4 cycles in the input register, a load is written
+     - A pair waits at most 4 cycles in the issue register, a load is written
        within 5 cycles of entering the buffer, and a register-port access is
        served within 6 cycles of starting.
    * - unexpected messages
-     - A pair accepted while the skid register is full, a load that finds the
-       buffer full, a forced cycle inside a pair, a pair issued in a forced
-       cycle, one memory written at two rows in one cycle, and a free constant
-       port inside a pair that still has a constant to read are errors.
+     - A pair that reaches the skid register while it is full, a load that
+       finds the buffer full, a forced cycle inside a pair, a pair issued in a
+       forced cycle, one memory written at two rows in one cycle, and a free
+       constant port inside a pair that still has a constant to read are
+       errors.
 
-The specification as written passes. Three larger variants were run once
+The specification as written passes. Four larger variants were run once
 each, by hand.
 
 .. list-table:: Variants
@@ -359,6 +393,18 @@ each, by hand.
      - 56,212,167
      - 554 s
      - pass
+   * - a load to the allocator's load input register and a register-port
+       access at one edge, loads written within 6 cycles
+     - 31,498,445
+     - 201 s on 4 threads
+     - pass
+
+The bound of 5 cycles on a load in the buffer holds only with one of those
+two inputs per edge. With both at one edge the model fails with "load not
+written in time". A load of ``c0`` enters the buffer behind another that waits
+for an older pair in the skid register to read ``c0``, and behind a ``CONST``
+read of ``c0`` that started at the edge at which the other entered, and it is
+written after 6 cycles.
 
 Each check was shown to catch the rule that it guards. With the rule weakened
 as below, the model fails, and each failing scenario is a test case (P1 to P4
@@ -405,6 +451,18 @@ below, the others in the bench runs named).
      - pair accepted with the skid register full
      - any split pair, ``workload``
 
+The look-ahead of the two port registers was weakened in the same way, on the
+model only, and each weakened model fails within a second. With ``seq_stall``
+taken from the state of the cycle before, as it was without the pair input
+register, the model fails with "pair accepted with the skid register full"
+after four cycles (503 states). Pair 1, which takes three issue cycles,
+enters the issue register and pair 0 the skid register at the next edge, and
+a third pair, let in by the low stall of the cycle in which the issue
+register was still empty, finds the skid register full. With ``cload_ready``
+taken from the state of the cycle before, as it was without the allocator's
+load input register, the model fails with "load buffer overflow" (57,640
+states).
+
 Pipeline decisions
 ~~~~~~~~~~~~~~~~~~
 
@@ -413,6 +471,8 @@ Pipeline decisions
   cycle writes one load, the oldest.
 * A new register-port access may start at the edge after the last one is
   served, which is sooner than the handshake allows.
+* At one edge either a load moves to the allocator's load input register or a
+  register-port access starts, to limit the branching.
 * A ``REG`` read is served on its bank's port by the same rule as a pair's
   source read. Its value is not compared separately.
 
@@ -422,14 +482,15 @@ first issue cycle for every older load of a constant that it reads (section
 Constant loads), and the model confirms that no later issue cycle then meets
 an older load. Loads and ``CONST`` reads take the constant port strictly in
 the order of entry, so a request behind one that is held back is held back
-too and forces no cycle (section Forced cycles). ``cload_ready`` is high when
-the loads in the buffer after the edge, plus one for a previous high
-``cload_ready``, are at most one (section Constant loads).
+too and forces no cycle (section Forced cycles). ``cload_ready`` follows the
+rule of section Constant loads with the buffer taken a clock later, since
+each load passes one more register on its way in.
 
-Left out: the core reset, ``BASE`` writes and more than one thread group,
-``LANES`` below 4, modifiers and slots of unused sources, the operand and
-result timing after the issue cycle (edges *t* + 8 to *t* + 13), and the
-``PAIRS`` and ``STATUS`` words. With one source per operation a pair has at
+Left out: the core reset (and the clock by which the issue logic leaves it
+after the pins), ``BASE`` writes and more than one thread group, ``LANES``
+below 4, modifiers and slots of unused sources, the operand and result timing
+after the issue cycle (edges *t* + 8 to *t* + 13), and the ``PAIRS`` and
+``STATUS`` words. With one source per operation a pair has at
 most two read cycles and three issue cycles, and the rule for the *n*-th
 distinct read is checked for *n* = 0 and 1 only.
 
@@ -585,9 +646,10 @@ P3: load accepted behind a pair in the skid register
 
 #. In cycle 0 offer pair A with two even register reads and a write-port
    conflict (3 issue cycles, no constants). It is accepted at edge 1.
-#. In cycle 1 offer pair B, which reads ``c0``. It is accepted at edge 2 into
-   the skid register. In the same cycle offer a load of ``c0`` with new data.
-   It is transferred at edge 2 and enters the buffer at edge 3, so B is older.
+#. In cycle 1 offer pair B, which reads ``c0``. It is accepted at edge 2 and
+   moves into the skid register at edge 3. In the same cycle offer a load of ``c0`` with
+   new data. It is transferred at edge 2 and enters the buffer at edge 4, so B
+   is older.
 #. In A's last issue cycle the constant port is free, but the load must wait
    until B has read ``c0``.
 #. B's operand must be the old ``c0``, and a pair accepted after the load must
@@ -601,8 +663,8 @@ P4: ``CONST`` read that starts as a load enters the buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 #. Transfer a load of ``c0`` with new data at edge *t*. It enters the buffer
-   at edge *t* + 1.
-#. Have the allocator start a ``CONST`` read of ``c0`` at edge *t* + 1, the
+   at edge *t* + 2.
+#. Have the allocator start a ``CONST`` read of ``c0`` at edge *t* + 2, the
    same edge. Because the start edge follows the synchronizer, sweep the
    load's transfer over the ``clk`` cycles around the read's start.
 #. A read that starts at the edge at which the load enters, or later, must

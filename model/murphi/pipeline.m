@@ -52,7 +52,7 @@ type
   end;
 
 var
-  -- input and skid registers, PAIRS when empty
+  -- issue and skid registers, PAIRS when empty
   ir_pair: 0..PAIRS;
   ir_step: step_t;
   ir_tag: boolean;
@@ -61,8 +61,11 @@ var
   skid_pair: 0..PAIRS;
   skid_tag: boolean;
   skid_consts: 0..CONSTS;
-  seq_stall: boolean;
   accept_tag: boolean;
+  seq_stall: boolean;
+  -- The pair input register is kept as the stall that it captured, and the
+  -- pair is chosen as it leaves, since nothing reads it before.
+  pair_open: boolean;
 
   -- issue history, entry d for issue cycle t-1-d: the writes, and which of
   -- them carries the mark (vec3 component 1 + c, or scalar 3)
@@ -73,8 +76,11 @@ var
   h_mark: array [0..DISTANCE] of 0..3;
   bank: cell_t;
 
-  -- constant file, load input register and load buffer (oldest first)
+  -- constant file, load input registers of the top and the allocator, and
+  -- load buffer (oldest first)
+  -- The top's register is kept as the ready that it captured, in the same way.
   consts: 0..CONSTS;
+  top_open: boolean;
   in_addr: 0..CONSTS;
   in_data: boolean;
   in_tag: boolean;
@@ -252,8 +258,9 @@ begin
   skid_pair := PAIRS;
   undefine skid_tag;
   undefine skid_consts;
-  seq_stall := false;
   accept_tag := false;
+  seq_stall := false;
+  pair_open := false;
 
   for d: 0..DISTANCE do
     no_write(d);
@@ -261,6 +268,7 @@ begin
   bank := REGS * COMPS;
 
   consts := CONSTS;
+  top_open := false;
   in_addr := CONSTS;
   undefine in_data;
   undefine in_tag;
@@ -437,6 +445,10 @@ begin
   end;
   assert !(force & issue) "pair issued in a forced cycle";
 
+  -- The RTL registers seq_stall and cload_ready of this cycle from its state,
+  -- which it computes a clock ahead.
+  seq_stall := ir_pair != PAIRS & !leave;
+
   -- write port: one row of each memory of each bank
   if vec & sca then
     if p.vdst % 2 = p.sdst % 2 & p.vdst / 2 != p.sdst / 2 then
@@ -482,6 +494,9 @@ begin
       access := ACC_NONE;
     end;
   end;
+
+  -- ready counts a load that may be in the top's input register
+  cload_ready := LOADS & load_count() + (in_addr != CONSTS ? 1 : 0) + (top_open ? 1 : 0) <= 1;
 
   -- bank write of cycle t-DISTANCE-1, then the history moves on
   if h_vreg[DISTANCE] != REGS then
@@ -566,31 +581,27 @@ begin
   phase := EDGE;
 end;
 
--- Edge at the end of the cycle. The sequencer may offer a pair, and either
--- the constant port a load (data 1 is the mark) or the register port a REG
--- read (by bank) or a CONST read.
+-- Edge at the end of the cycle. The pair input register may hold a pair,
+-- and either the top's load input register a load (data 1 is the mark) or
+-- the register port a REG read (by bank) or a CONST read.
 ruleset offer: 0..PAIRS; side: 0..2 * CONSTS + REG_READS + CONST_READS do
 rule "edge"
   phase = EDGE
-  & (offer = PAIRS | !seq_stall)
+  & (offer = PAIRS | pair_open)
   & (side = 0
-     | (side <= CONSTS & LOADS & cload_ready)
-     | (side > CONSTS & side <= 2 * CONSTS & LOADS & cload_ready & !marked)
+     | (side <= CONSTS & LOADS & top_open)
+     | (side > CONSTS & side <= 2 * CONSTS & LOADS & top_open & !marked)
      | (side > 2 * CONSTS & access = ACC_NONE))
 ==>
 var
   n: 0..2;
-  stall: boolean;
-  ready: boolean;
   accepted: boolean;
 begin
-  -- stall and ready of the next cycle
-  stall := seq_stall;
-  seq_stall := ir_pair != PAIRS & !left;
-  ready := cload_ready;
-  cload_ready := LOADS & load_count() + (in_addr != CONSTS ? 1 : 0) + (ready ? 1 : 0) <= 1;
+  -- the input registers capture this cycle's stall and ready
+  pair_open := !seq_stall;
+  top_open := cload_ready;
 
-  -- buffer ages, then the load input register enters the buffer
+  -- buffer ages, then the allocator's load input register enters the buffer
   for e: 0..1 do
     if lb_addr[e] != CONSTS then
       assert lb_age[e] < LOAD_LIMIT "load not written in time";
@@ -649,7 +660,7 @@ begin
     end;
   end;
 
-  -- a pair that waits in the input register
+  -- a pair that waits in the issue register
   if ir_pair != PAIRS & !issued then
     assert ir_wait < PAIR_LIMIT "pair waits too long";
     ir_wait := ir_wait + 1;
@@ -657,8 +668,8 @@ begin
     ir_wait := 0;
   end;
 
-  -- input and skid registers
-  accepted := offer != PAIRS & !stall;
+  -- issue and skid registers
+  accepted := offer != PAIRS;
   if accepted then
     assert skid_pair = PAIRS "pair accepted with the skid register full";
   end;
