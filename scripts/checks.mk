@@ -94,3 +94,27 @@ $(XCHECK_FAULT_DIR)/caught.ok: $(XCHECK_PACKAGE) $(XCHECK_RTL) $(XCHECK_MODELS) 
 .PHONY: xcheck xcheck-faults
 xcheck: $(XCHECK_DIR)/xcheck.ok
 xcheck-faults: $(XCHECK_FAULT_DIR)/caught.ok
+
+# every bench run of the top, unmutated and with each read enable stuck at 1
+# (the control mutants that the sign-off's mutation check leaves alive),
+# compared output by output in every cycle
+MUTANT_DIR := $(BUILD)/mutants
+# two runs at a time, of SIM_THREADS each
+MUTANT_JOBS ?= 2
+MUTANT_CHECK = $(PYTHON) scripts/check_mutants.py --sim '$(SIM_TRACE)' --jobs $(MUTANT_JOBS)
+
+.PHONY: mutant-check mutant-check-bad
+mutant-check:
+	$(MUTANT_CHECK) --out $(MUTANT_DIR)/check --mutant ren_even_high --mutant ren_odd_high
+
+# The same check with ren_even_e5 stuck at 0, which the masks run shows. The
+# target passes only if the check reports a difference.
+mutant-check-bad:
+	@mkdir -p $(MUTANT_DIR)
+	@if $(MUTANT_CHECK) --out $(MUTANT_DIR)/bad --mutant ren_even_low > $(MUTANT_DIR)/bad.log 2>&1; then \
+	  cat $(MUTANT_DIR)/bad.log; echo "mutant-check-bad: the visible mutant passed"; exit 1; fi
+	@! grep '^FAULT unmutated' $(MUTANT_DIR)/bad.log || { echo "mutant-check-bad: the unmutated design failed"; exit 1; }
+	@grep -m 3 '^FAULT ren_even_low: .* trace differs' $(MUTANT_DIR)/bad.log \
+	  || { cat $(MUTANT_DIR)/bad.log; echo "mutant-check-bad: failed for another reason"; exit 1; }
+	@rm -f $(MUTANT_DIR)/bad/*/*.trace
+	@echo "mutant-check-bad: caught"

@@ -41,6 +41,8 @@ step lanes2 make lanes2
 step bench make bench
 step coverage make coverage
 step mutants make mutants
+step mutant-check make mutant-check
+step mutant-check-faults make mutant-check-bad
 step targets-latency make targets-latency
 
 # layout at full size, as far as each level goes
