@@ -8,6 +8,7 @@ include flow/kelowna/kelowna.mk
 include model/cases.mk
 include scripts/checks_targets.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 RTL_PACKAGE := rtl/common/kelowna_pkg.sv
 RTL_FILES := $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv rtl/alc/*.sv rtl/top/*.sv)))
