@@ -72,11 +72,14 @@ $gap setSoft
 
 # Under the notch's corner every wire to slices 1 to 3 turns into the strip,
 # and global routing ran over capacity there (19 to 26 gcell edges at
-# x = 183 um in trial layouts). The strip's cells keep 5 um left of the
-# corner and 1.5 um right of it, below the two rows under the notch edge,
-# whose end caps stand there.
+# x = 183 um in trial layouts). Repair buffers placed just right of the
+# corner drove nets back to the left, so that their wires crossed it twice
+# (over 300 gcell edges with the allocator's pair input register, when 141
+# repair buffers stood within 15 um of the corner). The strip's cells keep
+# 5 um left of the corner and 10 um right of it, below the two rows under
+# the notch edge, whose end caps stand there.
 odb::dbBlockage_create $block [dbu [expr {$notch_x - 5.0}]] [dbu [expr {$strip_y + $keepout}]] \
-  [dbu [expr {$notch_x + 1.5}]] [dbu [expr {$notch_y - 2 * $row_height}]]
+  [dbu [expr {$notch_x + 10.0}]] [dbu [expr {$notch_y - 2 * $row_height}]]
 
 # partitions
 # Slices 1 and 3 are mirrored and stand 0.018 um left of the 1.728 um grid,
