@@ -89,12 +89,12 @@ equiv: $(foreach level,$(EQUIV_LEVELS),equiv-$(level))
 EQUIV_FAULT_DIR := $(EQUIV_DIR)/faults
 EQUIV_FAULT_LEVEL := alc
 
-equiv-faults: tests/equiv/flip_gate.sed equiv-$(EQUIV_FAULT_LEVEL)-netlist $(EQUIV_DIR)/$(EQUIV_FAULT_LEVEL)/job.yaml \
+equiv-faults: tests/equiv/flip_gate.awk equiv-$(EQUIV_FAULT_LEVEL)-netlist $(EQUIV_DIR)/$(EQUIV_FAULT_LEVEL)/job.yaml \
     $(EQUIV_DIR)/$(EQUIV_FAULT_LEVEL)/in/ref.v
 	@mkdir -p $(EQUIV_FAULT_DIR)/in
 	@cp $(EQUIV_DIR)/$(EQUIV_FAULT_LEVEL)/in/ref.v $(EQUIV_DIR)/$(EQUIV_FAULT_LEVEL)/in/ref.v.boxes $(EQUIV_FAULT_DIR)/in/
 	@cp $(EQUIV_DIR)/$(EQUIV_FAULT_LEVEL)/job.yaml $(EQUIV_FAULT_DIR)/
-	sed -f tests/equiv/flip_gate.sed $(EQUIV_DIR)/$(EQUIV_FAULT_LEVEL)/in/net.v > $(EQUIV_FAULT_DIR)/in/net.v
+	awk -f tests/equiv/flip_gate.awk $(EQUIV_DIR)/$(EQUIV_FAULT_LEVEL)/in/net.v > $(EQUIV_FAULT_DIR)/in/net.v
 	@diff $(EQUIV_DIR)/$(EQUIV_FAULT_LEVEL)/in/net.v $(EQUIV_FAULT_DIR)/in/net.v | grep '^>' \
 	  || { echo "equiv-faults: no gate was changed"; exit 1; }
 	@cd "$$(realpath $(EQUIV_FAULT_DIR))" || exit 1; \
