@@ -73,7 +73,7 @@ $(XCHECK_DIR)/xcheck.ok: $(XCHECK_PACKAGE) $(XCHECK_RTL) $(XCHECK_MODELS) $(XCHE
 	@grep -q '^XCHECK PASS' $(@D)/sim.log
 	@touch $@
 
-# The same run on a copy of the RTL whose pair input register has lost its
+# The same run on a copy of the RTL whose issue register has lost its
 # reset, so seq_stall stays unknown. The target passes only if the run fails.
 XCHECK_FAULT_DIR := $(XCHECK_DIR)/faults
 XCHECK_FAULT_FILE := rtl/alc/alc_issue.sv

@@ -82,7 +82,7 @@ reason = "both clocks come from the tester at 10 ns in one phase while shifting,
 # code that no legal input reaches
 [[coverage.exclude]]
 module = "alc_issue"
-text = ["assign clock_phase = cont ? phase", "phase <= (pair_on & ~last_phase) ? phase + 1'b1"]
+text = ["assign clock_phase = cont ? phase", "assign phase_next = (rst_n && pair_on && !last_phase) ? phase + 1'b1"]
 reason = "at LANES = 4 an issue cycle has one phase, so the phase counter stays at zero and an issue cycle never continues"
 
 [[coverage.exclude]]

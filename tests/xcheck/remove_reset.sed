@@ -1,2 +1,2 @@
-# the pair input register's valid bit loses its reset
-/^      ir_valid <= 1'b0;$/d
+# the issue register's valid bit loses its reset
+/^      ir_valid_next = 1'b0;$/d
