@@ -5,10 +5,14 @@ source $::env(FLOW_DIR)/common/checks.tcl
 # at both corners of both modes:
 #   1. slew: the driver of each net over its limit after routing is made
 #      stronger, step by step, until the limit holds;
-#   2. setup: where a path misses setup at SS, its buffers get stronger
-#      copies and the delay cells that hold repair put on it are made
-#      smaller, as far as hold at every corner and mode keeps the margin;
+#   2. setup: where a path misses setup at SS, its buffers and gates get
+#      stronger copies or a faster threshold flavour, and the delay cells
+#      that hold repair put on it are made smaller, as far as hold at every
+#      corner and mode keeps the margin;
 #   3. hold: repair where setup keeps a margin.
+# Before these, the partitions' clock pins are brought together: the last
+# two buffers of each branch take the sizes that set its pin nearest the
+# latest pin at SS.
 # Only new and resized cells move; the nets at their pins are routed again.
 open_modes fill
 follow_tree
@@ -54,6 +58,39 @@ proc report_eco {label} {
 }
 
 report_eco before
+
+# 0. partition clock pins
+# The branches were padded on global routes, and the extracted wires moved
+# the pins apart again (405 to 439 ps at SS on pnr-kelowna-37). A smaller
+# buffer is slower here, and BUFx12f was the fastest, so the earlier
+# branches are slowed towards the latest.
+proc pin_arrival {name} { get_property [get_pins $name/clk] arrival_max_rise }
+set branch_sizes {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+set partitions {u_slice0 u_slice1 u_slice2 u_slice3 u_alc}
+set arrivals [lmap name $partitions { pin_arrival $name }]
+puts [format "eco: partition clock pins at %s ps" [join [lmap a $arrivals { format %.1f $a }] { }]]
+set target [tcl::mathfunc::max {*}$arrivals]
+foreach name $partitions {
+  set cells [list clock_${name}_2 clock_${name}_3]
+  foreach cell $cells {
+    set inst [$block findInst $cell]
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus PLACED
+  }
+  set best [list [expr {abs($target - [pin_arrival $name])}] {*}[lmap cell $cells { get_property [get_cells $cell] ref_name }]]
+  foreach first $branch_sizes {
+    foreach second $branch_sizes {
+      replace_cell [lindex $cells 0] ${first}_ASAP7_75t_L
+      replace_cell [lindex $cells 1] ${second}_ASAP7_75t_L
+      set off [expr {abs($target - [pin_arrival $name])}]
+      if {$off < [lindex $best 0]} { set best [list $off ${first}_ASAP7_75t_L ${second}_ASAP7_75t_L] }
+    }
+  }
+  replace_cell [lindex $cells 0] [lindex $best 1]
+  replace_cell [lindex $cells 1] [lindex $best 2]
+}
+set arrivals [lmap name $partitions { pin_arrival $name }]
+puts [format "eco: partition clock pins trimmed to %s ps" [join [lmap a $arrivals { format %.1f $a }] { }]]
 
 # 1. slew: a stronger driver of the same function for each net over its
 # limit. A repair_design here also rebuffered nets that met their limits,
@@ -158,47 +195,75 @@ proc fix_slew {} {
 fix_slew
 report_eco "after stronger drivers"
 
-# 2. setup on paths through delay cells
-set smaller {HB4xp67 HB3xp67 HB3xp67 HB2xp67 HB2xp67 HB1xp67}
-set resized 0
-set paths [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 5000 -endpoint_path_count 1]
-puts "eco: [llength $paths] endpoints miss setup"
-foreach path $paths {
-  set endpoint [get_property $path endpoint]
-  foreach point [get_property $path points] {
-    if {[get_property $endpoint slack_max] >= 0} break
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output"} continue
-    set cell [get_cells -of_objects $pin]
-    set master [get_property $cell ref_name]
-    # a buffer on the path gets a stronger copy where that gains slack
-    while {[string match BUF* $master]} {
-      set next [stronger $master]
-      if {$next eq ""} break
-      set name [get_full_name $cell]
-      set before [get_property $endpoint slack_max]
-      replace_cell $name $next
-      if {[get_property $endpoint slack_max] <= $before || [worst_hold_at $pin] < $hold_margin} {
-        replace_cell $name $master
-        break
+# 2. setup on the paths that miss
+# The same function in the next flavour up (RVT to LVT to SLVT), where no
+# stronger copy is left.
+proc faster {master} {
+  if {[string match SDF* $master] || [string match DFF* $master] || [string match HB* $master]} { return {} }
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {![string match *$from $master]} continue
+    set name [string range $master 0 end-[string length $from]]$to
+    set cell [get_lib_cells -quiet $name]
+    if {![llength $cell]} { return {} }
+    if {![catch {get_property $cell dont_use} barred] && $barred} { return {} }
+    return $name
+  }
+  return {}
+}
+
+# Paths are mended to 15 ps of setup, since the sign-off's extraction read
+# the strip's long paths 13 ps slower than this stage (-14.0 against -1.0 ps
+# on pnr-kelowna-41). Routing the resized cells' nets again can lose much of
+# that on detours, which the later rounds mend.
+set setup_target 15.0
+
+proc fix_setup {} {
+  global hold_margin setup_target
+  set smaller {HB4xp67 HB3xp67 HB3xp67 HB2xp67 HB2xp67 HB1xp67}
+  set resized 0
+  set paths [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 5000 -endpoint_path_count 1]
+  puts "eco: [llength $paths] endpoints miss setup"
+  foreach path $paths {
+    set endpoint [get_property $path endpoint]
+    foreach point [get_property $path points] {
+      if {[get_property $endpoint slack_max] >= $setup_target} break
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      # a buffer or gate on the path gets a stronger copy, or else a faster
+      # flavour, while that gains slack
+      while {![string match HB* $master]} {
+        set next [stronger $master]
+        if {$next eq ""} { set next [faster $master] }
+        if {$next eq ""} break
+        set name [get_full_name $cell]
+        set before [get_property $endpoint slack_max]
+        replace_cell $name $next
+        if {[get_property $endpoint slack_max] <= $before || [worst_hold_at $pin] < $hold_margin} {
+          replace_cell $name $master
+          break
+        }
+        set master $next
+        incr resized
       }
-      set master $next
-      incr resized
-    }
-    while {[regexp {^(HB[234]xp67)(_ASAP7_75t_\w+)$} $master -> size flavour]} {
-      set next [dict get $smaller $size]$flavour
-      set name [get_full_name $cell]
-      replace_cell $name $next
-      if {[worst_hold_at $pin] < $hold_margin} {
-        replace_cell $name $master
-        break
+      while {[regexp {^(HB[234]xp67)(_ASAP7_75t_\w+)$} $master -> size flavour]} {
+        set next [dict get $smaller $size]$flavour
+        set name [get_full_name $cell]
+        replace_cell $name $next
+        if {[worst_hold_at $pin] < $hold_margin} {
+          replace_cell $name $master
+          break
+        }
+        set master $next
+        incr resized
       }
-      set master $next
-      incr resized
     }
   }
+  puts "eco: $resized delay cells made smaller or buffers and gates made faster"
 }
-puts "eco: $resized delay cells made smaller or buffers stronger"
+
+fix_setup
 report_eco "after delay cells"
 
 # 3. hold where setup allows
@@ -207,6 +272,11 @@ if {[catch {repair_timing -hold -hold_margin 0 -setup_margin 10 -max_buffer_perc
   puts "eco: hold repair stopped: $message"
 }
 report_eco "after hold repair"
+
+# The hold repair took setup from some paths again, so these get a second
+# turn.
+fix_setup
+report_eco "after setup again"
 fix_slew
 report_eco "after slew again"
 
@@ -232,6 +302,12 @@ proc commit_changes {masters_before} {
     }
   }
   check_placement -verbose
+  foreach inst $changed {
+    if {[string match clock_u_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+      $inst setDoNotTouch 1
+    }
+  }
   puts "eco: [llength $changed] new or resized cells"
 
   # route the nets at their pins again
@@ -239,7 +315,8 @@ proc commit_changes {masters_before} {
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {[$net getSigType] eq "CLOCK" && ![string match clock_u_* [$inst getName]]} continue
       dict set nets [$net getName] $net
     }
   }
@@ -268,24 +345,35 @@ write_spef $build_dir/eco_after.spef
 read_parasitics $build_dir/eco_after.spef
 report_eco after
 
-# A second round for pins that routing the changed nets again took over the
-# kit's limit: their drivers and wires are mended as above and routed again.
+# Further rounds, up to three, for pins that routing the changed nets again
+# took over the kit's limit, or for setup that it lost: drivers, wires and
+# paths are mended as above and routed again.
+proc worst_setup {} {
+  set worst 1e9
+  foreach {scene mode_corner} $::mode_scenes {
+    if {[lindex $mode_corner 0] ne "func"} continue
+    set worst [expr {min($worst, [worst_slack -max -scene $scene])}]
+  }
+  return $worst
+}
 set_max_transition 320 [current_design]
 set over [slew_violators]
 puts "eco: [llength $over] pins over 320 ps after routing: [lrange $over 0 9]"
-if {[llength $over]} {
+for {set round 2} {$round <= 4 && ([llength $over] || [worst_setup] < $setup_target)} {incr round} {
   set masters_before [dict create]
   foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
   remove_fillers
   global_route -start_incremental
   set_max_transition 300 [current_design]
   fix_slew
+  fix_setup
   commit_changes $masters_before
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/eco_after.spef
   read_parasitics $build_dir/eco_after.spef
   set_max_transition 320 [current_design]
-  report_eco "after the second round"
+  report_eco "after round $round"
+  set over [slew_violators]
 }
 save_stage eco
 if {$::eco_markers > 0} { error "eco: $::eco_markers router violations left, see reports/eco_drc.rpt" }

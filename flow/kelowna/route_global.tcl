@@ -29,7 +29,15 @@ repair_timing -setup -skip_pin_swap
 # and stopped at the limit, so the kit's delay cells, which the platform
 # bars, are freed for this repair.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+
+# The allocator's pair pins ask some 83 ps of hold at FF. On these short
+# paths the sign-off's extraction read 29 ps less hold slack than this
+# stage (-10.1 against +18.6 ps on the layout of pnr-kelowna-37), so their
+# repair here takes 30 ps more; setup there keeps over 100 ps at SS.
+set pair_ports [get_ports {seq_valid seq_pair[*]}]
+set_input_delay {*}[at_mean_arrival clk] -min -30 $pair_ports
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 100
+set_input_delay {*}[at_mean_arrival clk] -min 0 $pair_ports
 repair_timing -setup -skip_pin_swap
 
 global_route -start_incremental
