@@ -501,3 +501,148 @@ allocator's register is clocked 117 ps after the port's reference register
 at SS (666.8 ps late against 549.6 ps early), with no reconvergence credit
 for the clock trunk that both share. The remedy lies in the allocator's
 pair input, which is not changed in this version.
+
+Version 3, on the layouts of the top's whole sign-off signoff-kelowna-10
+(pnr-kelowna-43, with the slice of signoff-slice-10 and the allocator of
+final-alc-10), parasitics from the sign-off extraction, in flat timing
+run flat-timing-8:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 14 14 14
+
+   * - ports
+     - budget, max / min (ps)
+     - site
+     - setup at SS (ps)
+     - hold at SS (ps)
+     - hold at FF (ps)
+   * - ``issue_ctl``, ``const_data``, ``write_ctl``
+     - 292 / 0
+     - ``u_slice0``
+     - 167.9
+     - 137.0
+     - 55.3
+   * - ``issue_ctl``, ``const_data``, ``write_ctl``
+     - 292 / 0
+     - ``u_slice1``
+     - 378.7
+     - 120.4
+     - 42.3
+   * - ``issue_ctl``, ``const_data``, ``write_ctl``
+     - 292 / 0
+     - ``u_slice2``
+     - 411.3
+     - 137.2
+     - 51.6
+   * - ``issue_ctl``, ``const_data``, ``write_ctl``
+     - 292 / 0
+     - ``u_slice3``
+     - 303.8
+     - 151.9
+     - 60.3
+   * - ``dbg_rdata``
+     - 292 / 0
+     - ``u_slice0``
+     - 435.4
+     - 104.9
+     - 48.2
+   * - ``dbg_rdata``
+     - 292 / 0
+     - ``u_slice1``
+     - 420.7
+     - 105.9
+     - 50.6
+   * - ``dbg_rdata``
+     - 292 / 0
+     - ``u_slice2``
+     - 424.0
+     - 105.3
+     - 48.3
+   * - ``dbg_rdata``
+     - 292 / 0
+     - ``u_slice3``
+     - 347.8
+     - 158.8
+     - 86.3
+   * - ``opnd_valid``, ``opnd_data``
+     - 320 / 0
+     - ``u_slice0``
+     - 168.1
+     - 197.3
+     - 83.9
+   * - ``opnd_valid``, ``opnd_data``
+     - 320 / 0
+     - ``u_slice1``
+     - 184.0
+     - 194.8
+     - 94.3
+   * - ``opnd_valid``, ``opnd_data``
+     - 320 / 0
+     - ``u_slice2``
+     - 213.5
+     - 149.6
+     - 69.5
+   * - ``opnd_valid``, ``opnd_data``
+     - 320 / 0
+     - ``u_slice3``
+     - 156.9
+     - 213.4
+     - 98.3
+   * - ``res_data``
+     - 435 / -25
+     - ``u_slice0``
+     - -1.2
+     - 86.7
+     - 29.7
+   * - ``res_data``
+     - 435 / -25
+     - ``u_slice1``
+     - 17.8
+     - 72.1
+     - 11.0
+   * - ``res_data``
+     - 435 / -25
+     - ``u_slice2``
+     - 8.9
+     - 81.7
+     - 17.3
+   * - ``res_data``
+     - 435 / -25
+     - ``u_slice3``
+     - 11.0
+     - 81.7
+     - 19.9
+   * - ``scan_in``, ``scan_out``
+     - 613 / 0
+     - ``u_slice0``
+     - 463.8
+     - 88.9
+     - 42.9
+   * - ``scan_in``, ``scan_out``
+     - 613 / 0
+     - ``u_slice1``
+     - 441.9
+     - 163.2
+     - 56.1
+   * - ``scan_in``, ``scan_out``
+     - 613 / 0
+     - ``u_slice2``
+     - 448.0
+     - 94.5
+     - 44.2
+   * - ``scan_in``, ``scan_out``
+     - 613 / 0
+     - ``u_slice3``
+     - 39.6
+     - 67.6
+     - 41.0
+
+Every slice port group keeps its hold at every site and corner (at least
++11.0 ps, the result inputs of slice 1 at FF), and setup at SS at every
+site but one: the result inputs of slice 0 miss by 1.2 ps, where slice 0's
+clock pin arrived 4.8 to 12.1 ps before the other partitions' in that run
+(417.5 ps against 422.3 to 429.6 ps at SS). One slice database, mirrored at
+sites 1 and 3, therefore serves all four contexts within that 1.2 ps, and
+the miss lies in the top's clock tree, not in the slice's budgets. The
+allocator's pair input keeps +46.3 ps of setup and +37.9 ps of hold at FF.

@@ -51,8 +51,9 @@ First round
      - A pair that waits in the skid register or splits reaches its operands
        11 to 13 cycles after capture, against a claimed 8 with no stated
        reference.
-     - The latency counts from the issue cycle: 8 edges for a pair that issues
-       when captured, and every wait is a cycle of ``seq_stall``.
+     - The latency counts from the issue cycle: 8 edges from it, 9 from
+       acceptance for a pair that issues on entering the issue register, and
+       every wait is a cycle of ``seq_stall``.
      - Bench check of the latency of every operation from its issue cycle in
        every run.
    * - 5

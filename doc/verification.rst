@@ -171,7 +171,7 @@ places only:
    * - ``opnd_valid`` equal to the model, the same in all slices
      - every cycle
    * - latency from acceptance to delivery equal to the model's, and exactly
-       8 edges for a pair that issues when it enters
+       9 edges for a pair that issues on entering the issue register
      - every delivery
    * - result-to-operand latency of at most 3 edges, assertion
      - every forwarded component, both forwarding registers
@@ -638,12 +638,10 @@ DEF may then be from an earlier layout.
 
 The forwarding latency is the longest one that any passing run prints
 (``forwarding: longest result-to-operand latency N edges``), and at least one
-result must have been forwarded. The testbench prints no figure for the
-latency from pair input to operand output. Its logs count the deliveries whose
-latency was compared with the model, and the reference pairs among them, but
-not the latency, so the check fails until every run prints
-``latency: longest acceptance-to-operand latency N edges`` for the pairs that
-issue on entry.
+result must have been forwarded. The pipeline latency is the longest that a
+passing run prints for the pairs that issue on entry (``latency: longest
+input-to-operand latency N edges``), against the limit of 10, and every run
+must print it.
 
 Sign-off gives one ``ir_drop_pct`` figure for each run, and the check adds
 the top's figure to each partition's.

@@ -125,3 +125,24 @@ signoff-kelowna-8,2026-12-23,kelowna,signoff,940c46d,-33.5,,-25.7,5,0,5132,2731.
 pnr-kelowna-34,2026-12-23,kelowna,final,68a1923,-41.5,,-8.9,12,0,28833,2969.6,make signoff SIGNOFF_LEVELS=kelowna: the channels' rows keep their end caps; 11353 hold buffers at global route; setup misses on the pair input only in the layout's report
 signoff-kelowna-9,2026-12-23,kelowna,signoff,68a1923,-38.2,,-12.3,12,0,5132,2969.6,make signoff SIGNOFF_LEVELS=kelowna: OPEN slack (pair input: setup 74 endpoints; hold at TT and FF) and levels; 27 pass incl. drc lvs equiv clocks electrical placement ir; IR 1.66% VDD 1.57% VSS
 flat-timing-7,2026-12-23,kelowna,flat,68a1923,-14.3,,-19.9,,,,,flat timing on the extraction of signoff-slice-9 signoff-alc-6 signoff-kelowna-9: setup and hold miss on the pair input only; partition clock pins spread 10.4 ps SS 10.2 ps FF; port registers within 11.3 ps
+signoff-slice-10,2026-12-23,slice,signoff,2382101,11.8,,8.8,,,,,whole run on a new machine (the slice layout as in signoff-slice-9; the allocator's RTL changed under its bench and mutants runs without changing a port); OPEN on the control mutants only; 27 pass; 1596 s
+final-alc-8,2026-12-23,alc,placed,2382101,,,,,,,,pair input register: placement check failed at 63.5% placed (target 62%)
+final-alc-9,2026-12-23,alc,final,49a7dfd,19.4,,9.2,,0,10138,1453.8,load input register keeps its valid bit and the pop is registered: 61.9% placed and 63.27% routed; 683 hold buffers
+final-alc-10,2026-12-23,alc,final,dab99b9,15.7,,9.4,,0,,1417.8,budget version 3 (pair minimum 30 ps) and delay cells for hold: 62.48% routed; 358 hold buffers
+signoff-alc-7,2026-12-23,alc,signoff,dab99b9,15.1,,9.4,,,,,PASS: 28 pass; 781 s
+pnr-kelowna-35,2026-12-23,kelowna,route_global,dab99b9,,,,300,,,,with the new allocator: first global route stopped at the notch's corner (GRT-0116); 141 repair buffers within 15 um of the corner and 541 nets across it (300 before)
+pnr-kelowna-36,2026-12-23,kelowna,route_global,,,,,117,,,,and the strip closed 10 um right of the corner (uncommitted): 117 gcell edges over after hold repair against the gate of 20
+pnr-kelowna-37,2026-12-23,kelowna,final,05f2313,-46.7,-829.6,10.1,117,0,27066,,and the gate at 150: no router violation; layout setup misses on the strip's paths to and from slice 3's site; the pair input meets setup and hold in the layout
+signoff-kelowna-slack-1,2026-12-23,kelowna,signoff,05f2313,-44.7,,-10.1,,,,,--only slack on pnr-kelowna-37: setup 23 endpoints (debug merge from slice 3's site); hold at FF on the pair input (90 endpoints) where the layout read +18.6 ps
+pnr-kelowna-38,2026-12-23,kelowna,route_global,,,,2553,,,,,a delay cell beside each pair pin before hold repair (uncommitted): global route stopped (GRT-0232)
+pnr-kelowna-39,2026-12-23,kelowna,final,,-26.8,-60.3,6.2,110,0,,,the pair's hold repair 30 ps harder; ECO with clock pin trim (405.7-428.5 to 425.5-430.8 ps) and gate sizing (uncommitted)
+pnr-kelowna-40,2026-12-23,kelowna,final,,-8.2,-32.3,6.8,110,0,,,and a second setup turn after the ECO's hold repair (uncommitted)
+signoff-kelowna-slack-2,2026-12-23,kelowna,signoff,,-16.2,,2.3,,,,,--only slack on pnr-kelowna-40: hold met; setup 17 endpoints on the strip's paths to slice 3's site
+pnr-kelowna-41,2026-12-23,kelowna,final,,-13.9,,,110,0,,,ECO aiming at 10 ps with one further round (uncommitted): 419 cells resized and 543 nets routed again lost 140 ps on detours; two slew findings left
+pnr-kelowna-42,2026-12-23,kelowna,final,,-1.0,-1.0,6.4,110,0,,,ECO aiming at 0 ps with up to three further rounds (uncommitted)
+signoff-kelowna-slack-3,2026-12-23,kelowna,signoff,,-14.0,,2.7,,,,,--only slack on pnr-kelowna-42: 13 endpoints; the sign-off reads the strip's paths 13 ps slower than the layout
+pnr-kelowna-43,2026-12-24,kelowna,final,f00bcd4,7.8,0,7.7,110,0,26787,2664.4,ECO aiming at 15 ps; 9868 hold buffers at global route; judge 0 findings
+signoff-kelowna-slack-4,2026-12-24,kelowna,signoff,f00bcd4,2.3,,2.9,,,,,--only slack on pnr-kelowna-43: every slack item passes
+pnr-kelowna-ndr-1,2026-12-23,kelowna,route_global,,-18.1,-166.1,10.0,367,,,,a wide rule (0.16 um) on the trunk's nets in a scratch build: pins 450-468 ps on the global routes' estimate; not kept
+signoff-kelowna-10,2026-12-24,kelowna,signoff,f00bcd4,2.3,,2.9,110,0,5132,2664.4,whole run on pnr-kelowna-43: OPEN on levels only (the slice's tool row); 28 pass incl. slack drc lvs equiv clocks electrical placement ir; IR 1.71%; power 812.8 mW; 1852 s
+flat-timing-8,2026-12-24,kelowna,flat,f00bcd4,-1.2,,8.8,,,,,make flat-timing on the extraction of signoff-slice-10 signoff-alc-7 signoff-kelowna-10: setup -1.2 ps at SS on slice 0's result inputs; hold met (+21.6 SS, +8.8 FF); partition clock pins 12.1 ps apart at SS and 18.4 ps at FF (target 15); port registers within 11.3 ps

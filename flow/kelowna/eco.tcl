@@ -213,7 +213,7 @@ proc faster {master} {
 
 # Paths are mended to 15 ps of setup, since the sign-off's extraction read
 # the strip's long paths 13 ps slower than this stage (-14.0 against -1.0 ps
-# on pnr-kelowna-41). Routing the resized cells' nets again can lose much of
+# on pnr-kelowna-42). Routing the resized cells' nets again can lose much of
 # that on detours, which the later rounds mend.
 set setup_target 15.0
 

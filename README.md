@@ -13,57 +13,66 @@ level `kelowna`.
 
 ![top routed](doc/images/kelowna_routed.png)
 
-*The routed top by its M4 to M7 wires (run pnr-kelowna-34, commit
-68a1923): the L die with the sequencer's notch at the upper right, the four
+*The routed top by its M4 to M7 wires (run pnr-kelowna-43, commit
+f00bcd4): the L die with the sequencer's notch at the upper right, the four
 slices on the bottom edge (1 and 3 mirrored), the allocator against the
 notch edge and the 44-row strip above slices 1 to 3.*
 
-**Status: not signed off.** Every level is synthesized, placed, routed and
-streamed to GDS at full size, and `make signoff` builds every level from a
-clean checkout and runs the sign-off command on each level in turn. The
-allocator passes (signoff-alc-6) and the slice is OPEN with one listed
-miss, two slice control mutants that no output of the top can show
-(signoff-slice-9). The top, rebuilt with a new supply to the partitions'
-pins, rows in the channels and the strip closed to cells at the notch's
-corner (commit 68a1923), passes in its whole sign-off (signoff-kelowna-9)
-DRC, LVS, equivalence, clocks, the electrical limits, placement and the
-static drop (1.66% on VDD, 1.57% on VSS, against 2%; 3.77% before, at the
-partitions' supply pins). It stays open on setup and hold of the pair input
-into the allocator (-38.2 ps at SS, -12.3 ps at FF), whose window at the
-pins is shorter than both checks need together (the fix is a pair input
-register in the allocator, at a cycle of latency), and on the levels check,
-which takes only a PASS from the slice. Each miss stands in
-`signoff/pending` with its figures. Flat timing across both levels meets
-the 15 ps spread of the partition clock pins (10.4 ps at SS) and misses
-setup and hold on the pair input only (-14.3 ps at SS, -19.9 ps at FF;
-flat-timing-7).
+**Status: signed off at `alc`; `slice` and `kelowna` OPEN on 'tool:' rows
+only.** Every level is synthesized, placed, routed and streamed to GDS at
+full size, and the sign-off command ran on each level in turn on this
+commit's layouts. The allocator passes (signoff-alc-7). The slice is OPEN
+only on two read-enable mutants that the sign-off can neither catch nor
+prove equivalent, since it sets unused memory reads aside only for other
+memories' pin names and cuts the register file out of its proof
+(signoff-slice-10); the project's own `make mutant-check` stands in and
+finds every output of the top unchanged by either mutant in every cycle of
+every bench run. The top passes 28 checks, setup (+2.3 ps at SS) and hold
+(+2.9 ps) among them, and is OPEN only on the levels check, which takes
+nothing but a PASS from the slice (signoff-kelowna-10). Both rows stand in
+`signoff/pending` with their reasons.
 
-The RTL is frozen at commit `72646d4`; the plan document gives the
-outlines fixed with it and the one change since (`e266bd3`: the slices'
-scan pipeline declared in the top's RTL, for the sign-off's equivalence
-check). An RTL change after the freeze names its reason from a report, a
-review or a failing test.
+The allocator now captures the pair in a plain input register at its pins
+(commit `2382101`, an RTL change after the freeze for the pair input's
+setup and hold misses in signoff-kelowna-9), so a pair reaches its operands
+9 cycles after acceptance instead of 8; the sequencer sees the same
+`seq_stall` in every cycle as before.
+
+Flat timing across both levels (flat-timing-8) meets hold everywhere and
+the port-register spread of every slice site, and misses by a little in
+two places, both listed: setup by 1.2 ps at SS on slice 0's result inputs,
+and the 15 ps target for the partition clock pins at FF (18.4 ps; 12.1 ps
+at SS), since the ECO trims the branches at SS alone. The clock insertion
+to the port registers stays at some 620 ps at SS, against an aim of about
+450 ps; `runs/2026-12-24-clock-insertion.rst` gives where it goes and what
+limits it.
+
+The RTL was frozen at commit `72646d4`; the plan document gives the
+outlines fixed with it and the changes since (`e266bd3`, the slices' scan
+pipeline in the top's RTL; `2382101` and `49a7dfd`, the allocator's input
+registers). An RTL change after the freeze names its reason from a report,
+a review or a failing test.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 833 ps, slack >= 0 | slice +11.8 ps, alc +27.8 ps (sign-off); top -38.2 ps on the pair input (sign-off, listed); flat -14.3 ps on the pair input | signoff-slice-9, signoff-alc-6, signoff-kelowna-9, flat-timing-7 |
-| hold at SS and FF | slack >= 0 | slice +8.8 ps, alc +9.6 ps (sign-off); top -12.3 ps at FF on the pair input (sign-off, listed); flat -11.8 ps at SS and -19.9 ps at FF on the pair input | signoff-slice-9, signoff-alc-6, signoff-kelowna-9, flat-timing-7 |
+| core clock, setup at SS with 5% OCV | 833 ps, slack >= 0 | slice +11.8 ps, alc +15.1 ps, top +2.3 ps (sign-off); flat -1.2 ps at slice 0's result inputs (listed) | signoff-slice-10, signoff-alc-7, signoff-kelowna-10, flat-timing-8 |
+| hold at SS and FF | slack >= 0 | slice +8.8 ps, alc +9.4 ps, top +2.9 ps (sign-off); flat +21.6 ps at SS, +8.8 ps at FF | signoff-slice-10, signoff-alc-7, signoff-kelowna-10, flat-timing-8 |
 | throughput, packed pairs per cycle | >= 1.0 | 1.0 | bench `+test=workload` |
 | sources per lane and cycle | >= 6.0 | 6.0 | bench `+test=workload` |
-| pair input to operand output | <= 10 cycles | 8 | bench, every run (targets-latency) |
+| pair input to operand output | <= 10 cycles | 9 | bench, every run (targets-latency) |
 | result input to forwarded operand | <= 3 cycles | 3 at most | bench, every run (targets-latency) |
-| slice utilization (routed) | 56% | 55.5% | final-slice-13 (targets-utilization) |
-| alc utilization (routed) | 62% | 61.8% | final-alc-7 (targets-utilization) |
-| channels and strip | <= 12 um | channels 10.350 to 10.386 um, strip 11.88 um | pnr-kelowna-34 (floorplan check) |
-| SLVT share of cells | <= 32% at every level | slice 0.0%, alc 10.8%, top 12.4% | targets-slvt on final-slice-13, final-alc-7, pnr-kelowna-34 |
-| static IR drop | <= 3% in all (1% per partition, 2% top) | slice 0.50% VDD, 0.64% VSS; alc 0.70% VDD, 0.39% VSS; top 1.66% VDD, 1.57% VSS (sign-off; 3.77% at the partitions' pins in signoff-kelowna-7); top and a partition together 2.36% at most (targets-ir) | signoff-slice-9, signoff-alc-6, signoff-kelowna-9 |
-| partition clock pins | within 15 ps | 10.4 ps at SS, 10.2 ps at FF (flat) | flat-timing-7 |
-| port registers of each slice site | within 30 ps | 11.3 ps at SS, 10.4 ps at FF (flat) | flat-timing-7 |
-| router DRC, sign-off DRC | none | router 0 at every level; sign-off DRC passes at every level (336 of the top's 1,679 windows) | final-slice-13, final-alc-7, pnr-kelowna-34, signoff-kelowna-9 |
-| mutants, coverage | sign-off bars, 90% | slice 30 of 30 over all modules, 2 of 4 control (listed); alc and top pass; 100% of lines and branches | signoff-slice-9, signoff-alc-6, signoff-kelowna-9, CI |
-| cells | slice about 55,000, alc 30,000, top 25,000 | 42,620, 9,765 and 28,833 routed (about 11,400 of the top's are hold cells); 209,078 with four slices | final-slice-13, final-alc-7, pnr-kelowna-34 |
+| slice utilization (routed) | 56% | 55.5% | final DEF of signoff-slice-10 (targets-utilization) |
+| alc utilization (routed) | 62% | 62.5% (rounds to 62%) | final-alc-10 (targets-utilization) |
+| channels and strip | <= 12 um | channels 10.350 to 10.386 um, strip 11.88 um | pnr-kelowna-43 (floorplan check in CI) |
+| SLVT share of cells | <= 32% at every level | slice 0.0%, alc 2.5%, top 4.4% | targets-slvt on the final DEFs of signoff-slice-10, final-alc-10, pnr-kelowna-43 |
+| static IR drop | <= 3% in all (1% per partition, 2% top) | slice 0.64%, alc 0.32%, top 1.71% (worst rail, sign-off); top and a partition together 2.35% at most (targets-ir) | signoff-slice-10, signoff-alc-7, signoff-kelowna-10 |
+| partition clock pins | within 15 ps | 12.1 ps at SS, 18.4 ps at FF (flat, listed) | flat-timing-8 |
+| port registers of each slice site | within 30 ps | 11.3 ps at SS (flat) | flat-timing-8 |
+| router DRC, sign-off DRC | none | router 0 at every level; sign-off DRC passes at every level (336 of the top's 1,679 windows) | signoff-slice-10, signoff-alc-7, signoff-kelowna-10 |
+| mutants, coverage | sign-off bars, 90% | slice 30 of 30 over all modules, 2 of 4 control ('tool:' row; `mutant-check` passes); alc and top pass; 100% of lines and branches | signoff-slice-10, signoff-alc-7, signoff-kelowna-10, CI |
+| cells | first estimates: slice 55,000, alc 30,000, top 25,000 | planned size as built: slice 42,620, alc 9,861, top 26,787 routed (some 9,900 of the top's are hold cells); 207,128 with four slices | signoff-slice-10, final-alc-10, pnr-kelowna-43 |
 
 Figures of the layout's own reports are estimates; sign-off figures are from
 its whole run. The memories have only a typical timing view, so every timing
@@ -85,6 +94,7 @@ floorplan. The tools and their versions are described in `tools/README.rst`.
 | `make lanes2` | simulates storage per pixel at LANES = 2 |
 | `make bench` | the sign-off design and bench checks (all testbench runs) |
 | `make coverage`, `make mutants` | the sign-off coverage and mutation checks |
+| `make mutant-check` | every bench run with each of the slice's two surviving read-enable mutants, output by output against the unmutated design (`mutant-check-bad` must see a visible mutant differ) |
 | `make synth` | synthesis of every level |
 | `make pnr` | the partitions from floorplan to GDS; `make pnr-kelowna-placed` places the top |
 | `make signoff` | every level to GDS, a whole sign-off run of each level in turn, then the project's own checks; `SIGNOFF_LEVELS=kelowna` signs off only the named levels again |
@@ -97,6 +107,7 @@ floorplan. The tools and their versions are described in `tools/README.rst`.
 | `make pnr-check`, `make pnr-kelowna-check` | floorplan and scan rules of the placed levels |
 | `make cases` | regenerates the testbench cases from the reference model |
 | `make model` | the protocol models (installs rumur; outside CI) |
+| `make handoff`, `make pin-tables` | every level's views with a manifest in `build/handoff`; the top's pin tables (see `doc/handoff.rst`) |
 | `make ci` | everything that CI runs; `.ci/run` calls it |
 
 The project needs the installed `signoff` command, Verilator, OpenROAD and
