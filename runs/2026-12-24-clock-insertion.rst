@@ -10,41 +10,45 @@ was some 630 ps at SS.
 Where the insertion goes
 ------------------------
 
-Arrivals at SS on the layout's own extraction, from ``make
-pnr-kelowna-clocks`` and a walk along each branch (``report`` of
-``arrival_max_rise`` at every tree buffer), on the layout of commit
-``9c61ced`` rebuilt on this machine (the same flow as pnr-kelowna-34) and on
-pnr-kelowna-41:
+Arrivals on the layout's own extraction, from ``make pnr-kelowna-clocks``
+and a walk along each branch (``arrival_max_rise`` at every tree buffer),
+on the layout of commit ``9c61ced`` rebuilt on this machine (the flow of
+pnr-kelowna-34, before) and on pnr-kelowna-43 (after, with the ECO's branch
+trim):
 
 .. list-table::
    :header-rows: 1
 
    * - part
      - cells and wire
-     - SS (ps)
-     - FF (ps)
+     - before, SS / FF (ps)
+     - after, SS / FF (ps)
    * - trunk, port to root
      - four ``BUFx12f``, 335 um along the arm and the strip on M6 and M7
-     - 196
-     - 122
-   * - branch, root to a partition pin
-     - four ``BUFx12f`` each, some 312 um, shorter branches padded with wire
-     - 209 to 243
-     - 150 to 186
-   * - slice, pin to its registers
-     - the slice's own tree
-     - 232
-     - 152
-   * - allocator, pin to its registers
+     - 196 / 122 (pnr-kelowna-37)
+     - 195 / 132
+   * - partition clock pins
+     - four ``BUFx12f`` a branch, some 312 um, shorter branches padded with
+       wire
+     - 393 to 412 / 271 to 287
+     - 430 to 437 / 293 to 306
+   * - slice registers
+     - the slice's own tree, 232 ps at SS and 152 at FF
+     - 626 to 644 / 423 to 439
+     - 662 to 671 / 445 to 459
+   * - allocator registers
      - its own tree and 66 ps of root delay
-     - 205
-     - 122
-   * - top's registers
+     - 628 / 411
+     - 640 / 419
+   * - top's registers, group means
      - a tap on the branch of the partition they face, a delay chain of
        four or five ``BUFx4`` and a short tree, aimed at the partition's
        registers
-     - 595 to 664
-     - 387 to 431
+     - 622 to 654 / not read
+     - 616 to 674 / 398 to 426
+
+The branch trim brought the pins together (7.4 ps apart at SS against 18.6)
+by slowing the early branches, so the insertion rose by some 30 ps.
 
 The hops between tree buffers are 115 to 153 um of M6 and M7 (11.9 and
 12.5 ohm/um), which give 25 to 45 ps of wire delay each and input slews of
@@ -62,7 +66,7 @@ Counted by the first sink of each hold buffer's chain in the routed top:
    :header-rows: 1
 
    * - sink
-     - ``9c61ced`` (as pnr-kelowna-34)
+     - ``9c61ced`` (flow of pnr-kelowna-34)
    * - operand outputs ``opnd_data_s0`` to ``s3``
      - 2,580, 3,077, 1,790 and 3,450
    * - registers of the left edge
@@ -79,8 +83,9 @@ Counted by the first sink of each hold buffer's chain in the routed top:
 Nearly all of the padding (10,897 of 11,353 buffers) is on the operand
 outputs, whose minimum output delay of 0 counts from the reference
 register's late arrival while the slices' operand registers launch on their
-early arrival, some 60 ps apart at 630 ps of insertion. pnr-kelowna-41 has
-9,868 hold buffers from the same repair.
+early arrival, some 60 ps apart at 630 ps of insertion. The repair of
+pnr-kelowna-43 inserted 9,931 hold buffers (31, 9,868 and 32 in its three
+passes); they were not counted by sink there.
 
 What was tried
 --------------
@@ -106,5 +111,5 @@ routing layer M7. With the present stages that path alone takes about
 to the slices' port registers would need the trunk and branches on wide
 wires with padding by buffers rather than wire (or on M8, which the
 specification reserves for power), and a faster tree inside the slice. Neither was
-done in this round: the insertion stays at some 630 ps, and the hold
-padding with it.
+done in this round: the insertion stays at some 640 to 670 ps at SS, and
+the hold padding with it.

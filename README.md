@@ -43,7 +43,7 @@ the port-register spread of every slice site, and misses by a little in
 two places, both listed: setup by 1.2 ps at SS on slice 0's result inputs,
 and the 15 ps target for the partition clock pins at FF (18.4 ps; 12.1 ps
 at SS), since the ECO trims the branches at SS alone. The clock insertion
-to the port registers stays at some 620 ps at SS, against an aim of about
+to the slices' port registers is some 660 ps at SS (pnr-kelowna-43), against an aim of about
 450 ps; `runs/2026-12-24-clock-insertion.rst` gives where it goes and what
 limits it.
 
