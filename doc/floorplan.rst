@@ -352,6 +352,16 @@ notch's vertical edge, and the strip above slices 1 to 3 joins them under
 the notch. Every size is read from the partitions' abstracts when the
 floorplan is made.
 
+As built the die is 3.20:1 (729.216 over 227.88 um), and the notch takes
+74.6% of the width and 45.0% of the height, against the requirements'
+shape of about 3.5:1 with a notch of three quarters of the width and 40% of
+the height. The width is four slices and three channels. The height is a
+slice (108.0 um), the strip and the allocator's arm, and the arm is as tall
+as the allocator (101.52 um), whose constant memory alone stands 84 um high.
+At the slices' 56% utilization their outline cannot be lower for the same
+width, so a die of 3.5:1 (208 um high at this width) would need an
+allocator some 20 um lower than its memory allows.
+
 .. list-table:: Top floorplan
    :header-rows: 1
 
