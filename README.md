@@ -86,7 +86,10 @@ register map, resets) with `doc/plan.rst` (structure, pipeline, floorplan,
 clocking). `doc/design_review.rst` holds the review findings and the test
 that covers each, `doc/verification.rst` the testbench and reference model,
 `doc/budgets.rst` the partition port budgets and `doc/floorplan.rst` the
-floorplan. The tools and their versions are described in `tools/README.rst`.
+floorplan. `doc/handoff.rst` describes the hand-off views, and
+`doc/pins.rst` (generated) lists the top's pins along the edges that the
+neighbours face. The tools and their versions are described in
+`tools/README.rst`.
 
 | command | what it does |
 |---|---|
