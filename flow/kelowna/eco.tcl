@@ -63,34 +63,109 @@ report_eco before
 # The branches were padded on global routes, and the extracted wires moved
 # the pins apart again (405 to 439 ps at SS on pnr-kelowna-37). A smaller
 # buffer is slower here, and BUFx12f was the fastest, so the earlier
-# branches are slowed towards the latest.
-proc pin_arrival {name} { get_property [get_pins $name/clk] arrival_max_rise }
-set branch_sizes {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
-set partitions {u_slice0 u_slice1 u_slice2 u_slice3 u_alc}
-set arrivals [lmap name $partitions { pin_arrival $name }]
-puts [format "eco: partition clock pins at %s ps" [join [lmap a $arrivals { format %.1f $a }] { }]]
-set target [tcl::mathfunc::max {*}$arrivals]
-foreach name $partitions {
-  set cells [list clock_${name}_2 clock_${name}_3]
-  foreach cell $cells {
-    set inst [$block findInst $cell]
-    $inst setDoNotTouch 0
-    $inst setPlacementStatus PLACED
+# branches are slowed towards the latest. The pins are judged at SS and at
+# FF, since sizes that meet at SS alone left them 18.4 ps apart at FF in
+# flat-timing-8 (12.1 at SS).
+# the late clock arrival at a partition's clock pin in one scene, read from
+# the expanded clock of a path that the partition launches
+proc pin_arrival {name scene} {
+  with_output_to_variable text {
+    report_checks -from [get_pins $name/clk] -path_delay max -scenes $scene -group_path_count 4 \
+      -format full_clock_expanded -digits 2
   }
-  set best [list [expr {abs($target - [pin_arrival $name])}] {*}[lmap cell $cells { get_property [get_cells $cell] ref_name }]]
-  foreach first $branch_sizes {
-    foreach second $branch_sizes {
-      replace_cell [lindex $cells 0] ${first}_ASAP7_75t_L
-      replace_cell [lindex $cells 1] ${second}_ASAP7_75t_L
-      set off [expr {abs($target - [pin_arrival $name])}]
-      if {$off < [lindex $best 0]} { set best [list $off ${first}_ASAP7_75t_L ${second}_ASAP7_75t_L] }
+  foreach line [split $text \n] {
+    if {[regexp "^\\s*(\\S+)\\s+(\\S+)\\s+\\^\\s+$name/clk " $line -> delay time] && $time > 0} {
+      return $time
     }
   }
-  replace_cell [lindex $cells 0] [lindex $best 1]
-  replace_cell [lindex $cells 1] [lindex $best 2]
+  error "eco: no clock arrival at $name/clk in scene $scene"
 }
-set arrivals [lmap name $partitions { pin_arrival $name }]
-puts [format "eco: partition clock pins trimmed to %s ps" [join [lmap a $arrivals { format %.1f $a }] { }]]
+set branch_sizes {BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+set partitions {u_slice0 u_slice1 u_slice2 u_slice3 u_alc}
+set pin_scenes {ss ff}
+
+# the arrivals in each scene, and their spread
+proc pin_arrivals {} {
+  set arrivals {}
+  foreach scene $::pin_scenes {
+    dict set arrivals $scene [lmap name $::partitions { pin_arrival $name $scene }]
+  }
+  return $arrivals
+}
+proc pin_spread {arrivals} {
+  set worst 0.0
+  dict for {scene times} $arrivals {
+    set worst [expr {max($worst, [tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times])}]
+  }
+  return $worst
+}
+proc show_pins {label arrivals} {
+  set parts {}
+  dict for {scene times} $arrivals {
+    lappend parts "$scene [join [lmap a $times { format %.1f $a }] { }]"
+  }
+  puts [format "eco: partition clock pins %s: %s ps, spread %.1f ps" $label [join $parts {, }] [pin_spread $arrivals]]
+}
+
+# Each branch in turn takes the sizes of its last two buffers that give the
+# least spread of all pins, both scenes counting; the others keep their
+# arrivals, since these buffers don't load the shared trunk. The passes
+# repeat, up to eight, until none moves a pin, since a pin that sets the
+# spread now may not after another has moved (two passes left 13.0 ps).
+# Aiming each pin at the latest pin alone made the spread worse where the
+# sizes that meet at SS don't meet at FF. The measure is the worse scene's
+# spread plus a quarter of both spreads' sum, so that a pin that sets the
+# spread in one scene alone still moves while the other scene binds.
+proc spread_with {arrivals index own} {
+  set worst 0.0
+  set sum 0.0
+  foreach scene $::pin_scenes time $own {
+    set times [lreplace [dict get $arrivals $scene] $index $index $time]
+    set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+    set worst [expr {max($worst, $spread)}]
+    set sum [expr {$sum + $spread}]
+  }
+  return [expr {$worst + 0.25 * $sum}]
+}
+proc trim_pins {} {
+  set block [ord::get_db_block]
+  set arrivals [pin_arrivals]
+  show_pins before $arrivals
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set moved 0
+    foreach name $::partitions index [lsearch -all $::partitions *] {
+      set cells [list clock_${name}_2 clock_${name}_3]
+      foreach cell $cells {
+        set inst [$block findInst $cell]
+        $inst setDoNotTouch 0
+        $inst setPlacementStatus PLACED
+      }
+      set now [lmap scene $::pin_scenes { lindex [dict get $arrivals $scene] $index }]
+      set best [list [spread_with $arrivals $index $now] {*}[lmap cell $cells { get_property [get_cells $cell] ref_name }] $now]
+      foreach first $::branch_sizes {
+        foreach second $::branch_sizes {
+          replace_cell [lindex $cells 0] ${first}_ASAP7_75t_L
+          replace_cell [lindex $cells 1] ${second}_ASAP7_75t_L
+          set own [lmap scene $::pin_scenes { pin_arrival $name $scene }]
+          set spread [spread_with $arrivals $index $own]
+          if {$spread < [lindex $best 0] - 0.05} {
+            set best [list $spread ${first}_ASAP7_75t_L ${second}_ASAP7_75t_L $own]
+            incr moved
+          }
+        }
+      }
+      replace_cell [lindex $cells 0] [lindex $best 1]
+      replace_cell [lindex $cells 1] [lindex $best 2]
+      foreach scene $::pin_scenes time [lindex $best 3] {
+        dict set arrivals $scene [lreplace [dict get $arrivals $scene] $index $index $time]
+      }
+    }
+    if {!$moved} break
+  }
+  set arrivals [pin_arrivals]
+  show_pins trimmed $arrivals
+}
+trim_pins
 
 # 1. slew: a stronger driver of the same function for each net over its
 # limit. A repair_design here also rebuffered nets that met their limits,
@@ -356,9 +431,15 @@ proc worst_setup {} {
   }
   return $worst
 }
+# Routing the trimmed branches again moves their pins by some picoseconds
+# (trimmed to 4.7 ps apart, 7.1 after routing). A second trim in the later
+# rounds was tried and not kept: routing those nets once more moved the
+# allocator's pin by 12 ps, to 14.8 ps apart, so the pins are only reported
+# here and judged in flat timing.
 set_max_transition 320 [current_design]
 set over [slew_violators]
 puts "eco: [llength $over] pins over 320 ps after routing: [lrange $over 0 9]"
+show_pins "after routing" [pin_arrivals]
 for {set round 2} {$round <= 4 && ([llength $over] || [worst_setup] < $setup_target)} {incr round} {
   set masters_before [dict create]
   foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
@@ -374,6 +455,8 @@ for {set round 2} {$round <= 4 && ([llength $over] || [worst_setup] < $setup_tar
   set_max_transition 320 [current_design]
   report_eco "after round $round"
   set over [slew_violators]
+  show_pins "after round $round" [pin_arrivals]
 }
+show_pins final [pin_arrivals]
 save_stage eco
 if {$::eco_markers > 0} { error "eco: $::eco_markers router violations left, see reports/eco_drc.rpt" }
