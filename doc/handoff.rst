@@ -74,64 +74,26 @@ Committed views
 ---------------
 
 ``make views`` copies each level's LEF and Liberty and the manifest into
-``views/``. Each copy has one line added ahead of the file as written, a
-comment in the format's own syntax (``#`` in LEF and the manifest, ``/* */``
-in Liberty) that names its generator. The marked copies are first written
-to ``build/views``, and those are what sign-off compares the committed files
-with. Liberty is compared by its values, within 1% or 0.5 ps, and LEF and
-the manifest word by word.
+``views/``. In each copy the first line names its generator, as a comment
+in the format's own syntax (``#`` in LEF and the manifest, ``/* */`` in
+Liberty), in place of the layout tool's own first line. The marked copies
+are first written to ``build/views``.
 
-The entries below belong in the levels' configurations. They hold only
-while ``build/views`` is current, so the layout step of ``make signoff``
-(``scripts/signoff.sh``) should make ``handoff`` after ``pnr-kelowna``, and
-the views must be committed again after every layout change that moves
-them.
+Every level's configuration names its LEF and Liberty views under
+``[[rebuilt]]``, so that a whole sign-off run compares the committed views
+with the ones just built: Liberty by its values, within 1% or 0.5 ps, and
+LEF word by word. The layout step of ``make signoff`` makes them
+(``views-built``) before the first run. The views must be committed again
+after every layout change that moves them, or the next whole run fails on
+``rebuilt``.
 
-``signoff/slice.toml``::
+The manifest is committed but not compared by the runs. It holds the
+checksums of the sign-off runs' parasitics, which exist only once the runs
+are over, so ``make handoff`` writes it after them.
 
-   # views handed to the top and to chip integration
-   [[rebuilt]]
-   committed = "views/slice.lef"
-   built = "build/views/slice.lef"
-
-   [[rebuilt]]
-   committed = "views/slice_*.lib"
-   built = "build/views/slice_*.lib"
-
-``signoff/alc.toml``::
-
-   # views handed to the top and to chip integration
-   [[rebuilt]]
-   committed = "views/alc.lef"
-   built = "build/views/alc.lef"
-
-   [[rebuilt]]
-   committed = "views/alc_*.lib"
-   built = "build/views/alc_*.lib"
-
-``signoff/kelowna.toml``::
-
-   # views handed to chip integration, and the manifest of the whole folder
-   [[rebuilt]]
-   committed = "views/kelowna.lef"
-   built = "build/views/kelowna.lef"
-
-   [[rebuilt]]
-   committed = "views/kelowna_*.lib"
-   built = "build/views/kelowna_*.lib"
-
-   [[rebuilt]]
-   committed = "views/manifest.txt"
-   built = "build/views/manifest.txt"
-
-The manifest names the source of the parasitics and holds their checksums,
-so its entry passes only when the committed manifest and the build took
-them from the same kind of run. With ``handoff`` in the layout step of
-``make signoff``, a clean checkout has no sign-off run yet when the folder
-is written, and every level's parasitics are the layout's own; the
-committed manifest must then be made in the same way. A folder that is
-handed over after the sign-off runs is made again with ``make handoff`` and
-differs from the committed manifest only in the rows of the parasitics.
+The large views (netlists, DEF, GDS, SPEF) are not committed. ``make
+handoff`` writes them from the closed layouts, and the manifest gives the
+checksum of each.
 
 Pin tables
 ----------
@@ -159,8 +121,13 @@ Targets
    * - ``handoff``
      - ``build/handoff`` (``HANDOFF_DIR``), its manifest, and the marked
        views in ``build/views`` (``HANDOFF_VIEWS``)
+   * - ``views-built``
+     - the marked LEF and Liberty views in ``build/views``, which need no
+       sign-off run
+   * - ``views-lib``
+     - the LEF and Liberty views in ``views/`` from ``build/views``
    * - ``views``
-     - ``views/`` from ``build/views``
+     - ``views/`` from ``build/views``, the manifest too
    * - ``pnr-kelowna-abstract``
      - the top's LEF and Liberty in ``build/pnr/kelowna/abstract``
    * - ``pin-tables``

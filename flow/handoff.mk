@@ -110,12 +110,23 @@ $(HANDOFF_VIEWS)/manifest.txt: $(HANDOFF_DIR)/manifest.txt scripts/handoff.py
 
 # The marked copies in the build are what sign-off compares the committed
 # views with ([[rebuilt]]), so both are made here and views only copies.
-.PHONY: handoff views
+# The LEF and Liberty views need no sign-off run, and make signoff builds
+# them ahead of the runs (views-built); the manifest lists the sign-off
+# runs' parasitics, so it is made after them and not compared by the runs.
+VIEW_BUILT_FILES := $(filter-out %/manifest.txt,$(HANDOFF_VIEW_FILES))
+.PHONY: handoff views views-built views-lib
+views-built: $(VIEW_BUILT_FILES)
+
 handoff: $(HANDOFF_DIR)/manifest.txt $(HANDOFF_VIEW_FILES)
 
 views: handoff
 	@mkdir -p $(VIEWS_DIR)
 	cp $(HANDOFF_VIEW_FILES) $(VIEWS_DIR)/
+
+# the LEF and Liberty views alone, which need no sign-off run
+views-lib: views-built
+	@mkdir -p $(VIEWS_DIR)
+	cp $(VIEW_BUILT_FILES) $(VIEWS_DIR)/
 
 # pin tables of the top's edges for the sequencer, the ALU and the left edge
 PINS_DEF ?= $(KELOWNA_DIR)/final.def

@@ -29,8 +29,10 @@ step() {
   fi
 }
 
-# layout: the two partitions side by side, then their views and the top
-step layout make -j2 synth pnr pnr-abstract pnr-kelowna
+# layout: the two partitions side by side, then their views and the top,
+# and the marked LEF and Liberty views of every level that the runs compare
+# with the committed ones ([[rebuilt]])
+step layout make -j2 synth pnr pnr-abstract pnr-kelowna views-built
 
 # sign-off, one level at a time, partitions first since the top reads
 # their verdicts from build/signoff

@@ -113,3 +113,12 @@ names = [
   "rac_wdata[31]",
 ]
 reason = "the only write data that the register port stores are bits 7:1 of a BASE word (bit 0 reads as 0); a PAIRS write clears the count whatever its data, and every other word is read-only"
+
+# the committed views, made by make views from this run's layout
+[[rebuilt]]
+committed = "views/alc.lef"
+built = "build/views/alc.lef"
+
+[[rebuilt]]
+committed = "views/alc_*.lib"
+built = "build/views/alc_*.lib"

@@ -72,3 +72,12 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched by pla
 what = "unread_input"
 names = ["issue_ctl[2]", "issue_ctl[3]", "write_ctl[0]", "write_ctl[1]", "issue_ctl[117]", "issue_ctl[118]"]
 reason = "with four lanes every operation takes one phase, so the phase fields of the issue and write bundles, which a build with fewer lanes decodes, are constant in meaning and unread; the top qualifies the debug enable with the debug slice number before the bundle reaches a slice"
+
+# the committed views, made by make views from this run's layout
+[[rebuilt]]
+committed = "views/slice.lef"
+built = "build/views/slice.lef"
+
+[[rebuilt]]
+committed = "views/slice_*.lib"
+built = "build/views/slice_*.lib"
