@@ -146,3 +146,7 @@ signoff-kelowna-slack-4,2026-12-24,kelowna,signoff,f00bcd4,2.3,,2.9,,,,,--only s
 pnr-kelowna-ndr-1,2026-12-23,kelowna,route_global,,-18.1,-166.1,10.0,367,,,,a wide rule (0.16 um) on the trunk's nets in a scratch build: pins 450-468 ps on the global routes' estimate; not kept
 signoff-kelowna-10,2026-12-24,kelowna,signoff,f00bcd4,2.3,,2.9,110,0,5132,2664.4,whole run on pnr-kelowna-43: OPEN on levels only (the slice's tool row); 28 pass incl. slack drc lvs equiv clocks electrical placement ir; IR 1.71%; power 812.8 mW; 1852 s
 flat-timing-8,2026-12-24,kelowna,flat,f00bcd4,-1.2,,8.8,,,,,make flat-timing on the extraction of signoff-slice-10 signoff-alc-7 signoff-kelowna-10: setup -1.2 ps at SS on slice 0's result inputs; hold met (+21.6 SS, +8.8 FF); partition clock pins 12.1 ps apart at SS and 18.4 ps at FF (target 15); port registers within 11.3 ps
+slice-mutants-11,2026-12-24,slice,signoff,bd9bc8e,,,,,,,,--only mutants with sign-off 1.6d: the same two control mutants survive (ren_even_e5 and ren_odd_e5 stuck at 1); 2 of 4 control caught
+pnr-kelowna-44,2026-12-24,kelowna,final,c841aab,8.2,0,6.9,110,0,26885,2668.8,ECO trims the partition clock pins at SS and FF together (25.7 ps before, 3.5 after trim, 4.6 after routing in the layout's own extraction); judge 0 findings
+signoff-kelowna-slack-5,2026-12-24,kelowna,signoff,c841aab,1.3,,5.8,,,,,--only slack on pnr-kelowna-44: every slack item passes (setup issue_station[125] to site_issue[3][125])
+flat-timing-9,2026-12-24,kelowna,flat,c841aab,1.3,,8.8,,,,,make flat-timing on the extraction of signoff-slice-10 signoff-alc-7 signoff-kelowna-slack-5: every session passes; setup +1.3 ps at SS; hold +21.6 SS +8.8 FF; partition clock pins 8.6 ps apart at SS and 8.4 at FF; port registers within 11.3 ps
