@@ -343,6 +343,47 @@ The partition clock pins are balanced within 15 ps of each other at SS and
 FF, and the registers on the port paths of every slice site lie within 30 ps
 of their mean arrival, measured flat.
 
+Cell counts
+-----------
+
+The requirements' counts (about 55,000 a slice, 30,000 for the allocator and
+25,000 at the top, some 275,000 in all) were first estimates, made before
+any RTL. Every function is built at LANES = 4, and the counts below are the
+planned sizes as built (the sign-off runs signoff-slice-10 and
+signoff-alc-7, and the top's layout run pnr-kelowna-44), within the
+sign-off's size bar of twice the first estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - first estimate
+     - synthesized
+     - placed and routed
+   * - ``slice`` (each of four)
+     - 55,000
+     - 29,055
+     - 42,620
+   * - ``alc``
+     - 30,000
+     - 8,260
+     - 9,861
+   * - ``kelowna`` (own cells)
+     - 25,000
+     - 5,132
+     - 26,885
+   * - all
+     - 275,000
+     - 129,612
+     - 207,226
+
+The slices and the allocator hold their storage in memories (16 register-file
+memories a slice and the constant memory), so their logic is the operand
+collection, forwarding and issue control around them, about half of the
+first estimate. Layout adds taps, scan, the clock trees and hold repair: a
+slice grows by half from synthesis, and the top by some 21,800 cells, most
+of them hold buffers on its port paths and the strip's stations.
+
 Floorplan
 ---------
 
