@@ -10,6 +10,7 @@ include scripts/checks_targets.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include scripts/notes.mk
+include scripts/edge.mk
 
 RTL_PACKAGE := rtl/common/kelowna_pkg.sv
 RTL_FILES := $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv rtl/alc/*.sv rtl/top/*.sv)))

@@ -515,7 +515,8 @@ Top pins
 
 The bottom pins follow the slice pins, so their order reverses at the
 mirrored sites. Where an M5 strap of the band covers the top's track inside
-the slice pin (355 ports), the port takes the nearest free track instead. The
+the slice pin, the port takes the nearest free track instead (the edge risks
+document counts these pins at each site). The
 pair-port pins end 72 nm short of the notch edge, because the router treats
 the notch's obstruction as wide metal, which needs that spacing on M4.
 
