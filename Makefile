@@ -4,6 +4,7 @@ JOBS ?= 4
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/pictures.mk
 include flow/kelowna/kelowna.mk
 include model/cases.mk
 include scripts/checks_targets.mk
