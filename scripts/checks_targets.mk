@@ -69,3 +69,23 @@ $(addprefix flat-timing-,$(FLAT_SESSIONS)): flat-timing-%:
 flat-timing-trial:
 	$(call flat_timing,func-SS,$(BUILD)/signoff-early-placed,$(CHECKS_DIR)/flat_timing_trial,none)
 	$(call flat_timing,shift-FF,$(BUILD)/signoff-early-placed,$(CHECKS_DIR)/flat_timing_trial,none)
+
+# the top's DRC windows of the whole sign-off run and of further draws
+# (signoff run --only drc --seed N), told by their content
+DRC_RUNS ?= default=$(SIGNOFF_DIR)/kelowna
+PYTHON_EXE ?= python3
+DRC_WINDOWS := $(CHECKS_DIR)/drc_windows.txt
+DIE_WIDTH_UM := 729.216
+DIE_HEIGHT_UM := 227.88
+
+.PHONY: drc-windows drc-windows-bad
+drc-windows:
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON_EXE) scripts/drc_windows.py --width $(DIE_WIDTH_UM) --height $(DIE_HEIGHT_UM) --out $(DRC_WINDOWS) $(DRC_RUNS)
+
+# a run folder without its drc folder must be refused
+drc-windows-bad:
+	@work=$$(mktemp -d); trap 'rm -rf $$work' EXIT; mkdir -p $$work/run; echo '{}' > $$work/run/report.json; \
+	if $(PYTHON_EXE) scripts/drc_windows.py --width $(DIE_WIDTH_UM) --height $(DIE_HEIGHT_UM) --out $$work/out.txt \
+	    bad=$$work/run > $$work/log 2>&1; then cat $$work/log; echo "drc-windows-bad: accepted"; exit 1; fi; \
+	cat $$work/log; grep -q "no window GDS" $$work/log && test ! -e $$work/out.txt && echo "drc-windows-bad: refused"
