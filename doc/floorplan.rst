@@ -286,6 +286,8 @@ chain of odd length ends on an inverter (INVx3) and one of even length on a
 buffer (BUFx4), placed at the last flip-flop, and each chain then passes its
 input through unchanged after as many cycles as it has flip-flops. No chain
 ends on the first stage of the register-port synchronizer in the allocator.
+The lengths below are those that the scan shift check of release 1.0
+shifted through.
 
 .. list-table::
    :header-rows: 1
@@ -294,11 +296,11 @@ ends on the first stage of the register-port synchronizer in the allocator.
      - chain lengths
      - last cell
    * - ``slice``
-     - 1,225, 1,226, 1,226, 1,226
-     - inverter on chain 0, buffers on chains 1 to 3
+     - 1,301 each
+     - an inverter on every chain
    * - ``alc``
-     - 835, 836
-     - inverter on chain 0, buffer on chain 1
+     - 906 each
+     - a buffer on both chains
 
 Views for the top
 -----------------

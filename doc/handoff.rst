@@ -5,8 +5,9 @@ Each level (``kelowna``, ``slice`` and ``alc``) is handed to chip integration
 as one folder of views written from its final, judged layout. ``make
 handoff`` writes the folder, by default ``build/handoff``, and a manifest of
 it. The text views that a neighbour reads are also kept in ``views/``, so
-that a change to them shows in review, and ``doc/pins.rst`` lists the top's
-pins along the edges that the neighbours face.
+that a change to them shows in review. The generated documents Top-level
+pins, Kelowna-RF interface notes and Operand edge risks give the pins, the
+port budgets and slack, and the edge's figures from the same layouts.
 
 Folder
 ------
@@ -95,10 +96,108 @@ The large views (netlists, DEF, GDS, SPEF) are not committed. ``make
 handoff`` writes them from the closed layouts, and the manifest gives the
 checksum of each.
 
+Notes for the neighbours
+------------------------
+
+Each neighbour finds its ports in the generated documents, made from the
+release layouts and their sign-off runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - subject
+     - document and section
+   * - pins of the notch's vertical edge (sequencer), of each slice site
+       on the bottom edge (ALU) and of the left edge, with layer, position
+       and order
+     - Top-level pins
+   * - each port group's budget, its slack at SS and FF in the sign-off and
+       in flat timing, the driver and load assumed, and what the neighbour
+       must meet
+     - Kelowna-RF interface notes, sections Port budgets, Slack at the ports
+       and Partition port groups
+   * - insertion from ``clk`` and ``clk_reg`` to the port registers at SS,
+       TT and FF, and the spread
+     - Kelowna-RF interface notes, section Clocking
+   * - power on the sign-off's workload, supply pins and static drop
+     - Kelowna-RF interface notes, section Supply
+   * - fixed latencies
+     - Kelowna-RF interface notes, section Fixed latencies
+   * - pin density of the operand edge, the forwarding loop's slack at each
+       site, and the allocator's reach to each slice
+     - Operand edge risks
+
+Resets, the register port's access to the register map (the debug path)
+and the register map itself are specified in the interface specification,
+sections Resets and Register port. ``rst_n`` and ``rst_reg_n`` are
+asserted asynchronously and released through two-stage synchronizers, so
+neither needs to be timed to its clock; the core leaves reset at the fourth
+``clk`` edge after ``rst_n`` is released.
+
+Both supplies are fed on M9 only, at the top's pin shapes (69 for ``VDD``
+and 71 for ``VSS``, as the top's abstract gives them), from which the
+sign-off takes the static drop. M8 and M9 carry nothing but the supply
+mesh, and the top routes signals up to M7.
+
+Scan is shifted in the mode ``shift`` at 100 MHz (both clocks at 10 ns,
+``scan_en`` high), with chain *n* from ``scan_in[n]`` to ``scan_out[n]``.
+Chains 0 to 15 run through the slices (four each), 16 and 17 through the
+allocator, 18 and 19 through the top's ``clk`` flip-flops and 20 through
+its ``clk_reg`` flip-flops. Every chain passes its input through unchanged
+after as many ``clk`` or ``clk_reg`` cycles as it has flip-flops. The
+lengths are those that the scan shift check of release 1.0 shifted through
+(``make scan``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flip-flops in each
+   * - 0 to 15
+     - ``clk``
+     - 1,305: a slice chain of 1,301 and four pipeline flip-flops of the
+       top's
+   * - 16, 17
+     - ``clk``
+     - 906, in the allocator
+   * - 18, 19
+     - ``clk``
+     - 1,135, the top's own
+   * - 20
+     - ``clk_reg``
+     - 89, the top's register port
+
+Known limits
+~~~~~~~~~~~~
+
+* The slice's sign-off is OPEN on two read-enable mutants of its register
+  file (``ren_even_e5`` and ``ren_odd_e5`` stuck at 1) that the sign-off
+  can neither catch nor prove equivalent, and the top's on its levels
+  check, which takes only a PASS from each partition. Both are listed as
+  'tool:' rows with their reasons. The project's own mutant check stands
+  in: no output of the top differs in any cycle of any testbench run with
+  either mutant.
+* The clock insertion is some 600 ps at SS from ``clk`` to the top's port
+  registers and some 660 ps to the slices' port registers, against the
+  plan's aim of about 450 ps. The trunk and branches run some 650 um of M6
+  and M7 from the left edge, whose wire resistance sets the delay. Every
+  port budget counts from the mean arrival at the port registers, so a
+  neighbour times its paths from that mean at each corner.
+* The margins are small: the top's worst setup slack at SS is 1 to 3 ps
+  and its worst hold slack at FF some 6 ps, so a neighbour that overruns its
+  budget by a few picoseconds breaks timing.
+* The memories have a typical timing view only, which the constraints
+  derate by 10% at every corner, so every figure through a memory is an
+  estimate.
+* The sign-off's DRC of the top runs on a sample of its 10 um windows;
+  the release record gives the windows of each draw and the share of the
+  die covered.
+
 Pin tables
 ----------
 
-``make pin-tables`` writes ``doc/pins.rst`` from the top's final DEF with
+``make pin-tables`` writes the document Top-level pins from the top's final DEF with
 ``scripts/pin_tables.py``. The script finds the notch as the placement
 blockage that fills a corner of the die (or from a rectilinear die area),
 the slice sites from the placements of the ``slice`` instances and their
