@@ -502,10 +502,9 @@ at SS (666.8 ps late against 549.6 ps early), with no reconvergence credit
 for the clock trunk that both share. The remedy lies in the allocator's
 pair input, which is not changed in this version.
 
-Version 3, on the layouts of the top's whole sign-off signoff-kelowna-10
-(pnr-kelowna-43, with the slice of signoff-slice-10 and the allocator of
-final-alc-10), parasitics from the sign-off extraction, in flat timing
-run flat-timing-8:
+Version 3, on the layouts of release 1.0 (pnr-kelowna-44, with the slice
+of signoff-slice-11 and the allocator of signoff-alc-8), parasitics from the
+sign-off extraction, in flat timing run flat-timing-10:
 
 .. list-table::
    :header-rows: 1
@@ -520,129 +519,131 @@ run flat-timing-8:
    * - ``issue_ctl``, ``const_data``, ``write_ctl``
      - 292 / 0
      - ``u_slice0``
-     - 167.9
-     - 137.0
-     - 55.3
+     - 173.6
+     - 131.0
+     - 51.3
    * - ``issue_ctl``, ``const_data``, ``write_ctl``
      - 292 / 0
      - ``u_slice1``
-     - 378.7
-     - 120.4
-     - 42.3
+     - 369.2
+     - 129.7
+     - 50.9
    * - ``issue_ctl``, ``const_data``, ``write_ctl``
      - 292 / 0
      - ``u_slice2``
-     - 411.3
-     - 137.2
-     - 51.6
-   * - ``issue_ctl``, ``const_data``, ``write_ctl``
-     - 292 / 0
-     - ``u_slice3``
-     - 303.8
-     - 151.9
-     - 60.3
-   * - ``dbg_rdata``
-     - 292 / 0
-     - ``u_slice0``
-     - 435.4
-     - 104.9
-     - 48.2
-   * - ``dbg_rdata``
-     - 292 / 0
-     - ``u_slice1``
-     - 420.7
-     - 105.9
+     - 416.3
+     - 132.7
      - 50.6
+   * - ``issue_ctl``, ``const_data``, ``write_ctl``
+     - 292 / 0
+     - ``u_slice3``
+     - 306.4
+     - 148.6
+     - 59.7
+   * - ``dbg_rdata``
+     - 292 / 0
+     - ``u_slice0``
+     - 429.4
+     - 110.9
+     - 53.2
+   * - ``dbg_rdata``
+     - 292 / 0
+     - ``u_slice1``
+     - 430.0
+     - 95.7
+     - 41.8
    * - ``dbg_rdata``
      - 292 / 0
      - ``u_slice2``
-     - 424.0
-     - 105.3
-     - 48.3
+     - 419.4
+     - 110.6
+     - 50.2
    * - ``dbg_rdata``
      - 292 / 0
      - ``u_slice3``
-     - 347.8
-     - 158.8
-     - 86.3
+     - 344.3
+     - 162.0
+     - 86.8
    * - ``opnd_valid``, ``opnd_data``
      - 320 / 0
      - ``u_slice0``
-     - 168.1
-     - 197.3
-     - 83.9
+     - 164.7
+     - 194.4
+     - 88.1
    * - ``opnd_valid``, ``opnd_data``
      - 320 / 0
      - ``u_slice1``
-     - 184.0
-     - 194.8
-     - 94.3
+     - 182.9
+     - 189.6
+     - 88.0
    * - ``opnd_valid``, ``opnd_data``
      - 320 / 0
      - ``u_slice2``
-     - 213.5
-     - 149.6
-     - 69.5
+     - 207.6
+     - 148.6
+     - 68.6
    * - ``opnd_valid``, ``opnd_data``
      - 320 / 0
      - ``u_slice3``
-     - 156.9
-     - 213.4
+     - 150.8
+     - 212.2
      - 98.3
    * - ``res_data``
      - 435 / -25
      - ``u_slice0``
-     - -1.2
-     - 86.7
-     - 29.7
+     - 2.5
+     - 90.1
+     - 25.4
    * - ``res_data``
      - 435 / -25
      - ``u_slice1``
-     - 17.8
-     - 72.1
-     - 11.0
+     - 19.3
+     - 77.7
+     - 17.5
    * - ``res_data``
      - 435 / -25
      - ``u_slice2``
-     - 8.9
-     - 81.7
-     - 17.3
+     - 14.7
+     - 82.5
+     - 18.5
    * - ``res_data``
      - 435 / -25
      - ``u_slice3``
-     - 11.0
-     - 81.7
-     - 19.9
+     - 16.6
+     - 82.4
+     - 19.7
    * - ``scan_in``, ``scan_out``
      - 613 / 0
      - ``u_slice0``
-     - 463.8
-     - 88.9
-     - 42.9
+     - 469.9
+     - 75.9
+     - 39.6
    * - ``scan_in``, ``scan_out``
      - 613 / 0
      - ``u_slice1``
-     - 441.9
-     - 163.2
-     - 56.1
+     - 448.8
+     - 156.0
+     - 64.8
    * - ``scan_in``, ``scan_out``
      - 613 / 0
      - ``u_slice2``
-     - 448.0
-     - 94.5
-     - 44.2
+     - 453.6
+     - 99.7
+     - 46.0
    * - ``scan_in``, ``scan_out``
      - 613 / 0
      - ``u_slice3``
-     - 39.6
-     - 67.6
-     - 41.0
+     - 41.5
+     - 70.3
+     - 41.4
 
-Every slice port group keeps its hold at every site and corner (at least
-+11.0 ps, the result inputs of slice 1 at FF), and setup at SS at every
-site but one: the result inputs of slice 0 miss by 1.2 ps, where slice 0's
-clock pin arrived 4.8 to 12.1 ps before the other partitions' in that run
-(417.5 ps against 422.3 to 429.6 ps at SS). One slice database, mirrored at
-sites 1 and 3, therefore serves all four contexts within that 1.2 ps, and
-the miss lies in the top's clock tree, not in the slice's budgets. The
-allocator's pair input keeps +46.3 ps of setup and +37.9 ps of hold at FF.
+Every slice port group keeps its setup at SS and its hold at SS and FF at
+every site. The least setup is +2.5 ps on the result inputs of slice 0,
+whose clock pin is still the earliest of the five (419.1 ps against 424.6 to
+427.8 ps at SS), and the least hold +17.5 ps on the result inputs of slice 1
+at FF. In flat-timing-8, before the top's ECO trimmed the partition clock
+pins at both corners, the result inputs of slice 0 missed setup by 1.2 ps
+with that pin 12.1 ps early. One slice database, mirrored at sites 1 and 3,
+therefore serves all four contexts, and the result inputs' margin follows
+the top's clock tree rather than the slice's budgets. The allocator's pair
+input keeps +42.8 ps of setup at SS and +32.2 ps of hold at FF.

@@ -99,8 +99,10 @@ checksum of each.
 Notes for the neighbours
 ------------------------
 
-Each neighbour finds its ports in the generated documents, made from the
-release layouts and their sign-off runs:
+Each neighbour finds its ports in the generated documents. In release 1.0
+they are made from the release layouts (the top's final DEF
+``91b2a4d0``), the sign-off runs signoff-slice-11, signoff-alc-8 and
+signoff-kelowna-11, and flat timing run flat-timing-10:
 
 .. list-table::
    :header-rows: 1
@@ -190,6 +192,11 @@ Known limits
 * The memories have a typical timing view only, which the constraints
   derate by 10% at every corner, so every figure through a memory is an
   estimate.
+* Flat timing takes the budgets' reference, the mean clock arrival at the
+  port registers, over the registers at the ports of the flat netlist, those
+  inside the partitions included, while the top's sign-off takes it over
+  the top's own port registers; the two references differ by a few
+  picoseconds.
 * The sign-off's DRC of the top runs on a sample of its 10 um windows;
   the release record gives the windows of each draw and the share of the
   die covered.

@@ -150,3 +150,9 @@ slice-mutants-11,2026-12-24,slice,signoff,bd9bc8e,,,,,,,,--only mutants with sig
 pnr-kelowna-44,2026-12-24,kelowna,final,c841aab,8.2,0,6.9,110,0,26885,2668.8,ECO trims the partition clock pins at SS and FF together (25.7 ps before, 3.5 after trim, 4.6 after routing in the layout's own extraction); judge 0 findings
 signoff-kelowna-slack-5,2026-12-24,kelowna,signoff,c841aab,1.3,,5.8,,,,,--only slack on pnr-kelowna-44: every slack item passes (setup issue_station[125] to site_issue[3][125])
 flat-timing-9,2026-12-24,kelowna,flat,c841aab,1.3,,8.8,,,,,make flat-timing on the extraction of signoff-slice-10 signoff-alc-7 signoff-kelowna-slack-5: every session passes; setup +1.3 ps at SS; hold +21.6 SS +8.8 FF; partition clock pins 8.6 ps apart at SS and 8.4 at FF; port registers within 11.3 ps
+drc-kelowna-seed2,2026-12-24,kelowna,signoff,c841aab,,,,,0,,,--only drc --seed 2 on pnr-kelowna-44 (the release layout): PASS; 336 of 1679 windows; 2510 s at 4 jobs
+drc-kelowna-seed3,2026-12-24,kelowna,signoff,c841aab,,,,,0,,,--only drc --seed 3 on pnr-kelowna-44 (the release layout): PASS; 336 of 1679 windows
+signoff-slice-11,2026-12-24,slice,signoff,e40a2ca,11.8,,8.8,,0,29055,5934.0,release 1.0 (make signoff from a clean checkout): OPEN on mutants only (the tool row); 27 pass incl. rebuilt; IR 0.64%; power 194.2 mW; 1910 s
+signoff-alc-8,2026-12-24,alc,signoff,e40a2ca,15.1,,9.4,,0,8260,1417.8,release 1.0 (make signoff from a clean checkout): PASS; 28 pass incl. rebuilt; IR 0.32%; 911 s
+signoff-kelowna-11,2026-12-24,kelowna,signoff,e40a2ca,1.3,,5.8,110,0,5132,2668.8,release 1.0 (make signoff from a clean checkout; layout rebuilt bit for bit as pnr-kelowna-44): OPEN on levels only (the slice's tool row); 29 pass incl. lock rebuilt slack drc lvs; IR 1.70%; power 812.8 mW; 1961 s
+flat-timing-10,2026-12-24,kelowna,flat,e40a2ca,1.3,,8.8,,,,,release 1.0 (make signoff): every session passes; hold +21.6 SS +8.8 FF; partition clock pins 8.6 ps apart at SS and 8.4 at FF; port registers within 11.3 ps

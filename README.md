@@ -13,71 +13,105 @@ level `kelowna`.
 
 ![top routed](doc/images/kelowna_routed.png)
 
-*The routed top by its M4 to M7 wires (run pnr-kelowna-43, commit
-f00bcd4): the L die with the sequencer's notch at the upper right, the four
-slices on the bottom edge (1 and 3 mirrored), the allocator against the
-notch edge and the 44-row strip above slices 1 to 3.*
+*The routed top by its M4 to M7 wires (release 1.0, run pnr-kelowna-44):
+the L die with the sequencer's notch at the upper right, the four slices on
+the bottom edge (1 and 3 mirrored), the allocator against the notch edge and
+the 44-row strip above slices 1 to 3.*
 
-**Status: signed off at `alc`; `slice` and `kelowna` OPEN on 'tool:' rows
-only.** Every level is synthesized, placed, routed and streamed to GDS at
-full size, and the sign-off command ran on each level in turn on this
-commit's layouts. The allocator passes (signoff-alc-7). The slice is OPEN
-only on two read-enable mutants that the sign-off can neither catch nor
-prove equivalent, since it sets unused memory reads aside only for other
+**Status: release 1.0 at commit `e40a2ca`. Signed off at `alc`; `slice` and
+`kelowna` OPEN on 'tool:' rows only.** From a clean checkout of that commit,
+`make signoff` built every level to GDS, ran the sign-off command on each
+level in turn and then the project's own checks, and every step passed.
+The allocator passes (signoff-alc-8). The slice is OPEN only on two
+read-enable mutants that the sign-off can neither catch nor prove
+equivalent, since it sets unused memory reads aside only for other
 memories' pin names and cuts the register file out of its proof
-(signoff-slice-10); the project's own `make mutant-check` stands in and
+(signoff-slice-11); the project's own `make mutant-check` stands in and
 finds every output of the top unchanged by either mutant in every cycle of
-every bench run. The top passes 28 checks, setup (+2.3 ps at SS) and hold
-(+2.9 ps) among them, and is OPEN only on the levels check, which takes
-nothing but a PASS from the slice (signoff-kelowna-10). Both rows stand in
-`signoff/pending` with their reasons.
+every bench run. The top passes 29 checks, setup (+1.3 ps at SS) and
+hold (+5.8 ps) among them, and is OPEN only on the levels check, which
+takes nothing but a PASS from the slice (signoff-kelowna-11). Both rows
+stand in `signoff/pending` with their reasons, and the sign-off of version
+1.6d was tried on the mutants again with the same result. Flat timing
+across both levels passes at SS and FF in both modes (flat-timing-10).
 
-The allocator now captures the pair in a plain input register at its pins
-(commit `2382101`, an RTL change after the freeze for the pair input's
-setup and hold misses in signoff-kelowna-9), so a pair reaches its operands
-9 cycles after acceptance instead of 8; the sequencer sees the same
-`seq_stall` in every cycle as before.
-
-Flat timing across both levels (flat-timing-8) meets hold everywhere and
-the port-register spread of every slice site, and misses by a little in
-two places, both listed: setup by 1.2 ps at SS on slice 0's result inputs,
-and the 15 ps target for the partition clock pins at FF (18.4 ps; 12.1 ps
-at SS), since the ECO trims the branches at SS alone. The clock insertion
-to the slices' port registers is some 660 ps at SS (pnr-kelowna-43), against an aim of about
-450 ps; `runs/2026-12-24-clock-insertion.rst` gives where it goes and what
-limits it.
+The clock insertion from `clk` to the slices' port registers is some 660 ps
+at SS, against the plan's aim of about 450 ps; the wire of the trunk and
+branches from the left edge sets it, as `runs/2026-12-24-clock-insertion.rst`
+shows. The budgets count from the mean arrival at the port registers, so
+the port paths meet timing with it, at the cost of 10,121 hold buffers
+at the top (pnr-kelowna-44).
 
 The RTL was frozen at commit `72646d4`; the plan document gives the
 outlines fixed with it and the changes since (`e266bd3`, the slices' scan
 pipeline in the top's RTL; `2382101` and `49a7dfd`, the allocator's input
-registers). An RTL change after the freeze names its reason from a report,
-a review or a failing test.
+registers, which made the pair's latency 9 cycles). An RTL change after the
+freeze names its reason from a report, a review or a failing test.
 
 ## Targets
 
+Every figure is from release 1.0 (commit `e40a2ca`, `make signoff` from a
+clean checkout), unless the run column names another.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 833 ps, slack >= 0 | slice +11.8 ps, alc +15.1 ps, top +2.3 ps (sign-off); flat -1.2 ps at slice 0's result inputs (listed) | signoff-slice-10, signoff-alc-7, signoff-kelowna-10, flat-timing-8 |
-| hold at SS and FF | slack >= 0 | slice +8.8 ps, alc +9.4 ps, top +2.9 ps (sign-off); flat +21.6 ps at SS, +8.8 ps at FF | signoff-slice-10, signoff-alc-7, signoff-kelowna-10, flat-timing-8 |
+| core clock, setup at SS with 5% OCV | 833 ps, slack >= 0 | slice +11.8 ps, alc +15.1 ps, top +1.3 ps (sign-off); flat +1.3 ps | signoff-slice-11, signoff-alc-8, signoff-kelowna-11, flat-timing-10 |
+| hold at SS and FF | slack >= 0 | slice +8.8 ps, alc +9.4 ps, top +5.8 ps (sign-off); flat +21.6 ps at SS, +8.8 ps at FF | signoff-slice-11, signoff-alc-8, signoff-kelowna-11, flat-timing-10 |
 | throughput, packed pairs per cycle | >= 1.0 | 1.0 | bench `+test=workload` |
 | sources per lane and cycle | >= 6.0 | 6.0 | bench `+test=workload` |
 | pair input to operand output | <= 10 cycles | 9 | bench, every run (targets-latency) |
 | result input to forwarded operand | <= 3 cycles | 3 at most | bench, every run (targets-latency) |
-| slice utilization (routed) | 56% | 55.5% | final DEF of signoff-slice-10 (targets-utilization) |
-| alc utilization (routed) | 62% | 62.5% (rounds to 62%) | final-alc-10 (targets-utilization) |
-| channels and strip | <= 12 um | channels 10.350 to 10.386 um, strip 11.88 um | pnr-kelowna-43 (floorplan check in CI) |
-| SLVT share of cells | <= 32% at every level | slice 0.0%, alc 2.5%, top 4.4% | targets-slvt on the final DEFs of signoff-slice-10, final-alc-10, pnr-kelowna-43 |
-| static IR drop | <= 3% in all (1% per partition, 2% top) | slice 0.64%, alc 0.32%, top 1.71% (worst rail, sign-off); top and a partition together 2.35% at most (targets-ir) | signoff-slice-10, signoff-alc-7, signoff-kelowna-10 |
-| partition clock pins | within 15 ps | 12.1 ps at SS, 18.4 ps at FF (flat, listed) | flat-timing-8 |
-| port registers of each slice site | within 30 ps | 11.3 ps at SS (flat) | flat-timing-8 |
-| router DRC, sign-off DRC | none | router 0 at every level; sign-off DRC passes at every level (336 of the top's 1,679 windows) | signoff-slice-10, signoff-alc-7, signoff-kelowna-10 |
-| mutants, coverage | sign-off bars, 90% | slice 30 of 30 over all modules, 2 of 4 control ('tool:' row; `mutant-check` passes); alc and top pass; 100% of lines and branches | signoff-slice-10, signoff-alc-7, signoff-kelowna-10, CI |
-| cells | first estimates: slice 55,000, alc 30,000, top 25,000 | planned size as built: slice 42,620, alc 9,861, top 26,787 routed (some 9,900 of the top's are hold cells); 207,128 with four slices | signoff-slice-10, final-alc-10, pnr-kelowna-43 |
+| slice utilization (routed) | 56% | 55.5% | targets-utilization on the final DEF |
+| alc utilization (routed) | 62% | 62.5% (rounds to 62%) | targets-utilization on the final DEF |
+| channels and strip | <= 12 um | channels 10.350 to 10.386 um, strip 11.88 um | floorplan check |
+| SLVT share of cells | <= 32% at every level | slice 0.0%, alc 2.5%, top 4.4% | targets-slvt on the final DEFs |
+| static IR drop | <= 3% in all (1% per partition, 2% top) | slice 0.64%, alc 0.32%, top 1.70% (worst rail, sign-off); top and a partition together 2.34% at most (targets-ir) | signoff-slice-11, signoff-alc-8, signoff-kelowna-11 |
+| partition clock pins | within 15 ps | 8.6 ps at SS, 8.4 ps at FF (flat) | flat-timing-10 |
+| port registers of each slice site | within 30 ps | 11.3 ps at SS (flat) | flat-timing-10 |
+| router DRC, sign-off DRC | none | router 0 at every level; sign-off DRC passes at every level (the top on a sample of 336 of its 1,679 windows, and on two further draws) | signoff-slice-11, signoff-alc-8, signoff-kelowna-11, drc-kelowna-seed2, drc-kelowna-seed3 |
+| mutants, coverage | sign-off bars, 90% | slice 30 of 30 over all modules, 2 of 4 control ('tool:' row; `mutant-check` passes); alc and top pass; 100% of lines and branches | signoff-slice-11, signoff-alc-8, signoff-kelowna-11 |
+| cells | first estimates: slice 55,000, alc 30,000, top 25,000 | planned size as built: slice 42,620, alc 9,861, top 26,885 routed (10,121 of the top's are hold cells); 207,226 with four slices | signoff-slice-11, signoff-alc-8, signoff-kelowna-11 |
+| power on the workload at TT | (none) | 812.8 mW for the whole block, of which the memories take most | signoff-kelowna-11 |
 
 Figures of the layout's own reports are estimates; sign-off figures are from
 its whole run. The memories have only a typical timing view, so every timing
 figure that crosses one is an estimate too. The run records are in `runs/`
 (`runs.csv` for every run, `signoff.csv` for the sign-off figures).
+
+## Release 1.0
+
+Release 1.0 is commit `e40a2ca`. On a clean checkout of it, with an empty
+build folder, these ran in turn on this machine (record:
+`runs/2026-12-24-release-1.0.rst`):
+
+| step | result |
+|---|---|
+| `make signoff` | every step passed; slice OPEN (signoff-slice-11), alc PASS (signoff-alc-8), kelowna OPEN (signoff-kelowna-11), each OPEN only on its 'tool:' row; flat timing, scan shift, four-state reset, targets and floorplan checks pass |
+| `make handoff` | every level's LEF, Liberty at SS, TT and FF, netlist, SDC of both modes, SPEF of each corner, DEF and GDS, with a manifest |
+| `signoff run --release` | @RELEASE_RESULT@ |
+
+The committed views in `views/` (each level's LEF and Liberty) equal the
+ones rebuilt from that commit: every whole sign-off run compares them
+(`rebuilt`) and passed. Closed: every timing, electrical, physical and
+functional check of the three levels but the two rows below. Open, each a
+'tool:' row in `signoff/pending`:
+
+- `slice:mutants:control`: the two read-enable mutants of the slice's
+  register-file memory, which the sign-off sets aside only for memories with
+  other pin names; `make mutant-check` stands in.
+- `kelowna:levels:*`: the top's levels check takes only a PASS from each
+  partition, and the slice's run is OPEN on the row above alone.
+
+Each view is rebuilt by make from the committed files:
+
+| view | command |
+|---|---|
+| layouts and GDS of every level | `make pnr` (partitions), `make pnr-kelowna` (top) |
+| hand-off folder with manifest (`build/handoff`) | `make handoff`, after `make signoff` so that the SPEF comes from the sign-off runs |
+| committed LEF and Liberty views | `make views-lib` (or `make views` with the manifest) |
+| pin tables, interface notes, edge risks | `make pin-tables`, `make interface-notes`, `make edge-risks` |
+| release pictures | `make release-pictures` |
+| DRC windows covered | `make drc-windows DRC_RUNS="default=build/signoff/kelowna seed2=... seed3=..."` |
 
 ## Using the repository
 
@@ -111,6 +145,11 @@ neighbours face. The tools and their versions are described in
 | `make cases` | regenerates the testbench cases from the reference model |
 | `make model` | the protocol models (installs rumur; outside CI) |
 | `make handoff`, `make pin-tables` | every level's views with a manifest in `build/handoff`; the top's pin tables (see `doc/handoff.rst`) |
+| `make views-lib`, `make views` | the committed LEF and Liberty views in `views/` (with the manifest too) |
+| `make interface-notes`, `make port-slack` | the generated interface notes of every top port group (`doc/interface_notes.rst`), from the sign-off runs, flat timing and the port slack sessions |
+| `make edge-risks` | the operand edge's pin density, the forwarding loop's slack and the allocator's reach (`doc/edge_risks.rst`) |
+| `make release-pictures` | the release pictures in `doc/images/release` |
+| `make drc-windows` | the top's DRC windows covered by the sign-off run and further draws (`DRC_RUNS`) |
 | `make ci` | everything that CI runs; `.ci/run` calls it |
 
 The project needs the installed `signoff` command, Verilator, OpenROAD and
