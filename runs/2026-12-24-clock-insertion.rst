@@ -87,6 +87,31 @@ early arrival, some 60 ps apart at 630 ps of insertion. The repair of
 pnr-kelowna-43 inserted 9,931 hold buffers (31, 9,868 and 32 in its three
 passes); they were not counted by sink there.
 
+On the release layout (pnr-kelowna-44, release 1.0) the same count, taken
+from the hand-off netlist, finds 10,121 hold buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sink
+     - pnr-kelowna-44
+   * - operand outputs ``opnd_data_s0`` to ``s3``
+     - 2,854, 2,338, 738 and 3,004
+   * - registers of the left edge (constant load, register port, resets)
+     - 499
+   * - site registers of the strip
+     - 337
+   * - partition input pins (bus pins, which the count does not split
+       further)
+     - 227
+   * - scan paths
+     - 82
+   * - the rest (stations, write staging, single gates)
+     - 42
+
+The operand outputs still take 88% of them, as the insertion stayed where
+it was.
+
 What was tried
 --------------
 
