@@ -180,9 +180,10 @@ Known limits
   'tool:' rows with their reasons. The project's own mutant check stands
   in: no output of the top differs in any cycle of any testbench run with
   either mutant.
-* The clock insertion is some 600 ps at SS from ``clk`` to the top's port
-  registers and some 660 ps to the slices' port registers, against the
-  plan's aim of about 450 ps. The trunk and branches run some 650 um of M6
+* The clock insertion at SS is some 600 ps from ``clk`` to the top's port
+  registers and 604 to 616 ps to each slice site's port registers (the
+  mean of early and late arrivals in flat timing), against the plan's aim
+  of about 450 ps. The trunk and branches run some 650 um of M6
   and M7 from the left edge, whose wire resistance sets the delay. Every
   port budget counts from the mean arrival at the port registers, so a
   neighbour times its paths from that mean at each corner.

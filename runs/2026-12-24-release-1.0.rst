@@ -144,6 +144,6 @@ Not done
 
 * The slice's and the top's release runs cannot pass while their 'tool:'
   rows stand, since the release bars allow nothing open.
-* The clock insertion to the slices' port registers stays at some 660 ps at
-  SS, against the plan's aim of about 450 ps (see the clock insertion
-  record).
+* The clock insertion to the slices' port registers stays at 604 to 616 ps
+  at SS in flat timing, against the plan's aim of about 450 ps (see the
+  clock insertion record).

@@ -35,8 +35,9 @@ stand in `signoff/pending` with their reasons, and the sign-off of version
 1.6d was tried on the mutants again with the same result. Flat timing
 across both levels passes at SS and FF in both modes (flat-timing-10).
 
-The clock insertion from `clk` to the slices' port registers is some 660 ps
-at SS, against the plan's aim of about 450 ps; the wire of the trunk and
+The clock insertion from `clk` to the slices' port registers is 604 to
+616 ps at SS (flat-timing-10, the mean of early and late arrivals), against
+the plan's aim of about 450 ps; the wire of the trunk and
 branches from the left edge sets it, as `runs/2026-12-24-clock-insertion.rst`
 shows. The budgets count from the mean arrival at the port registers, so
 the port paths meet timing with it, at the cost of 10,121 hold buffers
