@@ -102,7 +102,29 @@ level, since the kit has one set of extraction rules.
 signoff run --release
 ---------------------
 
-RELEASE_RUNS
+The release bars allow nothing open, so each 'tool:' row fails there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - time (s)
+   * - release-slice-1
+     - SIGNOFF FAIL: 29 passed, failed: mutants (the two read-enable
+       mutants of the 'tool:' row)
+     - 1,652
+   * - release-alc-1
+     - SIGNOFF PASS: 30 passed
+     - 772
+   * - release-kelowna-1
+     - SIGNOFF FAIL: 30 passed, failed: levels (the slice's verdict)
+     - 1,535
+
+``lock`` and ``record`` passed in all three (the lock folder stood beside
+the clone by then, and the figures lie within 2% of the recorded ones).
+The top's figures equal those of signoff-kelowna-11: setup +1.3 ps at SS,
+hold +5.8 ps at FF, 812.8 mW.
 
 DRC windows of the top
 ----------------------

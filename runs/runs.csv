@@ -156,3 +156,6 @@ signoff-slice-11,2026-12-24,slice,signoff,e40a2ca,11.8,,8.8,,0,29055,5934.0,rele
 signoff-alc-8,2026-12-24,alc,signoff,e40a2ca,15.1,,9.4,,0,8260,1417.8,release 1.0 (make signoff from a clean checkout): PASS; 28 pass incl. rebuilt; IR 0.32%; 911 s
 signoff-kelowna-11,2026-12-24,kelowna,signoff,e40a2ca,1.3,,5.8,110,0,5132,2668.8,release 1.0 (make signoff from a clean checkout; layout rebuilt bit for bit as pnr-kelowna-44): OPEN on levels only (the slice's tool row); 29 pass incl. lock rebuilt slack drc lvs; IR 1.70%; power 812.8 mW; 1961 s
 flat-timing-10,2026-12-24,kelowna,flat,e40a2ca,1.3,,8.8,,,,,release 1.0 (make signoff): every session passes; hold +21.6 SS +8.8 FF; partition clock pins 8.6 ps apart at SS and 8.4 at FF; port registers within 11.3 ps
+release-slice-1,2026-12-24,slice,signoff,e40a2ca,11.8,,8.8,,0,29055,5934.0,signoff run --release on release 1.0: FAIL on mutants only (the tool row); 29 pass incl. lock record rebuilt; 1652 s
+release-alc-1,2026-12-24,alc,signoff,e40a2ca,15.1,,9.4,,0,8260,1417.8,signoff run --release on release 1.0: PASS; 30 pass incl. lock record rebuilt; 772 s
+release-kelowna-1,2026-12-24,kelowna,signoff,e40a2ca,1.3,,5.8,110,0,5132,2668.8,signoff run --release on release 1.0: FAIL on levels only (the slice's verdict); 30 pass incl. lock record rebuilt drc lvs; 1535 s

@@ -89,7 +89,7 @@ build folder, these ran in turn on this machine (record:
 |---|---|
 | `make signoff` | every step passed; slice OPEN (signoff-slice-11), alc PASS (signoff-alc-8), kelowna OPEN (signoff-kelowna-11), each OPEN only on its 'tool:' row; flat timing, scan shift, four-state reset, targets and floorplan checks pass |
 | `make handoff` | every level's LEF, Liberty at SS, TT and FF, netlist, SDC of both modes, SPEF of each corner, DEF and GDS, with a manifest |
-| `signoff run --release` | @RELEASE_RESULT@ |
+| `signoff run --release` | alc SIGNOFF PASS (30 passed; release-alc-1); slice SIGNOFF FAIL on mutants alone (29 passed; release-slice-1) and kelowna SIGNOFF FAIL on levels alone (30 passed; release-kelowna-1), since the release bars allow no open row and these are the two 'tool:' rows |
 
 The committed views in `views/` (each level's LEF and Liberty) equal the
 ones rebuilt from that commit: every whole sign-off run compares them
