@@ -90,7 +90,10 @@ after every layout change that moves them, or the next whole run fails on
 
 The manifest is committed but not compared by the runs. It holds the
 checksums of the sign-off runs' parasitics, which exist only once the runs
-are over, so ``make handoff`` writes it after them.
+are over, so ``make handoff`` writes it after them. ``make handoff-check``
+compares a hand-off folder with the committed manifest, file by file by size
+and SHA-256, and fails on any file that is missing or differs
+(``make handoff-check-bad`` shows it failing on a changed file).
 
 The large views (netlists, DEF, GDS, SPEF) are not committed. ``make
 handoff`` writes them from the closed layouts, and the manifest gives the

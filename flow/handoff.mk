@@ -138,3 +138,24 @@ $(PINS_DOC): scripts/pin_tables.py $(PINS_DEF) $(PINS_LEFS)
 
 .PHONY: pin-tables
 pin-tables: $(PINS_DOC)
+
+# the hand-off folder against the committed manifest, file by file
+.PHONY: handoff-check handoff-check-bad
+handoff-check: handoff
+	$(PYTHON) scripts/handoff.py compare --manifest $(VIEWS_DIR)/manifest.txt --folder $(HANDOFF_DIR)
+
+# A small folder against its own manifest, then with one file changed at
+# the same size. The target passes only if that file is named as differing.
+handoff-check-bad:
+	@work=$$(mktemp -d); trap 'rm -rf $$work' EXIT; mkdir -p $$work/folder; \
+	printf 'one\n' > $$work/folder/a.txt; printf 'two\n' > $$work/folder/b.txt; \
+	$(PYTHON) scripts/handoff.py manifest --notes $$work/notes --out $$work/good.txt $$work/folder/a.txt $$work/folder/b.txt \
+	  > /dev/null 2>&1 && { echo "handoff-check-bad: the manifest was written without notes"; exit 1; }; \
+	mkdir -p $$work/notes; echo test > $$work/notes/a.txt.source; echo test > $$work/notes/b.txt.source; \
+	$(PYTHON) scripts/handoff.py manifest --notes $$work/notes --out $$work/good.txt $$work/folder/a.txt $$work/folder/b.txt > /dev/null || exit 1; \
+	$(PYTHON) scripts/handoff.py compare --manifest $$work/good.txt --folder $$work/folder || exit 1; \
+	printf 'twx\n' > $$work/folder/b.txt; \
+	if $(PYTHON) scripts/handoff.py compare --manifest $$work/good.txt --folder $$work/folder > $$work/log 2>&1; then \
+	  cat $$work/log; echo "handoff-check-bad: a changed file was accepted"; exit 1; fi; \
+	cat $$work/log; grep -q "differs: b.txt" $$work/log || { echo "handoff-check-bad: failed for another reason"; exit 1; }; \
+	echo "handoff-check-bad: refused"

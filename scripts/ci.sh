@@ -74,6 +74,7 @@ step scan-shift-faults make scan-faults
 step xcheck make xcheck
 step xcheck-faults make xcheck-faults
 step targets-check-faults make test-targets
+step handoff-check-faults make handoff-check-bad
 step targets-slvt make targets-slvt
 step targets-utilization make targets-utilization
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Parasitics, the top's abstract, the manifest and the marked views of the hand-off folder."""
+"""Parasitics, the top's abstract, the manifest and the marked views of the hand-off folder, and the
+folder's comparison with a committed manifest."""
 
 import argparse
 import hashlib
@@ -158,6 +159,36 @@ def notch(args):
           f"({hole[0]:.3f}, {hole[1]:.3f}) to ({hole[2]:.3f}, {hole[3]:.3f}) um, written to {args.out}")
 
 
+def compare(args):
+    folder = Path(args.folder)
+    rows = []
+    for number, line in enumerate(Path(args.manifest).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split(None, 3)
+        if fields[:3] == ["file", "bytes", "sha256"]:
+            continue
+        if len(fields) < 4 or not fields[1].isdigit() or not re.fullmatch(r"[0-9a-f]{64}", fields[2]):
+            sys.exit(f"handoff: line {number} of {args.manifest} can't be read: {line}")
+        rows.append((number, fields[0], int(fields[1]), fields[2]))
+    if not rows:
+        sys.exit(f"handoff: {args.manifest} lists no files")
+    faults = []
+    for number, name, size, digest in rows:
+        path = folder / name
+        if not path.is_file():
+            faults.append(f"{name}: missing from {folder}")
+        elif path.stat().st_size != size:
+            faults.append(f"{name}: {path.stat().st_size} bytes, the manifest gives {size}")
+        elif sha256(path) != digest:
+            faults.append(f"{name}: sha256 {sha256(path)[:16]}..., the manifest gives {digest[:16]}...")
+    for fault in faults:
+        print(f"handoff: differs: {fault}")
+    print(f"handoff: {len(rows) - len(faults)} of {len(rows)} files of {args.manifest} equal in {folder}")
+    if faults:
+        sys.exit(1)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -188,6 +219,11 @@ def main():
     command.add_argument("--def", dest="def_file", required=True)
     command.add_argument("--out", required=True)
     command.set_defaults(run=notch)
+
+    command = commands.add_parser("compare", help="a folder's files against a manifest's sizes and checksums")
+    command.add_argument("--manifest", required=True)
+    command.add_argument("--folder", required=True)
+    command.set_defaults(run=compare)
 
     args = parser.parse_args()
     args.run(args)

@@ -146,6 +146,7 @@ neighbours face. The tools and their versions are described in
 | `make cases` | regenerates the testbench cases from the reference model |
 | `make model` | the protocol models (installs rumur; outside CI) |
 | `make handoff`, `make pin-tables` | every level's views with a manifest in `build/handoff`; the top's pin tables (see `doc/handoff.rst`) |
+| `make handoff-check` | the hand-off folder against the committed manifest, file by file |
 | `make views-lib`, `make views` | the committed LEF and Liberty views in `views/` (with the manifest too) |
 | `make interface-notes`, `make port-slack` | the generated interface notes of every top port group (`doc/interface_notes.rst`), from the sign-off runs, flat timing and the port slack sessions |
 | `make edge-risks` | the operand edge's pin density, the forwarding loop's slack and the allocator's reach (`doc/edge_risks.rst`) |
