@@ -37,9 +37,9 @@ Results
    * - partition clock pins
      - 434 ps (pin spread 8.6 ps SS, 8.4 FF, flat-timing-10)
      - 330 to 332 ps, FF 194 to 197 ps (ECO report)
-   * - slice registers by the views
-     - about 640 ps
-     - 564 ps (allocator 536 ps), clock report of the trial
+   * - slice registers
+     - 604 to 616 ps to the port registers, flat (flat-timing-10)
+     - 564 ps by the slices' views, not flat (allocator 536 ps), clock report of the trial
    * - global-route overflow
      - 110 gcell edges
      - 45 gcell edges; detailed route with 0 violations
