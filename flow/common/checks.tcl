@@ -32,6 +32,16 @@ proc read_parasitics {spef} {
   }
 }
 
+# parasitics of the routed layout by the router's own extraction, unless
+# the level reads them otherwise
+if {[info procs extract_routed] eq ""} {
+  proc extract_routed {name} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $::build_dir/$name.spef
+    read_parasitics $::build_dir/$name.spef
+  }
+}
+
 # check_setup by kind, with the objects that it names
 proc unconstrained {mode} {
   foreach {kind option} {endpoints -unconstrained_endpoints input_delay -no_input_delay

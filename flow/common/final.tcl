@@ -31,9 +31,7 @@ foreach {item count} [hook routed_faults $build_dir/reports] {
 }
 
 # timing on the extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_parasitics $build_dir/final.spef
+extract_routed final
 foreach mode {func shift} {
   set_mode $mode
   unconstrained $mode

@@ -15,6 +15,7 @@ set_propagated_clock [all_clocks]
 if {[file exists $build_dir/$::env(STAGE).spef]} {
   read_spef $build_dir/$::env(STAGE).spef
 } else {
+  follow_extraction
   global_route -allow_congestion
   estimate_parasitics -global_routing
 }

@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 # The platform's clock wire of 51 ohm/um is far above that of M6 and M7,
 # which carry the trunk and branches.
 set_wire_rc -clock -layers {M6 M7}
+follow_extraction
 set_propagated_clock [all_clocks]
 
 # sinks of clk: the partitions' clock pins and the top's registers
@@ -109,6 +110,21 @@ dict for {name plan} $branches {
   set net [clock_buffer clock_${name}_3 $trunk_cell $net {*}[beside_pin $name]]
   [dict get $partition_pins $name] connect $net
 }
+
+# The trunk and branches are wire-bound: a hop of 115 to 150 um of narrow
+# M6 or M7 cost 60 to 90 ps whatever the buffer. They take the next width
+# that those layers allow on every hop but the last one into each partition
+# pin, which stays narrow to reach the pin. With narrow branches the
+# partition pins came out at 400 to 457 ps on the extracted wires, against
+# 370 to 391 ps with wide ones.
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
+set wide_nets [list [$clock_net getName] [$root_net getName]]
+foreach index {0 1 2} { lappend wide_nets clock_trunk_${index}_net }
+dict for {name plan} $branches {
+  foreach index {0 1 2} { lappend wide_nets clock_${name}_${index}_net }
+}
+foreach name $wide_nets { assign_ndr -ndr clock_trunk -net $name }
+puts "clock: [llength $wide_nets] trunk and branch nets on the wide rule"
 
 # Padding: each branch but the slowest gets wire at its turn, with the
 # first buffer kept half way, until the partition pins meet within 2 ps at
@@ -271,6 +287,7 @@ dict for {name net} $group_nets {
 }
 set clk_reg_pins [get_pins -of_objects [get_nets clk_reg] -filter "direction == input"]
 set_wire_rc -clock -layer M5
+follow_extraction
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
   -clk_nets [concat [lmap net [dict values $group_nets] { $net getName }] clk_reg] {*}[hook clock_tree_options]
 set_propagated_clock [all_clocks]

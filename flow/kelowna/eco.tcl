@@ -1,8 +1,8 @@
 source $::env(FLOW_DIR)/$::env(LEVEL)/level.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 
-# An ECO round on the routed and filled top, judged on the extracted wires
-# at both corners of both modes:
+# An ECO round on the routed and filled top, judged at both corners of both
+# modes on OpenROAD's extraction of the DEF, as the sign-off reads it:
 #   1. slew: the driver of each net over its limit after routing is made
 #      stronger, step by step, until the limit holds;
 #   2. setup: where a path misses setup at SS, its buffers and gates get
@@ -23,10 +23,8 @@ set block [ord::get_db_block]
 set masters_before [dict create]
 foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
 
+extract_routed eco_before
 global_route -start_incremental
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_before.spef
-read_parasitics $build_dir/eco_before.spef
 
 proc worst_hold_at {pin} {
   set worst 1e9
@@ -127,22 +125,26 @@ proc spread_with {arrivals index own} {
   }
   return [expr {$worst + 0.25 * $sum}]
 }
-proc trim_pins {} {
+proc trim_pins {{names {}} {stages {2 3}}} {
+  if {![llength $names]} { set names $::partitions }
   set block [ord::get_db_block]
   set arrivals [pin_arrivals]
   show_pins before $arrivals
   for {set pass 0} {$pass < 8} {incr pass} {
     set moved 0
-    foreach name $::partitions index [lsearch -all $::partitions *] {
+    foreach name $names {
+      set index [lsearch $::partitions $name]
       set cells [list clock_${name}_2 clock_${name}_3]
       foreach cell $cells {
         set inst [$block findInst $cell]
         $inst setDoNotTouch 0
         $inst setPlacementStatus PLACED
       }
+      set masters [lmap cell $cells { get_property [get_cells $cell] ref_name }]
+      set firsts [expr {2 in $stages ? $::branch_sizes : [list [string map {_ASAP7_75t_L {}} [lindex $masters 0]]]}]
       set now [lmap scene $::pin_scenes { lindex [dict get $arrivals $scene] $index }]
-      set best [list [spread_with $arrivals $index $now] {*}[lmap cell $cells { get_property [get_cells $cell] ref_name }] $now]
-      foreach first $::branch_sizes {
+      set best [list [spread_with $arrivals $index $now] {*}$masters $now]
+      foreach first $firsts {
         foreach second $::branch_sizes {
           replace_cell [lindex $cells 0] ${first}_ASAP7_75t_L
           replace_cell [lindex $cells 1] ${second}_ASAP7_75t_L
@@ -166,6 +168,72 @@ proc trim_pins {} {
   show_pins trimmed $arrivals
 }
 trim_pins
+
+# Each slice's last clock buffer then takes the size that gives the slice's
+# ports the most setup slack, while hold at those ports stays at 0 or more
+# (or no worse than it was) and the partition pins stay within 8 ps of each
+# other in both scenes. Where no size keeps the pins within that, the one
+# that brings them closest is taken. The allocator's pin then follows the
+# slices'. On the first layout with the wide trunk the trim alone left
+# slice 0's pin 10 ps before the others once routed, and the results into
+# slice 0 missed setup by 4.1 ps (res_data_s0[407]). Routing the round's
+# changes moved single pins by up to 6 ps, so the limit leaves that much of
+# the 15 ps that the pins are held to.
+set pin_spread_limit 8.0
+
+# worst setup and hold slack through a partition's pins
+proc port_slack {name} {
+  set setup 1e9
+  set hold 1e9
+  foreach pin [get_pins $name/*] {
+    if {[get_full_name $pin] eq "$name/clk"} continue
+    set late [get_property $pin slack_max]
+    set early [get_property $pin slack_min]
+    if {[string is double -strict $late]} { set setup [expr {min($setup, $late)}] }
+    if {[string is double -strict $early]} { set hold [expr {min($hold, $early)}] }
+  }
+  list $setup $hold
+}
+
+proc size_for_ports {{alc_stages {2 3}}} {
+  set block [ord::get_db_block]
+  set arrivals [pin_arrivals]
+  foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
+    set index [lsearch $::partitions $name]
+    set cell clock_${name}_3
+    set inst [$block findInst $cell]
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus PLACED
+    set master [get_property [get_cells $cell] ref_name]
+    lassign [port_slack $name] setup hold
+    set floor [expr {min($hold, 0.0)}]
+    # the spread over the limit, then the setup, decide between sizes
+    set over [expr {max(0.0, [pin_spread $arrivals] - $::pin_spread_limit)}]
+    set best [list $over $setup $master [lmap scene $::pin_scenes { lindex [dict get $arrivals $scene] $index }]]
+    foreach size $::branch_sizes {
+      replace_cell $cell ${size}_ASAP7_75t_L
+      set trial $arrivals
+      foreach scene $::pin_scenes {
+        dict set trial $scene [lreplace [dict get $trial $scene] $index $index [pin_arrival $name $scene]]
+      }
+      set over [expr {max(0.0, [pin_spread $trial] - $::pin_spread_limit)}]
+      if {$over > [lindex $best 0] + 0.05} continue
+      lassign [port_slack $name] late early
+      if {$early < $floor} continue
+      if {$over < [lindex $best 0] - 0.05 || $late > [lindex $best 1] + 0.05} {
+        set best [list $over $late ${size}_ASAP7_75t_L [lmap scene $::pin_scenes { lindex [dict get $trial $scene] $index }]]
+      }
+    }
+    set best [lrange $best 1 end]
+    replace_cell $cell [lindex $best 1]
+    foreach scene $::pin_scenes time [lindex $best 2] {
+      dict set arrivals $scene [lreplace [dict get $arrivals $scene] $index $index $time]
+    }
+    puts [format "eco: %s takes %s, port setup %.1f ps (was %.1f with %s)" $cell [lindex $best 1] [lindex $best 0] $setup $master]
+  }
+  trim_pins u_alc $alc_stages
+}
+size_for_ports
 
 # 1. slew: a stronger driver of the same function for each net over its
 # limit. A repair_design here also rebuffered nets that met their limits,
@@ -343,9 +411,12 @@ report_eco "after delay cells"
 
 # 3. hold where setup allows
 # The repair stops at its buffer limit (RSZ-0060) and keeps what it added.
-if {[catch {repair_timing -hold -hold_margin 0 -setup_margin 10 -max_buffer_percent 2} message]} {
-  puts "eco: hold repair stopped: $message"
+proc repair_hold {} {
+  if {[catch {repair_timing -hold -hold_margin 0 -setup_margin 10 -max_buffer_percent 2} message]} {
+    puts "eco: hold repair stopped: $message"
+  }
 }
+repair_hold
 report_eco "after hold repair"
 
 # The hold repair took setup from some paths again, so these get a second
@@ -415,20 +486,30 @@ proc commit_changes {masters_before} {
 }
 
 commit_changes $masters_before
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_after.spef
-read_parasitics $build_dir/eco_after.spef
+extract_routed eco_after
 report_eco after
 
 # Further rounds, up to three, for pins that routing the changed nets again
-# took over the kit's limit, or for setup that it lost: drivers, wires and
-# paths are mended as above and routed again.
+# took over the kit's limit, or for setup or hold that it lost: drivers,
+# wires, paths and hold are mended as above and routed again.
 proc worst_setup {} {
   set worst 1e9
   foreach {scene mode_corner} $::mode_scenes {
     if {[lindex $mode_corner 0] ne "func"} continue
     set worst [expr {min($worst, [worst_slack -max -scene $scene])}]
   }
+  return $worst
+}
+proc worst_hold {} {
+  set worst 1e9
+  foreach mode {func shift} {
+    set_mode $mode
+    foreach {scene mode_corner} $::mode_scenes {
+      if {[lindex $mode_corner 0] ne $mode} continue
+      set worst [expr {min($worst, [worst_slack -min -scene $scene])}]
+    }
+  }
+  set_mode func
   return $worst
 }
 # Routing the trimmed branches again moves their pins by some picoseconds
@@ -440,18 +521,23 @@ set_max_transition 320 [current_design]
 set over [slew_violators]
 puts "eco: [llength $over] pins over 320 ps after routing: [lrange $over 0 9]"
 show_pins "after routing" [pin_arrivals]
-for {set round 2} {$round <= 4 && ([llength $over] || [worst_setup] < $setup_target)} {incr round} {
+proc spread_now {} { pin_spread [pin_arrivals] }
+for {set round 2} {$round <= 4 && ([llength $over] || [worst_setup] < $setup_target || [worst_hold] < 0
+                                    || [spread_now] > $pin_spread_limit + 5.0)} {incr round} {
   set masters_before [dict create]
   foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
   remove_fillers
   global_route -start_incremental
   set_max_transition 300 [current_design]
+  # The clock stays as routed unless the pins have moved apart. Resizing a
+  # branch's second buffer, which drives its wide net, moved the pin by
+  # 9 ps once routed again, so only the last buffers change here.
+  if {[spread_now] > $pin_spread_limit + 5.0} { size_for_ports 3 }
   fix_slew
   fix_setup
+  if {[worst_hold] < 0} { repair_hold }
   commit_changes $masters_before
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/eco_after.spef
-  read_parasitics $build_dir/eco_after.spef
+  extract_routed eco_after
   set_max_transition 320 [current_design]
   report_eco "after round $round"
   set over [slew_violators]

@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/kelowna/clock.tcl
 # stage.
 open_modes cts
 set_wire_rc -clock -layer M5
+follow_extraction
 follow_tree
 
 # The top's trees sit some 600 ps behind the clock ports and were set on

@@ -48,6 +48,30 @@ proc liberty_files {corner} {
   return $files
 }
 
+# Estimates from the clock tree on follow the extraction rules. With the
+# layers' own values a wire of the trunk's wide rule takes the resistance of
+# a narrow one: the estimate put slice 3's clock pin at 477 ps where the
+# extraction gives 320.
+proc follow_extraction {} {
+  set_extraction_rules_file -flow $::platform_dir/rcx_patterns.rules
+}
+
+# The routed top is timed on OpenROAD's extraction of its DEF, the wires
+# that the sign-off reads, and the port budgets then count again from the
+# registers' mean arrival on those wires.
+proc extract_routed {name} {
+  set def $::build_dir/extract_$name.def
+  set spef $::build_dir/$name.spef
+  write_def $def
+  set lefs [concat [list $::tech_lef] $::cell_lefs]
+  set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+  exec env LEFS=$lefs DEF=$def SPEF=$spef PLATFORM_DIR=$::platform_dir RULES=$::platform_dir/rcx_patterns.rules \
+    $openroad -threads $::env(THREADS) -exit $::env(FLOW_DIR)/common/extract.tcl \
+    > $::build_dir/logs/extract_$name.log 2>@1
+  read_parasitics $spef
+  follow_tree
+}
+
 # The kit gives M8 and M9 no resistance, which the supply analysis refuses.
 rename set_layer_values kit_layer_values
 proc set_layer_values {} {

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/$::env(LEVEL)/level.tcl
 open_modes hold
 set_wire_rc -clock -layer M5
+follow_extraction
 follow_tree
 
 # The strip's long wires fill most of M4 and M6 there, so those layers keep
