@@ -74,16 +74,19 @@ sequencer's block can stand there.
 Committed views
 ---------------
 
-``make views`` copies each level's LEF and Liberty and the manifest into
-``views/``. In each copy the first line names its generator, as a comment
-in the format's own syntax (``#`` in LEF and the manifest, ``/* */`` in
-Liberty), in place of the layout tool's own first line. The marked copies
-are first written to ``build/views``.
+``make views`` copies each level's LEF, the partitions' Liberty and the
+manifest into ``views/``. In each copy the first line names its generator,
+as a comment in the format's own syntax (``#`` in LEF and the manifest,
+``/* */`` in Liberty), in place of the layout tool's own first line. The
+marked copies are first written to ``build/views``. The top's Liberty views,
+some 20 MB a corner, are not committed, since every change of the top's
+layout rewrites them whole. They stay in the hand-off folder, whose
+committed manifest gives their size and checksum.
 
-Every level's configuration names its LEF and Liberty views under
-``[[rebuilt]]``, so that a whole sign-off run compares the committed views
-with the ones just built: Liberty by its values, within 1% or 0.5 ps, and
-LEF word by word. The layout step of ``make signoff`` makes them
+Every level's configuration names its committed views under
+``[[rebuilt]]``, so that a whole sign-off run compares them with the ones
+just built: Liberty by its values, within 1% or 0.5 ps, and LEF word by
+word. The layout step of ``make signoff`` makes them
 (``views-built``) before the first run. The views must be committed again
 after every layout change that moves them, or the next whole run fails on
 ``rebuilt``.
@@ -235,7 +238,7 @@ Targets
      - the marked LEF and Liberty views in ``build/views``, which need no
        sign-off run
    * - ``views-lib``
-     - the LEF and Liberty views in ``views/`` from ``build/views``
+     - the committed LEF and Liberty views in ``views/`` from ``build/views``
    * - ``views``
      - ``views/`` from ``build/views``, the manifest too
    * - ``pnr-kelowna-abstract``

@@ -113,7 +113,10 @@ $(HANDOFF_VIEWS)/manifest.txt: $(HANDOFF_DIR)/manifest.txt scripts/handoff.py
 # The LEF and Liberty views need no sign-off run, and make signoff builds
 # them ahead of the runs (views-built); the manifest lists the sign-off
 # runs' parasitics, so it is made after them and not compared by the runs.
-VIEW_BUILT_FILES := $(filter-out %/manifest.txt,$(HANDOFF_VIEW_FILES))
+# The top's Liberty views (some 20 MB a corner) stay in the hand-off folder
+# alone, where the manifest gives their size and checksum.
+COMMITTED_VIEW_FILES := $(filter-out $(HANDOFF_VIEWS)/kelowna_%.lib,$(HANDOFF_VIEW_FILES))
+VIEW_BUILT_FILES := $(filter-out %/manifest.txt,$(COMMITTED_VIEW_FILES))
 .PHONY: handoff views views-built views-lib
 views-built: $(VIEW_BUILT_FILES)
 
@@ -121,7 +124,7 @@ handoff: $(HANDOFF_DIR)/manifest.txt $(HANDOFF_VIEW_FILES)
 
 views: handoff
 	@mkdir -p $(VIEWS_DIR)
-	cp $(HANDOFF_VIEW_FILES) $(VIEWS_DIR)/
+	cp $(COMMITTED_VIEW_FILES) $(VIEWS_DIR)/
 
 # the LEF and Liberty views alone, which need no sign-off run
 views-lib: views-built

@@ -95,11 +95,7 @@ module = "top_reg_port"
 text = ["if (!ack_seen) begin"]
 reason = "the core drops its acknowledge within four clk cycles (3.3 ns) of rac_req falling, and DRAIN first samples the synchronized acknowledge three clk_reg edges after the fall (behind DONE, or behind the reset and WAKE), when it shows the acknowledge of 5 ns after the fall, which is low"
 
-# the committed views, made by make views from this run's layout
+# the committed abstract, made by make views from this run's layout
 [[rebuilt]]
 committed = "views/kelowna.lef"
 built = "build/views/kelowna.lef"
-
-[[rebuilt]]
-committed = "views/kelowna_*.lib"
-built = "build/views/kelowna_*.lib"
