@@ -306,10 +306,12 @@ Views for the top
 -----------------
 
 The LEF abstract and the Liberty views (``ss``, ``ff``, ``tt``) are written
-from the placed database, each view in a session with its one corner loaded,
-from the functional constraints without their driving cells. The clock is
-ideal at this stage, so the views carry no insertion delay of the partition's
-own tree.
+from the routed database and its extraction, each view in a session with its
+one corner loaded, from the functional constraints without their driving
+cells. With several corners loaded, the fast view would take the slow
+corner's clock-to-output delays and hide hold misses at the top. The clock is
+propagated, so each view carries the insertion delay of the partition's own
+tree (its ``max_clock_tree_path``).
 
 Checks
 ------
