@@ -161,3 +161,4 @@ release-alc-1,2026-12-24,alc,signoff,e40a2ca,15.1,,9.4,,0,8260,1417.8,signoff ru
 release-kelowna-1,2026-12-24,kelowna,signoff,e40a2ca,1.3,,5.8,110,0,5132,2668.8,signoff run --release on release 1.0: FAIL on levels only (the slice's verdict); 30 pass incl. lock record rebuilt drc lvs; 1535 s
 slice-mutants-12,2026-12-24,slice,signoff,3a9682d,,,,,,,,--only mutants with sign-off 1.6d again: the same two control mutants survive (ren_even_e5 and ren_odd_e5 stuck at 1); 2 of 4 control caught; 122 s
 clock-cut-1,2026-12-24,kelowna,signoff,3259a08,-0.67,,8.4,45,,,,trial on branch clock-cut: trunk and branches on 0.16 um wire; --only slack with sign-off 1.6d: setup -0.67 ps on res_data_s0[407]; hold FF +8.4 ps; 3790 hold buffers; not merged
+slice-mutants-13,2026-12-24,slice,signoff,4e28c6b,,,,,,,,--only mutants with sign-off 1.6d a third time: the same two control mutants survive (ren_even_e5 and ren_odd_e5 stuck at 1); 2 of 4 control caught
