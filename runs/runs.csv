@@ -162,3 +162,9 @@ release-kelowna-1,2026-12-24,kelowna,signoff,e40a2ca,1.3,,5.8,110,0,5132,2668.8,
 slice-mutants-12,2026-12-24,slice,signoff,3a9682d,,,,,,,,--only mutants with sign-off 1.6d again: the same two control mutants survive (ren_even_e5 and ren_odd_e5 stuck at 1); 2 of 4 control caught; 122 s
 clock-cut-1,2026-12-24,kelowna,signoff,3259a08,-0.67,,8.4,45,,,,trial on branch clock-cut: trunk and branches on 0.16 um wire; --only slack with sign-off 1.6d: setup -0.67 ps on res_data_s0[407]; hold FF +8.4 ps; 3790 hold buffers; not merged
 slice-mutants-13,2026-12-24,slice,signoff,4e28c6b,,,,,,,,--only mutants with sign-off 1.6d a third time: the same two control mutants survive (ren_even_e5 and ren_odd_e5 stuck at 1); 2 of 4 control caught
+pnr-kelowna-45,2026-12-24,kelowna,final,,-4.1,-4.1,7.5,18,0,24042,,"wide rule on the 20 trunk and branch nets, estimates from the extraction rules, ECO on OpenROAD's extraction (uncommitted): pins 370-391 ps before the trim, 381.7-392.1 after routing; setup misses on res_data_s0[407]; 7243 hold buffers"
+pnr-kelowna-46,2026-12-24,kelowna,eco,,3.0,,7.5,18,0,,,and each slice's last clock buffer sized for its ports' setup within 12 ps of pin spread (uncommitted): pins 15.8 ps apart after routing; stopped in the ECO's third round
+pnr-kelowna-47,2026-12-24,kelowna,eco,,-2.6,,3.4,18,,,,"and the clock sized again in every round, the allocator's second buffer too (uncommitted): the allocator's pin moved 9 ps once routed again, pins 18.5 ps apart; stopped"
+pnr-kelowna-48,2026-12-24,kelowna,eco,,-100.0,,-11.2,26,,,,"wide rule on the trunk alone, narrow branches (uncommitted): pins 399.9-457.3 ps on the extraction, 57.3 ps apart; stopped in the ECO"
+pnr-kelowna-49,2026-12-24,kelowna,final,bc18ce7,3.5,0,7.5,18,0,22313,,wide trunk and branches; slice clock buffers sized in the first round within 8 ps and again only over 13 ps; pins 384.6-396.6 ps at SS (late); 5514 hold buffers; judge 0 findings
+signoff-kelowna-slack-6,2026-12-24,kelowna,signoff,bc18ce7,3.4,,7.5,,,,,--only slack electrical clocks on pnr-kelowna-49: all pass; clocks 912 s
