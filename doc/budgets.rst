@@ -647,3 +647,148 @@ with that pin 12.1 ps early. One slice database, mirrored at sites 1 and 3,
 therefore serves all four contexts, and the result inputs' margin follows
 the top's clock tree rather than the slice's budgets. The allocator's pair
 input keeps +42.8 ps of setup at SS and +32.2 ps of hold at FF.
+
+On the layouts of pnr-kelowna-49 (the wide clock trunk, with the slice of
+signoff-slice-12 and the allocator of signoff-alc-9, all three from one clean
+checkout of commit ``f8749e6``), parasitics from the sign-off extraction, in
+flat timing run flat-timing-11. The budgets are those of version 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 14 14 14
+
+   * - ports
+     - budget, max / min (ps)
+     - site
+     - setup at SS (ps)
+     - hold at SS (ps)
+     - hold at FF (ps)
+   * - ``issue_ctl``, ``const_data``, ``write_ctl``
+     - 292 / 0
+     - ``u_slice0``
+     - 248.6
+     - 138.5
+     - 58.9
+   * - ``issue_ctl``, ``const_data``, ``write_ctl``
+     - 292 / 0
+     - ``u_slice1``
+     - 387.3
+     - 138.9
+     - 58.1
+   * - ``issue_ctl``, ``const_data``, ``write_ctl``
+     - 292 / 0
+     - ``u_slice2``
+     - 396.6
+     - 150.8
+     - 61.5
+   * - ``issue_ctl``, ``const_data``, ``write_ctl``
+     - 292 / 0
+     - ``u_slice3``
+     - 272.3
+     - 186.4
+     - 80.6
+   * - ``dbg_rdata``
+     - 292 / 0
+     - ``u_slice0``
+     - 436.3
+     - 108.9
+     - 49.6
+   * - ``dbg_rdata``
+     - 292 / 0
+     - ``u_slice1``
+     - 438.1
+     - 82.2
+     - 32.3
+   * - ``dbg_rdata``
+     - 292 / 0
+     - ``u_slice2``
+     - 434.4
+     - 96.0
+     - 44.1
+   * - ``dbg_rdata``
+     - 292 / 0
+     - ``u_slice3``
+     - 380.4
+     - 120.7
+     - 61.5
+   * - ``opnd_valid``, ``opnd_data``
+     - 320 / 0
+     - ``u_slice0``
+     - 197.9
+     - 129.5
+     - 55.5
+   * - ``opnd_valid``, ``opnd_data``
+     - 320 / 0
+     - ``u_slice1``
+     - 204.7
+     - 134.4
+     - 62.3
+   * - ``opnd_valid``, ``opnd_data``
+     - 320 / 0
+     - ``u_slice2``
+     - 205.9
+     - 139.2
+     - 63.3
+   * - ``opnd_valid``, ``opnd_data``
+     - 320 / 0
+     - ``u_slice3``
+     - 196.0
+     - 137.1
+     - 64.3
+   * - ``res_data``
+     - 435 / -25
+     - ``u_slice0``
+     - 11.7
+     - 85.2
+     - 28.1
+   * - ``res_data``
+     - 435 / -25
+     - ``u_slice1``
+     - 23.3
+     - 74.3
+     - 17.0
+   * - ``res_data``
+     - 435 / -25
+     - ``u_slice2``
+     - 22.1
+     - 74.1
+     - 19.4
+   * - ``res_data``
+     - 435 / -25
+     - ``u_slice3``
+     - 20.6
+     - 76.6
+     - 17.7
+   * - ``scan_in``, ``scan_out``
+     - 613 / 0
+     - ``u_slice0``
+     - 465.7
+     - 134.7
+     - 61.6
+   * - ``scan_in``, ``scan_out``
+     - 613 / 0
+     - ``u_slice1``
+     - 434.6
+     - 49.0
+     - 19.4
+   * - ``scan_in``, ``scan_out``
+     - 613 / 0
+     - ``u_slice2``
+     - 435.8
+     - 135.7
+     - 65.7
+   * - ``scan_in``, ``scan_out``
+     - 613 / 0
+     - ``u_slice3``
+     - 54.0
+     - 30.2
+     - 18.1
+
+Every slice port group keeps its setup at SS and its hold at SS and FF at
+every site. The least setup is +11.7 ps on
+the result inputs of slice 0 (+2.5 ps in release 1.0), since the top's ECO
+now sizes each slice's last clock buffer for its ports' setup, and the
+least hold +17.0 ps on the result inputs of slice 1 at FF. One slice
+database, mirrored at sites 1 and 3, still serves all four contexts. The
+allocator's pair input keeps +123.0 ps of setup at SS and +22.5 ps of hold
+at FF.

@@ -786,20 +786,28 @@ Clock tree
 ``clk`` enters at the left edge and runs as a trunk of three buffers through
 the arm and along the strip to a root above slice 1, where the branch to the
 allocator (left along the strip and up beside it) is as long as the straight
-one to slice 3. From the root, five branches of a head and two buffers each
-reach the five partition clock pins, and each branch but the slowest is
-padded with wire at its turn: slice 0's climbs into the arm, slices 1 and 2
-overshoot their pins along the strip and turn back, and the allocator's and
-slice 3's reach past their turns. Every cell of the trunk and branches is
-``BUFx12f_ASAP7_75t_L``, fixed in place, and their nets are routed on M6 and
-M7 ahead of the other signals and without detours. A rule of double spacing
-led the router to put them on M2 in the strip.
+one to slice 3. From the root, five branches of a head and three buffers
+each reach the five partition clock pins, the last buffer beside the pin,
+and each branch but the slowest is padded with wire at its turn: slice 0's
+climbs into the arm, slices 1 and 2 overshoot their pins along the strip and
+turn back, and the allocator's and slice 3's reach past their turns. The
+cells of the trunk and branches are placed by script and fixed, and their
+nets are routed on M6 and M7 ahead of the other signals and without
+detours. Every hop but the last one into each pin has a rule of 0.16 um
+width and 0.072 um spacing, the next width that M6 and M7 allow. With
+narrow branches the extracted pins stood at 400 to 457 ps at SS, against
+370 to 391 ps with wide ones (record "Clock trunk on wide wire, merged").
 
 The padding is first set on wires estimated from the placement until the
-pins meet within 2 ps. Global routes, on which the strip's signals beside
-the branches add some 50% to their capacitance, then trim it towards the
-branches' mean in damped steps, rerouting only the moved nets, since a full
-route moves the branches by some 10 ps.
+pins meet within 2 ps, then trimmed on global routes in damped steps,
+rerouting only the moved nets. From the tree on, the estimates follow the
+extraction rules, which know the rule's width. The sign-off's extraction
+takes little from the width, so the routed pins stand some 70 ps later than
+these estimates and up to 20 ps apart. The ECO stage, on OpenROAD's
+extraction of the routed layout, first sizes the last two buffers of each
+branch for the least spread at SS and FF, then each slice's last buffer for
+the most setup slack through that slice's pins within 8 ps of spread, and
+the allocator's to follow.
 
 The top's registers are balanced to the registers of the partition that
 they face, which each partition's timing view puts its own insertion delay
@@ -808,37 +816,39 @@ mouth's to the allocator, and the rest, with the port registers at the left
 edge, to the mean of those, where the ports' budgets count from. Each group
 has its own tree under a tap on the branch that it faces, behind a chain of
 ``BUFx4_ASAP7_75t_L`` whose length is set on global routes once the tree is
-built (one to four buffers). The tree builder's buffers of each group
-then stand at the centre of their loads, leaves first, and join the group's
-fence, so that legalization keeps them among their registers rather than in
-a line at the fence's edge. ``clk_reg`` has a small tree at the left edge
-behind a chain of 22 buffers, which brings its registers to the mean of the
-``clk`` registers, because the tester runs both clocks in one phase while
-shifting and the register port's paths cross between them there.
+built. The tree builder's buffers of each group then stand at the centre of
+their loads, leaves first, and join the group's fence, so that legalization
+keeps them among their registers rather than in a line at the fence's edge.
+``clk_reg`` has a small tree at the left edge behind a chain of buffers,
+which brings its registers to the mean of the ``clk`` registers, because
+the tester runs both clocks in one phase while shifting and the register
+port's paths cross between them there.
 
 The scan enable, timed from the ports' clocks with no delay, would reach the
-2,300 enable pins ahead of the trees. Six buffers between its port and its
-tree delay it for all of them at once.
+2,300 enable pins ahead of the trees. Buffers between its port and its tree
+delay it for all of them at once (two in pnr-kelowna-49).
 
-.. list-table:: Clock arrivals on global routes (ps)
+.. list-table:: Late clock arrivals of pnr-kelowna-49 on OpenROAD's extraction (ps, make pnr-kelowna-clocks)
    :header-rows: 1
 
    * - corner
      - partition pins
      - registers in the slices, in the allocator
-     - site registers, mouth, rest
+     - site registers, mouth, rest (means)
    * - SS
-     - 407.3 to 426.1
-     - 658.8 to 662.2, 584.9
-     - 648.3 to 663.5, 582.6, 646.1
+     - 384.6 to 396.6
+     - 618.7 to 631.8, 597.2
+     - 602.4 to 636.2, 584.5, 582.1
    * - FF
-     - 292.9 to 314.6
-     - 448.8 to 466.7, 408.1
-     - 432.5 to 452.5, 391.5, 410.9
+     - 264.7 to 275.5
+     - 417.4 to 428.4, 394.5
+     - 391.5 to 415.2, 377.6, 364.4
 
-The slices' views put 231 ps (SS) and 151 ps (FF) behind their pins, the
-allocator's 157 ps and 95 ps, so the allocator's registers lead the slices'
-by some 75 ps at SS, with the top's reference between them.
+The slices' views put some 235 ps (SS) and 153 ps (FF) behind their pins,
+the allocator's 206 ps and 123 ps. The trunk and a branch take some 390 ps
+at SS from the left-edge port, and the slices' own trees the rest, so the
+insertion to the slices' registers stays well above the plan's aim of about
+450 ps.
 
 Placement
 ~~~~~~~~~

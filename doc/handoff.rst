@@ -186,16 +186,16 @@ Known limits
   'tool:' rows with their reasons. The project's own mutant check stands
   in: no output of the top differs in any cycle of any testbench run with
   either mutant.
-* The clock insertion at SS is some 600 ps from ``clk`` to the top's port
-  registers and 604 to 616 ps to each slice site's port registers (the
-  mean of early and late arrivals in flat timing), against the plan's aim
-  of about 450 ps. The trunk and branches run some 650 um of M6
-  and M7 from the left edge, whose wire resistance sets the delay. Every
+* The clock insertion at SS is 551 to 563 ps from ``clk`` to each slice
+  site's port registers (the mean of early and late arrivals in flat
+  timing run flat-timing-11), against the plan's aim of about 450 ps. The
+  trunk and branches run some 650 um of M6 and M7 from the left edge on a
+  wide rule, whose width the sign-off's extraction hardly credits. Every
   port budget counts from the mean arrival at the port registers, so a
   neighbour times its paths from that mean at each corner.
-* The margins are small: the top's worst setup slack at SS is 1 to 3 ps
-  and its worst hold slack at FF some 6 ps, so a neighbour that overruns its
-  budget by a few picoseconds breaks timing.
+* The margins are small: the top's worst setup slack at SS is 3.4 ps
+  and its worst hold slack at FF 7.5 ps (signoff-kelowna-12), so a
+  neighbour that overruns its budget by a few picoseconds breaks timing.
 * The memories have a typical timing view only, which the constraints
   derate by 10% at every corner, so every figure through a memory is an
   estimate.

@@ -341,7 +341,11 @@ buffering reach the five partition clock pins, and the near branches are
 padded with wire rather than delay cells so that they track across corners.
 The partition clock pins are balanced within 15 ps of each other at SS and
 FF, and the registers on the port paths of every slice site lie within 30 ps
-of their mean arrival, measured flat.
+of their mean arrival, measured flat. The trunk and branches run on wide
+M6 and M7 wires. The insertion to the slices' registers was aimed at about
+450 ps at SS; the trunk's length from the left edge and the slices' own
+trees hold it at 551 to 563 ps (flat timing), which the port budgets absorb,
+since they count from the registers' mean arrival.
 
 Cell counts
 -----------

@@ -168,3 +168,8 @@ pnr-kelowna-47,2026-12-24,kelowna,eco,,-2.6,,3.4,18,,,,"and the clock sized agai
 pnr-kelowna-48,2026-12-24,kelowna,eco,,-100.0,,-11.2,26,,,,"wide rule on the trunk alone, narrow branches (uncommitted): pins 399.9-457.3 ps on the extraction, 57.3 ps apart; stopped in the ECO"
 pnr-kelowna-49,2026-12-24,kelowna,final,bc18ce7,3.5,0,7.5,18,0,22313,,wide trunk and branches; slice clock buffers sized in the first round within 8 ps and again only over 13 ps; pins 384.6-396.6 ps at SS (late); 5514 hold buffers; judge 0 findings
 signoff-kelowna-slack-6,2026-12-24,kelowna,signoff,bc18ce7,3.4,,7.5,,,,,--only slack electrical clocks on pnr-kelowna-49: all pass; clocks 912 s
+signoff-slice-12,2026-12-24,slice,signoff,f8749e6,11.8,,8.8,,0,29055,5934.0,make signoff from a clean checkout: OPEN on mutants only (the tool row); 28 pass incl. rebuilt; IR 0.64%; 3493 s beside a CI rehearsal
+signoff-alc-9,2026-12-25,alc,signoff,f8749e6,15.1,,9.4,,0,8260,1417.8,make signoff from a clean checkout: PASS; 29 pass incl. rebuilt; IR 0.32%; 1716 s
+signoff-kelowna-12,2026-12-25,kelowna,signoff,f8749e6,3.4,,7.5,18,0,5132,2393.6,make signoff from a clean checkout (layout bit for bit as pnr-kelowna-49): OPEN on levels only (the slice's tool row); 29 pass incl. lock rebuilt slack drc lvs clocks; IR 1.66%; power 812.0 mW; 3666 s
+flat-timing-11,2026-12-25,kelowna,flat,f8749e6,11.7,,7.5,,,,,make flat-timing on the sign-off folders of the clean checkout: every session passes; hold +21.6 SS +7.5 FF; partition clock pins 11.3 ps apart at SS and 10.5 at FF; port registers within 11.3 ps at 550.6-563.0 ps
+ci-rehearsal-1,2026-12-25,all,ci,3ffd036,,,,,,,,.ci/run on a clean clone with an empty HOME: 32 passed 0 failed in 5238 s (beside the sign-off runs)

@@ -18,19 +18,19 @@ alc,wire_length_um,70760.5
 kelowna,bench_cycles,1741
 kelowna,bench_packed_pairs_per_cycle,1
 kelowna,bench_sources_per_lane_cycle,6
-kelowna,cell_area_um2,2668.75
+kelowna,cell_area_um2,2393.58
 kelowna,core_area_um2,166174
 kelowna,die_area_um2,166174
 kelowna,excepted_endpoints,174
 kelowna,exceptions,7
-kelowna,hold_slack_ns,0.005835
+kelowna,hold_slack_ns,0.007492
 kelowna,max_delays_ns,0.833
 kelowna,period_ns,0.833
-kelowna,power_mw,812.838
-kelowna,setup_slack_ns,0.001273
+kelowna,power_mw,812.043
+kelowna,setup_slack_ns,0.003424
 kelowna,synth_cells,5132
 kelowna,timed_endpoints,31606
-kelowna,wire_length_um,416294
+kelowna,wire_length_um,404332
 slice,bench_cycles,1741
 slice,bench_packed_pairs_per_cycle,1
 slice,bench_sources_per_lane_cycle,6

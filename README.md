@@ -13,35 +13,44 @@ level `kelowna`.
 
 ![top routed](doc/images/kelowna_routed.png)
 
-*The routed top by its M4 to M7 wires (release 1.0, run pnr-kelowna-44):
-the L die with the sequencer's notch at the upper right, the four slices on
-the bottom edge (1 and 3 mirrored), the allocator against the notch edge and
-the 44-row strip above slices 1 to 3.*
+*The routed top by its M4 to M7 wires (run pnr-kelowna-49): the L die with
+the sequencer's notch at the upper right, the four slices on the bottom edge
+(1 and 3 mirrored), the allocator against the notch edge and the 44-row
+strip above slices 1 to 3.*
 
-**Status: release 1.0 at commit `e40a2ca`. Signed off at `alc`; `slice` and
-`kelowna` OPEN on 'tool:' rows only.** From a clean checkout of that commit,
-`make signoff` built every level to GDS, ran the sign-off command on each
-level in turn and then the project's own checks, and every step passed.
-The allocator passes (signoff-alc-8). The slice is OPEN only on two
-read-enable mutants that the sign-off can neither catch nor prove
-equivalent, since it sets unused memory reads aside only for other
-memories' pin names and cuts the register file out of its proof
-(signoff-slice-11); the project's own `make mutant-check` stands in and
-finds every output of the top unchanged by either mutant in every cycle of
-every bench run. The top passes 29 checks, setup (+1.3 ps at SS) and
-hold (+5.8 ps) among them, and is OPEN only on the levels check, which
-takes nothing but a PASS from the slice (signoff-kelowna-11). Both rows
-stand in `signoff/pending` with their reasons, and the sign-off of version
-1.6d was tried on the mutants again with the same result. Flat timing
-across both levels passes at SS and FF in both modes (flat-timing-10).
+**Status: commit `f8749e6`. Signed off at `alc`; `slice` and `kelowna`
+OPEN on 'tool:' rows only.** From a clean checkout of that commit, `make
+signoff` built every level to GDS and ran the sign-off command on each
+level in turn, and every run and the scan shift and four-state checks
+passed; flat timing and the SLVT and IR-sum targets passed on the same
+sign-off folders in a run beside it (record:
+`runs/2026-12-25-make-signoff.rst`). The allocator passes
+(signoff-alc-9). The slice is OPEN only on two read-enable mutants that the
+sign-off can neither catch nor prove equivalent, since it sets unused memory
+reads aside only for other memories' pin names and cuts the register file
+out of its proof (signoff-slice-12); the project's own `make mutant-check`
+stands in and finds every output of the top unchanged by either mutant in
+every cycle of every bench run. The top passes 29 checks, setup
+(+3.4 ps at SS) and hold (+7.5 ps) among them, and is OPEN only
+on the levels check, which takes nothing but a PASS from the slice
+(signoff-kelowna-12). Both rows stand in `signoff/pending` with their
+reasons, and the mutants check of sign-off version 1.6d was run a third time
+with the same result. Flat timing across both levels passes at SS and FF in
+both modes (flat-timing-11).
 
-The clock insertion from `clk` to the slices' port registers is 604 to
-616 ps at SS (flat-timing-10, the mean of early and late arrivals), against
-the plan's aim of about 450 ps; the wire of the trunk and
-branches from the left edge sets it, as `runs/2026-12-24-clock-insertion.rst`
-shows. The budgets count from the mean arrival at the port registers, so
-the port paths meet timing with it, at the cost of 10,121 hold buffers
-at the top (pnr-kelowna-44).
+Since release 1.0 the top's clock trunk and branches run on 0.16 um wires,
+and the top's ECO times on OpenROAD's extraction, as the sign-off does, and
+sizes each slice's last clock buffer for its ports' setup. The partition
+clock pins moved from 430 to 437 ps (pnr-kelowna-43) to 384.6 to 396.6 ps at SS (late
+arrivals), the slices' port registers to 550.6 to 563.0 ps in flat timing
+(604 to 616 ps in release 1.0), and the top's hold buffers from 10,121 to
+5,514. The plan's aim of about 450 ps is not met: the sign-off's extraction
+gives the wide wire nearly a narrow one's resistance, and the trunk from the
+left edge and the slices' own trees set the rest
+(`runs/2026-12-24-clock-trunk-merged.rst`). The budgets count from the mean
+arrival at the port registers, so the port paths meet timing with it. The
+release bars (`signoff run --release`) and the further DRC draws were not
+run on this layout.
 
 The RTL was frozen at commit `72646d4`; the plan document gives the
 outlines fixed with it and the changes since (`e266bd3`, the slices' scan
@@ -51,13 +60,13 @@ freeze names its reason from a report, a review or a failing test.
 
 ## Targets
 
-Every figure is from release 1.0 (commit `e40a2ca`, `make signoff` from a
-clean checkout), unless the run column names another.
+Every figure is from `make signoff` on a clean checkout of commit
+`f8749e6`, unless the run column names another.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 833 ps, slack >= 0 | slice +11.8 ps, alc +15.1 ps, top +1.3 ps (sign-off); flat +1.3 ps | signoff-slice-11, signoff-alc-8, signoff-kelowna-11, flat-timing-10 |
-| hold at SS and FF | slack >= 0 | slice +8.8 ps, alc +9.4 ps, top +5.8 ps (sign-off); flat +21.6 ps at SS, +8.8 ps at FF | signoff-slice-11, signoff-alc-8, signoff-kelowna-11, flat-timing-10 |
+| core clock, setup at SS with 5% OCV | 833 ps, slack >= 0 | slice +11.8 ps, alc +15.1 ps, top +3.4 ps (sign-off); flat +11.7 ps | signoff-slice-12, signoff-alc-9, signoff-kelowna-12, flat-timing-11 |
+| hold at SS and FF | slack >= 0 | slice +8.8 ps, alc +9.4 ps, top +7.5 ps (sign-off); flat +21.6 ps at SS, +7.5 ps at FF | signoff-slice-12, signoff-alc-9, signoff-kelowna-12, flat-timing-11 |
 | throughput, packed pairs per cycle | >= 1.0 | 1.0 | bench `+test=workload` |
 | sources per lane and cycle | >= 6.0 | 6.0 | bench `+test=workload` |
 | pair input to operand output | <= 10 cycles | 9 | bench, every run (targets-latency) |
@@ -65,14 +74,14 @@ clean checkout), unless the run column names another.
 | slice utilization (routed) | 56% | 55.5% | targets-utilization on the final DEF |
 | alc utilization (routed) | 62% | 62.5% (rounds to 62%) | targets-utilization on the final DEF |
 | channels and strip | <= 12 um | channels 10.350 to 10.386 um, strip 11.88 um | floorplan check |
-| SLVT share of cells | <= 32% at every level | slice 0.0%, alc 2.5%, top 4.4% | targets-slvt on the final DEFs |
-| static IR drop | <= 3% in all (1% per partition, 2% top) | slice 0.64%, alc 0.32%, top 1.70% (worst rail, sign-off); top and a partition together 2.34% at most (targets-ir) | signoff-slice-11, signoff-alc-8, signoff-kelowna-11 |
-| partition clock pins | within 15 ps | 8.6 ps at SS, 8.4 ps at FF (flat) | flat-timing-10 |
-| port registers of each slice site | within 30 ps | 11.3 ps at SS (flat) | flat-timing-10 |
-| router DRC, sign-off DRC | none | router 0 at every level; sign-off DRC passes at every level (the top on a sample of 336 of its 1,679 windows, and on two further draws) | signoff-slice-11, signoff-alc-8, signoff-kelowna-11, drc-kelowna-seed2, drc-kelowna-seed3 |
-| mutants, coverage | sign-off bars, 90% | slice 30 of 30 over all modules, 2 of 4 control ('tool:' row; `mutant-check` passes); alc and top pass; 100% of lines and branches | signoff-slice-11, signoff-alc-8, signoff-kelowna-11 |
-| cells | first estimates: slice 55,000, alc 30,000, top 25,000 | planned size as built: slice 42,620, alc 9,861, top 26,885 routed (10,121 of the top's are hold cells); 207,226 with four slices | signoff-slice-11, signoff-alc-8, signoff-kelowna-11 |
-| power on the workload at TT | (none) | 812.8 mW for the whole block, of which the memories take most | signoff-kelowna-11 |
+| SLVT share of cells | <= 32% at every level | slice 0.0%, alc 2.5%, top 14.1% | targets-slvt on the final DEFs |
+| static IR drop | <= 3% in all (1% per partition, 2% top) | slice 0.64%, alc 0.32%, top 1.66% (worst rail, sign-off); top and a partition together 2.30% at most (targets-ir) | signoff-slice-12, signoff-alc-9, signoff-kelowna-12 |
+| partition clock pins | within 15 ps | 11.3 ps at SS, 10.5 ps at FF (flat) | flat-timing-11 |
+| port registers of each slice site | within 30 ps | 11.3 ps at SS (flat) | flat-timing-11 |
+| router DRC, sign-off DRC | none | router 0 at every level; sign-off DRC passes at every level (the top on a sample of its 10 um windows) | signoff-slice-12, signoff-alc-9, signoff-kelowna-12 |
+| mutants, coverage | sign-off bars, 90% | slice 30 of 30 over all modules, 2 of 4 control ('tool:' row; `mutant-check` passes); alc and top pass; 100% of lines and branches | signoff-slice-12, signoff-alc-9, signoff-kelowna-12 |
+| cells | first estimates: slice 55,000, alc 30,000, top 25,000 | planned size as built: slice 42,620, alc 9,861, top 22,313 routed (5,514 of the top's are hold cells); 202,654 with four slices | signoff-slice-12, signoff-alc-9, pnr-kelowna-49 |
+| power on the workload at TT | (none) | 812.0 mW for the whole block, of which the memories take most | signoff-kelowna-12 |
 
 Figures of the layout's own reports are estimates; sign-off figures are from
 its whole run. The memories have only a typical timing view, so every timing
@@ -91,9 +100,11 @@ build folder, these ran in turn on this machine (record:
 | `make handoff` | every level's LEF, Liberty at SS, TT and FF, netlist, SDC of both modes, SPEF of each corner, DEF and GDS, with a manifest |
 | `signoff run --release` | alc SIGNOFF PASS (30 passed; release-alc-1); slice SIGNOFF FAIL on mutants alone (29 passed; release-slice-1) and kelowna SIGNOFF FAIL on levels alone (30 passed; release-kelowna-1), since the release bars allow no open row and these are the two 'tool:' rows |
 
-The committed views in `views/` (each level's LEF and Liberty) equal the
-ones rebuilt from that commit: every whole sign-off run compares them
-(`rebuilt`) and passed. Closed: every timing, electrical, physical and
+The committed views of that commit (each level's LEF and Liberty) equal
+the ones rebuilt from it: every whole sign-off run compares them
+(`rebuilt`) and passed. Since then `views/` keeps every level's LEF and the
+partitions' Liberty; the top's Liberty views stay in the hand-off folder,
+whose manifest gives their checksums. Closed: every timing, electrical, physical and
 functional check of the three levels but the two rows below. Open, each a
 'tool:' row in `signoff/pending`:
 
@@ -147,7 +158,7 @@ neighbours face. The tools and their versions are described in
 | `make model` | the protocol models (installs rumur; outside CI) |
 | `make handoff`, `make pin-tables` | every level's views with a manifest in `build/handoff`; the top's pin tables (see `doc/handoff.rst`) |
 | `make handoff-check` | the hand-off folder against the committed manifest, file by file |
-| `make views-lib`, `make views` | the committed LEF and Liberty views in `views/` (with the manifest too) |
+| `make views-lib`, `make views` | the committed LEF and Liberty views in `views/` (every level's LEF, the partitions' Liberty; with the manifest too) |
 | `make interface-notes`, `make port-slack` | the generated interface notes of every top port group (`doc/interface_notes.rst`), from the sign-off runs, flat timing and the port slack sessions |
 | `make edge-risks` | the operand edge's pin density, the forwarding loop's slack and the allocator's reach (`doc/edge_risks.rst`) |
 | `make release-pictures` | the release pictures in `doc/images/release` |
