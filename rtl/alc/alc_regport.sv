@@ -111,7 +111,7 @@ module alc_regport
     end else if (op_addr == 16'h0002) begin
       simple_rdata = {28'd0, load_count, sk_valid, ir_valid};
     end else if (op_addr == 16'h0003) begin
-      simple_rdata = pairs;
+      simple_rdata = pair_to_count ? pairs_next : pairs;
     end else if (op_addr[15:4] == 12'h010) begin
       simple_rdata = {24'd0, base_table[op_addr[3:0]], 1'b0};
     end
@@ -206,10 +206,11 @@ module alc_regport
   end
 
   // base table and pair counter
-  // A pair is counted one clock after its last issue cycle, to keep the issue
-  // decision away from the counter, so a read may see it one clock late. A
-  // write clears the pairs that ended before the write's clock and keeps the
-  // one that ends in it.
+  // pair_to_count holds a pair for one clock after the last clock of its last
+  // issue cycle, which keeps the issue decision away from the counter; pairs
+  // then adds it. A read or write in clock e returns pairs plus pair_to_count:
+  // every pair whose last issue cycle ended before e. A write then clears
+  // them, and the pair that ends in clock e is added in the next clock.
   assign pairs_next = pairs + 1'b1;
 
   always_ff @(posedge clk) begin
