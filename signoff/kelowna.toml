@@ -47,7 +47,7 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched by pla
 scheme = "reset"
 from = ["rst_n", "rst_reg_n"]
 modes = ["func"]
-reason = "asynchronous resets at the ports, each taken only by the two flip-flops of its reset_sync"
+reason = "asynchronous resets at the ports, each taken only by the clear of the first flip-flop of its reset_sync, which the second samples"
 
 # register port, back from the allocator
 [[crossing]]

@@ -21,8 +21,9 @@ set handoff_without_fences 1
 # first stage must not end a chain.
 set scan_chains {clk {18 19} clk_reg {20}}
 set scan_avoid_last {*u_ack_sync.meta*}
-# The RTL's scan pipeline of the slices' chains stays plain flip-flops.
-set scan_skip {{^scan_pipe_}}
+# The RTL's scan pipeline of the slices' chains and the two flip-flops of each
+# reset synchronizer stay plain flip-flops.
+set scan_skip {{^scan_pipe_} {^u_core_reset\.} {^u_reg_reset\.}}
 
 source [file dirname [info script]]/../common/platform.tcl
 

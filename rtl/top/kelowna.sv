@@ -86,8 +86,8 @@ module kelowna
     .rst_sync_n  (rst_core_sync_n)
   );
 
-  // One copy of the second stage at each site (allocator, mouth of the
-  // strip, above each slice). The top's registers at a site use its copy.
+  // One copy of the station at each site (allocator, mouth of the strip,
+  // above each slice). The top's registers at a site use its copy.
   always_ff @(posedge clk) begin
     rst_station_n <= rst_core_sync_n;
     rst_alc_n <= rst_station_n;
@@ -97,12 +97,17 @@ module kelowna
 
   // register-port reset
   logic rst_reg_sync_n;
+  logic rst_reg_station_n;
 
   reset_sync u_reg_reset (
     .clk         (clk_reg),
     .rst_async_n (rst_reg_n),
     .rst_sync_n  (rst_reg_sync_n)
   );
+
+  always_ff @(posedge clk_reg) begin
+    rst_reg_station_n <= rst_reg_sync_n;
+  end
 
   // constant load input register
   logic cl_valid;
@@ -135,7 +140,7 @@ module kelowna
 
   top_reg_port u_reg_port (
     .clk       (clk_reg),
-    .rst_n     (rst_reg_sync_n),
+    .rst_n     (rst_reg_station_n),
     .reg_req   (reg_req),
     .reg_we    (reg_we),
     .reg_addr  (reg_addr),

@@ -28,6 +28,7 @@ module top_reg_port
   logic [2:0] state;
   logic request;
   logic ack_seen;
+  logic ack_raised;
 
   // core acknowledge
   // The synchronizer is never cleared, so that it still follows the core's
@@ -53,7 +54,7 @@ module top_reg_port
     if (!rst_n) begin
       state <= WAKE;
       rac_req <= 1'b0;
-      reg_ack <= 1'b0;
+      ack_raised <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -66,13 +67,13 @@ module top_reg_port
           if (ack_seen) begin
             state <= DONE;
             rac_req <= 1'b0;
-            reg_ack <= 1'b1;
+            ack_raised <= 1'b1;
           end
         end
         DONE: begin
           if (!request) begin
             state <= DRAIN;
-            reg_ack <= 1'b0;
+            ack_raised <= 1'b0;
           end
         end
         DRAIN: begin
@@ -86,6 +87,10 @@ module top_reg_port
       endcase
     end
   end
+
+  // The registers take the reset an edge after rst_n falls, so reg_ack is
+  // held low from the fall itself.
+  assign reg_ack = ack_raised & rst_n;
 
   // request word
   // It follows the port while rac_req is low, so it is settled one cycle
