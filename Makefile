@@ -7,8 +7,10 @@ include flow/flow.mk
 include flow/pictures.mk
 include flow/kelowna/kelowna.mk
 include model/cases.mk
+include tests/pairs/pairs.mk
 include scripts/checks_targets.mk
 include scripts/checks.mk
+include scripts/resets.mk
 include flow/handoff.mk
 include scripts/notes.mk
 include scripts/edge.mk

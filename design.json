@@ -64,6 +64,7 @@
       "+test=regport",
       "+test=resets",
       "+test=reset_pulses",
+      "+test=pairs",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

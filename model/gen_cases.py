@@ -900,6 +900,44 @@ def case_reset_pulses(out, command):
     b.write(out, command)
 
 
+def case_pairs(out, command):
+    b = Builder('pairs', 61)
+    rng = b.rng
+    regs = list(range(16))
+    b.setup(range(4), regs)
+    even = regs[::2]
+    tail = 36
+
+    def stream(cycles, lengths):
+        spent = 0
+        while spent < cycles:
+            k = rng.choice(lengths)
+            if k == 1:
+                b.pair(rng.randrange(16), vec=False, sca=False, hold=1)
+            else:
+                b.pair(0, sca=False, vmask=0x0, vsrc=[b.reg_vsrc(0, p) for p in rng.sample(even, k)], hold=1)
+            spent += k
+
+    # PAIRS writes into streams of pairs, each between a clear and a read made while idle
+    # One pair ends in every cycle of the first round. In the second the pairs take 1 to 3 issue cycles,
+    # so that the write meets their ends at every phase.
+    rounds = [[(1,)], [(2,), (3,), (1, 2), (1, 3), (2, 3), (1, 2, 3)]]
+    first = True
+    for mixes in rounds:
+        for offset in rng.sample(range(20, 51), 31):
+            b.access(1, 0x0003, rng.getrandbits(32), conserve=not first)
+            first = False
+            b.idle(REG_GAP)
+            stream(offset + tail, rng.choice(mixes))
+            b.idle(offset)
+            write = b.access(1, 0x0003, rng.getrandbits(32))
+            b.drain()
+            b.idle(max(0, write.start + REG_GAP - b.cycle))
+            b.reg_read(0x0003, conserve=True)
+            b.idle(REG_GAP)
+    b.write(out, command)
+
+
 def case_stress(seed, out, command):
     # dense loads, register reads and resets at random points; for seeds beyond the bench runs
     b = Builder('stress_%d' % seed, 5000 + seed)
@@ -965,6 +1003,7 @@ CASES = {
     'regport': case_regport,
     'resets': case_resets,
     'reset_pulses': case_reset_pulses,
+    'pairs': case_pairs,
     'stress': None,
 }
 RANDOM_SEEDS = (1, 2, 3)

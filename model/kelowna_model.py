@@ -250,6 +250,7 @@ class Access:
         self.mask = 0
         self.candidates = []
         self.bound = ACK_BOUND + span
+        self.conserve = False
 
 
 class Cycle:
@@ -313,6 +314,7 @@ class Model:
         self.const_history = {}
         self.base = [0] * PKG['GROUPS']
         self.pairs_count = 0
+        self.pairs_writes = []
 
         # pipeline state
         self.inreg = None
@@ -341,12 +343,17 @@ class Model:
         return load
 
     def add_access(self, write, addr, data=0, start=None, flex=False, abort=False, span=0, optional=False,
-                   ordered=False, choices=None):
+                   ordered=False, choices=None, conserve=False):
         access = Access(len(self.accesses), self.cycle if start is None else start, write,
                         addr, data, flex, abort, span)
         access.optional = optional
         access.ordered = ordered
         access.choices = choices
+        if conserve:
+            if addr != 0x0003 or len(self.pairs_writes) < 2:
+                raise ValueError('%s: a conserved access needs two PAIRS writes before it' % self.name)
+            access.conserve = True
+            access.clear, access.after = self.pairs_writes[-2:]
         if 0x0100 <= addr < 0x0110:
             access.base_value = self.base[addr - 0x100]
             if write:
@@ -354,6 +361,7 @@ class Model:
         access.pairs_before = self.pairs_count
         if write and addr == 0x0003:
             self.pairs_count = 0
+            self.pairs_writes.append(access)
         self.accesses.append(access)
         return access
 
@@ -795,6 +803,8 @@ class Model:
         if access.choices is not None:
             self.candidates(access, list(access.choices))
             return problem
+        if access.conserve:
+            return problem or self.resolve_conserved(access, window)
         if access.write:
             self.resolve_write(access, window)
             return problem
@@ -863,6 +873,21 @@ class Model:
         else:
             self.exact(access, 0)
 
+    def resolve_conserved(self, access, window):
+        # The bench adds what the last PAIRS write returned, so the sum counts every pair since the write
+        # before that one. It holds only where that earlier write and this access were made while idle.
+        clear, after = access.clear, access.after
+        if any(self.cycles[c].pairs_count for c in self.window_cycles(clear)):
+            return 'PAIRS write %d is not made while idle' % clear.number
+        counts = {self.cycles[c].pairs_count for c in window}
+        if len(counts) > 1 or (access.write and counts != {0}):
+            return 'PAIRS access is not made while idle'
+        if any(clear.start <= a <= window[-1] for a, _ in self.core_resets):
+            return 'a core reset falls between the PAIRS write and the access'
+        since = access.pairs_before if access.write else counts.pop()
+        self.exact(access, (after.pairs_before + since) & MASK32)
+        return None
+
     def exact(self, access, value):
         access.kind = 0
         access.expect = value
@@ -921,6 +946,7 @@ class Model:
         for access in self.accesses:
             word = access.start | (access.write << 32) | (int(access.flex) << 33)
             word |= (int(access.abort) << 34) | (int(access.span > 0) << 35) | (access.kind << 36)
+            word |= int(access.conserve) << 38
             word |= (access.addr << 48) | (access.data << 64)
             word |= (access.expect << 96) | (access.mask << 128)
             word |= (len(cands) << 160) | (len(access.candidates) << 176) | (access.bound << 192)

@@ -38,6 +38,7 @@ step tools bash -c 'for tool in signoff verilator openroad python3 make; do comm
 # sources
 step lint make lanes
 step lanes2 make lanes2
+step pairs-lanes make pairs-lanes
 step bench make bench
 step coverage make coverage
 step mutants make mutants
@@ -47,6 +48,8 @@ step targets-latency make targets-latency
 
 # layout at full size, as far as each level goes
 step synth make -j3 synth
+step reset-check make reset-check
+step reset-check-bad make reset-check-bad
 step route-slice make pnr-slice
 step route-alc make pnr-alc
 step views make -j2 pnr-abstract

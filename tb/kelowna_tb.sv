@@ -132,6 +132,7 @@ module kelowna_tb;
   int resets_seen;
   int reg_checked;
   int reg_latency_max;
+  int pairs_sums;
 
   // figures over the steady window
   int window_cycles;
@@ -682,6 +683,7 @@ module kelowna_tb;
   int reg_cycle;
   int trace_from;
   int trace_to;
+  logic [31:0] pairs_returned;
 
   function automatic logic reg_value_ok(input int a, input logic [31:0] value);
     logic [223:0] access;
@@ -715,6 +717,7 @@ module kelowna_tb;
     fell = 0;
     in_reset = 0;
     held = '0;
+    pairs_returned = '0;
     reg_req = 1'b0;
     reg_we = 1'b0;
     reg_addr = '0;
@@ -768,12 +771,20 @@ module kelowna_tb;
             if (latency > int'(reg_words[a][207:192]))
               fail($sformatf("register access %0d to %h acknowledged after %0d clk_reg cycles", a,
                              reg_words[a][63:48], latency));
+            // bit 38: the value adds to what the last PAIRS write returned
             if (int'(reg_words[a][37:36]) != 3) begin
               reg_checked++;
-              if (!reg_value_ok(a, reg_rdata))
+              if (reg_words[a][38]) begin
+                pairs_sums++;
+                if (!reg_value_ok(a, reg_rdata + pairs_returned))
+                  fail($sformatf("PAIRS access %0d returns %0d and the write before it %0d, for %0d pairs", a,
+                                 reg_rdata, pairs_returned, reg_words[a][127:96]));
+              end else if (!reg_value_ok(a, reg_rdata))
                 fail($sformatf("register access %0d to %h returns %h, expected %h", a, reg_words[a][63:48],
                                reg_rdata, reg_words[a][127:96]));
             end
+            if (reg_words[a][32] && reg_words[a][63:48] == 16'h0003)
+              pairs_returned = reg_rdata;
             held = reg_rdata;
             reg_req = 1'b0;
             reg_addr = 16'($urandom);
@@ -891,6 +902,7 @@ module kelowna_tb;
     resets_seen = 0;
     reg_checked = 0;
     reg_latency_max = 0;
+    pairs_sums = 0;
     window_cycles = 0;
     window_pairs = 0;
     window_sources = 0;
@@ -935,6 +947,8 @@ module kelowna_tb;
              stall_checks, slot_checks, deliveries, latency_checks, reference_pairs);
     $display("checked: %0d forwarded reads at distance 6, %0d at distance 7, %0d register accesses, %0d resets",
              forward1_reads, forward2_reads, reg_checked, resets_seen);
+    if (pairs_sums > 0)
+      $display("checked: %0d PAIRS counts summed with the write before them", pairs_sums);
     $display("register port: longest acknowledge %0d clk_reg cycles", reg_latency_max);
     $display("forwarding: longest result-to-operand latency %0d edges", forward_latency_max);
     $display("latency: longest input-to-operand latency %0d edges, over %0d pairs that issue on entry",

@@ -1,0 +1,37 @@
+#!/bin/bash
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${BUILD_DIR:-$root/build}/pairs
+sim_limit=${SIM_LIMIT:-900}
+
+run_lanes() {
+  local lanes=$1
+  local out=$build/lanes$lanes
+  mkdir -p "$out"
+  sed "s/localparam int LANES = 4;/localparam int LANES = $lanes;/" "$root/rtl/common/kelowna_pkg.sv" > "$out/kelowna_pkg.sv"
+  grep -q "localparam int LANES = $lanes;" "$out/kelowna_pkg.sv" || return 1
+
+  local files=("$out/kelowna_pkg.sv")
+  for file in "$root"/rtl/common/*.sv "$root"/rtl/alc/*.sv "$root"/rtl/slice/*.sv "$root"/rtl/top/*.sv "$root"/models/*.v; do
+    if [ "$(basename "$file")" != kelowna_pkg.sv ]; then
+      files+=("$file")
+    fi
+  done
+
+  rm -f "$out/run.log"
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module pairs_tb \
+    --Mdir "$out/obj" -o pairs_tb "${files[@]}" "$root/tests/pairs/pairs_tb.sv" > "$out/build.log" 2>&1 \
+    || { tail -20 "$out/build.log"; return 1; }
+  timeout "$sim_limit" "$out/obj/pairs_tb" > "$out/run.log" 2>&1
+  grep -E '^(ERROR|LANES=|PAIRS )' "$out/run.log"
+  grep -q '^PAIRS PASS' "$out/run.log"
+}
+
+# every lane count runs, and any miss fails the whole
+missed=()
+for lanes in "${@:-4}"; do
+  run_lanes "$lanes" || missed+=("$lanes")
+done
+if [ ${#missed[@]} -gt 0 ]; then
+  echo "PAIRS missed at LANES ${missed[*]}"
+  exit 1
+fi
