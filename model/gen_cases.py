@@ -822,7 +822,9 @@ def case_resets(out, command):
         release = b.m.reg_reset(12, start + delay)
         b.access(1, 0x0100 + group, after, start=release, choices=[before, cut])
         before = after
-        b.idle(delay + 12 + 60)
+        # the next write waits for the handshake to leave reset and the cut
+        # access's acknowledge to fall
+        b.idle(delay + 12 + 84)
     b.reg_read(0x0100 + group)
     b.idle(REG_GAP)
     b.drain()
