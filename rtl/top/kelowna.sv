@@ -80,7 +80,11 @@ module kelowna
   logic rst_strip_n;
   logic [SLICES-1:0] rst_slice_n;
 
-  reset_sync u_core_reset (
+  // Two cleared stages hold even the shortest rst_n pulse for two clk
+  // edges, since a single edge does not stop every pair in flight.
+  reset_sync #(
+    .CLEARED (2)
+  ) u_core_reset (
     .clk         (clk),
     .rst_async_n (rst_n),
     .rst_sync_n  (rst_core_sync_n)
