@@ -43,7 +43,7 @@ $(eval $(call kelowna_stage,hold,flow/kelowna/hold.tcl,constraints/kelowna_shift
   $(KELOWNA_DIR)/cts.odb))
 $(eval $(call kelowna_stage,route_global,flow/kelowna/route_global.tcl,$(KELOWNA_DIR)/hold.odb))
 $(eval $(call kelowna_stage,antenna,flow/common/antenna.tcl,$(KELOWNA_DIR)/route_global.odb))
-$(eval $(call kelowna_stage,route,flow/common/route_detail.tcl,$(KELOWNA_DIR)/antenna.odb))
+$(eval $(call kelowna_stage,route,flow/kelowna/route_detail.tcl,$(KELOWNA_DIR)/antenna.odb))
 $(eval $(call kelowna_stage,fill,flow/common/fill.tcl,$(KELOWNA_DIR)/route.odb))
 $(eval $(call kelowna_stage,eco,flow/kelowna/eco.tcl,flow/common/checks.tcl $(KELOWNA_DIR)/fill.odb))
 
