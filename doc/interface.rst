@@ -16,8 +16,8 @@ Conventions
 Edges of ``clk`` are numbered. Cycle *t* is the clock period that follows edge
 *t*. A signal "in cycle *t*" is the value that the receiving register samples at
 edge *t* + 1. Every functional output of the block is driven by a register,
-so an output that changes "at edge *t*" holds its new value throughout cycle
-*t*.
+or for ``reg_ack`` by a register gated with the register-port reset, so an
+output that changes "at edge *t*" holds its new value throughout cycle *t*.
 
 Components are numbered 0 to 3 for x, y, z and w. A vec4 word has component
 *c* at bits [32c+31:32c]. Operand and result values are 32-bit words, treated as
@@ -500,9 +500,9 @@ writes to them and to read-only words are acknowledged and have no effect.
      - read
      - component j of physical register p (0 to 255) of lane l of slice s
 
-``BASE`` resets to zero. ``PAIRS`` counts a pair once, in its last issue cycle.
-A ``PAIRS`` write that meets the last issue cycle of a pair leaves the count
-at one.
+Bits that the table does not list read zero. ``BASE`` resets to zero.
+``PAIRS`` counts a pair once, in its last issue cycle. A ``PAIRS`` write that
+meets the last issue cycle of a pair leaves the count at one.
 
 Access timing
 ~~~~~~~~~~~~~
@@ -530,7 +530,11 @@ sees it. ``reg_we``, ``reg_addr`` and ``reg_wdata`` are taken at that edge.
 On the ``clk_reg`` side a request reaches the core through three ``clk``
 flip-flops, and the acknowledge returns through two ``clk_reg`` flip-flops,
 so an access that needs no port is acknowledged at ``reg_ack`` about four
-``clk_reg`` cycles after ``reg_req`` rises.
+``clk_reg`` cycles after ``reg_req`` rises. At the rated clocks ``reg_ack``
+rises within 12 ``clk_reg`` cycles of ``reg_req`` rising, at every ``LANES``,
+and falls within 2 cycles of ``reg_req`` falling. This holds for a request
+that is raised at least six ``clk_reg`` cycles after the release of
+``rst_reg_n`` and meets no reset.
 
 Ordering at the register port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -556,41 +560,60 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``rst_reg_n`` the ``clk_reg`` domain.
 Each is asserted asynchronously at its port and synchronized in its own
-domain by two flip-flops. The core reset then passes through two more
+domain. The core reset's synchronizer has three flip-flops, of which the first
+two are cleared at once, and the register-port reset's has two, of which the
+first is cleared at once. The core reset then passes through two more
 stations and reaches the allocator, the slices and the top's own ``clk``
-registers at the same edge, the fourth ``clk`` edge after the port is
-released. The register-port reset acts on the ``clk_reg`` registers of the top
-from the first ``clk_reg`` edge after its assertion.
+registers at the same edge, the third ``clk`` edge after the port is asserted
+and the fifth ``clk`` edge after the port is released. The register-port reset
+passes one more station on its way to the ``clk_reg`` registers of the top.
+
+An asserted ``rst_n`` takes hold at the fourth ``clk`` edge after the
+assertion. From that edge no result or load is written, no register-port
+access is made, and ``seq_stall``, ``cload_ready`` and ``opnd_valid`` show
+reset.
 
 While the core is in reset:
 
 * ``seq_stall`` is high and no pair is accepted.
 * ``cload_ready`` is low and no load is accepted.
 * Results are dropped, and no register-file write is made.
-* A register-port request is not acknowledged. An acknowledge that was raised
-  before the reset is kept until the request falls, with its read data, so an
-  access already done completes and is not made again. An access that was not
-  done is made once the core leaves reset.
+* A register-port request is not acknowledged. An access is done when the
+  core's acknowledge has risen by the edge at which the reset takes hold.
+  That acknowledge is kept with its read data until the request falls, and
+  the access is not made again. Every other access, a ``REG`` read already
+  served included, is made after the release.
 * ``opnd_valid`` is low.
 
-Pairs in flight when the core reset is asserted are lost. The register file,
-the constant file and the register-port read data are not reset. ``BASE``,
-``PAIRS``, the load buffer and the issue history are cleared. ``seq_stall``
-falls in the cycle after the allocator's reset input is released, and
-``cload_ready`` rises in the same cycle; a pair or a load offered in that cycle
-is taken. The allocator's issue logic leaves reset one cycle after its reset
-input, in step with its pair, load and register-port input registers.
+Pairs in flight when the core reset takes hold are lost. Loads in the top's
+and the allocator's load input registers are lost, as pairs in flight are.
+The register file, the constant file, the operand registers and the
+register-port read data are not reset, and after a core reset an operand slot
+shows no defined value until it loads again. ``BASE``, ``PAIRS``, the load
+buffer and the issue history are cleared. ``seq_stall`` falls in the cycle
+after the allocator's reset input is released, and ``cload_ready`` rises in
+the same cycle; a pair or a load offered in that cycle is taken. The
+allocator's issue logic leaves reset one cycle after its reset input, in step
+with its pair, load and register-port input registers.
 
 While the register-port domain is in reset, ``reg_ack`` is low from the
-first ``clk_reg`` edge after the assertion, and ``reg_req`` is ignored. The core side sees the request fall, ends any access
-in progress and returns to idle. After its reset the register-port side
-raises no request to the core until it sees the core's acknowledge low, so
-the first request offered after the reset is served normally.
+second ``clk_reg`` edge after the assertion. From the third edge the register
+port's handshake is held in reset and ``reg_req`` is ignored. The core side
+sees the request fall, ends any access in progress and returns to idle. After
+its reset the register-port side raises no request to the core until it sees
+the core's acknowledge low, so the first request offered after the reset is
+served normally.
 
 The initiator of the register port is reset with it. It lowers ``reg_req``
 while ``rst_reg_n`` is asserted. An access in progress at the assertion may
 or may not have been made, but it is made at most once, and a request raised
 after the assertion is served after the release.
+
+Either reset may be asserted for any length of time.
+
+``clk_reg`` may stop while no register-port request is in progress. After
+power-up it must give three edges while ``rst_reg_n`` is asserted, before
+``rst_n`` is released.
 
 Neither reset disturbs the other domain beyond this.
 
@@ -601,17 +624,21 @@ At ``LANES`` = 2 or 3 a slice serves ``LANES`` pixels of its quad in each clock
 cycle, and ``PHASES`` = ceil(4/``LANES``) clock cycles serve the quad. Each issue
 cycle then lasts ``PHASES`` clock cycles, and ``seq_stall`` is high for the
 extra cycles. ``opnd_data_s<k>`` and ``res_data_s<k>`` carry ``LANES`` lanes;
-in phase *q* of an issue cycle they carry pixels ``q*LANES`` and up. The
-interlock and forwarding distances of 6 and 7 count clock cycles, so they are
-met by fewer issue cycles. Storage still belongs to pixels: every slice keeps
-its 16 memories and one operand register per pixel and slot, and
+in phase *q* of an issue cycle they carry pixels ``q*LANES`` and up. For an
+idle or forced clock ``opnd_data`` may show the operand registers of either
+phase. The interlock and forwarding distances of 6 and 7 count clock cycles,
+so they are met by fewer issue cycles. Storage still belongs to pixels: every
+slice keeps its 16 memories and one operand register per pixel and slot, and
 ``opnd_data`` is then selected from those registers by a registered phase, so
 it is not driven by a register alone.
 
-A pair's issue cycle lasts ``PHASES`` clocks. Idle and forced cycles last one
-clock, and a pair may start in any clock that does not continue an issue
-cycle. The interlock counts writes of the issue cycles whose first clock lies
-1 to 5 clocks back, and forwarding takes results of the same phase 6 or 7
+A pair's issue cycle lasts ``PHASES`` clocks, and a pair's constant read holds
+the constant port for every clock of its issue cycle. Idle and forced cycles
+last one clock, and a pair may start in any clock that does not continue an
+issue cycle. The interlock counts writes of the issue cycles whose first clock
+lies 1 to 5 clocks back, and forwarding takes results of the same phase 6 or 7
 clocks back. A ``REG`` read is served in a clock whose phase carries its
-pixel. ``seq_stall`` is high for the extra clocks, and ``PAIRS`` counts each
-pair once.
+pixel. An idle or forced clock may serve a ``REG`` read, and then counts as a
+clock of its pixel's phase. ``opnd_valid`` is high in every clock of the
+delivery issue cycle, and ``seq_stall`` is high for the extra clocks.
+``PAIRS`` counts a pair once, in the last clock of its last issue cycle.

@@ -102,7 +102,8 @@ can be asserted or released between any two edges.
    * - resets
      - the core reset as the allocator sees it, at least one ``clk`` edge
        long, and the register-port reset as ``top_reg_port`` sees it, at least
-       two ``clk_reg`` edges long because of its reset synchronizer
+       two ``clk_reg`` edges long, which the block gives for every
+       ``rst_reg_n`` that spans a ``clk_reg`` edge
 
 Between two ``clk_reg`` edges there are 3 to 7 ``clk`` edges. The block has 6,
 or 5 to 7 as the phase of the two clocks drifts, so the model also covers
@@ -170,9 +171,45 @@ of the ratio, always up to 7 edges.
 Without ``WAKE`` the handshake is safe only down to 5 ``clk`` edges per
 period, which is the block's own minimum. ``WAKE`` moves the limit to 3. At
 the block's 5 to 7 edges the bound on ``reg_ack`` is 12 ``clk_reg`` edges
-instead of 17, with the same access time. ``WAKE`` also relies on the
-two-edge register-port reset. With a reset that acts for one ``clk_reg`` edge
-only, the model fails at 3 and 4 ``clk`` edges (R4) and passes from 5.
+instead of 17, with the same access time. Below 5 ``clk`` edges per period
+``WAKE`` also relies on a register-port reset of two edges or more. With a reset that acts for one
+``clk_reg`` edge only, the model fails at 3 and 4 ``clk`` edges (R4) and
+passes from 5.
+
+The model's access time is that of ``LANES`` = 4. At ``LANES`` = 2 and 3 an
+issue cycle lasts two clocks and an access can take longer, so the bound on
+``reg_ack`` is also derived from the RTL, for ``clk`` at 0.833 ns, ``clk_reg``
+at 5 ns and crossing paths of up to one core period. ``top_reg_port`` raises
+``rac_req`` at the second ``clk_reg`` edge after ``reg_req`` rises, or at the
+third when the acknowledge of the previous access is still falling in
+``DRAIN``. The allocator starts the access within five core cycles of that
+(the crossing, ``u_req_sync`` and ``req_core``). Its acknowledge crosses back
+within one core period and passes ``u_ack_sync``, and ``reg_ack`` rises at the
+next edge. After a register-port reset the handshake is back in ``IDLE`` by
+the seventh ``clk_reg`` edge after the release (the synchronizer, the station,
+``WAKE`` and ``DRAIN``), so the bound is for requests raised six cycles or
+more after the release. The longest accesses are these, with clocks and edges
+counted from the edge at which the allocator starts the access:
+
+* At ``LANES`` = 4, a ``REG`` read whose forced cycle is delayed from clock 8
+  to clock 13 by a pair that starts in clock 7 and reads its bank in six
+  issue cycles. The debug word returns 11 clocks later, and the acknowledge
+  rises at edge 24.
+* At ``LANES`` = 2 and 3, the same ``REG`` read behind a pair that starts in
+  clock 7 and takes seven issue cycles of two clocks, the last a write-port
+  conflict. A pixel of phase 1 is served in the second clock of that cycle,
+  clock 20, and the acknowledge rises at edge 31.
+* At ``LANES`` = 2 and 3, a ``CONST`` read behind a load that an older pair
+  in the skid register holds back. The pair in the issue register waits for
+  the interlock until clock 2 and takes seven issue cycles. The skid pair
+  then waits for the interlock until clock 20 and reads the load's constant
+  as its fifth, in clocks 28 and 29. The load is written in clock 30, the read
+  is served in clock 31, and the acknowledge rises at edge 33.
+
+``reg_ack`` then rises at the 11th ``clk_reg`` edge after ``reg_req`` at the
+latest at ``LANES`` = 4, and at the 12th at ``LANES`` = 2 and 3. The interface
+specification gives 12 edges for every ``LANES``. The model was not run with
+the longer access time.
 
 Register-port decisions
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -186,13 +223,15 @@ Register-port decisions
   It is made at most once.
 * A synchronizer flip-flop resolves within one cycle. Two-flop resolution is
   the synchronizer's own design margin, not part of the protocol.
-* The access time on the core side is 1 to 28 ``clk`` cycles, enough for a
-  ``REG`` read that takes its forced cycle and then waits for its debug word.
+* The access time on the core side is 1 to 28 ``clk`` cycles, enough at
+  ``LANES`` = 4 for a ``REG`` read that takes its forced cycle and then waits
+  for its debug word.
 
 Left out: the address map and the data paths behind an access, the allocator's
 pipeline (replaced by the access time), the core reset pipeline ahead of the
-allocator (the model acts on the allocator's reset directly), scan and clock
-gating.
+allocator (the model acts on the allocator's reset directly), the gating of
+``reg_ack`` with the register-port reset, which only lowers it one edge before
+the reset reaches the handshake, scan and clock gating.
 
 Pipeline model
 --------------
@@ -608,9 +647,10 @@ R4: register-port reset of one ``clk_reg`` edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With a reset that holds ``top_reg_port`` for one edge only, the model failed
-as in R2 at 3 and 4 ``clk`` edges per period and passed from 5. The reset
-synchronizer gives at least two edges, so the case is not reachable in the
-block, and ``WAKE`` relies on it. It needs no test.
+as in R2 at 3 and 4 ``clk`` edges per period and passed from 5. A
+``rst_reg_n`` pulse that spans no ``clk_reg`` edge gives such a reset, but
+the block has 5 to 7 ``clk`` edges per period, so the case is not reachable
+in the block. It needs no test.
 
 P1: scalar result forwarded where both results write a component
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -692,9 +732,9 @@ One fact that the register-port model relies on is worth stating in the same
 section:
 
    After its reset the register-port side waits one ``clk_reg`` cycle
-   (``WAKE``) before it trusts a low acknowledge. With the reset
-   synchronizer's two edges, this keeps the handshake safe down to three
-   ``clk`` cycles per ``clk_reg`` cycle.
+   (``WAKE``) before it trusts a low acknowledge. With a register-port reset
+   of two edges or more, this keeps the handshake safe down to three ``clk``
+   cycles per ``clk_reg`` cycle.
 
 No disagreement between the models and the RTL was found. The register-port
 model is taken from the RTL. The pipeline model follows the specification,

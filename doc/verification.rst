@@ -52,12 +52,20 @@ testbench. For lane *l* (0 to 15) and slot values ``a[0..11]``::
 The register-port side is modelled by windows. An access that starts at model
 cycle *R* can be served in any cycle from *R* to *R* + 80, so the model gives
 each read either one value, the set of values that the word takes in that
-window (old or new, never a mix), or a range (``PAIRS`` under traffic). The
-generator places port-needing accesses only where a free port appears within
-every eight cycles of the window, except in the marked windows of the forced
-cycle tests, where the port is used in every cycle. A write is checked for the
-old word that it returns in the same way, with zero for ``CONST``, ``REG`` and
-unmapped words.
+window (old or new, never a mix), or a range (``PAIRS`` under traffic). For
+``STATUS`` the set holds bits 3:2 with and without the load in the model's
+load input register. The generator places port-needing accesses only where a
+free port appears within every eight cycles of the window, except in the
+marked windows of the forced cycle tests, where the port is used in every
+cycle. A write is checked for the old word that it returns in the same way,
+with zero for ``CONST``, ``REG`` and unmapped words.
+
+A ``PAIRS`` access can be marked instead (bit 38 of its register-access
+word). The generator marks it only where it and the ``PAIRS`` write before
+the last one are made while the block is idle, with no core reset between
+them. The testbench adds the value that the last ``PAIRS`` write returned to
+the value that the marked access returns, and the sum must equal the model's
+exact count of pairs since the earlier write.
 
 A ``CONST`` read that the generator marks as ordered is judged against the
 loads instead of a window. It must return the newest load of its constant that
@@ -120,8 +128,8 @@ generated it.
      - constant number, data, first cycle offered
    * - ``regs``
      - each register-port access
-     - start cycle, write, address, data, check kind and values,
-       acknowledge bound
+     - start cycle, write, address, data, check kind and values, the
+       ``PAIRS`` mark, acknowledge bound
    * - ``cands``
      - each candidate value
      - 32-bit word
@@ -176,7 +184,8 @@ places only:
    * - result-to-operand latency of at most 3 edges, assertion
      - every forwarded component, both forwarding registers
    * - read data, and the old word that a write returns: exact, one of the
-       window's values, or within range
+       window's values, within range, or for a marked ``PAIRS`` access exact
+       once the last ``PAIRS`` write's value is added
      - every register-port access
    * - ``reg_ack`` within 12 ``clk_reg`` cycles of ``reg_req`` (42 with a core
        reset inside the access), falling within 8 cycles after ``reg_req``
@@ -254,7 +263,7 @@ Runs
        under reads of both banks in every cycle, ``STATUS`` and ``PAIRS``
        under split pairs
    * - ``+test=resets``
-     - 9,423
+     - 10,039
      - core resets in mid-traffic with a pair and a load offered inside the
        reset, register-port resets with an access cut off and the next access
        at once, register-port resets at 8 delays inside a ``REG`` read,
@@ -266,13 +275,22 @@ Runs
        that write xyz + w, or one vec3 and one scalar component, of a
        different register in every cycle, even and odd in turn. Every
        register of the stream is read back after the reset.
+   * - ``+test=pairs``
+     - 21,579
+     - ``PAIRS`` cleared, a stream of pairs with a ``PAIRS`` write 20 to 50
+       cycles into it, and a read once the block is idle, 62 times: first
+       one-cycle pairs with no operation enabled, then pairs of 1 to 3 issue
+       cycles. The clears after the first and the reads are marked
+       ``PAIRS`` accesses.
    * - ``+test=random +seed=1`` to ``3``
      - about 5,200 each
      - 1,300 random pairs in four groups with their own bases, random loads,
        gaps and register-port reads
 
-All eleven runs take about 8 s together in the testbench's own build and 27
-to 28 s in the sign-off build, depending on the load of the machine.
+The eleven runs other than ``pairs`` take about 8 s together in the
+testbench's own build and 27 to 28 s in the sign-off build, depending on the
+load of the machine. The ``pairs`` run takes about 4 s in the testbench's own
+build.
 
 Further seeds of the random case, and a denser ``stress`` case with core
 resets at random points, are written by ``model/gen_cases.py --seeds 4-40
@@ -371,6 +389,11 @@ Test plan
      - ``regport``
      - ``ID``, ``PARAMS``, ``STATUS``, ``PAIRS``, ``BASE``, ``CONST``,
        ``REG`` and unmapped words
+   * - ``PAIRS`` write that meets the last issue cycle of a pair, for pairs
+       of 1 to 3 issue cycles
+     - ``pairs``
+     - the value that the write returns plus the value read once the block
+       is idle equals the model's count of pairs since the clear
    * - each reset in mid-traffic, then an access in the first cycle that the
        port accepts
      - ``resets``
@@ -492,7 +515,7 @@ The miss stands in the pending list.
 
 A slice write enable stuck at 1 writes the row, mask and data of a write that
 the reset has cleared but whose controls are still on their way to the slices
-when they leave reset. Only ``reset_pulses`` shows it, since a core reset of 8
+when they leave reset. Only ``reset_pulses`` shows it, since a core reset of 10
 cycles or more lets those controls drain before the slices leave reset.
 
 Fewer lanes
@@ -512,23 +535,10 @@ Readings of the specification
 Where the interface specification leaves room, the model takes these
 readings.
 
-* ``cload_ready`` is high in cycle *t* exactly when the loads in the buffer at
-  edge *t* plus ``cload_ready`` of cycle *t* - 1 are at most one. This is the
-  most that the allocator can accept while it sees a load one edge after the
-  port, and it never holds more than two loads ahead of their writes.
 * A pair waits before its first issue cycle for every older load of any
   constant that it reads, so that its issue cycles stay consecutive.
 * A forced cycle writes at most one load, the oldest, and a second overdue
   load takes the next cycle in which no pair is part-way.
-* ``STATUS`` bits 3:2 may or may not count the load in the input register;
-  both are accepted.
-* The reset latencies are bounds (6 cycles to take effect, 10 cycles from the
-  release of ``rst_n`` to ``seq_stall`` low), since the specification counts
-  stations but not the edge of the asynchronous assertion.
-* A pair is lost, and writes nothing, when its write would come after the
-  core reset has taken effect, so its results stay out of the register file
-  even where the reset is released before they return. A write between the
-  assertion and that point may or may not be made.
 * At ``LANES`` = 2 each phase of a delivery raises ``opnd_valid``.
 * A register-port request reaches the core 9 to 21 cycles after the model
   cycle from which the testbench may raise it. The testbench raises it at the
@@ -676,9 +686,13 @@ trial.
 Own checks
 ----------
 
-Two checks of the project's own stand beside the testbench: a scan shift
-simulation of each placed level and a four-state simulation of the RTL
-through reset. Their targets are in ``scripts/checks.mk``.
+Four checks of the project's own stand beside the testbench: a scan shift
+simulation of each placed level, a four-state simulation of the RTL through
+reset, a directed bench of ``PAIRS`` writes into streams of pairs, and a
+structural check of the resets in the top's synthesized netlist. The targets
+of the first two are in ``scripts/checks.mk``, that of the bench in
+``tests/pairs/pairs.mk`` and those of the reset check in
+``scripts/resets.mk``.
 
 .. list-table::
    :header-rows: 1
@@ -698,6 +712,15 @@ through reset. Their targets are in ``scripts/checks.mk``.
    * - ``xcheck-faults``
      - the same run on a copy of the RTL with one reset removed
      - ``build/xcheck/faults``
+   * - ``pairs-lanes``
+     - directed bench of ``PAIRS`` writes at ``LANES`` = 2, 3 and 4
+     - ``build/pairs/lanesN``
+   * - ``reset-check``
+     - reset check of the top's synthesized netlist
+     - ``build/resets/report.txt``
+   * - ``reset-check-bad``
+     - the reset check on hand-written netlists
+     - ``build/resets/fixtures``
 
 Scan shift simulation
 ~~~~~~~~~~~~~~~~~~~~~
@@ -763,6 +786,47 @@ allowed, since ``opnd_valid`` and ``reg_ack`` qualify them.
 
 The check leaves out traffic, a reset in mid-traffic, the netlists, and X
 that only a read of an unwritten memory word would bring.
+
+``PAIRS`` under streams of pairs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/pairs/run.sh`` copies the package into the build folder with
+``LANES`` = 2, 3 and 4 and simulates the block at each with the bench
+``tests/pairs/pairs_tb.sv``. The bench offers a pair with neither operation
+enabled whenever ``seq_stall`` is low. Each trial clears ``PAIRS`` while the
+block is idle, starts a stream of pairs, writes ``PAIRS`` a chosen number of
+clocks into the stream, ends the stream and reads ``PAIRS`` once the block
+is idle again. The value that the write returned plus the value read must
+equal the number of pairs issued, and the next clear must return the value
+read.
+
+The write is placed at every offset from 8 to 31 clocks into the stream,
+each with ``clk_reg`` rising once in the high half and once in the low half
+of ``clk``, and an offset that is not reached in both halves fails the run.
+Every lane count is run, and a failure at any one fails the target.
+
+Reset check
+~~~~~~~~~~~
+
+``scripts/check_resets.py`` reads the top's synthesized netlist with the
+kit's and the memories' Liberty. The partitions are black boxes, whose pin
+directions come from their RTL. From each reset port (``rst_n`` and
+``rst_reg_n``) the check follows the asynchronous clears of the flip-flops
+that the port reaches, and takes the outputs of those flip-flops as
+asynchronously asserted nets too. It fails where one asynchronously asserted
+net is sampled by more than one flip-flop, or where a flip-flop that samples
+one drives more than one flip-flop or a partition input. A missing file, an
+unknown cell, an unparsed statement, an unknown port, or a reset that reaches
+no flip-flop that samples it, stops the check with an error.
+
+``reset-check-bad`` runs the check through ``tests/resets/run.py`` on
+hand-written netlists, each with the result that it must give. Two pipelines
+must fail: a core reset whose single station samples the synchronizer's
+asynchronously cleared output and drives all six copies, and a register-port
+reset whose synchronizer output, cleared at once, is sampled by the three
+handshake registers. A pipeline in which each reset is sampled once
+and handed on by one flip-flop must pass, and the broken inputs must stop the
+check with their error.
 
 Results
 ~~~~~~~
