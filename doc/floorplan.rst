@@ -739,9 +739,11 @@ Scan
 
 The ``clk`` flip-flops are dealt to chains 18 and 19 in turn along x, and
 each chain runs out along the lower half of every 10 um band and back along
-the upper half, so that it starts and ends at the left edge. The four
-flip-flops of the two reset synchronizers keep their asynchronous reset and
-are not scanned. No chain ends on the acknowledge synchronizer's first stage.
+the upper half, so that it starts and ends at the left edge. The five
+flip-flops of the two reset synchronizers are not scanned. The first two of
+``u_core_reset`` and the first of ``u_reg_reset`` keep their asynchronous
+clear, and the last of each is a plain flip-flop. No chain ends on the
+acknowledge synchronizer's first stage.
 
 Each slice chain (chains 0 to 15) crosses the strip between plain
 flip-flops of ``clk`` (``DFFHQNx1``), which the top's RTL declares

@@ -137,10 +137,12 @@ signoff-kelowna-11, and flat timing run flat-timing-10:
 
 Resets, the register port's access to the register map (the debug path)
 and the register map itself are specified in the interface specification,
-sections Resets and Register port. ``rst_n`` and ``rst_reg_n`` are
-asserted asynchronously and released through two-stage synchronizers, so
-neither needs to be timed to its clock; the core leaves reset at the fourth
-``clk`` edge after ``rst_n`` is released.
+sections Resets and Register port. ``rst_n`` is taken asynchronously by the
+first two flip-flops of a three-stage synchronizer, and ``rst_reg_n`` by the
+first flip-flop of a two-stage one, so neither needs to be timed to its
+clock. The core reset takes hold at the fourth ``clk`` edge after ``rst_n`` is
+asserted, and the core leaves reset at the fifth ``clk`` edge after it is
+released.
 
 Both supplies are fed on M9 only, at the top's pin shapes (69 for ``VDD``
 and 71 for ``VSS``, as the top's abstract gives them), from which the

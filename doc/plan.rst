@@ -298,6 +298,13 @@ completes with its data and is not made twice, and one that was not done is
 made after the reset. The ``clk_reg`` side starts no request after its own
 reset until it sees the acknowledge low.
 
+``reg_ack`` is ``ack_raised`` gated with ``rst_reg_station_n``, and if
+``ack_raised`` rises at the second ``clk_reg`` edge after ``rst_reg_n`` falls,
+the edge at which ``rst_reg_station_n`` falls, ``reg_ack`` can carry a glitch
+of a few tens of picoseconds. The initiator is in reset then, since the
+interface specification has it lower ``reg_req`` while ``rst_reg_n`` is
+asserted.
+
 Clocks, modes and test
 ----------------------
 
@@ -331,9 +338,12 @@ Every level stitches its own scan chains on the bus ports ``scan_in`` and
 ``scan_out`` with the enable ``scan_en``, declared in its RTL: four chains in
 each slice, two in the allocator, two of ``clk`` flip-flops in the top and one
 of ``clk_reg`` flip-flops, 21 in all at the top's left edge. Chains do not mix
-clock domains. The reset synchronizers have an asynchronous reset and are not
-scanned, since ASAP7's scan flip-flops have none. Clock gates are ICG cells
-behind the ``clock_gate`` wrapper, with ``scan_en`` on their test pin.
+clock domains. The reset synchronizers are not scanned. The flip-flops that
+take a reset port asynchronously (the first two of the core's synchronizer and
+the first of the register port's) have an asynchronous clear, which ASAP7's
+scan flip-flops lack, and the last flip-flop of each is a plain one. Clock
+gates are ICG cells behind the ``clock_gate`` wrapper, with ``scan_en`` on
+their test pin.
 
 ``clk`` enters at the left edge and runs as one buffered trunk to a root near
 the middle of the strip. From the root, branches of equal length and equal
@@ -404,7 +414,7 @@ smaller than the 870 x 250 um first estimate.
 
    * - region
      - place
-   * - as built
+     - as built
    * - slices 0 to 3
      - a row on the bottom edge, left to right, slices 1 and 3 mirrored
      - 174.528 x 108.0 um each, 10.368 um channels
