@@ -123,11 +123,36 @@ proc pipeline_flop {stage chain} {
   lindex $found 0
 }
 
-proc place_pipeline_flop {flop x y} {
+# The inverter that synthesis puts between an edge flop's QN and its
+# scan_out port goes with the flop. Left where global placement put it, the
+# path to scan_out[14] ran from the left edge to x = 370 um and back. The
+# other pipeline flops' inverters stay where global placement put them, on
+# the long wires of the chains.
+proc output_inverter {flop} {
+  set net [[$flop findITerm QN] getNet]
+  if {$net eq "NULL"} { return {} }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $flop} { lappend sinks [$iterm getInst] }
+  }
+  if {[llength $sinks] != 1 || [llength [$net getBTerms]] > 0} { return {} }
+  set sink [lindex $sinks 0]
+  if {![string match INV* [[$sink getMaster] getName]]} { return {} }
+  return $sink
+}
+
+proc place_pipeline_flop {flop x y {with_inverter 0}} {
   set block [ord::get_db_block]
   set width [[$flop getMaster] getWidth]
+  set cells [list $flop]
   $flop setLocation [expr {max($x - $width / 2, 0)}] $y
   $flop setPlacementStatus PLACED
+  set inverter [expr {$with_inverter ? [output_inverter $flop] : ""}]
+  if {$inverter ne ""} {
+    $inverter setLocation {*}[$flop getLocation]
+    $inverter setPlacementStatus PLACED
+    lappend cells $inverter
+  }
 
   # a flop above a slice joins the fence that covers its place
   foreach group [$block getGroups] {
@@ -135,11 +160,12 @@ proc place_pipeline_flop {flop x y} {
     if {$region eq "NULL"} continue
     foreach box [$region getBoundaries] {
       if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-        $group addInst $flop
+        foreach cell $cells { $group addInst $cell }
         break
       }
     }
   }
+  return [expr {[llength $cells] - 1}]
 }
 
 proc pin_centre {iterm} {
@@ -151,6 +177,7 @@ proc place_scan_pipeline {slices chains_per_slice} {
   set block [ord::get_db_block]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set placed 0
+  set inverters 0
   for {set slice 0} {$slice < $slices} {incr slice} {
     set inst [$block findInst u_slice$slice]
     set site_y [expr {[[$inst getBBox] yMax] + [dbu $::keepout] + $row_height}]
@@ -163,11 +190,11 @@ proc place_scan_pipeline {slices chains_per_slice} {
       place_pipeline_flop [pipeline_flop in_site $chain] $in_x $site_y
       place_pipeline_flop [pipeline_flop out_site $chain] $out_x $site_y
       lassign [port_point scan_out\[$chain\]] x y
-      place_pipeline_flop [pipeline_flop out_edge $chain] $x $y
+      incr inverters [place_pipeline_flop [pipeline_flop out_edge $chain] $x $y 1]
       incr placed 4
     }
   }
-  puts "scan: $placed pipeline flops of the slices' chains placed"
+  puts "scan: $placed pipeline flops of the slices' chains placed, $inverters inverters beside the edge ones"
 }
 
 stitch_top_chains
