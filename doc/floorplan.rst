@@ -734,7 +734,7 @@ Scan
      - inverter
    * - 20
      - ``clk_reg``
-     - 89
+     - 90
      - inverter
 
 The ``clk`` flip-flops are dealt to chains 18 and 19 in turn along x, and
@@ -828,9 +828,9 @@ port's paths cross between them there.
 
 The scan enable, timed from the ports' clocks with no delay, would reach the
 2,300 enable pins ahead of the trees. Buffers between its port and its tree
-delay it for all of them at once (two in pnr-kelowna-49).
+delay it for all of them at once (one in pnr-kelowna-54).
 
-.. list-table:: Late clock arrivals of pnr-kelowna-49 on OpenROAD's extraction (ps, make pnr-kelowna-clocks)
+.. list-table:: Late clock arrivals of pnr-kelowna-54 on OpenROAD's extraction (ps, make pnr-kelowna-clocks)
    :header-rows: 1
 
    * - corner
@@ -838,16 +838,16 @@ delay it for all of them at once (two in pnr-kelowna-49).
      - registers in the slices, in the allocator
      - site registers, mouth, rest (means)
    * - SS
-     - 384.6 to 396.6
-     - 618.7 to 631.8, 597.2
-     - 602.4 to 636.2, 584.5, 582.1
+     - 365.2 to 374.0
+     - 596.9 to 607.3, 569.3
+     - 581.0 to 612.9, 556.5, 559.1
    * - FF
-     - 264.7 to 275.5
-     - 417.4 to 428.4, 394.5
-     - 391.5 to 415.2, 377.6, 364.4
+     - 246.7 to 255.2
+     - 398.8 to 407.7, 367.3
+     - 375.4 to 395.4, 350.3, 344.7
 
-The slices' views put some 235 ps (SS) and 153 ps (FF) behind their pins,
-the allocator's 206 ps and 123 ps. The trunk and a branch take some 390 ps
+The slices' views put some 233 ps (SS) and 152 ps (FF) behind their pins,
+the allocator's 201 ps and 119 ps. The trunk and a branch take some 370 ps
 at SS from the left-edge port, and the slices' own trees the rest, so the
 insertion to the slices' registers stays well above the plan's aim of about
 450 ps.

@@ -549,3 +549,21 @@ Changes after the freeze:
      - the top's sign-off (signoff-kelowna-9) missed setup (-38.2 ps at SS)
        and hold (-12.3 ps at FF) on ``seq_pair`` into the allocator, whose
        pins fed both the decode and direct captures
+   * - ``f5b75ac``
+     - a read or write of ``PAIRS`` returns the count plus the pair waiting
+       in ``pair_to_count``
+     - a ``PAIRS`` write lost the pair whose last issue cycle ended one
+       clock before it (interface specification, section Register port)
+   * - ``8e0d3a6``
+     - the reset synchronizers' last flip-flop samples the cleared ones and
+       alone feeds a station; the register port gets a station of its own,
+       with ``reg_ack`` gated by it
+     - the core reset's station sampled the synchronizer's asynchronous fall
+       and fanned it out to six copies, so slices could enter reset a cycle
+       apart (interface specification, section Resets); the register port's
+       handshake sampled its own the same way
+   * - ``710c9e5``
+     - the core's synchronizer clears two flip-flops at once
+     - a directed simulation of ``8e0d3a6`` found that an ``rst_n`` pulse
+       spanning no ``clk`` edge reset the core for one edge and let a pair in
+       flight through
