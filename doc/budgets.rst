@@ -648,10 +648,10 @@ therefore serves all four contexts, and the result inputs' margin follows
 the top's clock tree rather than the slice's budgets. The allocator's pair
 input keeps +42.8 ps of setup at SS and +32.2 ps of hold at FF.
 
-On the layouts of pnr-kelowna-49 (the wide clock trunk, with the slice of
-signoff-slice-12 and the allocator of signoff-alc-9, all three from one clean
-checkout of commit ``f8749e6``), parasitics from the sign-off extraction, in
-flat timing run flat-timing-11. The budgets are those of version 3.
+On the layouts of pnr-kelowna-54 (the wide clock trunk, with the slice of
+signoff-slice-14 and the allocator of signoff-alc-10), parasitics from the
+sign-off extraction, in flat timing run flat-timing-12. The budgets are
+those of version 3.
 
 .. list-table::
    :header-rows: 1
@@ -666,129 +666,130 @@ flat timing run flat-timing-11. The budgets are those of version 3.
    * - ``issue_ctl``, ``const_data``, ``write_ctl``
      - 292 / 0
      - ``u_slice0``
-     - 248.6
-     - 138.5
-     - 58.9
+     - 200.0
+     - 170.3
+     - 71.1
    * - ``issue_ctl``, ``const_data``, ``write_ctl``
      - 292 / 0
      - ``u_slice1``
-     - 387.3
-     - 138.9
-     - 58.1
+     - 375.5
+     - 131.9
+     - 50.4
    * - ``issue_ctl``, ``const_data``, ``write_ctl``
      - 292 / 0
      - ``u_slice2``
-     - 396.6
-     - 150.8
-     - 61.5
+     - 355.8
+     - 168.5
+     - 71.6
    * - ``issue_ctl``, ``const_data``, ``write_ctl``
      - 292 / 0
      - ``u_slice3``
-     - 272.3
-     - 186.4
-     - 80.6
+     - 253.9
+     - 170.6
+     - 72.9
    * - ``dbg_rdata``
      - 292 / 0
      - ``u_slice0``
-     - 436.3
-     - 108.9
-     - 49.6
+     - 450.2
+     - 88.6
+     - 37.5
    * - ``dbg_rdata``
      - 292 / 0
      - ``u_slice1``
-     - 438.1
-     - 82.2
-     - 32.3
+     - 425.5
+     - 101.3
+     - 46.4
    * - ``dbg_rdata``
      - 292 / 0
      - ``u_slice2``
-     - 434.4
-     - 96.0
-     - 44.1
+     - 459.0
+     - 74.0
+     - 30.7
    * - ``dbg_rdata``
      - 292 / 0
      - ``u_slice3``
-     - 380.4
-     - 120.7
-     - 61.5
+     - 392.3
+     - 106.2
+     - 52.6
    * - ``opnd_valid``, ``opnd_data``
      - 320 / 0
      - ``u_slice0``
-     - 197.9
-     - 129.5
-     - 55.5
+     - 215.6
+     - 132.8
+     - 57.5
    * - ``opnd_valid``, ``opnd_data``
      - 320 / 0
      - ``u_slice1``
-     - 204.7
-     - 134.4
-     - 62.3
-   * - ``opnd_valid``, ``opnd_data``
-     - 320 / 0
-     - ``u_slice2``
-     - 205.9
-     - 139.2
-     - 63.3
-   * - ``opnd_valid``, ``opnd_data``
-     - 320 / 0
-     - ``u_slice3``
-     - 196.0
-     - 137.1
-     - 64.3
-   * - ``res_data``
-     - 435 / -25
-     - ``u_slice0``
-     - 11.7
-     - 85.2
-     - 28.1
-   * - ``res_data``
-     - 435 / -25
-     - ``u_slice1``
-     - 23.3
-     - 74.3
-     - 17.0
-   * - ``res_data``
-     - 435 / -25
-     - ``u_slice2``
-     - 22.1
-     - 74.1
-     - 19.4
-   * - ``res_data``
-     - 435 / -25
-     - ``u_slice3``
-     - 20.6
-     - 76.6
-     - 17.7
-   * - ``scan_in``, ``scan_out``
-     - 613 / 0
-     - ``u_slice0``
-     - 465.7
-     - 134.7
-     - 61.6
-   * - ``scan_in``, ``scan_out``
-     - 613 / 0
-     - ``u_slice1``
-     - 434.6
-     - 49.0
-     - 19.4
-   * - ``scan_in``, ``scan_out``
-     - 613 / 0
-     - ``u_slice2``
-     - 435.8
-     - 135.7
+     - 210.0
+     - 145.6
      - 65.7
+   * - ``opnd_valid``, ``opnd_data``
+     - 320 / 0
+     - ``u_slice2``
+     - 206.5
+     - 143.6
+     - 66.7
+   * - ``opnd_valid``, ``opnd_data``
+     - 320 / 0
+     - ``u_slice3``
+     - 213.0
+     - 144.0
+     - 65.2
+   * - ``res_data``
+     - 435 / -25
+     - ``u_slice0``
+     - 14.0
+     - 93.6
+     - 30.1
+   * - ``res_data``
+     - 435 / -25
+     - ``u_slice1``
+     - 19.2
+     - 88.2
+     - 25.0
+   * - ``res_data``
+     - 435 / -25
+     - ``u_slice2``
+     - 22.7
+     - 84.3
+     - 22.1
+   * - ``res_data``
+     - 435 / -25
+     - ``u_slice3``
+     - 15.9
+     - 92.0
+     - 27.7
+   * - ``scan_in``, ``scan_out``
+     - 613 / 0
+     - ``u_slice0``
+     - 467.2
+     - 156.8
+     - 68.2
+   * - ``scan_in``, ``scan_out``
+     - 613 / 0
+     - ``u_slice1``
+     - 376.5
+     - 126.1
+     - 65.3
+   * - ``scan_in``, ``scan_out``
+     - 613 / 0
+     - ``u_slice2``
+     - 286.8
+     - 164.3
+     - 77.7
    * - ``scan_in``, ``scan_out``
      - 613 / 0
      - ``u_slice3``
-     - 54.0
-     - 30.2
-     - 18.1
+     - 46.8
+     - 160.6
+     - 74.8
 
 Every slice port group keeps its setup at SS and its hold at SS and FF at
-every site. The least setup is +11.7 ps on
-the result inputs of slice 0 (+2.5 ps in release 1.0), since the top's ECO
-now sizes each slice's last clock buffer for its ports' setup, and the
-least hold +17.0 ps on the result inputs of slice 1 at FF. One slice
+every site. The least setup is +14.0 ps on the result inputs of slice 0,
+whose clock pin is among the earliest, and the least hold +22.1 ps on the
+result inputs of slice 2 at FF. One slice database, mirrored at sites 1
+and 3, still serves all four contexts. The allocator's pair input keeps
++146.2 ps of setup at SS and +27.0 ps of hold at FF. One slice
 database, mirrored at sites 1 and 3, still serves all four contexts. The
 allocator's pair input keeps +123.0 ps of setup at SS and +22.5 ps of hold
 at FF.
