@@ -173,3 +173,15 @@ signoff-alc-9,2026-12-25,alc,signoff,f8749e6,15.1,,9.4,,0,8260,1417.8,make signo
 signoff-kelowna-12,2026-12-25,kelowna,signoff,f8749e6,3.4,,7.5,18,0,5132,2393.6,make signoff from a clean checkout (layout bit for bit as pnr-kelowna-49): OPEN on levels only (the slice's tool row); 29 pass incl. lock rebuilt slack drc lvs clocks; IR 1.66%; power 812.0 mW; 3666 s
 flat-timing-11,2026-12-25,kelowna,flat,f8749e6,11.7,,7.5,,,,,make flat-timing on the sign-off folders of the clean checkout: every session passes; hold +21.6 SS +7.5 FF; partition clock pins 11.3 ps apart at SS and 10.5 at FF; port registers within 11.3 ps at 550.6-563.0 ps
 ci-rehearsal-1,2026-12-25,all,ci,3ffd036,,,,,,,,.ci/run on a clean clone with an empty HOME: 32 passed 0 failed in 5238 s (beside the sign-off runs)
+final-alc-11,2026-12-25,alc,final,f5b75ac,24.2,0,8.9,,0,9865,1427.2,PAIRS returns the pair waiting in pair_to_count; laid out anew from synthesis; final DEF 619dd206; cl_ready arc some 13 ps slower in its view than in release 1.0's
+pnr-kelowna-50,2026-12-25,kelowna,eco,8e0d3a6,,,,,,,,reset synchronizers sampled before the stations (one cleared flip-flop in the core's); stopped in the ECO for the next RTL change
+pnr-kelowna-51,2026-12-25,kelowna,route,710c9e5,,,,,6,,,core synchronizer clears two flip-flops; detailed route left 6 RECTONLY violations on the wide clock nets
+pnr-kelowna-52,2026-12-25,kelowna,final,1783033,-20.2,-74.8,4.9,,0,,,route stage routes the violating nets once more (0 left); ECO ended at -20.2 ps on scan_out[14] (edge inverter left at x = 370 um) with res_data_s0 -12.8 and cload_ready -9.1; pins 13.9 ps apart
+pnr-kelowna-53,2026-12-25,kelowna,route_global,1783033,,,,,,,,working tree: inverters of all 64 scan pipeline flip-flops placed with them; global route stopped with GRT-0232 beside the allocator (usage 36 of 28 tracks)
+pnr-kelowna-54,2026-12-25,kelowna,final,627cd1c,4.6,0,9.2,15,0,22831,2319.6,inverters of the 16 edge flip-flops placed with them; ECO pins 8.8 ps apart; 365.2-374.0 ps at SS (clock report); 6036 hold buffers; judge 0 findings; final DEF 35552ffa
+signoff-slice-13,2026-12-25,slice,signoff,8e0d3a6,11.8,,8.8,,0,29055,5934.0,working build (slice bit for bit as release 1.0): FAIL on rebuilt alone since the marked views were made after the run had started; otherwise as signoff-slice-14
+signoff-slice-14,2026-12-25,slice,signoff,1783033,11.8,,8.8,,0,29055,5934.0,working build: OPEN on mutants only (the tool row; same two survivors); 28 pass incl. rebuilt; IR 0.64%; 1624 s
+signoff-alc-10,2026-12-25,alc,signoff,b67968b,25.1,,8.0,,0,8223,1427.2,working build (make signoff with SIGNOFF_LEVELS=alc kelowna): PASS; 29 pass incl. rebuilt and bench with the pairs run; IR 0.29%; 895 s
+signoff-kelowna-13,2026-12-25,kelowna,signoff,b67968b,3.1,,9.2,15,0,5139,2319.6,working build (make signoff with SIGNOFF_LEVELS=alc kelowna; layout pnr-kelowna-54): OPEN on levels only (the slice's tool row); 29 pass incl. crossings with the new reset synchronizers and bench with the pairs run; IR 1.83%; power 811.6 mW; clock latency 548 ps; 2056 s
+flat-timing-12,2026-12-25,kelowna,flat,b67968b,14.0,,8.7,,,,,make flat-timing in make signoff: every session passes; hold +21.6 SS +8.7 FF; partition clock pins 7.6 ps apart at SS and 9.4 at FF; port registers within 11.3 ps at 530.7-539.7 ps
+ci-rehearsal-2,2026-12-25,all,ci,b67968b,,,,,,,,.ci/run on a clean clone with an empty HOME: 34 passed 1 failed (targets-utilization at 62.7% before the miss was listed) in 3398 s; final DEFs equal to the working build's

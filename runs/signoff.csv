@@ -1,37 +1,37 @@
 name,figure,value
-alc,bench_cycles,1741
+alc,bench_cycles,1742
 alc,bench_packed_pairs_per_cycle,1
 alc,bench_sources_per_lane_cycle,6
-alc,cell_area_um2,1417.85
+alc,cell_area_um2,1427.22
 alc,core_area_um2,4561.09
 alc,die_area_um2,4561.09
 alc,excepted_endpoints,134
 alc,exceptions,5
-alc,hold_slack_ns,0.009445
+alc,hold_slack_ns,0.008037
 alc,max_delays_ns,0.541
 alc,period_ns,0.833
-alc,power_mw,14.1596
-alc,setup_slack_ns,0.015121
-alc,synth_cells,8260
+alc,power_mw,14.2474
+alc,setup_slack_ns,0.025072
+alc,synth_cells,8223
 alc,timed_endpoints,10034
-alc,wire_length_um,70760.5
-kelowna,bench_cycles,1741
+alc,wire_length_um,71700
+kelowna,bench_cycles,1742
 kelowna,bench_packed_pairs_per_cycle,1
 kelowna,bench_sources_per_lane_cycle,6
-kelowna,cell_area_um2,2393.58
+kelowna,cell_area_um2,2319.61
 kelowna,core_area_um2,166174
 kelowna,die_area_um2,166174
-kelowna,excepted_endpoints,174
+kelowna,excepted_endpoints,172
 kelowna,exceptions,7
-kelowna,hold_slack_ns,0.007492
+kelowna,hold_slack_ns,0.00924
 kelowna,max_delays_ns,0.833
 kelowna,period_ns,0.833
-kelowna,power_mw,812.043
-kelowna,setup_slack_ns,0.003424
-kelowna,synth_cells,5132
-kelowna,timed_endpoints,31606
-kelowna,wire_length_um,404332
-slice,bench_cycles,1741
+kelowna,power_mw,811.56
+kelowna,setup_slack_ns,0.003145
+kelowna,synth_cells,5139
+kelowna,timed_endpoints,31611
+kelowna,wire_length_um,401246
+slice,bench_cycles,1742
 slice,bench_packed_pairs_per_cycle,1
 slice,bench_sources_per_lane_cycle,6
 slice,cell_area_um2,5934.02
@@ -41,7 +41,7 @@ slice,excepted_endpoints,0
 slice,exceptions,1
 slice,hold_slack_ns,0.008796
 slice,period_ns,0.833
-slice,power_mw,194.182
+slice,power_mw,194.174
 slice,setup_slack_ns,0.011787
 slice,synth_cells,29055
 slice,timed_endpoints,33920

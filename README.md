@@ -13,75 +13,91 @@ level `kelowna`.
 
 ![top routed](doc/images/kelowna_routed.png)
 
-*The routed top by its M4 to M7 wires (run pnr-kelowna-49): the L die with
+*The routed top by its M4 to M7 wires (run pnr-kelowna-54): the L die with
 the sequencer's notch at the upper right, the four slices on the bottom edge
 (1 and 3 mirrored), the allocator against the notch edge and the 44-row
 strip above slices 1 to 3.*
 
-**Status: commit `f8749e6`. Signed off at `alc`; `slice` and `kelowna`
-OPEN on 'tool:' rows only.** From a clean checkout of that commit, `make
-signoff` built every level to GDS and ran the sign-off command on each
-level in turn, and every run and the scan shift and four-state checks
-passed; flat timing and the SLVT and IR-sum targets passed on the same
-sign-off folders in a run beside it (record:
-`runs/2026-12-25-make-signoff.rst`). The allocator passes
-(signoff-alc-9). The slice is OPEN only on two read-enable mutants that the
+**Status: commit `b67968b`. Signed off at `alc`; `slice` and `kelowna`
+OPEN on 'tool:' rows only.** Two faults of the RTL were mended after
+release 1.0 and the levels that they touch were laid out again: a `PAIRS`
+write lost the pair that had ended one clock before it (the allocator), and
+the core reset's asynchronous fall was sampled by one flip-flop before it
+fanned out to the six station copies, so slices could enter reset a cycle
+apart (the top, with the register port's reset mended the same way). `make
+signoff` then ran the sign-off command on the allocator and the top in
+the working build, after the slice's own run, and the project's own checks
+on those runs (record: `runs/2026-12-25-pairs-and-reset.rst`). A CI
+rehearsal on a clean clone of `b67968b` built every level's layout bit for
+bit as the working build did (MD5 of the final DEFs `d1d3f5f6`,
+`619dd206` and `35552ffa`). The allocator passes (signoff-alc-10). The slice's layout is
+that of release 1.0, and it is OPEN only on two read-enable mutants that the
 sign-off can neither catch nor prove equivalent, since it sets unused memory
 reads aside only for other memories' pin names and cuts the register file
-out of its proof (signoff-slice-12); the project's own `make mutant-check`
+out of its proof (signoff-slice-14); the project's own `make mutant-check`
 stands in and finds every output of the top unchanged by either mutant in
-every cycle of every bench run. The top passes 29 checks, setup
-(+3.4 ps at SS) and hold (+7.5 ps) among them, and is OPEN only
-on the levels check, which takes nothing but a PASS from the slice
-(signoff-kelowna-12). Both rows stand in `signoff/pending` with their
-reasons, and the mutants check of sign-off version 1.6d was run a third time
-with the same result. Flat timing across both levels passes at SS and FF in
-both modes (flat-timing-11).
+every cycle of every bench run. The top passes 29 checks, setup (+3.1 ps at
+SS) and hold (+9.2 ps) among them, and is OPEN only on the levels check,
+which takes nothing but a PASS from the slice (signoff-kelowna-13). Both rows
+stand in `signoff/pending` with their reasons. Flat timing across both
+levels passes at SS and FF in both modes (flat-timing-12). The allocator
+misses its utilization target of 62% (62.7% routed), a miss of the
+project's own check that `signoff/pending` lists.
 
-Since release 1.0 the top's clock trunk and branches run on 0.16 um wires,
-and the top's ECO times on OpenROAD's extraction, as the sign-off does, and
-sizes each slice's last clock buffer for its ports' setup. The partition
-clock pins moved from 430 to 437 ps (pnr-kelowna-43) to 384.6 to 396.6 ps at SS (late
-arrivals), the slices' port registers to 550.6 to 563.0 ps in flat timing
-(604 to 616 ps in release 1.0), and the top's hold buffers from 10,121 to
-5,514. The plan's aim of about 450 ps is not met: the sign-off's extraction
-gives the wide wire nearly a narrow one's resistance, and the trunk from the
-left edge and the slices' own trees set the rest
-(`runs/2026-12-24-clock-trunk-merged.rst`). The budgets count from the mean
-arrival at the port registers, so the port paths meet timing with it. The
-release bars (`signoff run --release`) and the further DRC draws were not
-run on this layout.
+The bench has a `pairs` run that checks a `PAIRS` write's returned value
+plus the count left after it against the pairs issued, `make pairs-lanes`
+does the same at `LANES` = 2, 3 and 4, and `make reset-check` fails where a
+flip-flop that samples an asynchronously asserted reset drives more than one
+flip-flop. Each failed on the RTL before its mend. The core reset takes
+hold at the fourth `clk` edge after `rst_n` falls and is released at the
+fifth after it rises; the interface specification, section Resets, gives
+the whole sequence.
+
+The top's clock trunk and branches run on 0.16 um wires, and the top's ECO
+times on OpenROAD's extraction, as the sign-off does, and sizes each slice's
+last clock buffer for its ports' setup. In pnr-kelowna-54 the partition
+clock pins arrive at 365.2 to 374.0 ps at SS (late arrivals), with 6,036
+hold buffers at the top. The plan's aim of about 450 ps of insertion to the
+registers is not met: the sign-off's extraction gives the wide wire nearly a
+narrow one's resistance, and the trunk from the left edge and the slices'
+own trees set the rest (`runs/2026-12-24-clock-trunk-merged.rst`). The
+budgets count from the mean arrival at the port registers, so the port
+paths meet timing with it. The release bars (`signoff run --release`) and
+the further DRC draws were not run on this layout.
 
 The RTL was frozen at commit `72646d4`; the plan document gives the
 outlines fixed with it and the changes since (`e266bd3`, the slices' scan
 pipeline in the top's RTL; `2382101` and `49a7dfd`, the allocator's input
-registers, which made the pair's latency 9 cycles). An RTL change after the
-freeze names its reason from a report, a review or a failing test.
+registers, which made the pair's latency 9 cycles; `f5b75ac`, the `PAIRS`
+count; `8e0d3a6` and `710c9e5`, the reset synchronizers). An RTL change
+after the freeze names its reason from a report, a review or a failing
+test.
 
 ## Targets
 
-Every figure is from `make signoff` on a clean checkout of commit
-`f8749e6`, unless the run column names another.
+Every figure is from the sign-off runs and own checks of the working build
+described in `runs/2026-12-25-pairs-and-reset.rst` (layouts equal to those
+of a clean checkout of `b67968b`), unless the run column names another.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 833 ps, slack >= 0 | slice +11.8 ps, alc +15.1 ps, top +3.4 ps (sign-off); flat +11.7 ps | signoff-slice-12, signoff-alc-9, signoff-kelowna-12, flat-timing-11 |
-| hold at SS and FF | slack >= 0 | slice +8.8 ps, alc +9.4 ps, top +7.5 ps (sign-off); flat +21.6 ps at SS, +7.5 ps at FF | signoff-slice-12, signoff-alc-9, signoff-kelowna-12, flat-timing-11 |
+| core clock, setup at SS with 5% OCV | 833 ps, slack >= 0 | slice +11.8 ps, alc +25.1 ps, top +3.1 ps (sign-off); flat +14.0 ps | signoff-slice-14, signoff-alc-10, signoff-kelowna-13, flat-timing-12 |
+| hold at SS and FF | slack >= 0 | slice +8.8 ps, alc +8.0 ps, top +9.2 ps (sign-off); flat +21.6 ps at SS, +8.7 ps at FF | signoff-slice-14, signoff-alc-10, signoff-kelowna-13, flat-timing-12 |
 | throughput, packed pairs per cycle | >= 1.0 | 1.0 | bench `+test=workload` |
 | sources per lane and cycle | >= 6.0 | 6.0 | bench `+test=workload` |
 | pair input to operand output | <= 10 cycles | 9 | bench, every run (targets-latency) |
 | result input to forwarded operand | <= 3 cycles | 3 at most | bench, every run (targets-latency) |
 | slice utilization (routed) | 56% | 55.5% | targets-utilization on the final DEF |
-| alc utilization (routed) | 62% | 62.5% (rounds to 62%) | targets-utilization on the final DEF |
+| alc utilization (routed) | 62% | 62.7%, missed (listed in `signoff/pending`) | targets-utilization on the final DEF |
 | channels and strip | <= 12 um | channels 10.350 to 10.386 um, strip 11.88 um | floorplan check |
-| SLVT share of cells | <= 32% at every level | slice 0.0%, alc 2.5%, top 14.1% | targets-slvt on the final DEFs |
-| static IR drop | <= 3% in all (1% per partition, 2% top) | slice 0.64%, alc 0.32%, top 1.66% (worst rail, sign-off); top and a partition together 2.30% at most (targets-ir) | signoff-slice-12, signoff-alc-9, signoff-kelowna-12 |
-| partition clock pins | within 15 ps | 11.3 ps at SS, 10.5 ps at FF (flat) | flat-timing-11 |
-| port registers of each slice site | within 30 ps | 11.3 ps at SS (flat) | flat-timing-11 |
-| router DRC, sign-off DRC | none | router 0 at every level; sign-off DRC passes at every level (the top on a sample of its 10 um windows) | signoff-slice-12, signoff-alc-9, signoff-kelowna-12 |
-| mutants, coverage | sign-off bars, 90% | slice 30 of 30 over all modules, 2 of 4 control ('tool:' row; `mutant-check` passes); alc and top pass; 100% of lines and branches | signoff-slice-12, signoff-alc-9, signoff-kelowna-12 |
-| cells | first estimates: slice 55,000, alc 30,000, top 25,000 | planned size as built: slice 42,620, alc 9,861, top 22,313 routed (5,514 of the top's are hold cells); 202,654 with four slices | signoff-slice-12, signoff-alc-9, pnr-kelowna-49 |
-| power on the workload at TT | (none) | 812.0 mW for the whole block, of which the memories take most | signoff-kelowna-12 |
+| SLVT share of cells | <= 32% at every level | slice 0.0%, alc 2.7%, top 3.5% | targets-slvt on the final DEFs |
+| static IR drop | <= 3% in all (1% per partition, 2% top) | slice 0.64%, alc 0.29%, top 1.83% (worst rail, sign-off); top and a partition together 2.48% at most (targets-ir) | signoff-slice-14, signoff-alc-10, signoff-kelowna-13 |
+| partition clock pins | within 15 ps | 7.6 ps at SS, 9.4 ps at FF (flat) | flat-timing-12 |
+| port registers of each slice site | within 30 ps | 11.3 ps at SS (flat) | flat-timing-12 |
+| router DRC, sign-off DRC | none | router 0 at every level; sign-off DRC passes at every level (the top on a sample of its 10 um windows) | signoff-slice-14, signoff-alc-10, signoff-kelowna-13 |
+| mutants, coverage | sign-off bars, 90% | slice 30 of 30 over all modules, 2 of 4 control ('tool:' row; `mutant-check` passes); alc and top pass; 100% of lines and branches | signoff-slice-14, signoff-alc-10, signoff-kelowna-13 |
+| cells | first estimates: slice 55,000, alc 30,000, top 25,000 | planned size as built: slice 42,620, alc 9,865, top 22,831 routed (6,036 of the top's are hold cells); 203,176 with four slices | signoff-slice-14, final-alc-11, pnr-kelowna-54 |
+| power on the workload at TT | (none) | 811.6 mW for the whole block, of which the memories take most | signoff-kelowna-13 |
 
 Figures of the layout's own reports are estimates; sign-off figures are from
 its whole run. The memories have only a typical timing view, so every timing
@@ -141,6 +157,7 @@ neighbours face. The tools and their versions are described in
 |---|---|
 | `make lanes` | lints the RTL at LANES 2, 3 and 4 |
 | `make lanes2` | simulates storage per pixel at LANES = 2 |
+| `make pairs-lanes` | `PAIRS` writes into streams of pairs at LANES 2, 3 and 4, each write's returned value plus the count left against the pairs issued |
 | `make bench` | the sign-off design and bench checks (all testbench runs) |
 | `make coverage`, `make mutants` | the sign-off coverage and mutation checks |
 | `make mutant-check` | every bench run with each of the slice's two surviving read-enable mutants, output by output against the unmutated design (`mutant-check-bad` must see a visible mutant differ) |
@@ -152,6 +169,7 @@ neighbours face. The tools and their versions are described in
 | `make pnr-kelowna-drop` | the router's static drop estimate of the top's rows (not a sign-off figure) |
 | `make early` | early sign-off of each placed level |
 | `make scan`, `make xcheck` | scan shift through every chain; the four-state reset check |
+| `make reset-check` | the top's synthesized netlist: fails where an asynchronously asserted reset is sampled by more than one flip-flop, or its sampling flip-flop drives more than one (`reset-check-bad` runs it on netlists of the old reset pipelines, which must fail) |
 | `make targets` | the targets that sign-off does not measure (SLVT, utilization, latency, IR sum) |
 | `make pnr-check`, `make pnr-kelowna-check` | floorplan and scan rules of the placed levels |
 | `make cases` | regenerates the testbench cases from the reference model |
