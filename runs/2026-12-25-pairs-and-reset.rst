@@ -287,7 +287,8 @@ Not done
 * The allocator's utilization miss is listed, not mended.
 * The release bars and further DRC draws of the top's windows were not run.
 * The ECO's rounds 3 and 4 still run a detailed route when little has
-  changed, and the partitions' views still take laypnr's extraction.
+  changed, and the partitions' views still take the layout tool's own
+  extraction rather than OpenROAD's.
 * ``reg_ack`` can carry a glitch of a few tens of picoseconds at the second
   ``clk_reg`` edge of a register-port reset (the plan, section Register
   port), while the initiator is in reset.
