@@ -458,7 +458,7 @@ Test plan
 Coverage and mutants
 --------------------
 
-The sign-off command measures line and branch coverage over the eleven runs
+The sign-off command measures line and branch coverage over the twelve runs
 and plays the mutants of its draw against them. The runs cover every line and
 branch that a legal input can reach. Three places are excluded in
 ``signoff/kelowna.toml``, each with its reason: the phase counter of the
