@@ -241,7 +241,34 @@ clean clone of ``b67968b`` rebuilt bit for bit (MD5 of the final DEFs ``d1d3f5f6
 
 The top's sign-off gives a mean clock latency of 548 ps at its registers
 and 40 ps of port skew. Its DRC ran on 336 of the die's 1,679 windows and
-passed; no further draw was run, nor the release bars.
+passed. Two further draws ran on the same layout (``signoff run --only drc
+--seed 2`` and ``--seed 3``, drc-kelowna-seed2-2 and drc-kelowna-seed3-2,
+3,182 s and 3,022 s side by side) and passed. ``make drc-windows`` tells
+each window's tile by the small shapes in it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - windows
+     - tiles told
+     - tiles not in an earlier run
+   * - signoff-kelowna-13 (default draw)
+     - 336
+     - 305
+     - 305
+   * - drc-kelowna-seed2-2
+     - 336
+     - 298
+     - 108
+   * - drc-kelowna-seed3-2
+     - 336
+     - 284
+     - 58
+
+Together the three runs covered at least 471 of the 1,679 tiles (28.1% of
+the die's box; the notch, a third of the box, holds nothing to check). The
+release bars were not run.
 
 Flat timing: setup +14.0 ps at SS, hold +21.6 ps at SS and +8.7 ps at FF,
 the partition clock pins 7.6 ps apart at SS and 9.4 ps at FF (target 15),
@@ -285,7 +312,7 @@ Not done
 --------
 
 * The allocator's utilization miss is listed, not mended.
-* The release bars and further DRC draws of the top's windows were not run.
+* The release bars were not run; they allow no open row.
 * The ECO's rounds 3 and 4 still run a detailed route when little has
   changed, and the partitions' views still take the layout tool's own
   extraction rather than OpenROAD's.

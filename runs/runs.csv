@@ -185,3 +185,5 @@ signoff-alc-10,2026-12-25,alc,signoff,b67968b,25.1,,8.0,,0,8223,1427.2,working b
 signoff-kelowna-13,2026-12-25,kelowna,signoff,b67968b,3.1,,9.2,15,0,5139,2319.6,working build (make signoff with SIGNOFF_LEVELS=alc kelowna; layout pnr-kelowna-54): OPEN on levels only (the slice's tool row); 29 pass incl. crossings with the new reset synchronizers and bench with the pairs run; IR 1.83%; power 811.6 mW; clock latency 548 ps; 2056 s
 flat-timing-12,2026-12-25,kelowna,flat,b67968b,14.0,,8.7,,,,,make flat-timing in make signoff: every session passes; hold +21.6 SS +8.7 FF; partition clock pins 7.6 ps apart at SS and 9.4 at FF; port registers within 11.3 ps at 530.7-539.7 ps
 ci-rehearsal-2,2026-12-25,all,ci,b67968b,,,,,,,,.ci/run on a clean clone with an empty HOME: 34 passed 1 failed (targets-utilization at 62.7% before the miss was listed) in 3398 s; final DEFs equal to the working build's
+drc-kelowna-seed2-2,2026-12-25,kelowna,drc,b67968b,,,,,0,,,signoff run --only drc --seed 2 on pnr-kelowna-54: PASS; 336 windows; 108 tiles not in signoff-kelowna-13; 3182 s beside seed 3
+drc-kelowna-seed3-2,2026-12-25,kelowna,drc,b67968b,,,,,0,,,signoff run --only drc --seed 3 on pnr-kelowna-54: PASS; 336 windows; 58 more tiles; the three runs cover at least 471 of 1679 tiles (28.1%); 3022 s

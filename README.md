@@ -62,8 +62,9 @@ registers is not met: the sign-off's extraction gives the wide wire nearly a
 narrow one's resistance, and the trunk from the left edge and the slices'
 own trees set the rest (`runs/2026-12-24-clock-trunk-merged.rst`). The
 budgets count from the mean arrival at the port registers, so the port
-paths meet timing with it. The release bars (`signoff run --release`) and
-the further DRC draws were not run on this layout.
+paths meet timing with it. Two further DRC draws of the top's windows
+passed, and the three runs together covered at least 471 of its 1,679 tiles.
+The release bars (`signoff run --release`) were not run on this layout.
 
 The RTL was frozen at commit `72646d4`; the plan document gives the
 outlines fixed with it and the changes since (`e266bd3`, the slices' scan
