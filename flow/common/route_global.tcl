@@ -14,6 +14,11 @@ report_stage_timing route_global_before
 # Setup, then hold, on the routed wires. A hold buffer can land in front
 # of a wide load (a mask bit fans out to 32 memory pins), so the limits
 # are repaired once more after it, and hold after that.
+# A level that frees the kit's delay cells for hold frees them here too,
+# since each session reads the platform's list of barred cells afresh.
+if {[info exists hold_delay_cells]} {
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+}
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
