@@ -37,8 +37,11 @@ set_output_delay {*}$core -max 320 [get_ports seq_stall]
 set_output_delay {*}$core -min 0 [get_ports seq_stall]
 
 # constant load from the top's input register, ready back to the left edge
+# The register's clock-to-output and the wire across the arm give the pins
+# far more than the 30 ps minimum, which keeps a hold buffer off each load
+# bit in the allocator.
 set_input_delay {*}$core -max 292 [get_ports {cl_valid cl_addr[*] cl_data[*]}]
-set_input_delay {*}$core -min 0 [get_ports {cl_valid cl_addr[*] cl_data[*]}]
+set_input_delay {*}$core -min 30 [get_ports {cl_valid cl_addr[*] cl_data[*]}]
 set_output_delay {*}$core -max 535 [get_ports cl_ready]
 set_output_delay {*}$core -min 0 [get_ports cl_ready]
 

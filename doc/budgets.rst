@@ -4,8 +4,8 @@ Partition port budgets
 The slice and allocator partitions are closed alone, each against delays at
 its ports that stand for the top level around it. This document gives
 version 1 of those budgets, derived from the floorplan before any layout
-existed, and version 2, revised after the first flat extraction across both
-levels. Both are compared with the flat timing of the routed levels below.
+existed, and the versions that followed the layouts. Each is compared with
+the flat timing of the routed levels below.
 
 Derivation
 ----------
@@ -205,6 +205,38 @@ freeze). Every other budget keeps its version 2 value.
        repair pads the pins' minimum delay, which keeps some 200 hold
        buffers out of the allocator, whose outline has no room left at its
        62% utilization.
+
+Version 4
+---------
+
+Version 4 gives the allocator's load inputs a minimum and lets the pair and
+load inputs keep their minimum in the shift mode. Every other budget keeps
+its version 3 value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - ports
+     - version 3
+     - version 4
+     - reason
+   * - ``cl_valid``, ``cl_addr``, ``cl_data`` (allocator), ``func``
+     - max 292 ps, min 0
+     - max 292 ps, min 30 ps
+     - The pins are driven by the top's constant-load input register across
+       the left arm, and flat-timing-12 had 84.6 ps of hold at FF through
+       them. With a minimum of 0 the allocator pads the load bits (78 hold
+       cells on the load buffer's data inputs in final-alc-11).
+   * - ``seq_valid``, ``seq_pair``, ``cl_valid``, ``cl_addr``, ``cl_data``
+       (allocator), ``shift``
+     - max 4,000 ps, min 0
+     - max 4,000 ps, min 30 ps
+     - The pins reach the same registers in both modes over the same top
+       wires and hold padding, so the shift mode takes the functional
+       minimum. With 0 the pair register's data inputs, which the shift mode
+       does not capture, took 129 hold cells in final-alc-11, and 5 in
+       final-alc-12 under version 4.
 
 Flat timing against the budgets
 -------------------------------

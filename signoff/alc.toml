@@ -14,7 +14,7 @@ sdc = ["constraints/alc_func.sdc"]
 name = "shift"
 sdc = ["constraints/alc_shift.sdc"]
 
-# port budgets, version 3 (Partition port budgets)
+# port budgets, version 4 (Partition port budgets)
 [[timing.port]]
 name = ["seq_*"]
 modes = ["func"]
@@ -24,7 +24,7 @@ output_ns = [0.0, 0.320]
 [[timing.port]]
 name = ["cl_*"]
 modes = ["func"]
-input_ns = [0.0, 0.292]
+input_ns = [0.030, 0.292]
 output_ns = [0.0, 0.535]
 
 [[timing.port]]
@@ -42,6 +42,11 @@ name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.413]
 output_ns = [0.0, 0.413]
+
+[[timing.port]]
+name = ["seq_valid", "seq_pair*", "cl_valid", "cl_addr*", "cl_data*"]
+modes = ["shift"]
+input_ns = [0.030, 4.0]
 
 [[timing.port]]
 name = "*"
