@@ -143,20 +143,21 @@ module kelowna
   logic [WORD_W-1:0] rac_rdata;
 
   top_reg_port u_reg_port (
-    .clk       (clk_reg),
-    .rst_n     (rst_reg_station_n),
-    .reg_req   (reg_req),
-    .reg_we    (reg_we),
-    .reg_addr  (reg_addr),
-    .reg_wdata (reg_wdata),
-    .reg_ack   (reg_ack),
-    .reg_rdata (reg_rdata),
-    .rac_req   (rac_req),
-    .rac_we    (rac_we),
-    .rac_addr  (rac_addr),
-    .rac_wdata (rac_wdata),
-    .rac_ack   (rac_ack),
-    .rac_rdata (rac_rdata)
+    .clk        (clk_reg),
+    .rst_n      (rst_reg_station_n),
+    .rst_sync_n (rst_reg_sync_n),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .rac_req    (rac_req),
+    .rac_we     (rac_we),
+    .rac_addr   (rac_addr),
+    .rac_wdata  (rac_wdata),
+    .rac_ack    (rac_ack),
+    .rac_rdata  (rac_rdata)
   );
 
   // allocator

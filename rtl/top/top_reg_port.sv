@@ -3,6 +3,7 @@ module top_reg_port
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              rst_sync_n,
 
   input  logic              reg_req,
   input  logic              reg_we,
@@ -27,6 +28,7 @@ module top_reg_port
 
   logic [2:0] state;
   logic request;
+  logic request_seen;
   logic ack_seen;
   logic ack_raised;
 
@@ -40,8 +42,20 @@ module top_reg_port
     .q     (ack_seen)
   );
 
+  // request
+  // rst_n reaches the handshake at the third edge after rst_reg_n falls. A
+  // request must be registered at two edges before it is served, so that one
+  // raised after a pulse of rst_reg_n meets that reset before rac_req rises.
+  // Both registers are cleared with the handshake, so that the first request
+  // after a reset takes its own fields.
   always_ff @(posedge clk) begin
-    request <= reg_req;
+    if (!rst_n) begin
+      request <= 1'b0;
+      request_seen <= 1'b0;
+    end else begin
+      request <= reg_req;
+      request_seen <= request;
+    end
   end
 
   // handshake
@@ -58,7 +72,7 @@ module top_reg_port
     end else begin
       case (state)
         IDLE: begin
-          if (request) begin
+          if (request && request_seen) begin
             state <= BUSY;
             rac_req <= 1'b1;
           end
@@ -88,15 +102,19 @@ module top_reg_port
     end
   end
 
-  // The registers take the reset an edge after rst_n falls, so reg_ack is
-  // held low from the fall itself.
-  assign reg_ack = ack_raised & rst_n;
+  // The handshake can still raise ack_raised in the two cycles before rst_n
+  // reaches it, when the initiator may already be out of reset and waiting
+  // for a new request. rst_sync_n falls at the first edge after rst_reg_n,
+  // so reg_ack is held low from that edge.
+  assign reg_ack = ack_raised & rst_sync_n & rst_n;
 
   // request word
-  // It follows the port while rac_req is low, so it is settled one cycle
-  // before rac_req rises and holds while rac_req is high.
+  // It is taken at the edge that registers the request and held while the
+  // request or rac_req is high. The initiator may drive any fields once it
+  // is in reset, and the handshake may still serve a request registered
+  // before that, with the fields that came with it.
   always_ff @(posedge clk) begin
-    if (!rac_req) begin
+    if (!request && !rac_req) begin
       rac_we <= reg_we;
       rac_addr <= reg_addr;
       rac_wdata <= reg_wdata;
