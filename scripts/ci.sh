@@ -39,6 +39,7 @@ step tools bash -c 'for tool in signoff verilator openroad python3 make; do comm
 step lint make lanes
 step lanes2 make lanes2
 step pairs-lanes make pairs-lanes
+step regreset-lanes make regreset-lanes
 step bench make bench
 step coverage make coverage
 step mutants make mutants
