@@ -103,12 +103,7 @@ module kelowna
   logic rst_reg_sync_n;
   logic rst_reg_station_n;
 
-  // Two cleared stages hold the handshake in reset for two edges even for a
-  // pulse that spans no clk_reg edge, so that the reset and WAKE outlast an
-  // acknowledge that the core still gives for the request the reset withdrew.
-  reset_sync #(
-    .CLEARED (2)
-  ) u_reg_reset (
+  reset_sync u_reg_reset (
     .clk         (clk_reg),
     .rst_async_n (rst_reg_n),
     .rst_sync_n  (rst_reg_sync_n)
