@@ -29,8 +29,8 @@ set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$core -max $edge [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
 
-# The load pins reach the load buffer over the same wires in both modes, so
-# they keep the functional minimum. The pair pins keep 0, so that the pair
-# register's hold cells stay in the allocator and out of the top's crowded
-# notch corner.
-set_input_delay {*}$core -min 30 [get_ports {cl_valid cl_addr[*] cl_data[*]}]
+# The pair and load pins reach the same registers in both modes, over the
+# same wires and the top's hold padding, so they keep the functional
+# minimum. With 0 here the registers' data inputs took some 200 hold
+# buffers for a shift mode in which they are not captured.
+set_input_delay {*}$core -min 30 [get_ports {seq_valid seq_pair[*] cl_valid cl_addr[*] cl_data[*]}]

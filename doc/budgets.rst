@@ -209,8 +209,9 @@ freeze). Every other budget keeps its version 2 value.
 Version 4
 ---------
 
-Version 4 gives the allocator's load inputs a minimum of 30 ps in both
-modes. Every other budget keeps its version 3 value.
+Version 4 gives the allocator's load inputs a minimum and lets the pair and
+load inputs keep their minimum in the shift mode. Every other budget keeps
+its version 3 value.
 
 .. list-table::
    :header-rows: 1
@@ -227,21 +228,15 @@ modes. Every other budget keeps its version 3 value.
        the left arm, and flat-timing-12 had 84.6 ps of hold at FF through
        them. With a minimum of 0 the allocator pads the load bits (78 hold
        cells on the load buffer's data inputs in final-alc-11).
-   * - ``cl_valid``, ``cl_addr``, ``cl_data`` (allocator), ``shift``
+   * - ``seq_valid``, ``seq_pair``, ``cl_valid``, ``cl_addr``, ``cl_data``
+       (allocator), ``shift``
      - max 4,000 ps, min 0
      - max 4,000 ps, min 30 ps
-     - The pins reach the load buffer over the same wires in both modes, so
-       the shift mode takes the functional minimum.
-
-The pair inputs keep a minimum of 0 in the shift mode. It puts some 140
-hold cells on the pair register's data inputs, which the shift mode does not
-capture, and they lower the hold that the allocator's views ask at the pair
-pins. With a 30 ps minimum there too (final-alc-12, 62.16% with 228 hold
-cells in all) the top pads those pins itself, next to the notch corner where
-the strip starts. Of the two top layouts made with those views,
-pnr-kelowna-55 routed, and pnr-kelowna-56, after a change of one flip-flop
-in the top's RTL, left 301 gcell edges over capacity there against the gate
-of 150, with the pair nets among them.
+     - The pins reach the same registers in both modes over the same top
+       wires and hold padding, so the shift mode takes the functional
+       minimum. With 0 the pair register's data inputs, which the shift mode
+       does not capture, took 129 hold cells in final-alc-11, and 5 in
+       final-alc-12 under version 4.
 
 Flat timing against the budgets
 -------------------------------

@@ -44,7 +44,7 @@ input_ns = [0.0, 0.413]
 output_ns = [0.0, 0.413]
 
 [[timing.port]]
-name = ["cl_valid", "cl_addr*", "cl_data*"]
+name = ["seq_valid", "seq_pair*", "cl_valid", "cl_addr*", "cl_data*"]
 modes = ["shift"]
 input_ns = [0.030, 4.0]
 
