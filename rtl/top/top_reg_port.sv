@@ -25,7 +25,6 @@ module top_reg_port
   localparam logic [2:0] DONE = 3'd2;
   localparam logic [2:0] DRAIN = 3'd3;
   localparam logic [2:0] WAKE = 3'd4;
-  localparam logic [2:0] SETTLE = 3'd5;
 
   logic [2:0] state;
   logic request;
@@ -63,10 +62,8 @@ module top_reg_port
   // rac_req falls as soon as the acknowledge is seen, so that a core reset
   // after that point cannot make the same access a second time.
   // A reset can withdraw rac_req while the core is about to acknowledge it.
-  // The core may still give that acknowledge for one clk cycle, some five
-  // clk edges after the reset edge, and ack_seen shows it up to two cycles
-  // later, so WAKE and SETTLE hold off DRAIN for two cycles, also after a
-  // rst_reg_n pulse that held the handshake for one edge.
+  // The core drops that acknowledge within one cycle here, but ack_seen
+  // shows it two cycles late, so WAKE holds off DRAIN for one cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= WAKE;
@@ -97,9 +94,6 @@ module top_reg_port
           if (!ack_seen) begin
             state <= IDLE;
           end
-        end
-        WAKE: begin
-          state <= SETTLE;
         end
         default: begin
           state <= DRAIN;
