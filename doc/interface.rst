@@ -527,13 +527,15 @@ sees it. ``reg_we``, ``reg_addr`` and ``reg_wdata`` are taken at that edge.
   request low, also while it is in reset. A request that falls before its
   access is made is dropped and not acknowledged.
 
-On the ``clk_reg`` side a request reaches the core through three ``clk``
-flip-flops, and the acknowledge returns through two ``clk_reg`` flip-flops,
-so an access that needs no port is acknowledged at ``reg_ack`` about four
-``clk_reg`` cycles after ``reg_req`` rises. At the rated clocks ``reg_ack``
+On the ``clk_reg`` side a request is registered at two edges before it is
+passed to the core, it reaches the core through three ``clk`` flip-flops, and
+the acknowledge returns through two ``clk_reg`` flip-flops. An access that
+needs no port is therefore acknowledged at ``reg_ack`` about five
+``clk_reg`` cycles after ``reg_req`` rises, at the sixth or seventh
+``clk_reg`` edge after it. At the rated clocks ``reg_ack``
 rises within 12 ``clk_reg`` cycles of ``reg_req`` rising, at every ``LANES``,
 and falls within 2 cycles of ``reg_req`` falling. This holds for a request
-that is raised at least six ``clk_reg`` cycles after the release of
+that is raised at least five ``clk_reg`` cycles after the release of
 ``rst_reg_n`` and meets no reset.
 
 Ordering at the register port
@@ -597,8 +599,9 @@ allocator's issue logic leaves reset one cycle after its reset input, in step
 with its pair, load and register-port input registers.
 
 While the register-port domain is in reset, ``reg_ack`` is low from the
-second ``clk_reg`` edge after the assertion. From the third edge the register
-port's handshake is held in reset and ``reg_req`` is ignored. The core side
+first ``clk_reg`` edge after the assertion. From the third edge after the
+assertion to the third edge after the release the register port's handshake
+is held in reset and ``reg_req`` is ignored. The core side
 sees the request fall, ends any access in progress and returns to idle. After
 its reset the register-port side raises no request to the core until it sees
 the core's acknowledge low, so the first request offered after the reset is

@@ -27,20 +27,28 @@ target.
    :header-rows: 1
 
    * - model
+     - result
      - states
      - rules fired
      - time
      - memory
    * - ``regport.m``
-     - 33,258
-     - 140,051
+     - acknowledge seen while idle (R4)
+     - 86,413
+     - 295,133
      - 0.2 s
-     - 4 MB
+     - 6 MB
    * - ``pipeline.m``
+     - pass
      - 16,817,479
      - 45,202,087
      - 147 s
      - 1.1 GB
+
+``regport.m`` fails, so ``make model`` stops there, and ``make -k model``
+runs ``pipeline.m`` as well. Where a run fails, its count of states depends
+on the schedule of the threads. On one thread ``regport.m`` stops after
+117,291 states.
 
 The pipeline checker is generated with ``--pack-state off``, which takes 40%
 more memory than packed states and a fifth less time (about 200 s packed).
@@ -72,9 +80,10 @@ Register-port model
 -------------------
 
 The model interleaves edges of the two clocks. Each ``clk`` edge updates the
-core side and the request synchronizer, and each ``clk_reg`` edge updates the
-``clk_reg`` side, the acknowledge synchronizer and the initiator. Either reset
-can be asserted or released between any two edges.
+core side, the request synchronizer and ``req_core``, and each ``clk_reg``
+edge updates the ``clk_reg`` side, the acknowledge synchronizer, the
+register-port reset's synchronizer and station, and the initiator. Either
+reset can be asserted or released between any two edges.
 
 .. list-table:: Contents
    :header-rows: 1
@@ -85,36 +94,53 @@ can be asserted or released between any two edges.
    * - initiator
      - raises ``reg_req`` with its fields, holds them until it sees
        ``reg_ack``, lowers ``reg_req`` at that edge or later, waits for
-       ``reg_ack`` low, and may raise the next request at that edge or later
+       ``reg_ack`` low, and may raise the next request at that edge or later.
+       It is reset when ``rst_reg_n`` is asserted, lowers ``reg_req`` at once
+       and may drive any fields. Once ``rst_reg_n`` is released and
+       ``reg_ack`` is low it may raise a request, also before the next
+       ``clk_reg`` edge.
    * - ``clk_reg`` side
      - the states ``IDLE``, ``BUSY``, ``DONE``, ``DRAIN`` and ``WAKE`` of
-       ``top_reg_port``, the registered ``reg_req``, the request word that
-       follows the port while ``rac_req`` is low, and ``reg_rdata`` loaded in
-       ``BUSY`` with the acknowledge seen, in reset too
+       ``top_reg_port``. The registered ``reg_req`` and its second register
+       ``request_seen`` are cleared with the handshake, and ``IDLE`` needs
+       both high. The request word is loaded while both the registered
+       request and ``rac_req`` are low, ``reg_ack`` is gated with
+       ``rst_reg_sync_n`` and the station, and ``reg_rdata`` is loaded in
+       ``BUSY`` with the acknowledge seen, in reset too.
    * - core side
-     - idle, busy or acknowledging, as in ``alc_regport``. It starts on a
-       high ``req_sync``, abandons the access when ``req_sync`` falls, and
-       makes it 1 to 28 cycles after the start. In reset it keeps ``rac_ack``
-       while ``req_sync`` is high, and an access that ends on a reset edge
-       loads ``rac_rdata`` without raising ``rac_ack``.
+     - idle, busy or acknowledging, as in ``alc_regport``. It acts on
+       ``req_core``, the synchronized request registered once more. It starts
+       on a high ``req_core``, abandons the access when ``req_core`` falls,
+       and makes it 1 to 28 cycles after the start. In reset it keeps
+       ``rac_ack`` while ``req_core`` is high, and an access that ends on a
+       reset edge loads ``rac_rdata`` without raising ``rac_ack``.
    * - synchronizers
-     - two flip-flops in each direction, neither reset
+     - two flip-flops in each direction, and ``req_core`` behind the request
+       synchronizer, none of them reset
    * - resets
      - the core reset as the allocator sees it, at least one ``clk`` edge
-       long, and the register-port reset as ``top_reg_port`` sees it, at least
-       two ``clk_reg`` edges long, which the block gives for every
-       ``rst_reg_n`` that spans a ``clk_reg`` edge
+       long, and ``rst_reg_n`` as it reaches the flip-flops. It is asserted
+       and released between ``clk_reg`` edges and may span any number of
+       edges, or none. The cleared flip-flop of ``u_reg_reset`` reads low from
+       the assertion until the first edge after the release,
+       ``rst_reg_sync_n`` and the station follow, and the handshake's
+       registers take the reset at each edge before which the station is low.
+       The handshake is thus held from the third edge after the assertion to
+       the third edge after the release, and ``reg_ack`` is low from the first
+       edge after the assertion.
 
-Between two ``clk_reg`` edges there are 3 to 7 ``clk`` edges. The block has 6,
-or 5 to 7 as the phase of the two clocks drifts, so the model also covers
-clocks that are further apart than the block's. The design plan bounds the
-crossing paths to one core period. A synchronizer may therefore sample a
-signal that changed at the last edge of the other clock old or new, and a word
-that changed then may be captured mixed, while any earlier change has
-arrived. A request is named by its age (current, previous, or older), which
-suffices because only the current request may be acknowledged. Every access
-is modelled as a read, since a write differs only in its effect, and an effect
-counts as the access being made.
+Between two ``clk_reg`` edges there are 5 to 7 ``clk`` edges, which is the
+block's 6 with the drift of the phase of the two clocks. The design plan
+bounds the crossing paths to one core period. A synchronizer may therefore
+sample a signal that changed at the last edge of the other clock old or new,
+and a word that changed then may be captured mixed, while any earlier change
+has arrived. A request is named by its age, the current one, one of the four
+before it, or older. This suffices because only the current request may be
+acknowledged, and an access that a register-port reset cuts is made, if at
+all, before the initiator raises a fifth request after it. With pulses that
+span no ``clk_reg`` edge the initiator can raise four, each cut by the next
+pulse. Every access is modelled as a read, since a write differs only in its
+effect, and an effect counts as the access being made.
 
 .. list-table:: Properties
    :header-rows: 1
@@ -123,10 +149,10 @@ counts as the access being made.
    * - property
      - assertion
    * - every request completes
-     - With both resets released, the initiator sees ``reg_ack`` within 17
-       ``clk_reg`` edges of raising ``reg_req``, and sees it low within 2
-       edges of lowering ``reg_req``. The initiator can always return to idle
-       (liveness).
+     - With both resets released and the register-port reset gone from the
+       handshake, the initiator sees ``reg_ack`` within 13 ``clk_reg`` edges
+       of raising ``reg_req``, and sees it low within 2 edges of lowering
+       ``reg_req``. The initiator can always return to idle (liveness).
    * - data
      - An acknowledged read returns the data of its own request, and
        ``reg_rdata`` holds it while ``reg_ack`` is high. Neither the request
@@ -134,62 +160,112 @@ counts as the access being made.
        changing.
    * - ownership
      - An access is made at most once per request and never for an older
-       request. An access that a core reset abandoned before it was made is
-       made after the reset.
+       request or with the fields that the initiator drives without one. An
+       access that a core reset abandoned before it was made is made after
+       the reset.
    * - order
-     - No ``reg_ack`` comes without a request, and ``rac_req`` rises only when
-       the core is idle.
+     - No ``reg_ack`` comes without a request or before the access, and
+       ``rac_req`` rises only when the core is idle.
    * - unexpected messages
-     - The acknowledge seen in ``IDLE``, ``reg_req`` low in ``BUSY``, and
-       ``req_sync`` falling under a busy core other than by a register-port
-       reset are errors.
+     - The acknowledge seen in ``IDLE``, ``reg_req`` low in ``BUSY`` while no
+       register-port reset is on its way, and ``req_core`` falling under a
+       busy core other than by a register-port reset are errors.
 
 Results
 ~~~~~~~
 
-The handshake as built passes with 3 to 7 ``clk`` edges per ``clk_reg``
-period. The ratio decides the ``WAKE`` argument, so the model was also run
-with ``WAKE`` removed (the reset state ``DRAIN``) and with other lower limits
-of the ratio, always up to 7 edges.
+The handshake as built fails the model at the block's 5 to 7 ``clk`` edges
+per ``clk_reg`` period, with ``rst_reg_n`` pulses of every length and an
+initiator that may raise a request between the release and the next
+``clk_reg`` edge. The checker stops with "acknowledge seen while idle" (R4).
+The handshake passes at 6 and 7 edges for resets of any length, and from 4
+edges when ``rst_reg_n`` spans a ``clk_reg`` edge. The ratio and the length of the reset decide the ``WAKE`` argument, so
+the model is also run with ``WAKE`` removed (``WAKE_CYCLES`` = 0, the reset
+state ``DRAIN``), with lower limits of the ratio down to 2, always up to 7
+edges, and with ``PORT_RESET_EDGES`` = 1, by which ``rst_reg_n`` spans at
+least one ``clk_reg`` edge. These runs use a bound of 20 edges on
+``reg_ack``, so that only the handshake decides them.
 
-.. list-table:: Fewest ``clk`` edges per ``clk_reg`` period against ``WAKE``
+.. list-table:: Fewest ``clk`` edges per period against ``WAKE`` and reset length
    :header-rows: 1
 
    * - fewest ``clk`` edges
      - as built
+     - as built, ``rst_reg_n`` across an edge
      - without ``WAKE``
-   * - 2
+     - without ``WAKE``, ``rst_reg_n`` across an edge
+   * - 2 and 3
      - request word sampled while it changes (R3)
-     - acknowledge seen while idle
-   * - 3 and 4
+     - request word sampled while it changes (R3)
+     - request word sampled while it changes (R3)
+     - request word sampled while it changes (R3)
+   * - 4 and 5
+     - acknowledge seen while idle (R4)
      - pass
      - acknowledge seen while idle (R2)
-   * - 5 to 7
+     - acknowledge seen while idle (R2)
+   * - 6
      - pass
+     - pass
+     - acknowledge seen while idle (R2)
      - pass
 
-Without ``WAKE`` the handshake is safe only down to 5 ``clk`` edges per
-period, which is the block's own minimum. ``WAKE`` moves the limit to 3. At
-the block's 5 to 7 edges the bound on ``reg_ack`` is 12 ``clk_reg`` edges
-instead of 17, with the same access time. Below 5 ``clk`` edges per period
-``WAKE`` also relies on a register-port reset of two edges or more. With a reset that acts for one
-``clk_reg`` edge only, the model fails at 3 and 4 ``clk`` edges (R4) and
-passes from 5.
+A pulse that spans no ``clk_reg`` edge holds the handshake in reset at one
+edge, the third after the assertion, and a longer one at two edges or more.
+With ``WAKE`` the handshake is safe from 6 ``clk`` edges per period for a
+reset of any length, and from 4 for one that spans an edge. The block's ratio
+falls to 5, so its shortest resets fail the model (R4). Without ``WAKE`` the
+handshake is safe only for a reset that spans an edge and from 6 ``clk``
+edges per period.
+
+.. list-table:: Bound on ``reg_ack`` in ``clk_reg`` edges, as built
+   :header-rows: 1
+
+   * - ``clk`` edges per period
+     - ``rst_reg_n`` of any length
+     - ``rst_reg_n`` across an edge
+   * - 6 and 7
+     - 12
+     - 11
+   * - 5 to 7
+     - 14, with the assertion of R4 removed
+     - 13
+   * - 4 to 7
+     - fails (R4)
+     - 15
+
+Each bound is the lowest with which the model passes, all for the same access
+time, and counts the edges from the one at which the register-port reset has
+left the handshake. The model keeps ``REQUEST_LIMIT`` = 13. A pulse that
+spans no edge withdraws ``rac_req`` at the one edge at which it holds the
+handshake, while the core may be about to make the cut access. The
+acknowledge that the core then raises may reach the synchronizer as the
+handshake leaves reset, and ``DRAIN`` waits for it to fall. At 5 ``clk``
+edges per period a request raised during such a reset or just after it may
+then wait until the fourteenth edge, one past the model's bound.
 
 The model's access time is that of ``LANES`` = 4. At ``LANES`` = 2 and 3 an
 issue cycle lasts two clocks and an access can take longer, so the bound on
 ``reg_ack`` is also derived from the RTL, for ``clk`` at 0.833 ns, ``clk_reg``
 at 5 ns and crossing paths of up to one core period. ``top_reg_port`` raises
-``rac_req`` at the second ``clk_reg`` edge after ``reg_req`` rises, or at the
-third when the acknowledge of the previous access is still falling in
-``DRAIN``. The allocator starts the access within five core cycles of that
-(the crossing, ``u_req_sync`` and ``req_core``). Its acknowledge crosses back
-within one core period and passes ``u_ack_sync``, and ``reg_ack`` rises at the
-next edge. After a register-port reset the handshake is back in ``IDLE`` by
-the seventh ``clk_reg`` edge after the release (the synchronizer, the station,
-``WAKE`` and ``DRAIN``), so the bound is for requests raised six cycles or
-more after the release. The longest accesses are these, with clocks and edges
-counted from the edge at which the allocator starts the access:
+``rac_req`` at the third ``clk_reg`` edge after ``reg_req`` rises, because
+``IDLE`` waits for the request registered at two edges. The acknowledge of
+the previous access, still falling in ``DRAIN`` when the initiator raises its
+next request, is low by the second of those edges, so ``DRAIN`` adds no
+edge. The allocator starts the access within five core cycles of
+``rac_req`` (the crossing, ``u_req_sync`` and ``req_core``). Its acknowledge
+crosses back within one core period and passes ``u_ack_sync``, and
+``reg_ack`` rises at the next edge. After a register-port reset the
+handshake is back in ``IDLE`` by the seventh ``clk_reg`` edge after the
+release (the synchronizer, the station, ``WAKE`` and ``DRAIN``). ``IDLE``
+first looks at a request at the third edge after it rises, so the bound holds
+for requests raised five cycles or more after the release. A variant of the
+model that counts the edges after the release confirms this at 5 to 7
+``clk`` edges per period, with the assertion of R4 removed. A request raised
+at the fifth edge after the release or later sees ``reg_ack`` within 12
+edges, and one raised at the fourth may wait longer. The longest
+accesses are these, with clocks and edges counted from the edge at which the
+allocator starts the access:
 
 * At ``LANES`` = 4, a ``REG`` read whose forced cycle is delayed from clock 8
   to clock 13 by a pair that starts in clock 7 and reads its bank in six
@@ -208,17 +284,22 @@ counted from the edge at which the allocator starts the access:
 
 ``reg_ack`` then rises at the 11th ``clk_reg`` edge after ``reg_req`` at the
 latest at ``LANES`` = 4, and at the 12th at ``LANES`` = 2 and 3. The interface
-specification gives 12 edges for every ``LANES``. The model was not run with
+specification gives 12 edges for every ``LANES``. The model does not cover
 the longer access time.
 
 Register-port decisions
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-* The initiator belongs to the register-port reset domain and lowers
-  ``reg_req`` when ``rst_reg_n`` is asserted. It may raise a new request
-  while the reset is still asserted. The interface specification does not say
-  this, and an initiator that holds ``reg_req`` through the reset gets a
-  second access with whatever fields it then drives (R1).
+* The initiator belongs to the register-port reset domain. It lowers
+  ``reg_req`` when ``rst_reg_n`` is asserted and raises no request until the
+  release, as the interface specification requires in section Resets. While
+  the reset is asserted it ignores ``reg_ack``, which may still show the cut
+  request up to the first ``clk_reg`` edge after the assertion. An initiator
+  that holds ``reg_req`` through the reset gets a second access with whatever
+  fields it then drives (R1).
+* The initiator changes its outputs only after ``clk_reg`` edges, except at
+  the assertion of ``rst_reg_n`` and between its release and the next
+  ``clk_reg`` edge.
 * A request that a register-port reset cut off may or may not have been made.
   It is made at most once.
 * A synchronizer flip-flop resolves within one cycle. Two-flop resolution is
@@ -226,12 +307,17 @@ Register-port decisions
 * The access time on the core side is 1 to 28 ``clk`` cycles, enough at
   ``LANES`` = 4 for a ``REG`` read that takes its forced cycle and then waits
   for its debug word.
+* The model starts with both resets asserted and the handshake in reset, as
+  the power-up rule of the interface specification (section Resets) makes
+  it. ``u_req_sync`` and ``req_core`` then read low, because ``rac_req`` is
+  low before ``rst_n`` is released and the allocator leaves reset five
+  ``clk`` edges after the release. The acknowledge synchronizer may read
+  either value.
 
 Left out: the address map and the data paths behind an access, the allocator's
 pipeline (replaced by the access time), the core reset pipeline ahead of the
-allocator (the model acts on the allocator's reset directly), the gating of
-``reg_ack`` with the register-port reset, which only lowers it one edge before
-the reset reaches the handshake, scan and clock gating.
+allocator (the model acts on the allocator's reset directly), scan and clock
+gating.
 
 Pipeline model
 --------------
@@ -536,8 +622,14 @@ distinct read is checked for *n* = 0 and 1 only.
 Counterexamples and test cases
 ------------------------------
 
-The register-port model gave four counterexamples, one on the handshake as
-specified and three on variants that show its margins. The pipeline model gave
+The register-port model gives seven counterexamples. R1 is an initiator that
+the interface specification excludes. R2 and R3 are variants that show the
+margins of the handshake. R4 is the handshake as built at 5 ``clk`` edges per
+period and is open. R5, R6 and R7 guard the rules of ``top_reg_port`` by
+which the request word is loaded, a request is registered at two edges before
+it is served, and ``reg_ack`` is gated with ``rst_reg_sync_n``. R1, R5, R6
+and R7 are taken with ``CLK_MIN`` = 6, at which the handshake as built
+passes, since at 5 the checker may stop at R4 first. The pipeline model gives
 none on the specification. Its test cases come from the weakened rules above.
 Each case is written for the block's own timing.
 
@@ -551,15 +643,33 @@ Each case is written for the block's own timing.
    * - R1
      - none, rule of the initiator
      - excluded by the interface specification, section Resets. The
-       testbench's initiator lowers ``reg_req`` at the first ``clk_reg``
-       falling edge inside ``rst_reg_n`` and raises no request until the
-       release, in every run.
+       testbench's initiator lowers ``reg_req`` at the assertion of
+       ``rst_reg_n`` or at the first ``clk_reg`` falling edge inside it, and
+       raises no request until the release, in every run.
    * - R2
-     - ``resets``
-     - register-port reset swept over a ``BASE`` write
-   * - R3, R4
+     - ``resets``, ``regreset-lanes``
+     - register-port reset swept over a ``BASE`` write, and pulses within one
+       ``clk_reg`` cycle around the cycle in which ``reg_ack`` would rise
+   * - R3
      - none
      - not reachable in the block
+   * - R4
+     - none
+     - needs 5 ``clk`` edges in a ``clk_reg`` period, which the bench's
+       clocks do not give
+   * - R5
+     - ``regreset-lanes``
+     - ``rst_reg_n`` asserted in the cycles around the registration of a
+       request, with ``BASE``, ``PAIRS``, ``CONST`` or ``REG`` fields driven
+       in reset, at ``LANES`` = 2, 3 and 4
+   * - R6
+     - ``regreset-lanes``
+     - pulses within one ``clk_reg`` cycle, each followed by a new request at
+       the next ``clk_reg`` falling edge, at ``LANES`` = 2, 3 and 4
+   * - R7
+     - ``regreset-lanes``
+     - pulses around the cycle in which ``reg_ack`` would rise, each followed
+       by a new request, at ``LANES`` = 2, 3 and 4
    * - P1
      - ``interlock``
      - directed, distances 6, 7 and 8
@@ -578,9 +688,11 @@ Each case is written for the block's own timing.
 R1: ``reg_req`` held through a register-port reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The model failed with "access made for a request that is gone" at the block's
-ratio of 6, and it touches the interface specification, sections Register
-port and Resets.
+With ``HOLD_REQUEST`` the model fails with "access made three times for one
+request" at 6 and 7 ``clk`` edges per period, and it touches the interface
+specification, sections Register port and Resets. A request that the
+initiator holds through a register-port reset is served again after it, once
+for every reset that it is held through.
 
 #. Release both resets and wait until ``seq_stall`` falls.
 #. Raise ``reg_req`` for a write of 0x10 to ``BASE[1]``.
@@ -594,20 +706,24 @@ port and Resets.
 
 As built, the port takes the held ``reg_req`` for a new request after
 ``WAKE`` and ``DRAIN`` and writes 0x20, and ``reg_ack`` rises for a request
-that the initiator has finished. With the text recommended below the
-initiator lowers ``reg_req`` at step 3, and the bench must then read 0x10 and
-see no ``reg_ack`` until its next request.
+that the initiator has finished. With the initiator of the interface
+specification, which lowers ``reg_req`` at step 3, the bench must read 0x10
+and see no ``reg_ack`` until its next request.
 
 R2: acknowledge in flight at a register-port reset, without ``WAKE``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With ``DRAIN`` as the reset state the model failed with "acknowledge seen
-while idle" at 4 or fewer ``clk`` edges per period. The reset drops ``rac_req``
-while the core is about to make the access, the core raises ``rac_ack`` for
-one cycle, the synchronizer catches the pulse at the second reset edge, and
-``DRAIN`` trusts the low acknowledge of the edge before and goes to ``IDLE``.
-A request raised then would take the stale acknowledge and the old data. The
-block keeps ``WAKE``, so the case guards it.
+With ``DRAIN`` as the reset state the model fails with "acknowledge seen while
+idle" at every ratio when ``rst_reg_n`` may span no ``clk_reg`` edge, and at 5
+or fewer ``clk`` edges per period when it spans one. The reset drops
+``rac_req`` as the core makes the access and raises ``rac_ack``, the
+synchronizer's first flip-flop catches the acknowledge at the last reset edge,
+and ``DRAIN`` trusts the low acknowledge that the second flip-flop still shows
+at the next edge and goes to ``IDLE``. A request raised then would take the
+stale acknowledge and the old data. A pulse that spans no edge gives a single
+reset edge, and ``rac_req`` may rise at the edge before it, so the case is
+reached at the block's own ratios. The block keeps ``WAKE``, so the case
+guards it.
 
 #. Release both resets. Raise ``reg_req`` for a read of ``ID``.
 #. Assert ``rst_reg_n`` for two ``clk_reg`` cycles so that its first edge
@@ -629,28 +745,160 @@ repeat of the cut write after the release shows there too. The reset, two
 write may be raised, in steps of one cycle from 14 to 33, so that its first
 ``clk_reg`` edge falls before the core starts the access, on each edge of
 the acknowledge's way back, and after ``reg_ack``. Both outcomes of the cut
-write occur in the run.
+write occur in the run. Pulses that span no ``clk_reg`` edge are taken in the
+``regreset-lanes`` run, as for R6 and R7.
 
-R3: two ``clk`` edges per ``clk_reg`` period
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+R3: two and three ``clk`` edges per ``clk_reg`` period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-As built, the model failed with "request word sampled while it changes" at 2
-``clk`` edges per period. A register-port reset drops a request that the core
-has just seen rise while the core is in reset. The core leaves reset while
-``req_sync`` still shows the request, and starts an access in the ``clk``
-cycle in which the port's request word follows the initiator's next fields.
-At 3 or more edges ``req_sync`` has fallen by then, so the case bounds the
-model's assumption and needs no bench test beyond R2 and the ``resets`` run
-(core resets at 13 delays inside a register read).
+As built, the model fails with "request word sampled while it changes" at 2
+and 3 ``clk`` edges per period, with resets of any length. A register-port
+reset drops a request that the core has just seen rise while the core is in
+reset. The core leaves reset while ``req_core`` still shows the request, and
+starts an access in the ``clk`` cycle in which the port's request word is
+loaded again from the port. At 4 or more edges ``req_core`` has fallen by
+then, so the case bounds the model's assumption and needs no bench test
+beyond R2 and the ``resets`` run (core resets at 13 delays inside a register
+read).
 
-R4: register-port reset of one ``clk_reg`` edge
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+R4: short ``rst_reg_n`` pulse at 5 ``clk`` edges per period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With a reset that holds ``top_reg_port`` for one edge only, the model failed
-as in R2 at 3 and 4 ``clk`` edges per period and passed from 5. A
-``rst_reg_n`` pulse that spans no ``clk_reg`` edge gives such a reset, but
-the block has 5 to 7 ``clk`` edges per period, so the case is not reachable
-in the block. It needs no test.
+As built, the model fails with "acknowledge seen while idle" at 4 and 5
+``clk`` edges per period when ``rst_reg_n`` may span no ``clk_reg`` edge. It
+passes at 6 and 7 edges, and from 4 when ``rst_reg_n`` spans an edge. Such a
+pulse holds the handshake in reset at the third edge after the assertion
+only. ``rac_req`` may rise at the second edge, and the reset edge withdraws
+it while the core is about to make the access. The core makes it while
+``req_core`` still shows the request and raises ``rac_ack`` for one ``clk``
+cycle, which ends at the fifth ``clk`` edge after the reset edge at the
+latest. With 5 ``clk`` edges per period that is the last ``clk`` edge before
+the next ``clk_reg`` edge, so the synchronizer may still catch the pulse
+there, as ``WAKE`` goes to ``DRAIN``. ``DRAIN`` then goes to ``IDLE`` on the
+low acknowledge of the edge before, as in R2, and the acknowledge reaches
+``IDLE`` at the next edge. The block's ratio falls to 5, so the block as
+built fails the model in this case.
+
+The stale acknowledge does no further harm. With the assertion removed, the
+model passes every data, ownership and order assertion at 5 to 7 ``clk``
+edges per period with the bound that Results gives for this case (5,286,048
+states on one thread). ``IDLE`` does not act on the acknowledge, which is high
+there for one edge, so no request takes the cut access's acknowledge or data,
+and no access is made twice. The only effect is on time. Where ``DRAIN``
+catches the acknowledge instead, it waits for it to fall, and a request
+raised during the pulse or just after it waits one edge past the model's
+bound. The run with the assertion removed and ``REQUEST_LIMIT`` = 13 fails
+with "request not acknowledged in time" (2,529,725 states on one thread). A
+request raised five cycles or more after the release keeps the bound of the
+interface specification.
+
+A second cleared flip-flop in ``u_reg_reset`` (``CLEARED`` = 2) or ``WAKE``
+held for two cycles (``WAKE_CYCLES`` = 2, with a bound of 14) closes the case
+in the model, but the top's layouts with either did not close, and the block
+keeps neither.
+
+The steps of R2 reach the case. It needs 5 ``clk`` edges in a ``clk_reg``
+period, and the bench's clocks, 0.833 ns and 5 ns, give 6 in every period,
+so no bench run can show it.
+
+R5: request registered before a register-port reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``WORD_FOLLOWS_PORT`` the request word is loaded at every edge at which
+``rac_req`` is low, and the registered request is not reset. The model then
+fails with "access made for a request that is gone". When ``rst_reg_n`` is
+asserted between edges *N* + 1 and *N* + 2, a request registered at *N* and
+*N* + 1 still raises ``rac_req`` at *N* + 2, since the reset reaches the
+handshake only at *N* + 4. A word that follows the port takes at that edge the
+fields that the initiator drives in reset, so the core makes an access that
+nobody requested. The block loads the word only while both the registered
+request and ``rac_req`` are low, so it keeps the fields of the registered
+request until ``rac_req`` has fallen. It clears the registered request with
+the handshake, so that a request raised during the reset loads its own fields
+and does not repeat the cut one. The model fails without either rule, with the
+same message, and the case guards both.
+
+#. Release both resets and wait until ``seq_stall`` falls.
+#. Raise ``reg_req`` for a read of ``ID`` just after a ``clk_reg`` edge, so
+   that it is registered at the next two edges, *N* and *N* + 1.
+#. Assert ``rst_reg_n`` between edges *N* + 1 and *N* + 2. At the assertion
+   lower ``reg_req`` and drive a write of a new value to ``BASE[1]`` on
+   ``reg_we``, ``reg_addr`` and ``reg_wdata``.
+#. Release ``rst_reg_n`` four to six ``clk_reg`` edges later, then read every
+   ``BASE`` word and ``PAIRS``.
+#. Expect ``BASE[1]`` unchanged. The read of ``ID`` may or may not be made.
+
+The ``regreset-lanes`` run has the case at ``LANES`` = 2, 3 and 4. The cut
+request is a read of ``ID`` or a ``BASE`` write, the fields driven in reset
+are a ``BASE`` or ``PAIRS`` write or a ``CONST`` or ``REG`` read, and the
+assertion is swept from before edge *N* to edge *N* + 2. Every ``BASE`` word
+and ``PAIRS`` must then hold its old value, or for the cut write the
+requested one.
+
+R6: request raised between a short ``rst_reg_n`` pulse and the next edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``REQUEST_EDGES`` = 1, ``IDLE`` acts on a request registered at one
+edge, and the model fails with "access made twice for one request". A pulse
+asserted and released between edges *N* and *N* + 1 reaches the handshake
+only at *N* + 3. A request that the initiator raises after the release and
+before *N* + 1 is registered at *N* + 1 and would raise ``rac_req`` at
+*N* + 2. The reset withdraws ``rac_req`` at *N* + 3, but ``req_core`` still
+shows it for some ``clk`` cycles, in which the core may make the access. The
+request, still high, is registered again after the reset and made a second
+time. Since ``IDLE`` waits for a request
+registered at two edges, the earliest edge at which such a request could
+raise ``rac_req`` is *N* + 3, a reset edge, and it is served once, after the
+reset.
+
+#. Release both resets and wait until ``seq_stall`` falls.
+#. Just after a ``clk_reg`` edge *N*, assert ``rst_reg_n`` and release it
+   before the falling edge of ``clk_reg``.
+#. At that falling edge raise ``reg_req`` for a write of a new value to
+   ``BASE[1]``.
+#. Expect the old value of ``BASE[1]`` on ``reg_rdata`` when ``reg_ack``
+   rises. A write made twice returns its own value.
+
+The ``regreset-lanes`` run has the case at ``LANES`` = 2, 3 and 4, with pulses
+in six windows of the ``clk_reg`` cycle, so that the new request is raised
+before or after edge *N* + 1, across a request that is registered before the
+pulse or raised in its cycle. Each is followed by a new ``BASE`` write that
+must return the word it replaces.
+
+R7: acknowledge raised at the edge after a short ``rst_reg_n`` pulse
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``ACK_LOW_FROM_EDGE`` = 2, ``reg_ack`` is gated with the station alone
+and is low only from the second ``clk_reg`` edge after the assertion. The
+model then fails with "acknowledge without a request", and with "acknowledge
+before the access" where the initiator raises its next request at once. When
+the synchronized acknowledge of the request in progress rises at the edge
+before the assertion, ``BUSY`` goes to ``DONE`` at the first edge after it
+and raises ``reg_ack``. The initiator, released before that edge, sees
+``reg_ack`` low and may raise its next request, which then takes the cut
+request's ``reg_ack`` and ``reg_rdata`` at the second edge. The block gates
+``reg_ack`` with ``rst_reg_sync_n`` as well, which falls at the first edge
+after the assertion, so ``reg_ack`` stays low until the handshake has left
+reset.
+
+#. Release both resets and write 0x20 to ``BASE[1]``.
+#. Raise ``reg_req`` for a read of ``ID``.
+#. Assert ``rst_reg_n`` just after the ``clk_reg`` edge at which the
+   synchronized acknowledge rises, release it before the next edge, and lower
+   ``reg_req`` at the assertion. The testbench cannot see that edge, so sweep
+   the pulse over the ``clk_reg`` cycles before ``reg_ack`` would rise.
+#. At the next ``clk_reg`` falling edge, expect ``reg_ack`` low and raise a
+   read of ``BASE[1]``.
+#. Expect 0x20 on ``reg_rdata`` when ``reg_ack`` rises.
+
+The ``regreset-lanes`` run has the case at ``LANES`` = 2, 3 and 4. It finds
+the edge at which ``reg_ack`` rises for the request left alone, and places
+the pulse in six windows of each of the three cycles before it. The cut
+request is a read of ``ID`` or a ``BASE`` write, and the next request a read
+or a write of another ``BASE`` word or, after a write, a write of the same
+word, which may return the old value or the cut write's. The run counts the
+pulses asserted while ``BUSY`` sees the acknowledge, and fails unless some of
+them are released before the falling edge of ``clk_reg`` and some after it.
 
 P1: scalar result forwarded where both results write a component
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -710,35 +958,39 @@ P4: ``CONST`` read that starts as a load enters the buffer
 #. A read that starts at the edge at which the load enters, or later, must
    return the new data, and one that starts earlier the old.
 
-The ``loads`` run sweeps the load's entry from 7 to 23 cycles after the model
+The ``loads`` run sweeps the load's entry from 13 to 29 cycles after the model
 cycle from which the read may be raised, with no pair in flight. The
 testbench cannot see the start edge, so where the load enters within the
-read's possible start edges (9 to 21 cycles) either value is accepted, and
+read's possible start edges (15 to 27 cycles) either value is accepted, and
 outside them only the one that the order gives.
 
 Findings for the specification
 ------------------------------
 
-The pipeline model found no fault in the interface specification. The
-register-port model found one gap, R1, in the sections Register port and
-Resets. The following text is recommended for the end of Resets:
-
-   The initiator of the register port is reset with it. It lowers
-   ``reg_req`` while ``rst_reg_n`` is asserted, and an access in progress at
-   the assertion may or may not have been made, but is made at most once. A
-   request raised after the assertion is served after the release.
+Neither model finds a fault in the interface specification. The block as
+built meets it at its ports also in R4, whose stale acknowledge stays inside
+the handshake. R1 is excluded by section Resets, by which
+the initiator of the register port is reset with it and lowers ``reg_req``
+while ``rst_reg_n`` is asserted. The same section holds ``reg_ack`` low from
+the first ``clk_reg`` edge after the assertion, so an initiator that leaves
+reset before that edge raises its next request only once the cut request's
+acknowledge is gone (R7).
 
 One fact that the register-port model relies on is worth stating in the same
 section:
 
    After its reset the register-port side waits one ``clk_reg`` cycle
-   (``WAKE``) before it trusts a low acknowledge. With a register-port reset
-   of two edges or more, this keeps the handshake safe down to three ``clk``
-   cycles per ``clk_reg`` cycle.
+   (``WAKE``) before it trusts a low acknowledge. This keeps the handshake
+   safe at six and seven ``clk`` cycles per ``clk_reg`` cycle for a
+   ``rst_reg_n`` pulse of any length, and down to four ``clk`` cycles per
+   ``clk_reg`` cycle when ``rst_reg_n`` is held across a ``clk_reg`` edge.
 
-No disagreement between the models and the RTL was found. The register-port
-model is taken from the RTL. The pipeline model follows the specification,
-and two simplifications of the allocator rely on invariants that it checks.
+The register-port model disagrees with the RTL in one case. At 5 ``clk``
+edges per ``clk_reg`` period, after a ``rst_reg_n`` pulse that spans no
+``clk_reg`` edge, the block as built fails the model with "acknowledge seen
+while idle" (R4). The model is taken from the RTL, ``req_core`` included, and
+leaves out only the parts that its section names. The pipeline model follows the specification, and two simplifications of the
+allocator rely on invariants that it checks.
 The skid register is never full when a pair is accepted, which
 ``alc_issue`` needs because it would drop such a pair. A pair that is
 part-way through its issue cycles never leaves the constant port free while it

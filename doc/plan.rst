@@ -270,16 +270,17 @@ Register port
 -------------
 
 The register port's ``clk_reg`` side sits in the top. It registers
-``reg_req``, captures ``reg_we``, ``reg_addr`` and ``reg_wdata`` when it starts
-a request, and raises ``rac_req`` to the allocator with those fields held
-stable. The allocator synchronizes ``rac_req`` with two flip-flops, makes the
-access and raises ``rac_ack`` with the read data in ``rac_rdata``, which stays
-unchanged until the request falls. The top synchronizes ``rac_ack`` into
-``clk_reg`` with two flip-flops, captures ``rac_rdata`` once the synchronized
-acknowledge is high, raises ``reg_ack`` and lowers ``rac_req`` at once, so that
-the internal handshake finishes while ``reg_ack`` waits for ``reg_req`` to
-fall. The read data is therefore a held word, qualified by a synchronized
-handshake signal in each direction.
+``reg_req``, captures ``reg_we``, ``reg_addr`` and ``reg_wdata`` at the edge
+that registers the request, and raises ``rac_req`` to the allocator at the
+next edge or later with those fields held stable. The allocator synchronizes
+``rac_req`` with two flip-flops, makes the access and raises ``rac_ack`` with
+the read data in ``rac_rdata``, which stays unchanged until the request
+falls. The top synchronizes ``rac_ack`` into ``clk_reg`` with two flip-flops,
+captures ``rac_rdata`` once the synchronized acknowledge is high, raises
+``reg_ack`` and lowers ``rac_req`` at once, so that the internal handshake
+finishes while ``reg_ack`` waits for ``reg_req`` to fall. The read data is
+therefore a held word, qualified by a synchronized handshake signal in each
+direction.
 
 The ``clk_reg`` side lowers ``rac_req`` before ``reg_req`` falls because a core
 reset after the access must not find the request still high, or the access
@@ -291,6 +292,41 @@ has just withdrawn. This relies on the core dropping its acknowledge within
 one ``clk_reg`` period of the request falling; the allocator takes about
 three ``clk`` cycles.
 
+The register-port reset reaches the handshake at the third ``clk_reg`` edge
+after ``rst_reg_n`` falls, while the initiator, reset with the port, may drive
+any fields from the fall on and may raise a new request as soon as
+``rst_reg_n`` is released. The handshake therefore acts on the port in the two
+cycles before its reset only in ways that the reset makes safe:
+
+* The fields are held from the edge that registered the request and are not
+  taken from the port again until the request and ``rac_req`` are both low,
+  so a request registered before the fall keeps its own.
+* ``rac_req`` rises only for a request registered at two edges
+  (``request`` and ``request_seen``). A request raised after a pulse that
+  spans no edge is registered at the first edge after it at the earliest,
+  and the reset reaches the handshake at the edge at which ``rac_req``
+  could rise, so the access is not made before the reset and again after
+  it. This costs every access one ``clk_reg`` cycle.
+* ``reg_ack`` is gated with the synchronizer's output
+  ``rst_reg_sync_n`` as well as the station, so it is low from the first
+  edge after the fall and an acknowledge that the handshake still raises
+  for a cut request is never shown.
+
+A pulse that spans no ``clk_reg`` edge holds the handshake in reset for one
+edge. The core may still acknowledge a request that the reset withdrew, for
+one ``clk`` cycle some five ``clk`` edges after that edge. At 6 or 7 ``clk``
+edges per ``clk_reg`` period ``WAKE`` outlasts it, but at 5, which the two
+clocks reach only where their edges nearly meet, the acknowledge
+synchronizer can show it after ``DRAIN`` has trusted a low acknowledge. The
+register-port protocol model fails there (Kelowna-RF protocol models,
+section R4), and the block does not mend it.
+
+Both request registers are cleared with the handshake, so the first request
+after a reset takes its own fields even when ``reg_req`` never fell in the
+registered view of a pulse that spans no edge. The synchronizer's output
+drives the station and, through the gate, only the ``reg_ack`` port, so it
+is still sampled by one flip-flop alone.
+
 The core reset clears the allocator's acknowledge only while its synchronized
 request is low, and it does not clear the request synchronizer, so that the
 state of the request is known across the reset. An access that was done before a core reset therefore
@@ -298,12 +334,11 @@ completes with its data and is not made twice, and one that was not done is
 made after the reset. The ``clk_reg`` side starts no request after its own
 reset until it sees the acknowledge low.
 
-``reg_ack`` is ``ack_raised`` gated with ``rst_reg_station_n``, and if
-``ack_raised`` rises at the second ``clk_reg`` edge after ``rst_reg_n`` falls,
-the edge at which ``rst_reg_station_n`` falls, ``reg_ack`` can carry a glitch
-of a few tens of picoseconds. The initiator is in reset then, since the
-interface specification has it lower ``reg_req`` while ``rst_reg_n`` is
-asserted.
+If ``ack_raised`` rises at the first ``clk_reg`` edge after ``rst_reg_n``
+falls, the edge at which ``rst_reg_sync_n`` falls, ``reg_ack`` can carry a
+glitch of a few tens of picoseconds just after that edge. An initiator on
+``clk_reg`` samples ``reg_ack`` half a cycle or more later, when it has long
+settled low.
 
 Clocks, modes and test
 ----------------------
@@ -567,3 +602,14 @@ Changes after the freeze:
      - a directed simulation of ``8e0d3a6`` found that an ``rst_n`` pulse
        spanning no ``clk`` edge reset the core for one edge and let a pair in
        flight through
+   * - ``5762c64``
+     - the register port takes a request's fields at the edge that registers
+       it, serves a request only once it is registered at two ``clk_reg``
+       edges, and gates ``reg_ack`` with the reset synchronizer's output as
+       well as the station
+     - the bench test ``make regreset-lanes`` found that the handshake, in
+       the two cycles before the register-port reset reached it, made an
+       access from the fields that the initiator drove in reset, made a
+       request raised after a short pulse twice, and showed a cut request's
+       acknowledge to the next request (interface specification, section
+       Resets)

@@ -686,12 +686,13 @@ trial.
 Own checks
 ----------
 
-Four checks of the project's own stand beside the testbench: a scan shift
+Five checks of the project's own stand beside the testbench: a scan shift
 simulation of each placed level, a four-state simulation of the RTL through
-reset, a directed bench of ``PAIRS`` writes into streams of pairs, and a
-structural check of the resets in the top's synthesized netlist. The targets
-of the first two are in ``scripts/checks.mk``, that of the bench in
-``tests/pairs/pairs.mk`` and those of the reset check in
+reset, a directed bench of ``PAIRS`` writes into streams of pairs, a
+directed bench of register-port resets, and a structural check of the resets
+in the top's synthesized netlist. The targets of the first two are in
+``scripts/checks.mk``, those of the benches in ``tests/pairs/pairs.mk`` and
+``tests/regreset/regreset.mk``, and those of the reset check in
 ``scripts/resets.mk``.
 
 .. list-table::
@@ -715,6 +716,9 @@ of the first two are in ``scripts/checks.mk``, that of the bench in
    * - ``pairs-lanes``
      - directed bench of ``PAIRS`` writes at ``LANES`` = 2, 3 and 4
      - ``build/pairs/lanesN``
+   * - ``regreset-lanes``
+     - directed bench of register-port resets at ``LANES`` = 2, 3 and 4
+     - ``build/regreset/lanesN``
    * - ``reset-check``
      - reset check of the top's synthesized netlist
      - ``build/resets/report.txt``
@@ -804,6 +808,36 @@ The write is placed at every offset from 8 to 31 clocks into the stream,
 each with ``clk_reg`` rising once in the high half and once in the low half
 of ``clk``, and an offset that is not reached in both halves fails the run.
 Every lane count is run, and a failure at any one fails the target.
+
+Register-port resets
+~~~~~~~~~~~~~~~~~~~~
+
+``tests/regreset/run.sh`` builds ``tests/regreset/regreset_tb.sv`` at
+``LANES`` = 2, 3 and 4 in the same way. The initiator drives the port at the
+falling edges of ``clk_reg``, except at the assertion of ``rst_reg_n``, where
+it lowers ``reg_req`` and drives other fields at once, as an initiator reset
+with the port may. The bench has three kinds of trial:
+
+* 720 trials with ``rst_reg_n`` asserted at ten points of each of the cycles
+  before, at and after the registration of a request (a read of ``ID`` or a
+  write of ``BASE``), with a ``BASE`` write, a ``PAIRS`` write, a ``CONST``
+  read or a ``REG`` read driven in reset and the release four to six edges
+  later. Every ``BASE`` word and ``PAIRS`` are then read back. A word must
+  hold its value from before the trial, and a write in progress may have
+  been made once or not at all. Reads driven in reset are judged only by the
+  values read back.
+* 24 pulses that span no ``clk_reg`` edge across a request, each followed by
+  a new ``BASE`` write at the first falling edge after the release, which
+  must return the old value of its word and be made once.
+* 90 such pulses in the three cycles before ``reg_ack`` would rise for a
+  request, found by an undisturbed run of the same request first, each
+  followed by a new request that must be answered with its own data while
+  ``reg_ack`` stays low until then. The bench fails unless some pulses land
+  while the handshake sees the core's acknowledge.
+
+The bench runs at one clock ratio, 6 ``clk`` edges per ``clk_reg`` period,
+so it cannot show the case of the register-port protocol model that needs 5
+(Kelowna-RF protocol models, section R4).
 
 Reset check
 ~~~~~~~~~~~
