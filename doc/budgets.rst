@@ -680,10 +680,10 @@ therefore serves all four contexts, and the result inputs' margin follows
 the top's clock tree rather than the slice's budgets. The allocator's pair
 input keeps +42.8 ps of setup at SS and +32.2 ps of hold at FF.
 
-On the layouts of pnr-kelowna-54 (the wide clock trunk, with the slice of
-signoff-slice-14 and the allocator of signoff-alc-10), parasitics from the
-sign-off extraction, in flat timing run flat-timing-12. The budgets are
-those of version 3.
+On the layouts of pnr-kelowna-60 (the wide clock trunk, with the slice of
+signoff-slice-15 and the allocator of signoff-alc-11), parasitics from the
+sign-off extraction, in flat timing run flat-timing-13. The budgets are
+those of version 4.
 
 .. list-table::
    :header-rows: 1
@@ -698,130 +698,129 @@ those of version 3.
    * - ``issue_ctl``, ``const_data``, ``write_ctl``
      - 292 / 0
      - ``u_slice0``
-     - 200.0
-     - 170.3
-     - 71.1
+     - 186.1
+     - 149.0
+     - 65.9
    * - ``issue_ctl``, ``const_data``, ``write_ctl``
      - 292 / 0
      - ``u_slice1``
-     - 375.5
-     - 131.9
-     - 50.4
+     - 404.4
+     - 140.7
+     - 55.0
    * - ``issue_ctl``, ``const_data``, ``write_ctl``
      - 292 / 0
      - ``u_slice2``
-     - 355.8
-     - 168.5
-     - 71.6
+     - 383.7
+     - 155.9
+     - 69.4
    * - ``issue_ctl``, ``const_data``, ``write_ctl``
      - 292 / 0
      - ``u_slice3``
-     - 253.9
-     - 170.6
-     - 72.9
+     - 307.3
+     - 166.8
+     - 72.0
    * - ``dbg_rdata``
      - 292 / 0
      - ``u_slice0``
-     - 450.2
-     - 88.6
-     - 37.5
+     - 447.2
+     - 94.3
+     - 40.2
    * - ``dbg_rdata``
      - 292 / 0
      - ``u_slice1``
-     - 425.5
-     - 101.3
-     - 46.4
+     - 428.5
+     - 97.8
+     - 42.5
    * - ``dbg_rdata``
      - 292 / 0
      - ``u_slice2``
-     - 459.0
-     - 74.0
-     - 30.7
+     - 449.3
+     - 83.2
+     - 33.5
    * - ``dbg_rdata``
      - 292 / 0
      - ``u_slice3``
-     - 392.3
-     - 106.2
-     - 52.6
+     - 332.6
+     - 186.1
+     - 85.9
    * - ``opnd_valid``, ``opnd_data``
      - 320 / 0
      - ``u_slice0``
-     - 215.6
-     - 132.8
-     - 57.5
+     - 208.7
+     - 134.0
+     - 60.7
    * - ``opnd_valid``, ``opnd_data``
      - 320 / 0
      - ``u_slice1``
-     - 210.0
-     - 145.6
-     - 65.7
+     - 205.9
+     - 138.1
+     - 65.0
    * - ``opnd_valid``, ``opnd_data``
      - 320 / 0
      - ``u_slice2``
-     - 206.5
-     - 143.6
-     - 66.7
+     - 203.5
+     - 140.2
+     - 65.6
    * - ``opnd_valid``, ``opnd_data``
      - 320 / 0
      - ``u_slice3``
-     - 213.0
-     - 144.0
-     - 65.2
+     - 215.4
+     - 125.3
+     - 56.1
    * - ``res_data``
      - 435 / -25
      - ``u_slice0``
-     - 14.0
-     - 93.6
-     - 30.1
+     - 20.3
+     - 85.3
+     - 23.9
    * - ``res_data``
      - 435 / -25
      - ``u_slice1``
+     - 23.6
+     - 82.4
+     - 21.4
+   * - ``res_data``
+     - 435 / -25
+     - ``u_slice2``
+     - 25.6
+     - 77.4
      - 19.2
-     - 88.2
-     - 25.0
-   * - ``res_data``
-     - 435 / -25
-     - ``u_slice2``
-     - 22.7
-     - 84.3
-     - 22.1
    * - ``res_data``
      - 435 / -25
      - ``u_slice3``
      - 15.9
-     - 92.0
-     - 27.7
+     - 88.6
+     - 27.6
    * - ``scan_in``, ``scan_out``
      - 613 / 0
      - ``u_slice0``
-     - 467.2
-     - 156.8
-     - 68.2
+     - 465.7
+     - 156.9
+     - 68.4
    * - ``scan_in``, ``scan_out``
      - 613 / 0
      - ``u_slice1``
-     - 376.5
-     - 126.1
-     - 65.3
+     - 469.3
+     - 121.6
+     - 59.4
    * - ``scan_in``, ``scan_out``
      - 613 / 0
      - ``u_slice2``
-     - 286.8
-     - 164.3
-     - 77.7
+     - 338.9
+     - 145.3
+     - 66.9
    * - ``scan_in``, ``scan_out``
      - 613 / 0
      - ``u_slice3``
-     - 46.8
-     - 160.6
-     - 74.8
+     - 108.4
+     - 127.1
+     - 58.8
 
 Every slice port group keeps its setup at SS and its hold at SS and FF at
-every site. The least setup is +14.0 ps on the result inputs of slice 0,
-whose clock pin is among the earliest, and the least hold +22.1 ps on the
-result inputs of slice 2 at FF. One slice database, mirrored at sites 1
-and 3, still serves all four contexts. The allocator's pair input keeps
-+146.2 ps of setup at SS and +27.0 ps of hold at FF. One slice
-database, mirrored at sites 1 and 3, still serves all four contexts. The
-allocator's pair input keeps +123.0 ps of setup at SS and +22.5 ps of hold
-at FF.
+every site. The least setup is +15.9 ps on the result inputs of slice 3,
+whose clock pin is the earliest of the slices (346.2 ps against 352.7 to
+356.0 ps at SS), and the least hold +19.2 ps on the result inputs of slice 2
+at FF. One slice database, mirrored at sites 1 and 3, still serves all four
+contexts. Under version 4 the allocator's pair input keeps +120.9 ps of
+setup at SS and +28.4 ps of hold at FF, and its load inputs +98.9 ps of
+setup and +58.7 ps of hold at FF.

@@ -828,9 +828,9 @@ port's paths cross between them there.
 
 The scan enable, timed from the ports' clocks with no delay, would reach the
 2,300 enable pins ahead of the trees. Buffers between its port and its tree
-delay it for all of them at once (one in pnr-kelowna-54).
+delay it for all of them at once (two in pnr-kelowna-60).
 
-.. list-table:: Late clock arrivals of pnr-kelowna-54 on OpenROAD's extraction (ps, make pnr-kelowna-clocks)
+.. list-table:: Late clock arrivals of pnr-kelowna-60 on OpenROAD's extraction (ps, make pnr-kelowna-clocks)
    :header-rows: 1
 
    * - corner
@@ -838,13 +838,13 @@ delay it for all of them at once (one in pnr-kelowna-54).
      - registers in the slices, in the allocator
      - site registers, mouth, rest (means)
    * - SS
-     - 365.2 to 374.0
-     - 596.9 to 607.3, 569.3
-     - 581.0 to 612.9, 556.5, 559.1
+     - 366.1 to 377.1
+     - 600.1 to 611.9, 568.5
+     - 589.9 to 609.5, 559.4, 566.3
    * - FF
-     - 246.7 to 255.2
-     - 398.8 to 407.7, 367.3
-     - 375.4 to 395.4, 350.3, 344.7
+     - 250.4 to 258.8
+     - 403.5 to 411.7, 369.7
+     - 382.5 to 396.3, 353.7, 353.5
 
 The slices' views put some 233 ps (SS) and 152 ps (FF) behind their pins,
 the allocator's 201 ps and 119 ps. The trunk and a branch take some 370 ps
