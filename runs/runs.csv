@@ -187,3 +187,17 @@ flat-timing-12,2026-12-25,kelowna,flat,b67968b,14.0,,8.7,,,,,make flat-timing in
 ci-rehearsal-2,2026-12-25,all,ci,b67968b,,,,,,,,.ci/run on a clean clone with an empty HOME: 34 passed 1 failed (targets-utilization at 62.7% before the miss was listed) in 3398 s; final DEFs equal to the working build's
 drc-kelowna-seed2-2,2026-12-25,kelowna,drc,b67968b,,,,,0,,,signoff run --only drc --seed 2 on pnr-kelowna-54: PASS; 336 windows; 108 tiles not in signoff-kelowna-13; 3182 s beside seed 3
 drc-kelowna-seed3-2,2026-12-25,kelowna,drc,b67968b,,,,,0,,,signoff run --only drc --seed 3 on pnr-kelowna-54: PASS; 336 windows; 58 more tiles; the three runs cover at least 471 of 1679 tiles (28.1%); 3022 s
+alc-trial-1,2026-12-25,alc,final,5b39991,18.2,0,9.1,,0,9869,1423.8,global-route hold repair with the delay cells freed; from final-alc-11's hold database (route_global onwards); 62.61%; 3 BUFx2 left among 508 hold cells
+alc-trial-2,2026-12-25,alc,final,5b39991,,,,,,,1423.8,as alc-trial-1 with repair_timing -recover_power 100 -setup_margin 20 after the hold stage's setup repair: every step taken back; hold stage area unchanged (1416.1); not kept
+alc-trial-3,2026-12-25,alc,final,5b39991,17.6,0,9.1,,0,,1427.2,as alc-trial-1 from the floorplan with the functional cl_* minimum at 30 ps only: 62.69%; 85 hold cells on the load buffer's data inputs and 143 on the pair register's for the shift mode's 0 ps minimum (pair hold slack at global route 39.1 ps func against 9.1 ps shift)
+final-alc-12,2026-12-25,alc,final,633025d,20.1,0,9.6,,0,9589,1403.0,port budgets version 4 (cl_* minimum 30 ps; pair and load minimum 30 ps in shift) and delay cells at global route; laid out anew from synthesis; 62.16%; 228 hold cells; final DEF 21256413
+pnr-kelowna-55,2026-12-25,kelowna,final,5762c64,5.2,0,5.6,,0,22978,2415.3,register-port RTL of 5762c64 with the allocator of final-alc-12; ECO pins 11.0 ps apart at SS (361.0-377.1 ps); judge 0 findings; final DEF 2a786acd
+pnr-kelowna-56,2026-12-25,kelowna,route_global,ace5f0d,-5.0,-11.7,,301,,,,register-port synchronizer with two cleared flip-flops (ace5f0d) and the allocator of final-alc-12: global route left 301 gcell edges over capacity (gate 150) at the notch corner where the strip starts (x 180 to 200 um; y 110 to 130 um) with the pair nets among them; stopped
+final-alc-13,2026-12-25,alc,final,ace5f0d,18.6,0,9.2,,0,9736,1417.9,port budgets version 4 with the pair's shift minimum back at 0 (cl_* minimum 30 ps in both modes) and delay cells at global route; 62.48%; 375 hold cells (140 on the pair register's data inputs); final DEF 8a1e0855
+pnr-kelowna-57,2026-12-25,kelowna,route_global,f32f34e,,,,428,,,,register-port synchronizer with two cleared flip-flops (ace5f0d) and the allocator of final-alc-13: the placement's setup repair buffered 1152 nets and put 880 cells in the notch corner (621 in pnr-kelowna-54); 650 gcell edges over before any repair and 428 after (gate 150); stopped
+pnr-kelowna-59,2026-12-25,kelowna,route_global,9cec28c,,,,165,,,,the SETTLE handshake (9cec28c) with the allocator of final-alc-13 (trial in its own build): 165 gcell edges over capacity (gate 150); stopped
+pnr-kelowna-58,2026-12-25,kelowna,final,9cec28c,-7.7,,6.4,13,0,,,the SETTLE handshake (9cec28c) with the allocator of final-alc-12 (own build): routed; after the ECO setup -7.7 ps at SS on u_alc cl_ready to cload_ready (cl_ready 400.9 ps from the allocator's clock pin; three buffers across the left arm); judge 1 finding; not kept
+pnr-kelowna-60,2026-12-25,kelowna,final,15435b7,5.2,0,5.6,25,0,22978,2415.3,register port of 5762c64 (15435b7) with the allocator of final-alc-12: final DEF 2a786acd equal to pnr-kelowna-55's; ECO pins 11.0 ps apart at SS (366.1-377.1 ps); judge 0 findings
+signoff-alc-11,2026-12-25,alc,signoff,633025d,23.4,,9.3,,0,8223,1403.0,working build on final-alc-12 (port budgets version 4; the same constraints as 1dac983): PASS; 29 pass incl. rebuilt with its new views; IR 0.28%; 951 s
+signoff-slice-15,2026-12-25,slice,signoff,633025d,11.8,,8.8,,0,29055,5934.0,working build on the unchanged slice layout (d1d3f5f6): OPEN on mutants only (the tool row; the same two survivors, 2 of 4 control); 28 pass; IR 0.64%; 1890 s
+flat-timing-13,2026-12-25,kelowna,flat,15435b7,15.9,,5.6,,,,,make -k flat-timing on signoff-slice-15 signoff-alc-11 and signoff-kelowna-14 (pnr-kelowna-60): every session passes; hold +21.6 SS +5.6 FF; partition clock pins 10.6 ps apart at SS and 10.5 at FF; port registers within 11.3 ps at 533.0-543.7 ps; pair input +120.9 setup +28.4 hold FF; load inputs +98.9 setup +58.7 hold FF

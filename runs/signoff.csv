@@ -2,35 +2,35 @@ name,figure,value
 alc,bench_cycles,1742
 alc,bench_packed_pairs_per_cycle,1
 alc,bench_sources_per_lane_cycle,6
-alc,cell_area_um2,1427.22
+alc,cell_area_um2,1403.03
 alc,core_area_um2,4561.09
 alc,die_area_um2,4561.09
 alc,excepted_endpoints,134
 alc,exceptions,5
-alc,hold_slack_ns,0.008037
+alc,hold_slack_ns,0.009315
 alc,max_delays_ns,0.541
 alc,period_ns,0.833
-alc,power_mw,14.2474
-alc,setup_slack_ns,0.025072
+alc,power_mw,14.2029
+alc,setup_slack_ns,0.023425
 alc,synth_cells,8223
 alc,timed_endpoints,10034
-alc,wire_length_um,71700
+alc,wire_length_um,71124.3
 kelowna,bench_cycles,1742
 kelowna,bench_packed_pairs_per_cycle,1
 kelowna,bench_sources_per_lane_cycle,6
-kelowna,cell_area_um2,2319.61
+kelowna,cell_area_um2,2415.32
 kelowna,core_area_um2,166174
 kelowna,die_area_um2,166174
 kelowna,excepted_endpoints,172
 kelowna,exceptions,7
-kelowna,hold_slack_ns,0.00924
+kelowna,hold_slack_ns,0.005357
 kelowna,max_delays_ns,0.833
 kelowna,period_ns,0.833
-kelowna,power_mw,811.56
-kelowna,setup_slack_ns,0.003145
-kelowna,synth_cells,5139
-kelowna,timed_endpoints,31611
-kelowna,wire_length_um,401246
+kelowna,power_mw,812.118
+kelowna,setup_slack_ns,0.006452
+kelowna,synth_cells,5146
+kelowna,timed_endpoints,31616
+kelowna,wire_length_um,408096
 slice,bench_cycles,1742
 slice,bench_packed_pairs_per_cycle,1
 slice,bench_sources_per_lane_cycle,6
