@@ -321,6 +321,28 @@ at FF, its load inputs +98.9 ps and +58.7 ps. The top's sign-off hold of
 +5.4 ps and flat +5.6 ps at FF are the thinnest margins of the block, against
 +9.2 ps and +8.7 ps in the runs of pnr-kelowna-54.
 
+Scan shift through every chain of the placed levels, the four-state reset
+check, the floorplan checks and the targets (SLVT, utilization, latency and
+IR sum: the top with the slice 2.18%) pass on these layouts.
+
+A CI rehearsal of ``.ci/run`` on a clean clone of ``3ed75da``, with an empty
+home folder (ci-rehearsal-3), passed all 36 steps in 3,351 s of steps and
+built the three final DEFs bit for bit as the working build did.
+
+Generated documents
+-------------------
+
+The interface notes (``make interface-notes``, with new port slack
+sessions) and the edge risks (``make edge-risks``, with new edge slack
+sessions) were regenerated from these runs, the hand-off folder and its
+manifest by ``make handoff`` and ``make views``, and the routed pictures by
+``make release-pictures`` and the routed image targets. The flat-timing table
+of the Partition port budgets and the floorplan's table of late clock
+arrivals (``make pnr-kelowna-clocks``) were updated by hand from
+flat-timing-13 and pnr-kelowna-60. The pin tables came out unchanged. No
+ECO script or patch of an earlier layout was left behind: both new layouts
+come from the flow's own stages.
+
 Not done
 --------
 

@@ -201,3 +201,5 @@ pnr-kelowna-60,2026-12-25,kelowna,final,15435b7,5.2,0,5.6,25,0,22978,2415.3,regi
 signoff-alc-11,2026-12-25,alc,signoff,633025d,23.4,,9.3,,0,8223,1403.0,working build on final-alc-12 (port budgets version 4; the same constraints as 1dac983): PASS; 29 pass incl. rebuilt with its new views; IR 0.28%; 951 s
 signoff-slice-15,2026-12-25,slice,signoff,633025d,11.8,,8.8,,0,29055,5934.0,working build on the unchanged slice layout (d1d3f5f6): OPEN on mutants only (the tool row; the same two survivors, 2 of 4 control); 28 pass; IR 0.64%; 1890 s
 flat-timing-13,2026-12-25,kelowna,flat,15435b7,15.9,,5.6,,,,,make -k flat-timing on signoff-slice-15 signoff-alc-11 and signoff-kelowna-14 (pnr-kelowna-60): every session passes; hold +21.6 SS +5.6 FF; partition clock pins 10.6 ps apart at SS and 10.5 at FF; port registers within 11.3 ps at 533.0-543.7 ps; pair input +120.9 setup +28.4 hold FF; load inputs +98.9 setup +58.7 hold FF
+ci-rehearsal-3,2026-12-25,all,ci,3ed75da,,,,,,,,.ci/run on a clean clone with an empty HOME: 36 passed 0 failed (regreset-lanes among them; targets-utilization passes) in 3351 s of steps; final DEFs equal to the working build's (d1d3f5f6 21256413 2a786acd)
+signoff-kelowna-14,2026-12-25,kelowna,signoff,15435b7,6.5,,5.4,25,0,5146,2415.3,working build (layout pnr-kelowna-60): OPEN on levels only (the slice's tool row); 29 pass; IR 1.53%; power 812.1 mW; port registers 7.9 ps from their mean at SS; 1678 s

@@ -13,92 +13,112 @@ level `kelowna`.
 
 ![top routed](doc/images/kelowna_routed.png)
 
-*The routed top by its M4 to M7 wires (run pnr-kelowna-54): the L die with
+*The routed top by its M4 to M7 wires (run pnr-kelowna-60): the L die with
 the sequencer's notch at the upper right, the four slices on the bottom edge
 (1 and 3 mirrored), the allocator against the notch edge and the 44-row
 strip above slices 1 to 3.*
 
-**Status: commit `b67968b`. Signed off at `alc`; `slice` and `kelowna`
-OPEN on 'tool:' rows only.** Two faults of the RTL were mended after
-release 1.0 and the levels that they touch were laid out again: a `PAIRS`
-write lost the pair that had ended one clock before it (the allocator), and
-the core reset's asynchronous fall was sampled by one flip-flop before it
-fanned out to the six station copies, so slices could enter reset a cycle
-apart (the top, with the register port's reset mended the same way). `make
-signoff` then ran the sign-off command on the allocator and the top in
-the working build, after the slice's own run, and the project's own checks
-on those runs (record: `runs/2026-12-25-pairs-and-reset.rst`). A CI
-rehearsal on a clean clone of `b67968b` built every level's layout bit for
-bit as the working build did (MD5 of the final DEFs `d1d3f5f6`,
-`619dd206` and `35552ffa`). The allocator passes (signoff-alc-10). The slice's layout is
-that of release 1.0, and it is OPEN only on two read-enable mutants that the
-sign-off can neither catch nor prove equivalent, since it sets unused memory
-reads aside only for other memories' pin names and cuts the register file
-out of its proof (signoff-slice-14); the project's own `make mutant-check`
-stands in and finds every output of the top unchanged by either mutant in
-every cycle of every bench run. The top passes 29 checks, setup (+3.1 ps at
-SS) and hold (+9.2 ps) among them, and is OPEN only on the levels check,
-which takes nothing but a PASS from the slice (signoff-kelowna-13). Both rows
-stand in `signoff/pending` with their reasons. Flat timing across both
-levels passes at SS and FF in both modes (flat-timing-12). The allocator
-misses its utilization target of 62% (62.7% routed), a miss of the
-project's own check that `signoff/pending` lists.
+**Status: commit `3ed75da`. Signed off at `alc`; `slice` and `kelowna`
+OPEN on 'tool:' rows only.** Two faults left by the `PAIRS` and reset
+change were mended and the allocator and the top laid out again (record:
+`runs/2026-12-25-register-port-reset-and-alc-budgets.rst`). The register
+port's `clk_reg` side acted on the port in the two cycles before its reset
+reached it: a request registered before `rst_reg_n` fell could be made with
+the fields that the initiator drove in reset, a request raised after a
+pulse that spans no `clk_reg` edge could be made twice, and such a pulse
+could show a cut request's acknowledge to the next request. The register
+port now takes a request's fields with the request, serves a request once
+it is registered at two edges, and gates `reg_ack` with the reset
+synchronizer's output (`5762c64`); every access takes one `clk_reg` cycle
+more, and `reg_ack` is low from the first edge after the assertion. The
+allocator's layout of the `PAIRS` change had missed its 62% utilization
+(62.7%) on hold padding for port minimums of 0 ps; port budgets version 4
+and delay cells in the hold repair after global routing bring it to 62.16%
+(final-alc-12), and the pending row is gone. The slice's layout is
+unchanged, bit for bit. A CI rehearsal of `.ci/run` on a clean clone of
+`3ed75da` passed all 36 steps and built every level's layout bit for bit as
+the working build did (MD5 of the final DEFs `d1d3f5f6`, `21256413` and
+`2a786acd`; ci-rehearsal-3).
 
-The bench has a `pairs` run that checks a `PAIRS` write's returned value
-plus the count left after it against the pairs issued, `make pairs-lanes`
-does the same at `LANES` = 2, 3 and 4, and `make reset-check` fails where a
-flip-flop that samples an asynchronously asserted reset drives more than one
-flip-flop. Each failed on the RTL before its mend. The core reset takes
-hold at the fourth `clk` edge after `rst_n` falls and is released at the
-fifth after it rises; the interface specification, section Resets, gives
-the whole sequence.
+Sign-off, one whole run at a time in the working build: the allocator
+passes (signoff-alc-11: setup +23.4 ps, hold +9.3 ps, IR 0.28%). The slice
+is OPEN only on two read-enable mutants that the sign-off can neither catch
+nor prove equivalent, since it sets unused memory reads aside only for other
+memories' pin names and cuts the register file out of its proof
+(signoff-slice-15); the project's own `make mutant-check` stands in and finds
+every output of the top unchanged by either mutant in every cycle of every
+bench run. The top passes 29 checks, setup (+6.5 ps at SS) and hold
+(+5.4 ps) among them, and is OPEN only on the levels check, which takes
+nothing but a PASS from the slice (signoff-kelowna-14). Both rows stand in
+`signoff/pending` with their reasons. Flat timing across both levels passes
+at SS and FF in both modes (flat-timing-13: setup +15.9 ps, hold +5.6 ps at
+FF).
+
+The bench test `make regreset-lanes` runs register-port resets at `LANES` =
+2, 3 and 4 (720 assertions around a request's registration with fields
+driven in reset, 24 short pulses across a request, 90 short pulses before an
+acknowledge) and fails on the register port before the mend. Open and
+listed: the register-port protocol model, with the allocator's `req_core`
+register, fails as built at 5 `clk` edges per `clk_reg` period after a
+`rst_reg_n` pulse that spans no `clk_reg` edge, where the core's acknowledge
+for the withdrawn access reaches the handshake in `IDLE` (Kelowna-RF
+protocol models, section R4). It does no other harm in the model, and a
+request raised during or just after such a pulse waits one edge longer. Two
+mends pass the model, but the top's layouts with them did not close
+(pnr-kelowna-56 to -59), and `make model` fails on that model while the
+case is open. The core
+reset takes hold at the fourth `clk` edge after `rst_n` falls and is
+released at the fifth after it rises; the interface specification, section
+Resets, gives the whole sequence.
 
 The top's clock trunk and branches run on 0.16 um wires, and the top's ECO
 times on OpenROAD's extraction, as the sign-off does, and sizes each slice's
-last clock buffer for its ports' setup. In pnr-kelowna-54 the partition
-clock pins arrive at 365.2 to 374.0 ps at SS (late arrivals), with 6,036
-hold buffers at the top. The plan's aim of about 450 ps of insertion to the
-registers is not met: the sign-off's extraction gives the wide wire nearly a
-narrow one's resistance, and the trunk from the left edge and the slices'
-own trees set the rest (`runs/2026-12-24-clock-trunk-merged.rst`). The
+last clock buffer for its ports' setup. In pnr-kelowna-60 the partition
+clock pins arrive at 366.1 to 377.1 ps at SS (late arrivals), with 4,798
+hold buffers at the top, 245 of them on partition input pins (136 in
+pnr-kelowna-54), while the allocator's pair register has 5 hold cells
+instead of 129 under port budgets version 4. The plan's aim of about 450 ps
+of insertion to the registers is not met: the sign-off's extraction gives
+the wide wire nearly a narrow one's resistance, and the trunk from the left
+edge and the slices' own trees set the rest (`runs/2026-12-24-clock-trunk-merged.rst`). The
 budgets count from the mean arrival at the port registers, so the port
-paths meet timing with it. Two further DRC draws of the top's windows
-passed, and the three runs together covered at least 471 of its 1,679 tiles.
-The release bars (`signoff run --release`) were not run on this layout.
+paths meet timing with it. The release bars (`signoff run --release`) were
+not run on this layout, nor further DRC draws of the top's windows.
 
 The RTL was frozen at commit `72646d4`; the plan document gives the
 outlines fixed with it and the changes since (`e266bd3`, the slices' scan
 pipeline in the top's RTL; `2382101` and `49a7dfd`, the allocator's input
 registers, which made the pair's latency 9 cycles; `f5b75ac`, the `PAIRS`
-count; `8e0d3a6` and `710c9e5`, the reset synchronizers). An RTL change
-after the freeze names its reason from a report, a review or a failing
-test.
+count; `8e0d3a6` and `710c9e5`, the reset synchronizers; `5762c64`, the
+register port across its reset). An RTL change after the freeze names its
+reason from a report, a review or a failing test.
 
 ## Targets
 
 Every figure is from the sign-off runs and own checks of the working build
-described in `runs/2026-12-25-pairs-and-reset.rst` (layouts equal to those
-of a clean checkout of `b67968b`), unless the run column names another.
+described in `runs/2026-12-25-register-port-reset-and-alc-budgets.rst`
+(layouts equal to those of a clean checkout of `3ed75da`), unless the run
+column names another.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 833 ps, slack >= 0 | slice +11.8 ps, alc +25.1 ps, top +3.1 ps (sign-off); flat +14.0 ps | signoff-slice-14, signoff-alc-10, signoff-kelowna-13, flat-timing-12 |
-| hold at SS and FF | slack >= 0 | slice +8.8 ps, alc +8.0 ps, top +9.2 ps (sign-off); flat +21.6 ps at SS, +8.7 ps at FF | signoff-slice-14, signoff-alc-10, signoff-kelowna-13, flat-timing-12 |
+| core clock, setup at SS with 5% OCV | 833 ps, slack >= 0 | slice +11.8 ps, alc +23.4 ps, top +6.5 ps (sign-off); flat +15.9 ps | signoff-slice-15, signoff-alc-11, signoff-kelowna-14, flat-timing-13 |
+| hold at SS and FF | slack >= 0 | slice +8.8 ps, alc +9.3 ps, top +5.4 ps (sign-off); flat +21.6 ps at SS, +5.6 ps at FF | signoff-slice-15, signoff-alc-11, signoff-kelowna-14, flat-timing-13 |
 | throughput, packed pairs per cycle | >= 1.0 | 1.0 | bench `+test=workload` |
 | sources per lane and cycle | >= 6.0 | 6.0 | bench `+test=workload` |
 | pair input to operand output | <= 10 cycles | 9 | bench, every run (targets-latency) |
 | result input to forwarded operand | <= 3 cycles | 3 at most | bench, every run (targets-latency) |
 | slice utilization (routed) | 56% | 55.5% | targets-utilization on the final DEF |
-| alc utilization (routed) | 62% | 62.7%, missed (listed in `signoff/pending`) | targets-utilization on the final DEF |
+| alc utilization (routed) | 62% | 62.2% (62.16%) | targets-utilization on the final DEF |
 | channels and strip | <= 12 um | channels 10.350 to 10.386 um, strip 11.88 um | floorplan check |
-| SLVT share of cells | <= 32% at every level | slice 0.0%, alc 2.7%, top 3.5% | targets-slvt on the final DEFs |
-| static IR drop | <= 3% in all (1% per partition, 2% top) | slice 0.64%, alc 0.29%, top 1.83% (worst rail, sign-off); top and a partition together 2.48% at most (targets-ir) | signoff-slice-14, signoff-alc-10, signoff-kelowna-13 |
-| partition clock pins | within 15 ps | 7.6 ps at SS, 9.4 ps at FF (flat) | flat-timing-12 |
-| port registers of each slice site | within 30 ps | 11.3 ps at SS (flat) | flat-timing-12 |
-| router DRC, sign-off DRC | none | router 0 at every level; sign-off DRC passes at every level (the top on a sample of its 10 um windows) | signoff-slice-14, signoff-alc-10, signoff-kelowna-13 |
-| mutants, coverage | sign-off bars, 90% | slice 30 of 30 over all modules, 2 of 4 control ('tool:' row; `mutant-check` passes); alc and top pass; 100% of lines and branches | signoff-slice-14, signoff-alc-10, signoff-kelowna-13 |
-| cells | first estimates: slice 55,000, alc 30,000, top 25,000 | planned size as built: slice 42,620, alc 9,865, top 22,831 routed (6,036 of the top's are hold cells); 203,176 with four slices | signoff-slice-14, final-alc-11, pnr-kelowna-54 |
-| power on the workload at TT | (none) | 811.6 mW for the whole block, of which the memories take most | signoff-kelowna-13 |
+| SLVT share of cells | <= 32% at every level | slice 0.0%, alc 2.4%, top 15.3% | targets-slvt on the final DEFs |
+| static IR drop | <= 3% in all (1% per partition, 2% top) | slice 0.64%, alc 0.28%, top 1.53% (worst rail, sign-off); top and a partition together 2.18% at most (targets-ir) | signoff-slice-15, signoff-alc-11, signoff-kelowna-14 |
+| partition clock pins | within 15 ps | 10.6 ps at SS, 10.5 ps at FF (flat) | flat-timing-13 |
+| port registers of each slice site | within 30 ps | 11.3 ps at SS (flat) | flat-timing-13 |
+| router DRC, sign-off DRC | none | router 0 at every level; sign-off DRC passes at every level (the top on a sample of its 10 um windows) | signoff-slice-15, signoff-alc-11, signoff-kelowna-14 |
+| mutants, coverage | sign-off bars, 90% | slice 30 of 30 over all modules, 2 of 4 control ('tool:' row; `mutant-check` passes); alc and top pass; 100% of lines and branches | signoff-slice-15, signoff-alc-11, signoff-kelowna-14 |
+| cells | first estimates: slice 55,000, alc 30,000, top 25,000 | planned size as built: slice 42,620, alc 9,589, top 22,978 routed (4,798 of the top's are hold buffers); 203,047 with four slices | signoff-slice-15, final-alc-12, pnr-kelowna-60 |
+| power on the workload at TT | (none) | 812.1 mW for the whole block, of which the memories take most | signoff-kelowna-14 |
 
 Figures of the layout's own reports are estimates; sign-off figures are from
 its whole run. The memories have only a typical timing view, so every timing
@@ -159,6 +179,7 @@ neighbours face. The tools and their versions are described in
 | `make lanes` | lints the RTL at LANES 2, 3 and 4 |
 | `make lanes2` | simulates storage per pixel at LANES = 2 |
 | `make pairs-lanes` | `PAIRS` writes into streams of pairs at LANES 2, 3 and 4, each write's returned value plus the count left against the pairs issued |
+| `make regreset-lanes` | register-port resets at LANES 2, 3 and 4: assertions around a request's registration with fields driven in reset, and short pulses across a request and before an acknowledge |
 | `make bench` | the sign-off design and bench checks (all testbench runs) |
 | `make coverage`, `make mutants` | the sign-off coverage and mutation checks |
 | `make mutant-check` | every bench run with each of the slice's two surviving read-enable mutants, output by output against the unmutated design (`mutant-check-bad` must see a visible mutant differ) |
@@ -174,7 +195,7 @@ neighbours face. The tools and their versions are described in
 | `make targets` | the targets that sign-off does not measure (SLVT, utilization, latency, IR sum) |
 | `make pnr-check`, `make pnr-kelowna-check` | floorplan and scan rules of the placed levels |
 | `make cases` | regenerates the testbench cases from the reference model |
-| `make model` | the protocol models (installs rumur; outside CI) |
+| `make model` | the protocol models (installs rumur; outside CI); the register-port model fails on its open case R4, and `make -k model` runs the pipeline model too |
 | `make handoff`, `make pin-tables` | every level's views with a manifest in `build/handoff`; the top's pin tables (see `doc/handoff.rst`) |
 | `make handoff-check` | the hand-off folder against the committed manifest, file by file |
 | `make views-lib`, `make views` | the committed LEF and Liberty views in `views/` (every level's LEF, the partitions' Liberty; with the manifest too) |
