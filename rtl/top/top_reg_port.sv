@@ -25,10 +25,10 @@ module top_reg_port
   localparam logic [2:0] DONE = 3'd2;
   localparam logic [2:0] DRAIN = 3'd3;
   localparam logic [2:0] WAKE = 3'd4;
+  localparam logic [2:0] SETTLE = 3'd5;
 
   logic [2:0] state;
   logic request;
-  logic request_seen;
   logic ack_seen;
   logic ack_raised;
 
@@ -43,18 +43,16 @@ module top_reg_port
   );
 
   // request
-  // rst_n reaches the handshake at the third edge after rst_reg_n falls. A
-  // request must be registered at two edges before it is served, so that one
-  // raised after a pulse of rst_reg_n meets that reset before rac_req rises.
-  // Both registers are cleared with the handshake, so that the first request
-  // after a reset takes its own fields.
+  // The initiator raises reg_req no earlier than the first clk_reg edge after
+  // the release of rst_reg_n, so a request registered here before rst_n
+  // reaches the handshake was raised before the assertion. The register is
+  // cleared with the handshake, so that the first request after a reset takes
+  // its own fields.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request <= 1'b0;
-      request_seen <= 1'b0;
     end else begin
       request <= reg_req;
-      request_seen <= request;
     end
   end
 
@@ -62,8 +60,10 @@ module top_reg_port
   // rac_req falls as soon as the acknowledge is seen, so that a core reset
   // after that point cannot make the same access a second time.
   // A reset can withdraw rac_req while the core is about to acknowledge it.
-  // The core drops that acknowledge within one cycle here, but ack_seen
-  // shows it two cycles late, so WAKE holds off DRAIN for one cycle.
+  // The core may still give that acknowledge for one clk cycle that ends at
+  // the fifth clk edge after the reset edge, and ack_seen shows it up to two
+  // clk_reg edges later, so WAKE and SETTLE hold off DRAIN for two cycles,
+  // also after a rst_reg_n pulse that holds the handshake for one edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= WAKE;
@@ -72,7 +72,7 @@ module top_reg_port
     end else begin
       case (state)
         IDLE: begin
-          if (request && request_seen) begin
+          if (request) begin
             state <= BUSY;
             rac_req <= 1'b1;
           end
@@ -94,6 +94,9 @@ module top_reg_port
           if (!ack_seen) begin
             state <= IDLE;
           end
+        end
+        WAKE: begin
+          state <= SETTLE;
         end
         default: begin
           state <= DRAIN;
