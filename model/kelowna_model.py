@@ -37,8 +37,8 @@ ACK_WINDOW = 80
 # cycles from the assertion of rst_n within which the core reset takes effect
 RESET_EFFECT = 6
 # cycles from an access's start to the edge at which the core takes it, for ordered CONST reads
-ENTER_FIRST = 15
-ENTER_LAST = 27
+ENTER_FIRST = 9
+ENTER_LAST = 21
 
 UNKNOWN = None
 
