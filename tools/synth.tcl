@@ -55,6 +55,15 @@ foreach folder $folders {
     if {[file tail $file] ne "kelowna_pkg.sv"} { lappend sources $file }
   }
 }
+# A layout base takes older copies of some RTL files, each in place of the
+# file of the same name.
+if {[info exists ::env(SYNTH_REPLACE)]} {
+  foreach file $::env(SYNTH_REPLACE) {
+    set index [lsearch -glob $sources "*/[file tail $file]"]
+    if {$index < 0} { error "no RTL file for $file to replace" }
+    lset sources $index $file
+  }
+}
 if {$level eq "kelowna"} {
   read_rtl -top kelowna {*}$boxes $sources
   set resets {rst_n rst_reg_n}

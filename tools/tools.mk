@@ -40,11 +40,21 @@ $(SYNTH_DIR)/kelowna/synth.v: $(SYNTH_SCRIPT) constraints/kelowna_func.sdc $(RTL
 	SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) $(SYNTH_SCRIPT) kelowna $(@D) rtl/common/kelowna_pkg.sv "$(PARTITION_VIEWS)" > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 
+# The top's layout starts from an older register port, which the logic ECO
+# of its last layout stage takes to the RTL (flow/kelowna/logic_eco.tcl).
+KELOWNA_BASE_RTL := flow/kelowna/base/top_reg_port.sv
+$(SYNTH_DIR)/kelowna_base/synth.v: $(SYNTH_SCRIPT) constraints/kelowna_func.sdc $(KELOWNA_BASE_RTL) \
+    $(filter-out $(addprefix rtl/top/,$(notdir $(KELOWNA_BASE_RTL))),$(RTL_TOP)) $(PARTITION_VIEWS)
+	mkdir -p $(@D)
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_REPLACE="$(KELOWNA_BASE_RTL)" $(SYNTH) $(SYNTH_SCRIPT) kelowna $(@D) \
+	  rtl/common/kelowna_pkg.sv "$(PARTITION_VIEWS)" > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+
 .PHONY: synth synth-slice synth-alc synth-kelowna
 synth-slice: $(SYNTH_DIR)/slice/synth.v
 synth-alc: $(SYNTH_DIR)/alc/synth.v
 synth-kelowna: $(SYNTH_DIR)/kelowna/synth.v
-synth: synth-slice synth-alc synth-kelowna
+synth: synth-slice synth-alc synth-kelowna $(SYNTH_DIR)/kelowna_base/synth.v
 
 # the tools that the build needs, with their versions
 .PHONY: tools-check
