@@ -22,12 +22,15 @@ $(KELOWNA_DIR)/$(1).odb: $(2) flow/kelowna/level.tcl flow/common/platform.tcl co
 	@mkdir -p $$(@D)/logs
 	@echo "layout kelowna $(1)"
 	@start=$$$$(date +%s); \
-	$(call pnr_run,kelowna,$(2),$(1),HOOKS=$(KELOWNA_HOOKS) VIEW_DIR=$(KELOWNA_VIEWS)); \
+	$(call pnr_run,kelowna,$(2),$(1),HOOKS=$(KELOWNA_HOOKS) VIEW_DIR=$(KELOWNA_VIEWS) \
+	  NETLIST=$(SYNTH_DIR)/kelowna_base/synth.v); \
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(KELOWNA_DIR)/logs/$(1).time
 endef
 
+# The top is laid out from the netlist of its layout base (tools/tools.mk),
+# and the logic ECO after the timing ECO takes it to the RTL.
 $(eval $(call kelowna_stage,floorplan,flow/kelowna/floorplan.tcl,flow/common/pins.tcl \
-  flow/common/floorplan.tcl flow/kelowna/grid.tcl flow/kelowna/edges.tcl $(SYNTH_DIR)/kelowna/synth.v))
+  flow/common/floorplan.tcl flow/kelowna/grid.tcl flow/kelowna/edges.tcl $(SYNTH_DIR)/kelowna_base/synth.v))
 $(eval $(call kelowna_stage,scan_swap,flow/common/scan_swap.tcl,flow/common/scan.tcl $(KELOWNA_DIR)/floorplan.odb))
 $(eval $(call kelowna_stage,place_global,flow/kelowna/place_global.tcl,flow/common/pins.tcl \
   flow/common/scan.tcl flow/kelowna/fences.tcl $(KELOWNA_DIR)/scan_swap.odb))
@@ -46,6 +49,7 @@ $(eval $(call kelowna_stage,antenna,flow/common/antenna.tcl,$(KELOWNA_DIR)/route
 $(eval $(call kelowna_stage,route,flow/kelowna/route_detail.tcl,$(KELOWNA_DIR)/antenna.odb))
 $(eval $(call kelowna_stage,fill,flow/common/fill.tcl,$(KELOWNA_DIR)/route.odb))
 $(eval $(call kelowna_stage,eco,flow/kelowna/eco.tcl,flow/common/checks.tcl $(KELOWNA_DIR)/fill.odb))
+$(eval $(call kelowna_stage,logic_eco,flow/kelowna/logic_eco.tcl,flow/common/checks.tcl $(KELOWNA_DIR)/eco.odb))
 
 # The final stage writes the database and DEF and times both modes on the
 # extracted wires; the judge, a step of its own as at the partitions, holds
@@ -55,10 +59,11 @@ $(eval $(call kelowna_stage,eco,flow/kelowna/eco.tcl,flow/common/checks.tcl $(KE
 # reports/final_judge.txt.
 $(KELOWNA_DIR)/final.odb: flow/common/final.tcl flow/common/checks.tcl \
     flow/kelowna/level.tcl flow/common/platform.tcl $(PNR_HOOKS) $(KELOWNA_HOOKS) $(KELOWNA_INPUTS) \
-    constraints/kelowna_func.sdc constraints/kelowna_shift.sdc $(KELOWNA_DIR)/eco.odb
+    constraints/kelowna_func.sdc constraints/kelowna_shift.sdc $(KELOWNA_DIR)/logic_eco.odb
 	@echo "layout kelowna final"
 	@start=$$(date +%s); \
-	$(call pnr_run,kelowna,flow/common/final.tcl,final,HOOKS=$(KELOWNA_HOOKS) VIEW_DIR=$(KELOWNA_VIEWS) FINAL_SOURCE=eco); \
+	$(call pnr_run,kelowna,flow/common/final.tcl,final,HOOKS=$(KELOWNA_HOOKS) VIEW_DIR=$(KELOWNA_VIEWS) \
+	  FINAL_SOURCE=logic_eco); \
 	echo "final $$(( $$(date +%s) - start )) s" > $(KELOWNA_DIR)/logs/final.time
 
 $(KELOWNA_DIR)/reports/final_judge.txt: flow/common/judge.tcl $(KELOWNA_DIR)/final.odb $(wildcard signoff/pending)
