@@ -9,6 +9,7 @@ include flow/kelowna/kelowna.mk
 include model/cases.mk
 include tests/pairs/pairs.mk
 include tests/regreset/regreset.mk
+include tests/regtime/regtime.mk
 include scripts/checks_targets.mk
 include scripts/checks.mk
 include scripts/resets.mk

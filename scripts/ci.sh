@@ -40,6 +40,7 @@ step lint make lanes
 step lanes2 make lanes2
 step pairs-lanes make pairs-lanes
 step regreset-lanes make regreset-lanes
+step regtime-lanes make regtime-lanes
 step bench make bench
 step coverage make coverage
 step mutants make mutants
