@@ -680,6 +680,16 @@ module kelowna_tb;
 
   // register port, on clk_reg
 
+  // initiator reset, left at the first rising edge after the release
+  logic initiator_n;
+
+  always @(posedge clk_reg or negedge rst_reg_n) begin
+    if (!rst_reg_n)
+      initiator_n <= 1'b0;
+    else
+      initiator_n <= 1'b1;
+  end
+
   int reg_cycle;
   int trace_from;
   int trace_to;
@@ -729,8 +739,9 @@ module kelowna_tb;
       if (done)
         break;
       // The initiator is reset with the port: it drops reg_req at the first falling edge in the reset
-      // and raises nothing until the release.
-      if (!rst_reg_n) begin
+      // and raises nothing before the first rising edge after the release. rst_reg_n is read as well:
+      // where it falls at this very edge, initiator_n may clear only after this process has run.
+      if (!rst_reg_n || !initiator_n) begin
         if (state == 1 || state == 2) begin
           if (state == 1 && !reg_words[a][34])
             fail($sformatf("register access %0d cut by its reset", a));

@@ -234,8 +234,9 @@ module regreset_tb;
   always @(posedge rst_reg_n)
     released_at = $realtime;
 
-  // Call at a falling edge of clk_reg. A late acknowledge is a miss, but the
-  // wait goes on to WAIT_LIMIT so that the port stays in step.
+  // Call at a falling edge of clk_reg, or just after a rising edge. A late
+  // acknowledge is a miss, but the wait goes on to WAIT_LIMIT so that the
+  // port stays in step.
   task automatic access(input fields_t word, input int bound, output logic [31:0] data);
     int cycles;
     realtime raised_at;
@@ -422,8 +423,9 @@ module regreset_tb;
     #(window_stop(window) - window_start(window));
     rst_reg_n = 1'b1;
 
-    // new request
-    @(negedge clk_reg);
+    // new request, once the initiator leaves its reset
+    @(posedge clk_reg);
+    #(RAISE_DELAY);
     access(next, WAIT_LIMIT, data);
     if (data !== base[next_group])
       fail($sformatf("%s: it returns %h, with %h held before", name, data, base[next_group]));
@@ -449,8 +451,8 @@ module regreset_tb;
   // short pulse before an acknowledge
   // The probe finds edge A, at which reg_ack rises for the request left
   // alone, and the pulse falls in a cycle before it. In the cycle before A
-  // the handshake still raises ack_raised at A, when the initiator is out
-  // of reset and has raised its next request.
+  // the handshake still raises ack_raised at A, the edge at which the
+  // initiator leaves its reset and raises its next request.
   task automatic flight(input int lead, input int window, input logic pending_write, input int next_kind);
     fields_t pending;
     fields_t probe;
@@ -523,8 +525,9 @@ module regreset_tb;
     #(window_stop(window) - window_start(window));
     rst_reg_n = 1'b1;
 
-    // next request
-    @(negedge clk_reg);
+    // next request, once the initiator leaves its reset
+    @(posedge clk_reg);
+    #(RAISE_DELAY);
     if (reg_ack)
       fail($sformatf("%s: reg_ack high when the next request is raised", name));
     access(next, WAIT_LIMIT, data);
