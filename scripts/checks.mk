@@ -10,8 +10,13 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PNR_DIR ?= $(BUILD)/pnr
 
 # scan shift simulation of each level, on the placed database or a later one
+# The top's logic ECO changes a chain after placement, so the top's check
+# reads its final layout.
 SCAN_DIR := $(BUILD)/scan
 SCAN_STAGE ?= placed
+SCAN_STAGE_slice ?= $(SCAN_STAGE)
+SCAN_STAGE_alc ?= $(SCAN_STAGE)
+SCAN_STAGE_kelowna ?= final
 SCAN_THREADS ?= 2
 SCAN_LEVELS := slice alc kelowna
 
@@ -34,17 +39,17 @@ scan_shift = $(PYTHON) scripts/scan_shift.py --level $(1) --platform $(PLATFORM_
 # The partitions' abstracts are read but not remade here, since the top's
 # placement already depends on them.
 define scan_level
-$(SCAN_DIR)/$(1)/$(SCAN_STAGE)/netlist.v: scripts/scan_shift.py scripts/scan_shift.tcl $(PNR_DIR)/$(1)/$(SCAN_STAGE).def $(scan_lefs_$(1))
+$(SCAN_DIR)/$(1)/$(SCAN_STAGE_$(1))/netlist.v: scripts/scan_shift.py scripts/scan_shift.tcl $(PNR_DIR)/$(1)/$(SCAN_STAGE_$(1)).def $(scan_lefs_$(1))
 	@mkdir -p $$(@D)
-	$$(call scan_shift,$(1),--def $(PNR_DIR)/$(1)/$(SCAN_STAGE).def --out $$(@D) --write-netlist)
+	$$(call scan_shift,$(1),--def $(PNR_DIR)/$(1)/$(SCAN_STAGE_$(1)).def --out $$(@D) --write-netlist)
 
-$(SCAN_DIR)/$(1)/$(SCAN_STAGE)/scan.ok: $(SCAN_SOURCES) $(SCAN_DIR)/$(1)/$(SCAN_STAGE)/netlist.v $(scan_models_$(1))
+$(SCAN_DIR)/$(1)/$(SCAN_STAGE_$(1))/scan.ok: $(SCAN_SOURCES) $(SCAN_DIR)/$(1)/$(SCAN_STAGE_$(1))/netlist.v $(scan_models_$(1))
 	@rm -f $$@
 	$$(call scan_shift,$(1),--netlist $$(@D)/netlist.v --out $$(@D))
 	@touch $$@
 
 .PHONY: scan-$(1)
-scan-$(1): $(SCAN_DIR)/$(1)/$(SCAN_STAGE)/scan.ok
+scan-$(1): $(SCAN_DIR)/$(1)/$(SCAN_STAGE_$(1))/scan.ok
 endef
 
 $(foreach level,$(SCAN_LEVELS),$(eval $(call scan_level,$(level))))
@@ -53,8 +58,8 @@ $(foreach level,$(SCAN_LEVELS),$(eval $(call scan_level,$(level))))
 scan: $(foreach level,$(SCAN_LEVELS),scan-$(level))
 
 # broken copies of the allocator's netlist, each of which must fail
-scan-faults: $(SCAN_DIR)/alc/$(SCAN_STAGE)/netlist.v $(SCAN_SOURCES) tests/scan/faults.py
-	$(PYTHON) tests/scan/faults.py --netlist $(SCAN_DIR)/alc/$(SCAN_STAGE)/netlist.v --out $(SCAN_DIR)/faults \
+scan-faults: $(SCAN_DIR)/alc/$(SCAN_STAGE_alc)/netlist.v $(SCAN_SOURCES) tests/scan/faults.py
+	$(PYTHON) tests/scan/faults.py --netlist $(SCAN_DIR)/alc/$(SCAN_STAGE_alc)/netlist.v --out $(SCAN_DIR)/faults \
 	  -- $(call scan_shift,alc)
 
 # four-state run of the RTL from X through both resets

@@ -3,8 +3,9 @@ source $::env(FLOW_DIR)/common/checks.tcl
 
 # Logic ECO on the routed top. The layout is built from the register port of
 # flow/kelowna/base, and this stage takes it to the RTL's:
-#   1. IDLE starts on the registered request alone, so request_seen goes and
-#      its scan chain closes over the gap;
+#   1. IDLE starts on the registered request alone, so request_seen goes.
+#      An inverter takes its place in the scan chain, since every scan
+#      flip-flop inverts and the chain must keep its parity;
 #   2. WAKE (state 100) goes to SETTLE (101) instead of DRAIN (011). SETTLE
 #      already goes to DRAIN, as every state above DRAIN did, so only
 #      state[2] and state[1] take a new next state:
@@ -117,7 +118,7 @@ foreach iterm $seen_loads {
   set inst [$iterm getInst]
   set pin [[$iterm getMTerm] getName]
   if {$inst eq $rac_req && $pin eq "SI"} {
-    reconnect $inst $pin $state2_n
+    reconnect $inst $pin [add_cell eco_scan_inv INVx1_ASAP7_75t_R [dict create A $state2_n]]
   } else {
     reconnect $inst $pin $request_n
   }
@@ -130,7 +131,7 @@ foreach net [list $seen_n $seen_d] {
   dict unset touched [$net getName]
   odb::dbNet_destroy $net
 }
-puts "logic eco: request_seen removed, rac_req/SI on [$state2_n getName]"
+puts "logic eco: request_seen removed, rac_req/SI behind an inverter on [$state2_n getName]"
 
 # 2. WAKE to SETTLE
 set held [add_cell eco_wake_held NOR2xp33_ASAP7_75t_R [dict create A $state2_n B $reset]]
