@@ -33,22 +33,19 @@ target.
      - time
      - memory
    * - ``regport.m``
-     - acknowledge seen while idle (R4)
-     - 86,413
-     - 295,133
-     - 0.2 s
-     - 6 MB
+     - pass
+     - 4,261,759
+     - 15,555,631
+     - 20 s
+     - 200 MB
    * - ``pipeline.m``
      - pass
      - 16,817,479
      - 45,202,087
-     - 147 s
+     - 144 s
      - 1.1 GB
 
-``regport.m`` fails, so ``make model`` stops there, and ``make -k model``
-runs ``pipeline.m`` as well. Where a run fails, its count of states depends
-on the schedule of the threads. On one thread ``regport.m`` stops after
-117,291 states.
+Both models pass, so ``make model`` passes.
 
 The pipeline checker is generated with ``--pack-state off``, which takes 40%
 more memory than packed states and a fifth less time (about 200 s packed).
@@ -96,17 +93,16 @@ reset can be asserted or released between any two edges.
        ``reg_ack``, lowers ``reg_req`` at that edge or later, waits for
        ``reg_ack`` low, and may raise the next request at that edge or later.
        It is reset when ``rst_reg_n`` is asserted, lowers ``reg_req`` at once
-       and may drive any fields. Once ``rst_reg_n`` is released and
-       ``reg_ack`` is low it may raise a request, also before the next
-       ``clk_reg`` edge.
+       and may drive any fields. After the release it raises a request no
+       earlier than just after the first ``clk_reg`` edge.
    * - ``clk_reg`` side
-     - the states ``IDLE``, ``BUSY``, ``DONE``, ``DRAIN`` and ``WAKE`` of
-       ``top_reg_port``. The registered ``reg_req`` and its second register
-       ``request_seen`` are cleared with the handshake, and ``IDLE`` needs
-       both high. The request word is loaded while both the registered
-       request and ``rac_req`` are low, ``reg_ack`` is gated with
-       ``rst_reg_sync_n`` and the station, and ``reg_rdata`` is loaded in
-       ``BUSY`` with the acknowledge seen, in reset too.
+     - the states ``IDLE``, ``BUSY``, ``DONE``, ``DRAIN``, ``WAKE`` and
+       ``SETTLE`` of ``top_reg_port``, with ``WAKE`` as the reset state, and
+       the registered ``reg_req``, which is cleared with the handshake and
+       on which ``IDLE`` raises ``rac_req``. The request word is loaded while
+       both the registered request and ``rac_req`` are low, ``reg_ack`` is
+       gated with ``rst_reg_sync_n`` and the station, and ``reg_rdata`` is
+       loaded in ``BUSY`` with the acknowledge seen, in reset too.
    * - core side
      - idle, busy or acknowledging, as in ``alc_regport``. It acts on
        ``req_core``, the synchronized request registered once more. It starts
@@ -135,12 +131,13 @@ bounds the crossing paths to one core period. A synchronizer may therefore
 sample a signal that changed at the last edge of the other clock old or new,
 and a word that changed then may be captured mixed, while any earlier change
 has arrived. A request is named by its age, the current one, one of the four
-before it, or older. This suffices because only the current request may be
-acknowledged, and an access that a register-port reset cuts is made, if at
-all, before the initiator raises a fifth request after it. With pulses that
-span no ``clk_reg`` edge the initiator can raise four, each cut by the next
-pulse. Every access is modelled as a read, since a write differs only in its
-effect, and an effect counts as the access being made.
+before it, or older. Only the current request may be acknowledged, and an
+access that a register-port reset cuts is made, if at all, before the
+initiator raises a fourth request after it. With pulses that span no
+``clk_reg`` edge it can raise three, each cut by the next pulse. The fifth age
+serves the initiator of R6, which can raise four. Every access is modelled as
+a read, since a write differs only in its effect, and an effect counts as the
+access being made.
 
 .. list-table:: Properties
    :header-rows: 1
@@ -149,10 +146,12 @@ effect, and an effect counts as the access being made.
    * - property
      - assertion
    * - every request completes
-     - With both resets released and the register-port reset gone from the
-       handshake, the initiator sees ``reg_ack`` within 13 ``clk_reg`` edges
-       of raising ``reg_req``, and sees it low within 2 edges of lowering
-       ``reg_req``. The initiator can always return to idle (liveness).
+     - With both resets released, ``reg_ack`` rises by the 14th ``clk_reg``
+       edge after ``reg_req`` rises. For a request raised before the
+       register-port reset has left the handshake, the edges are counted from
+       the third edge after the release. The initiator sees ``reg_ack`` low
+       within 2 edges of lowering ``reg_req``, and it can always return to
+       idle (liveness).
    * - data
      - An acknowledged read returns the data of its own request, and
        ``reg_rdata`` holds it while ``reg_ack`` is high. Neither the request
@@ -174,49 +173,63 @@ effect, and an effect counts as the access being made.
 Results
 ~~~~~~~
 
-The handshake as built fails the model at the block's 5 to 7 ``clk`` edges
-per ``clk_reg`` period, with ``rst_reg_n`` pulses of every length and an
-initiator that may raise a request between the release and the next
-``clk_reg`` edge. The checker stops with "acknowledge seen while idle" (R4).
-The handshake passes at 6 and 7 edges for resets of any length, and from 4
-edges when ``rst_reg_n`` spans a ``clk_reg`` edge. The ratio and the length of the reset decide the ``WAKE`` argument, so
-the model is also run with ``WAKE`` removed (``WAKE_CYCLES`` = 0, the reset
-state ``DRAIN``), with lower limits of the ratio down to 2, always up to 7
-edges, and with ``PORT_RESET_EDGES`` = 1, by which ``rst_reg_n`` spans at
-least one ``clk_reg`` edge. These runs use a bound of 20 edges on
-``reg_ack``, so that only the handshake decides them.
+The handshake as built passes the model at the block's 5 to 7 ``clk`` edges
+per ``clk_reg`` period, with ``rst_reg_n`` pulses of every length. The ratio
+and the length of the reset decide the argument for ``WAKE`` and ``SETTLE``,
+so the model is also run with ``WAKE`` alone (``WAKE_CYCLES`` = 1, ``WAKE``
+goes to ``DRAIN``), with neither (``WAKE_CYCLES`` = 0, the reset state
+``DRAIN``), with lower limits of the ratio down to 2, always up to 7 edges,
+and with ``PORT_RESET_EDGES`` = 1, by which ``rst_reg_n`` spans at least one
+``clk_reg`` edge. These runs use a bound of 20 edges on ``reg_ack``, so that
+only the handshake decides them. R3 is "request word sampled while it
+changes", and R2 and R4 are "acknowledge seen while idle".
 
 .. list-table:: Fewest ``clk`` edges per period against ``WAKE`` and reset length
    :header-rows: 1
 
-   * - fewest ``clk`` edges
-     - as built
-     - as built, ``rst_reg_n`` across an edge
-     - without ``WAKE``
-     - without ``WAKE``, ``rst_reg_n`` across an edge
-   * - 2 and 3
-     - request word sampled while it changes (R3)
-     - request word sampled while it changes (R3)
-     - request word sampled while it changes (R3)
-     - request word sampled while it changes (R3)
-   * - 4 and 5
-     - acknowledge seen while idle (R4)
-     - pass
-     - acknowledge seen while idle (R2)
-     - acknowledge seen while idle (R2)
-   * - 6
+   * - handshake
+     - ``rst_reg_n``
+     - 2 and 3
+     - 4 and 5
+     - 6
+   * - ``WAKE`` and ``SETTLE``, as built
+     - any length
+     - R3
      - pass
      - pass
-     - acknowledge seen while idle (R2)
+   * - ``WAKE`` and ``SETTLE``, as built
+     - across an edge
+     - R3
+     - pass
+     - pass
+   * - ``WAKE`` alone
+     - any length
+     - R3
+     - R4
+     - pass
+   * - ``WAKE`` alone
+     - across an edge
+     - R3
+     - pass
+     - pass
+   * - neither
+     - any length
+     - R3
+     - R2
+     - R2
+   * - neither
+     - across an edge
+     - R3
+     - R2
      - pass
 
 A pulse that spans no ``clk_reg`` edge holds the handshake in reset at one
 edge, the third after the assertion, and a longer one at two edges or more.
-With ``WAKE`` the handshake is safe from 6 ``clk`` edges per period for a
-reset of any length, and from 4 for one that spans an edge. The block's ratio
-falls to 5, so its shortest resets fail the model (R4). Without ``WAKE`` the
-handshake is safe only for a reset that spans an edge and from 6 ``clk``
-edges per period.
+With ``WAKE`` and ``SETTLE`` the handshake is safe from 4 ``clk`` edges per
+period for a reset of any length. ``WAKE`` alone is safe from 4 edges only for
+a reset that spans an edge, and for the shortest resets only from 6. Without
+either, the handshake is safe only for a reset that spans an edge and from 6
+``clk`` edges per period.
 
 .. list-table:: Bound on ``reg_ack`` in ``clk_reg`` edges, as built
    :header-rows: 1
@@ -226,46 +239,94 @@ edges per period.
      - ``rst_reg_n`` across an edge
    * - 6 and 7
      - 12
-     - 11
+     - 12
    * - 5 to 7
-     - 14, with the assertion of R4 removed
+     - 14
      - 13
    * - 4 to 7
-     - fails (R4)
+     - 16
      - 15
 
 Each bound is the lowest with which the model passes, all for the same access
-time, and counts the edges from the one at which the register-port reset has
-left the handshake. The model keeps ``REQUEST_LIMIT`` = 13. A pulse that
-spans no edge withdraws ``rac_req`` at the one edge at which it holds the
-handshake, while the core may be about to make the cut access. The
-acknowledge that the core then raises may reach the synchronizer as the
-handshake leaves reset, and ``DRAIN`` waits for it to fall. At 5 ``clk``
-edges per period a request raised during such a reset or just after it may
-then wait until the fourteenth edge, one past the model's bound.
+time, and counts the edges as the property does, from the third edge after
+the release for a request raised before the register-port reset has left the
+handshake. The model keeps ``REQUEST_LIMIT`` = 14. The longest waits belong to
+requests raised during a register-port reset or just after it, which wait for
+``WAKE``, ``SETTLE`` and ``DRAIN``. After a pulse that spans no edge the core
+may still give a one-cycle acknowledge for the access that the reset
+withdrew, and at 5 ``clk`` edges per period ``u_ack_sync`` may still show it
+when ``DRAIN`` first looks, so ``DRAIN`` waits one edge more. A request raised
+at the third edge after the release, behind an access of 28 ``clk`` cycles,
+then sees ``reg_ack`` rise at the 14th edge after it.
 
-The model's access time is that of ``LANES`` = 4. At ``LANES`` = 2 and 3 an
-issue cycle lasts two clocks and an access can take longer, so the bound on
-``reg_ack`` is also derived from the RTL, for ``clk`` at 0.833 ns, ``clk_reg``
-at 5 ns and crossing paths of up to one core period. ``top_reg_port`` raises
-``rac_req`` at the third ``clk_reg`` edge after ``reg_req`` rises, because
-``IDLE`` waits for the request registered at two edges. The acknowledge of
-the previous access, still falling in ``DRAIN`` when the initiator raises its
-next request, is low by the second of those edges, so ``DRAIN`` adds no
-edge. The allocator starts the access within five core cycles of
+A variant of the model counts the ``clk_reg`` edges after the release of
+``rst_reg_n`` and checks a separate bound for the requests raised at a given
+edge after the release or later that meet no reset. Its lowest bounds are
+these, for the model's access time of 1 to 28 ``clk`` cycles, which covers
+``LANES`` = 4, and for one of 1 to 33 cycles, which covers ``LANES`` = 2 and 3,
+where an issue cycle lasts two clocks:
+
+.. list-table:: Bound on ``reg_ack`` by the edge after the release at which the request is raised
+   :header-rows: 1
+
+   * - access time, ``clk`` edges per period
+     - 1st
+     - 2nd
+     - 3rd
+     - 4th
+     - 5th
+     - 6th or later
+   * - 1 to 28 cycles, 5 to 7
+     - 16
+     - 15
+     - 14
+     - 13
+     - 12
+     - 11
+   * - 1 to 28 cycles, 6 and 7
+     - 14
+     - 13
+     - 12
+     - 11
+     - 10
+     - 10
+   * - 1 to 33 cycles, 5 to 7
+     - 17
+     - 16
+     - 15
+     - 14
+     - 13
+     - 12
+   * - 1 to 33 cycles, 6 and 7
+     - 15
+     - 14
+     - 13
+     - 12
+     - 11
+     - 11
+
+The handshake is back in ``IDLE`` by the sixth edge after the release at 6
+and 7 ``clk`` edges per period, and by the seventh at 5, where ``u_ack_sync``
+may still show the acknowledge of an access that a pulse withdrew. A request
+registered by then waits as long as any other, and one raised earlier waits
+an edge more for each edge by which it is earlier. With the model's access
+time, a request raised at the fifth edge after the release or later keeps the
+bound of 12 edges at 5 to 7 ``clk`` edges per period, and one raised at the
+fourth may wait 13. The model allows 5 ``clk`` edges in every period, while
+the block's clocks give 6 on average, so it takes a long access as longer
+than it is, and the bound for the longer access time is derived from the RTL.
+
+The derivation uses ``clk`` at 0.833 ns, ``clk_reg`` at 5 ns and crossing
+paths of up to one core period. ``top_reg_port`` raises ``rac_req`` at the
+second ``clk_reg`` edge after ``reg_req`` rises, the edge after the one that
+registers it. The acknowledge of the previous access is seen low in ``DRAIN``
+by the edge at which the initiator raises its next request, so ``DRAIN`` adds
+no edge. The allocator starts the access within five core cycles of
 ``rac_req`` (the crossing, ``u_req_sync`` and ``req_core``). Its acknowledge
 crosses back within one core period and passes ``u_ack_sync``, and
-``reg_ack`` rises at the next edge. After a register-port reset the
-handshake is back in ``IDLE`` by the seventh ``clk_reg`` edge after the
-release (the synchronizer, the station, ``WAKE`` and ``DRAIN``). ``IDLE``
-first looks at a request at the third edge after it rises, so the bound holds
-for requests raised five cycles or more after the release. A variant of the
-model that counts the edges after the release confirms this at 5 to 7
-``clk`` edges per period, with the assertion of R4 removed. A request raised
-at the fifth edge after the release or later sees ``reg_ack`` within 12
-edges, and one raised at the fourth may wait longer. The longest
-accesses are these, with clocks and edges counted from the edge at which the
-allocator starts the access:
+``reg_ack`` rises at the next edge. The longest accesses are these, with
+clocks and edges counted from the edge at which the allocator starts the
+access:
 
 * At ``LANES`` = 4, a ``REG`` read whose forced cycle is delayed from clock 8
   to clock 13 by a pair that starts in clock 7 and reads its bank in six
@@ -282,24 +343,37 @@ allocator starts the access:
   as its fifth, in clocks 28 and 29. The load is written in clock 30, the read
   is served in clock 31, and the acknowledge rises at edge 33.
 
-``reg_ack`` then rises at the 11th ``clk_reg`` edge after ``reg_req`` at the
-latest at ``LANES`` = 4, and at the 12th at ``LANES`` = 2 and 3. The interface
-specification gives 12 edges for every ``LANES``. The model does not cover
-the longer access time.
+The acknowledge thus reaches ``u_ack_sync`` at most 30 core periods after
+``rac_req`` at ``LANES`` = 4, which is five ``clk_reg`` periods, so it may miss
+the fifth edge, and at most 39 at ``LANES`` = 2 and 3, between the sixth and
+the seventh. ``reg_ack`` then rises at the 10th ``clk_reg`` edge after
+``reg_req`` at the latest at ``LANES`` = 4, and at the 11th at ``LANES`` = 2
+and 3, as in the model's variant with 33 cycles at 6 and 7 ``clk`` edges per
+period. After a register-port reset the handshake is back in ``IDLE`` by the
+seventh edge after the release (the synchronizer, the station, ``WAKE``,
+``SETTLE`` and two edges of ``DRAIN``), since the acknowledge of a withdrawn
+access may reach ``u_ack_sync`` at the fourth edge. A request raised at the
+fifth edge after the release therefore gets ``rac_req`` one edge late and
+sees ``reg_ack`` by the 12th edge at ``LANES`` = 2 and 3, and one raised at
+the fourth by the 13th. At ``LANES`` = 4 the bound of 12 holds from the fourth
+edge. The interface specification gives 12 edges for every ``LANES``, for
+requests raised at least five ``clk_reg`` cycles after the release, that is
+at the fifth edge after it or later.
 
 Register-port decisions
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 * The initiator belongs to the register-port reset domain. It lowers
-  ``reg_req`` when ``rst_reg_n`` is asserted and raises no request until the
-  release, as the interface specification requires in section Resets. While
-  the reset is asserted it ignores ``reg_ack``, which may still show the cut
-  request up to the first ``clk_reg`` edge after the assertion. An initiator
-  that holds ``reg_req`` through the reset gets a second access with whatever
-  fields it then drives (R1).
+  ``reg_req`` when ``rst_reg_n`` is asserted and raises no request before
+  the first ``clk_reg`` edge after the release, as the interface
+  specification requires in section Resets. While the reset is asserted it
+  ignores ``reg_ack``, which may still show the cut request up to the first
+  ``clk_reg`` edge after the assertion. An initiator that holds ``reg_req``
+  through the reset gets a second access with whatever fields it then drives
+  (R1), and one that raises a request between the release and the next
+  ``clk_reg`` edge can have it made twice (R6).
 * The initiator changes its outputs only after ``clk_reg`` edges, except at
-  the assertion of ``rst_reg_n`` and between its release and the next
-  ``clk_reg`` edge.
+  the assertion of ``rst_reg_n``.
 * A request that a register-port reset cut off may or may not have been made.
   It is made at most once.
 * A synchronizer flip-flop resolves within one cycle. Two-flop resolution is
@@ -622,16 +696,72 @@ distinct read is checked for *n* = 0 and 1 only.
 Counterexamples and test cases
 ------------------------------
 
-The register-port model gives seven counterexamples. R1 is an initiator that
-the interface specification excludes. R2 and R3 are variants that show the
-margins of the handshake. R4 is the handshake as built at 5 ``clk`` edges per
-period and is open. R5, R6 and R7 guard the rules of ``top_reg_port`` by
-which the request word is loaded, a request is registered at two edges before
-it is served, and ``reg_ack`` is gated with ``rst_reg_sync_n``. R1, R5, R6
-and R7 are taken with ``CLK_MIN`` = 6, at which the handshake as built
-passes, since at 5 the checker may stop at R4 first. The pipeline model gives
-none on the specification. Its test cases come from the weakened rules above.
-Each case is written for the block's own timing.
+The register-port model gives seven counterexamples. R1 and R6 are initiators
+that the interface specification excludes. R2 and R4 guard ``WAKE`` and
+``SETTLE``, and R5 and R7 the rules of ``top_reg_port`` by which the request
+word is loaded and ``reg_ack`` is gated with ``rst_reg_sync_n``. R3 shows the
+lowest ratio of the clocks that the handshake takes. Each is taken at the
+block's 5 to 7 ``clk`` edges per period unless its section names another
+ratio. The pipeline model gives none on the specification. Its test cases
+come from the weakened rules above. Each case is written for the block's own
+timing.
+
+.. list-table:: Variant runs on 2 threads
+   :header-rows: 1
+
+   * - case
+     - setting
+     - result
+     - states
+     - time
+   * - R1
+     - ``HOLD_REQUEST``
+     - access made for a request that is gone
+     - 5,020,896
+     - 12 s
+   * - R2
+     - ``WAKE_CYCLES`` = 0
+     - acknowledge seen while idle
+     - 20,283
+     - 0.05 s
+   * - R3
+     - ``CLK_MIN`` = 2
+     - request word sampled while it changes
+     - 20,951
+     - 0.06 s
+   * - R3
+     - ``CLK_MIN`` = 3
+     - request word sampled while it changes
+     - 28,488
+     - 0.06 s
+   * - R4
+     - ``WAKE_CYCLES`` = 1
+     - acknowledge seen while idle
+     - 131,679
+     - 0.3 s
+   * - R4
+     - ``WAKE_CYCLES`` = 1, ``CLK_MIN`` = 6
+     - pass
+     - 3,824,808
+     - 16 s
+   * - R5
+     - ``WORD_FOLLOWS_PORT``
+     - access made for a request that is gone
+     - 5,082
+     - 0.02 s
+   * - R6
+     - ``EARLY_REQUEST``
+     - access made twice for one request
+     - 349,753
+     - 0.9 s
+   * - R7
+     - ``ACK_LOW_FROM_EDGE`` = 2
+     - acknowledge without a request
+     - 61,620
+     - 0.15 s
+
+Where a run fails, its count of states depends on the schedule of the
+threads.
 
 .. list-table:: Cases and bench runs
    :header-rows: 1
@@ -645,7 +775,8 @@ Each case is written for the block's own timing.
      - excluded by the interface specification, section Resets. The
        testbench's initiator lowers ``reg_req`` at the assertion of
        ``rst_reg_n`` or at the first ``clk_reg`` falling edge inside it, and
-       raises no request until the release, in every run.
+       raises no request before the first rising ``clk_reg`` edge after the
+       release, in every run.
    * - R2
      - ``resets``, ``regreset-lanes``
      - register-port reset swept over a ``BASE`` write, and pulses within one
@@ -663,9 +794,11 @@ Each case is written for the block's own timing.
        request, with ``BASE``, ``PAIRS``, ``CONST`` or ``REG`` fields driven
        in reset, at ``LANES`` = 2, 3 and 4
    * - R6
-     - ``regreset-lanes``
-     - pulses within one ``clk_reg`` cycle, each followed by a new request at
-       the next ``clk_reg`` falling edge, at ``LANES`` = 2, 3 and 4
+     - none, rule of the initiator
+     - excluded by the interface specification, section Resets. After a
+       pulse within one ``clk_reg`` cycle, ``regreset-lanes`` raises the new
+       request just after the first rising ``clk_reg`` edge after the
+       release, at ``LANES`` = 2, 3 and 4.
    * - R7
      - ``regreset-lanes``
      - pulses around the cycle in which ``reg_ack`` would rise, each followed
@@ -688,11 +821,13 @@ Each case is written for the block's own timing.
 R1: ``reg_req`` held through a register-port reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With ``HOLD_REQUEST`` the model fails with "access made three times for one
-request" at 6 and 7 ``clk`` edges per period, and it touches the interface
-specification, sections Register port and Resets. A request that the
-initiator holds through a register-port reset is served again after it, once
-for every reset that it is held through.
+With ``HOLD_REQUEST`` the model fails with "access made for a request that is
+gone", and it touches the interface specification, sections Register port
+and Resets. A pulse asserted just after the edge at which ``reg_ack`` rises
+leaves ``reg_ack`` high up to the next edge, where the initiator that holds
+``reg_req`` through the reset sees it and may then drive any fields. After
+the reset the port takes the held ``reg_req`` for a new request with those
+fields and makes an access that the initiator did not ask for.
 
 #. Release both resets and wait until ``seq_stall`` falls.
 #. Raise ``reg_req`` for a write of 0x10 to ``BASE[1]``.
@@ -705,32 +840,33 @@ for every reset that it is held through.
 #. Read ``BASE[1]``.
 
 As built, the port takes the held ``reg_req`` for a new request after
-``WAKE`` and ``DRAIN`` and writes 0x20, and ``reg_ack`` rises for a request
-that the initiator has finished. With the initiator of the interface
-specification, which lowers ``reg_req`` at step 3, the bench must read 0x10
-and see no ``reg_ack`` until its next request.
+``WAKE``, ``SETTLE`` and ``DRAIN`` and writes 0x20, and ``reg_ack`` rises for
+a request that the initiator has finished. With the initiator of the
+interface specification, which lowers ``reg_req`` at step 3, the bench must
+read 0x10 and see no ``reg_ack`` until its next request.
 
 R2: acknowledge in flight at a register-port reset, without ``WAKE``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With ``DRAIN`` as the reset state the model fails with "acknowledge seen while
-idle" at every ratio when ``rst_reg_n`` may span no ``clk_reg`` edge, and at 5
-or fewer ``clk`` edges per period when it spans one. The reset drops
-``rac_req`` as the core makes the access and raises ``rac_ack``, the
-synchronizer's first flip-flop catches the acknowledge at the last reset edge,
-and ``DRAIN`` trusts the low acknowledge that the second flip-flop still shows
-at the next edge and goes to ``IDLE``. A request raised then would take the
-stale acknowledge and the old data. A pulse that spans no edge gives a single
-reset edge, and ``rac_req`` may rise at the edge before it, so the case is
-reached at the block's own ratios. The block keeps ``WAKE``, so the case
-guards it.
+With ``DRAIN`` as the reset state (``WAKE_CYCLES`` = 0) the model fails with
+"acknowledge seen while idle" at 4 to 7 ``clk`` edges per period when
+``rst_reg_n`` may span no ``clk_reg`` edge, and at 4 and 5 when it spans
+one. The reset drops ``rac_req`` as the core makes the access and
+raises ``rac_ack``, the synchronizer's first flip-flop catches the
+acknowledge at the last reset edge, and ``DRAIN`` trusts the low acknowledge
+that the second flip-flop still shows at the next edge and goes to ``IDLE``.
+A request raised then would take the stale acknowledge and the old data. A
+pulse that spans no edge gives a single reset edge, and ``rac_req`` may rise
+at the edge before it, so the case is reached at the block's own ratios. The
+block keeps ``WAKE`` and ``SETTLE``, so the case guards them.
 
 #. Release both resets. Raise ``reg_req`` for a read of ``ID``.
 #. Assert ``rst_reg_n`` for two ``clk_reg`` cycles so that its first edge
    falls in one of the 12 ``clk`` cycles after the allocator's
    ``req_sync`` rises. Repeat for each of those 12 cycles.
-#. Lower ``reg_req`` at the assertion. At the first ``clk_reg`` edge after the
-   release, raise a read of ``BASE[1]``, written with 0x20 beforehand.
+#. Lower ``reg_req`` at the assertion. Just after the first ``clk_reg`` edge
+   after the release, raise a read of ``BASE[1]``, written with 0x20
+   beforehand.
 #. Expect 0x20 on ``reg_rdata`` when ``reg_ack`` rises, and assert on
    ``top_reg_port`` that the synchronized acknowledge is low in ``IDLE``.
 
@@ -746,7 +882,7 @@ write may be raised, in steps of one cycle from 14 to 33, so that its first
 ``clk_reg`` edge falls before the core starts the access, on each edge of
 the acknowledge's way back, and after ``reg_ack``. Both outcomes of the cut
 write occur in the run. Pulses that span no ``clk_reg`` edge are taken in the
-``regreset-lanes`` run, as for R6 and R7.
+``regreset-lanes`` run.
 
 R3: two and three ``clk`` edges per ``clk_reg`` period
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -761,45 +897,40 @@ then, so the case bounds the model's assumption and needs no bench test
 beyond R2 and the ``resets`` run (core resets at 13 delays inside a register
 read).
 
-R4: short ``rst_reg_n`` pulse at 5 ``clk`` edges per period
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+R4: short ``rst_reg_n`` pulse with ``WAKE`` alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-As built, the model fails with "acknowledge seen while idle" at 4 and 5
-``clk`` edges per period when ``rst_reg_n`` may span no ``clk_reg`` edge. It
-passes at 6 and 7 edges, and from 4 when ``rst_reg_n`` spans an edge. Such a
-pulse holds the handshake in reset at the third edge after the assertion
-only. ``rac_req`` may rise at the second edge, and the reset edge withdraws
-it while the core is about to make the access. The core makes it while
+With ``WAKE`` alone (``WAKE_CYCLES`` = 1) the model fails with "acknowledge
+seen while idle" at 4 and 5 ``clk`` edges per period when ``rst_reg_n`` may
+span no ``clk_reg`` edge. It passes at 6 and 7 edges, and from 4 when
+``rst_reg_n`` spans an edge. Such a pulse holds the handshake in reset at the
+third edge after the assertion only, and that edge withdraws ``rac_req``
+while the core is about to make the access. The core makes it while
 ``req_core`` still shows the request and raises ``rac_ack`` for one ``clk``
 cycle, which ends at the fifth ``clk`` edge after the reset edge at the
 latest. With 5 ``clk`` edges per period that is the last ``clk`` edge before
 the next ``clk_reg`` edge, so the synchronizer may still catch the pulse
 there, as ``WAKE`` goes to ``DRAIN``. ``DRAIN`` then goes to ``IDLE`` on the
 low acknowledge of the edge before, as in R2, and the acknowledge reaches
-``IDLE`` at the next edge. The block's ratio falls to 5, so the block as
-built fails the model in this case.
+``IDLE`` at the next edge. In the block ``SETTLE`` takes that edge, and
+``DRAIN`` waits until ``u_ack_sync`` shows the acknowledge low again, so the
+case guards ``SETTLE``.
 
-The stale acknowledge does no further harm. With the assertion removed, the
-model passes every data, ownership and order assertion at 5 to 7 ``clk``
-edges per period with the bound that Results gives for this case (5,286,048
-states on one thread). ``IDLE`` does not act on the acknowledge, which is high
-there for one edge, so no request takes the cut access's acknowledge or data,
-and no access is made twice. The only effect is on time. Where ``DRAIN``
-catches the acknowledge instead, it waits for it to fall, and a request
-raised during the pulse or just after it waits one edge past the model's
-bound. The run with the assertion removed and ``REQUEST_LIMIT`` = 13 fails
-with "request not acknowledged in time" (2,529,725 states on one thread). A
-request raised five cycles or more after the release keeps the bound of the
-interface specification.
+#. Release both resets and write 0x20 to ``BASE[1]``.
+#. Raise ``reg_req`` for a write of a new value to ``BASE[9]``.
+#. Just after a ``clk_reg`` edge, assert ``rst_reg_n`` and release it before
+   the next edge, and lower ``reg_req`` at the assertion. Place the pulse so
+   that its third edge after the assertion falls in one of the ``clk``
+   cycles before the core's acknowledge rises, with 5 ``clk`` edges in the
+   ``clk_reg`` period after it. Repeat for each of those cycles.
+#. Just after the first ``clk_reg`` edge after the release, raise a read of
+   ``BASE[1]``.
+#. Expect 0x20 on ``reg_rdata`` when ``reg_ack`` rises, and assert on
+   ``top_reg_port`` that the synchronized acknowledge is low in ``IDLE``.
 
-A second cleared flip-flop in ``u_reg_reset`` (``CLEARED`` = 2) or ``WAKE``
-held for two cycles (``WAKE_CYCLES`` = 2, with a bound of 14) closes the case
-in the model, but the top's layouts with either did not close, and the block
-keeps neither.
-
-The steps of R2 reach the case. It needs 5 ``clk`` edges in a ``clk_reg``
-period, and the bench's clocks, 0.833 ns and 5 ns, give 6 in every period,
-so no bench run can show it.
+No bench run shows the case. It needs 5 ``clk`` edges in a ``clk_reg``
+period, and the bench's clocks, 0.833 ns and 5 ns, give 6 or 7 in every
+period.
 
 R5: request registered before a register-port reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -807,21 +938,21 @@ R5: request registered before a register-port reset
 With ``WORD_FOLLOWS_PORT`` the request word is loaded at every edge at which
 ``rac_req`` is low, and the registered request is not reset. The model then
 fails with "access made for a request that is gone". When ``rst_reg_n`` is
-asserted between edges *N* + 1 and *N* + 2, a request registered at *N* and
-*N* + 1 still raises ``rac_req`` at *N* + 2, since the reset reaches the
-handshake only at *N* + 4. A word that follows the port takes at that edge the
-fields that the initiator drives in reset, so the core makes an access that
-nobody requested. The block loads the word only while both the registered
-request and ``rac_req`` are low, so it keeps the fields of the registered
-request until ``rac_req`` has fallen. It clears the registered request with
-the handshake, so that a request raised during the reset loads its own fields
-and does not repeat the cut one. The model fails without either rule, with the
-same message, and the case guards both.
+asserted between edges *N* and *N* + 1, a request registered at *N* still
+raises ``rac_req`` at *N* + 1, since the reset reaches the handshake only at
+*N* + 3. A word that follows the port takes at that edge the fields that the
+initiator drives in reset, so the core makes an access that nobody
+requested. The block loads the word only while both the registered request
+and ``rac_req`` are low, so it keeps the fields of the registered request
+until ``rac_req`` has fallen. It clears the registered request with the
+handshake, so that a request raised while the handshake is still in reset
+loads its own fields and does not repeat the cut one. The case guards both
+rules.
 
 #. Release both resets and wait until ``seq_stall`` falls.
 #. Raise ``reg_req`` for a read of ``ID`` just after a ``clk_reg`` edge, so
-   that it is registered at the next two edges, *N* and *N* + 1.
-#. Assert ``rst_reg_n`` between edges *N* + 1 and *N* + 2. At the assertion
+   that it is registered at the next edge, *N*.
+#. Assert ``rst_reg_n`` between edges *N* and *N* + 1. At the assertion
    lower ``reg_req`` and drive a write of a new value to ``BASE[1]`` on
    ``reg_we``, ``reg_addr`` and ``reg_wdata``.
 #. Release ``rst_reg_n`` four to six ``clk_reg`` edges later, then read every
@@ -838,48 +969,51 @@ requested one.
 R6: request raised between a short ``rst_reg_n`` pulse and the next edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With ``REQUEST_EDGES`` = 1, ``IDLE`` acts on a request registered at one
-edge, and the model fails with "access made twice for one request". A pulse
-asserted and released between edges *N* and *N* + 1 reaches the handshake
-only at *N* + 3. A request that the initiator raises after the release and
-before *N* + 1 is registered at *N* + 1 and would raise ``rac_req`` at
-*N* + 2. The reset withdraws ``rac_req`` at *N* + 3, but ``req_core`` still
-shows it for some ``clk`` cycles, in which the core may make the access. The
-request, still high, is registered again after the reset and made a second
-time. Since ``IDLE`` waits for a request
-registered at two edges, the earliest edge at which such a request could
-raise ``rac_req`` is *N* + 3, a reset edge, and it is served once, after the
-reset.
+With ``EARLY_REQUEST`` the initiator may raise ``reg_req`` between the
+release of ``rst_reg_n`` and the next ``clk_reg`` edge, and the model fails
+with "access made twice for one request". A pulse asserted and released
+between edges *N* and *N* + 1 reaches the handshake only at *N* + 3. A
+request raised after the release and before *N* + 1 is registered at
+*N* + 1 and raises ``rac_req`` at *N* + 2. The reset withdraws ``rac_req`` at
+*N* + 3, but ``req_core`` still shows it for some ``clk`` cycles, in which the
+core may make the access. The request, still high, is registered again after
+the reset and made a second time.
+
+Section Resets of the interface specification excludes the case. An
+initiator on ``clk_reg`` leaves its reset at a ``clk_reg`` edge, so it raises
+the request just after *N* + 1 at the earliest. The request is then
+registered at *N* + 2, the reset clears it at *N* + 3 before ``rac_req`` can
+rise, and it is served once, after the reset.
 
 #. Release both resets and wait until ``seq_stall`` falls.
 #. Just after a ``clk_reg`` edge *N*, assert ``rst_reg_n`` and release it
    before the falling edge of ``clk_reg``.
 #. At that falling edge raise ``reg_req`` for a write of a new value to
-   ``BASE[1]``.
-#. Expect the old value of ``BASE[1]`` on ``reg_rdata`` when ``reg_ack``
-   rises. A write made twice returns its own value.
+   ``BASE[1]``, against the rule of the initiator.
+#. The block as built may return the new value on ``reg_rdata`` when
+   ``reg_ack`` rises, since a write made twice returns its own value. Raised
+   just after edge *N* + 1 instead, the write must return the old value.
 
-The ``regreset-lanes`` run has the case at ``LANES`` = 2, 3 and 4, with pulses
-in six windows of the ``clk_reg`` cycle, so that the new request is raised
-before or after edge *N* + 1, across a request that is registered before the
-pulse or raised in its cycle. Each is followed by a new ``BASE`` write that
-must return the word it replaces.
+The ``regreset-lanes`` run takes the rule's side of the case at ``LANES`` =
+2, 3 and 4, with pulses in six windows of the ``clk_reg`` cycle across a
+request that is registered before the pulse or raised in its cycle. Each is
+followed by a new ``BASE`` write, raised just after the first rising
+``clk_reg`` edge after the release, which must return the word it replaces.
 
 R7: acknowledge raised at the edge after a short ``rst_reg_n`` pulse
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With ``ACK_LOW_FROM_EDGE`` = 2, ``reg_ack`` is gated with the station alone
 and is low only from the second ``clk_reg`` edge after the assertion. The
-model then fails with "acknowledge without a request", and with "acknowledge
-before the access" where the initiator raises its next request at once. When
-the synchronized acknowledge of the request in progress rises at the edge
-before the assertion, ``BUSY`` goes to ``DONE`` at the first edge after it
-and raises ``reg_ack``. The initiator, released before that edge, sees
-``reg_ack`` low and may raise its next request, which then takes the cut
-request's ``reg_ack`` and ``reg_rdata`` at the second edge. The block gates
-``reg_ack`` with ``rst_reg_sync_n`` as well, which falls at the first edge
-after the assertion, so ``reg_ack`` stays low until the handshake has left
-reset.
+model then fails with "acknowledge without a request". When the synchronized
+acknowledge of the request in progress rises at the edge before the
+assertion, ``BUSY`` goes to ``DONE`` at the first edge after it and raises
+``reg_ack``. The initiator leaves its reset at that edge, sees ``reg_ack``
+low there, and sees the cut request's ``reg_ack`` at the second edge, with no
+request of its own or with the one it has just raised, which then takes the
+cut request's ``reg_rdata``. The block gates ``reg_ack`` with
+``rst_reg_sync_n`` as well, which falls at the first edge after the
+assertion, so ``reg_ack`` stays low until the handshake has left reset.
 
 #. Release both resets and write 0x20 to ``BASE[1]``.
 #. Raise ``reg_req`` for a read of ``ID``.
@@ -887,7 +1021,7 @@ reset.
    synchronized acknowledge rises, release it before the next edge, and lower
    ``reg_req`` at the assertion. The testbench cannot see that edge, so sweep
    the pulse over the ``clk_reg`` cycles before ``reg_ack`` would rise.
-#. At the next ``clk_reg`` falling edge, expect ``reg_ack`` low and raise a
+#. Just after the next ``clk_reg`` edge, expect ``reg_ack`` low and raise a
    read of ``BASE[1]``.
 #. Expect 0x20 on ``reg_rdata`` when ``reg_ack`` rises.
 
@@ -958,41 +1092,32 @@ P4: ``CONST`` read that starts as a load enters the buffer
 #. A read that starts at the edge at which the load enters, or later, must
    return the new data, and one that starts earlier the old.
 
-The ``loads`` run sweeps the load's entry from 13 to 29 cycles after the model
+The ``loads`` run sweeps the load's entry from 7 to 23 cycles after the model
 cycle from which the read may be raised, with no pair in flight. The
 testbench cannot see the start edge, so where the load enters within the
-read's possible start edges (15 to 27 cycles) either value is accepted, and
+read's possible start edges (9 to 21 cycles) either value is accepted, and
 outside them only the one that the order gives.
 
 Findings for the specification
 ------------------------------
 
-Neither model finds a fault in the interface specification. The block as
-built meets it at its ports also in R4, whose stale acknowledge stays inside
-the handshake. R1 is excluded by section Resets, by which
-the initiator of the register port is reset with it and lowers ``reg_req``
-while ``rst_reg_n`` is asserted. The same section holds ``reg_ack`` low from
+Neither model finds a fault in the interface specification, and the block as
+built passes both. R1 and R6 are excluded by section Resets, by which the
+initiator of the register port is reset with it, lowers ``reg_req`` while
+``rst_reg_n`` is asserted, and raises it after the release no earlier than
+the first rising ``clk_reg`` edge. The same section holds ``reg_ack`` low from
 the first ``clk_reg`` edge after the assertion, so an initiator that leaves
-reset before that edge raises its next request only once the cut request's
-acknowledge is gone (R7).
+reset at that edge raises its next request only once the cut request's
+acknowledge is gone (R7). The bound of 12 ``clk_reg`` cycles in section Access
+timing holds for requests raised at least five ``clk_reg`` cycles after the
+release, as that section states (see Results).
 
-One fact that the register-port model relies on is worth stating in the same
-section:
-
-   After its reset the register-port side waits one ``clk_reg`` cycle
-   (``WAKE``) before it trusts a low acknowledge. This keeps the handshake
-   safe at six and seven ``clk`` cycles per ``clk_reg`` cycle for a
-   ``rst_reg_n`` pulse of any length, and down to four ``clk`` cycles per
-   ``clk_reg`` cycle when ``rst_reg_n`` is held across a ``clk_reg`` edge.
-
-The register-port model disagrees with the RTL in one case. At 5 ``clk``
-edges per ``clk_reg`` period, after a ``rst_reg_n`` pulse that spans no
-``clk_reg`` edge, the block as built fails the model with "acknowledge seen
-while idle" (R4). The model is taken from the RTL, ``req_core`` included, and
-leaves out only the parts that its section names. The pipeline model follows the specification, and two simplifications of the
-allocator rely on invariants that it checks.
-The skid register is never full when a pair is accepted, which
-``alc_issue`` needs because it would drop such a pair. A pair that is
-part-way through its issue cycles never leaves the constant port free while it
-still has a constant to read, so ``alc_const``, which holds a load only
-against a pair that has not started, keeps the rule of the specification.
+The register-port model is taken from the RTL, ``req_core`` included, and
+leaves out only the parts that its section names. The pipeline model follows
+the specification, and two simplifications of the allocator rely on
+invariants that it checks. The skid register is never full when a pair is
+accepted, which ``alc_issue`` needs because it would drop such a pair. A pair
+that is part-way through its issue cycles never leaves the constant port free
+while it still has a constant to read, so ``alc_const``, which holds a load
+only against a pair that has not started, keeps the rule of the
+specification.

@@ -2,8 +2,8 @@ const
   -- clk edges between two clk_reg edges, 5 to 7 in the block
   CLK_MIN: 5;
   CLK_MAX: 7;
-  -- clk_reg cycles for which WAKE holds off DRAIN, 1 in the block
-  WAKE_CYCLES: 1;
+  -- clk_reg cycles for which WAKE and SETTLE hold off DRAIN, 2 in the block
+  WAKE_CYCLES: 2;
   HOLD_REQUEST: false;
   -- fewest clk_reg edges that rst_reg_n spans
   PORT_RESET_EDGES: 0;
@@ -12,19 +12,22 @@ const
   -- With WORD_FOLLOWS_PORT the request word follows the port while rac_req
   -- is low and the registered request takes no reset.
   WORD_FOLLOWS_PORT: false;
-  -- edges at which IDLE must see the request registered
-  REQUEST_EDGES: 2;
+  -- With EARLY_REQUEST the initiator may raise reg_req between the release
+  -- of rst_reg_n and the next clk_reg edge, which the interface
+  -- specification rules out.
+  EARLY_REQUEST: false;
   -- clk_reg edge after the assertion of rst_reg_n from which reg_ack is low
   ACK_LOW_FROM_EDGE: 1;
   CORE_RESET_EDGES: 1;
   -- clk cycles that an access may take after the one that starts it
   ACCESS_WAIT: 27;
-  -- clk_reg edges with both resets released
-  REQUEST_LIMIT: 13;
+  -- clk_reg edges by which reg_ack rises and falls, with both resets released
+  REQUEST_LIMIT: 14;
   RELEASE_LIMIT: 2;
   -- Ages run to 5 because a request cut by rst_reg_n pulses that span no
-  -- clk_reg edge may still be made after the initiator has raised four more,
-  -- each cut by the next pulse.
+  -- clk_reg edge may still be made after an initiator with EARLY_REQUEST has
+  -- raised four more, each cut by the next pulse. The initiator of the
+  -- interface specification raises three at most.
   GONE: 5;
 
 type
@@ -56,7 +59,6 @@ var
   -- clk_reg side
   port: port_t;
   request: boolean;
-  request_seen: boolean;
   word: age_t;
   reg_rdata: age_t;
   ack_meta: boolean;
@@ -171,7 +173,7 @@ begin
 end;
 
 -- power-up: both resets asserted long enough to have reached the handshake
-ruleset first: core_t; a0: boolean; a1: boolean; q0: boolean; q1: boolean do
+ruleset first: core_t; a0: boolean; a1: boolean; q0: boolean do
 startstate "power up"
 begin
   core_reset := true;
@@ -191,10 +193,8 @@ begin
   port := PORT_WAKE;
   if WORD_FOLLOWS_PORT then
     request := q0;
-    request_seen := q1;
   else
     request := false;
-    request_seen := false;
   end;
   word := GONE;
   reg_rdata := GONE;
@@ -281,10 +281,11 @@ begin
   rounds := 0;
 end;
 
--- The initiator leaves reset with the release, so it may raise a request
--- before the next clk_reg edge, once reg_ack is low.
+-- An initiator on clk_reg leaves its reset at the first clk_reg edge after
+-- the release and raises its next request there at the earliest. With
+-- EARLY_REQUEST it may raise one before that edge, once reg_ack is low.
 rule "request raised after the release"
-  !port_reset & stages_set = 0
+  EARLY_REQUEST & !port_reset & stages_set = 0
   & (ini = INI_IDLE | ini = INI_RELEASE) & !reg_ack()
 ==>
 begin
@@ -415,7 +416,7 @@ begin
     switch port
     case PORT_IDLE:
       assert !acked "acknowledge seen while idle";
-      if request & (request_seen | REQUEST_EDGES = 1) then
+      if request then
         assert core = CORE_IDLE "request raised while the core still serves the last one";
         port := PORT_BUSY;
       end;
@@ -451,9 +452,7 @@ begin
   end;
   if in_reset & !WORD_FOLLOWS_PORT then
     request := false;
-    request_seen := false;
   else
-    request_seen := request;
     request := reg_req();
   end;
 
