@@ -811,6 +811,15 @@ branch for the least spread at SS and FF, then each slice's last buffer for
 the most setup slack through that slice's pins within 8 ps of spread, and
 the allocator's to follow.
 
+The top is laid out from the netlist of its layout base, which holds the
+register port of ``15435b7`` (``flow/kelowna/base``), and a logic ECO stage
+after the timing ECO takes the routed layout to the RTL. It removes
+``request_seen`` and its gate, closes the scan chain over the gap, and adds
+five gates that send ``WAKE`` to ``SETTLE``. The new gates are placed among
+the fixed cells beside the handshake, at the left edge, and the 11 nets at
+the changed pins are routed again. The equivalence check compares the
+routed netlist with the RTL.
+
 The top's registers are balanced to the registers of the partition that
 they face, which each partition's timing view puts its own insertion delay
 (its ``max_clock_tree_path``) behind its pin: each site's to its slice, the

@@ -527,16 +527,16 @@ sees it. ``reg_we``, ``reg_addr`` and ``reg_wdata`` are taken at that edge.
   request low, also while it is in reset. A request that falls before its
   access is made is dropped and not acknowledged.
 
-On the ``clk_reg`` side a request is registered at two edges before it is
-passed to the core, it reaches the core through three ``clk`` flip-flops, and
-the acknowledge returns through two ``clk_reg`` flip-flops. An access that
-needs no port is therefore acknowledged at ``reg_ack`` about five
-``clk_reg`` cycles after ``reg_req`` rises, at the sixth or seventh
-``clk_reg`` edge after it. At the rated clocks ``reg_ack``
-rises within 12 ``clk_reg`` cycles of ``reg_req`` rising, at every ``LANES``,
-and falls within 2 cycles of ``reg_req`` falling. This holds for a request
-that is raised at least five ``clk_reg`` cycles after the release of
-``rst_reg_n`` and meets no reset.
+On the ``clk_reg`` side a request is registered at one edge and passed to
+the core at the next, it reaches the core through three ``clk`` flip-flops,
+and the acknowledge returns through two ``clk_reg`` flip-flops. An access
+that needs no port is therefore acknowledged at ``reg_ack`` about four
+``clk_reg`` cycles after ``reg_req`` rises, at the fifth ``clk_reg`` edge
+after it, or at the sixth where a ``clk`` edge falls close to a ``clk_reg``
+edge. At the rated clocks ``reg_ack`` rises within 12 ``clk_reg`` cycles
+of ``reg_req`` rising, at every ``LANES``, and falls within 2 cycles of
+``reg_req`` falling. This holds for a request that is raised at least five
+``clk_reg`` cycles after the release of ``rst_reg_n`` and meets no reset.
 
 Ordering at the register port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -608,9 +608,11 @@ the core's acknowledge low, so the first request offered after the reset is
 served normally.
 
 The initiator of the register port is reset with it. It lowers ``reg_req``
-while ``rst_reg_n`` is asserted. An access in progress at the assertion may
-or may not have been made, but it is made at most once, and a request raised
-after the assertion is served after the release.
+while ``rst_reg_n`` is asserted, and after the release it raises
+``reg_req`` no earlier than the first rising ``clk_reg`` edge. An access in
+progress at the assertion may or may not have been made, but it is made at
+most once, and a request raised after the assertion is served after the
+release.
 
 Either reset may be asserted for any length of time.
 

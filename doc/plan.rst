@@ -286,42 +286,37 @@ The ``clk_reg`` side lowers ``rac_req`` before ``reg_req`` falls because a core
 reset after the access must not find the request still high, or the access
 would be made twice. The acknowledge synchronizer is not reset, so it shows
 the core's real acknowledge when the register-port reset ends. After that
-reset the ``clk_reg`` side waits one more cycle before it trusts a low
-acknowledge, because the core may still acknowledge a request that the reset
-has just withdrawn. This relies on the core dropping its acknowledge within
-one ``clk_reg`` period of the request falling; the allocator takes about
-three ``clk`` cycles.
+reset the ``clk_reg`` side waits two more cycles (``WAKE`` and ``SETTLE``)
+before it trusts a low acknowledge, because the core may still acknowledge a
+request that the reset has just withdrawn. The allocator drops that
+acknowledge within about five ``clk`` cycles of the request falling, and a
+pulse that spans no ``clk_reg`` edge holds the handshake in reset for one
+edge only, so at 5 ``clk`` edges per ``clk_reg`` period, where the edges of
+the two clocks nearly meet, the synchronizer can show the acknowledge at the
+second edge after the reset edge. ``DRAIN`` looks at it from the third.
 
 The register-port reset reaches the handshake at the third ``clk_reg`` edge
 after ``rst_reg_n`` falls, while the initiator, reset with the port, may drive
-any fields from the fall on and may raise a new request as soon as
-``rst_reg_n`` is released. The handshake therefore acts on the port in the two
-cycles before its reset only in ways that the reset makes safe:
+any fields from the fall on. After the release it raises a new request no
+earlier than the first rising ``clk_reg`` edge (interface specification,
+section Resets). The handshake therefore acts on the port in the two cycles
+before its reset only in ways that the reset makes safe:
 
 * The fields are held from the edge that registered the request and are not
   taken from the port again until the request and ``rac_req`` are both low,
   so a request registered before the fall keeps its own.
-* ``rac_req`` rises only for a request registered at two edges
-  (``request`` and ``request_seen``). A request raised after a pulse that
-  spans no edge is registered at the first edge after it at the earliest,
-  and the reset reaches the handshake at the edge at which ``rac_req``
-  could rise, so the access is not made before the reset and again after
-  it. This costs every access one ``clk_reg`` cycle.
+* ``rac_req`` rises at the edge after the one that registers the request. A
+  request registered before the reset reaches the handshake was raised
+  before the assertion, because one raised after a pulse that spans no edge
+  is registered at the second edge after the pulse at the earliest, and the
+  reset reaches the handshake at the edge at which ``rac_req`` could rise.
+  An access is therefore never made before the reset and again after it.
 * ``reg_ack`` is gated with the synchronizer's output
   ``rst_reg_sync_n`` as well as the station, so it is low from the first
   edge after the fall and an acknowledge that the handshake still raises
   for a cut request is never shown.
 
-A pulse that spans no ``clk_reg`` edge holds the handshake in reset for one
-edge. The core may still acknowledge a request that the reset withdrew, for
-one ``clk`` cycle some five ``clk`` edges after that edge. At 6 or 7 ``clk``
-edges per ``clk_reg`` period ``WAKE`` outlasts it, but at 5, which the two
-clocks reach only where their edges nearly meet, the acknowledge
-synchronizer can show it after ``DRAIN`` has trusted a low acknowledge. The
-register-port protocol model fails there (Kelowna-RF protocol models,
-section R4), and the block does not mend it.
-
-Both request registers are cleared with the handshake, so the first request
+The registered request is cleared with the handshake, so the first request
 after a reset takes its own fields even when ``reg_req`` never fell in the
 registered view of a pulse that spans no edge. The synchronizer's output
 drives the station and, through the gate, only the ``reg_ack`` port, so it
@@ -613,3 +608,12 @@ Changes after the freeze:
        request raised after a short pulse twice, and showed a cut request's
        acknowledge to the next request (interface specification, section
        Resets)
+   * - ``e31f183``
+     - the register port passes a request to the core at the edge after the
+       one that registers it, and holds off ``DRAIN`` for two ``clk_reg``
+       cycles after its reset (``WAKE``, then ``SETTLE``)
+     - ``5762c64`` made every access one ``clk_reg`` cycle slower than the
+       interface specification had stated (section Access timing), and the
+       register-port protocol model failed at 5 ``clk`` edges per
+       ``clk_reg`` period with "acknowledge seen while idle" after a
+       ``rst_reg_n`` pulse that spans no ``clk_reg`` edge

@@ -93,7 +93,7 @@ reason = "the allocator builds the debug select as a register source, so it alwa
 [[coverage.exclude]]
 module = "top_reg_port"
 text = ["if (!ack_seen) begin"]
-reason = "the core drops its acknowledge within four clk cycles (3.3 ns) of rac_req falling, and DRAIN first samples the synchronized acknowledge three clk_reg edges after the fall (behind DONE, or behind the reset and WAKE), when it shows the acknowledge of 5 ns after the fall, which is low"
+reason = "the core drops its acknowledge within four clk cycles (3.3 ns) of rac_req falling, and DRAIN first samples the synchronized acknowledge three clk_reg edges after the fall (behind DONE, or behind the reset, WAKE and SETTLE), when it shows the acknowledge of 5 ns after the fall, which is low"
 
 # the committed abstract, made by make views from this run's layout
 [[rebuilt]]
