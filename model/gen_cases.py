@@ -803,7 +803,9 @@ def case_resets(out, command):
     b.drain()
 
     # register-port reset at points of a REG read that the core has taken and not answered yet
-    for delay in range(10, 26, 2):
+    # The sweep starts before the core takes the read, so that some resets
+    # withdraw it while the core serves it, however the port's latency moves.
+    for delay in range(0, 26, 2):
         start = b.cycle
         b.access(0, reg_addr(delay % 4, (delay // 4) % 4, rng.choice(regs), delay % 3), start=start, abort=True)
         release = b.m.reg_reset(18, start + delay)
