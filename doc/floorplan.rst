@@ -814,8 +814,9 @@ the allocator's to follow.
 The top is laid out from the netlist of its layout base, which holds the
 register port of ``15435b7`` (``flow/kelowna/base``), and a logic ECO stage
 after the timing ECO takes the routed layout to the RTL. It removes
-``request_seen`` and its gate, closes the scan chain over the gap, and adds
-five gates that send ``WAKE`` to ``SETTLE``. The new gates are placed among
+``request_seen`` and its gate, puts an inverter in its place in the scan
+chain, which keeps the chain's parity, and adds five gates that send
+``WAKE`` to ``SETTLE``. The new gates are placed among
 the fixed cells beside the handshake, at the left edge, and the 11 nets at
 the changed pins are routed again. The equivalence check compares the
 routed netlist with the RTL.
@@ -837,9 +838,9 @@ port's paths cross between them there.
 
 The scan enable, timed from the ports' clocks with no delay, would reach the
 2,300 enable pins ahead of the trees. Buffers between its port and its tree
-delay it for all of them at once (two in pnr-kelowna-60).
+delay it for all of them at once (two in pnr-kelowna-63).
 
-.. list-table:: Late clock arrivals of pnr-kelowna-60 on OpenROAD's extraction (ps, make pnr-kelowna-clocks)
+.. list-table:: Late clock arrivals of pnr-kelowna-63 on OpenROAD's extraction (ps, make pnr-kelowna-clocks)
    :header-rows: 1
 
    * - corner

@@ -145,7 +145,8 @@ the falling edges. ``seq_pair``, ``cload_*`` and ``res_data_s*`` carry random
 data whenever they are not valid, and results of operations that were not
 delivered are random too. The register-port initiator is reset with the
 port. It lowers ``reg_req`` at the first ``clk_reg`` falling edge inside
-``rst_reg_n`` and raises no request until the release.
+``rst_reg_n`` and raises no request before the first rising ``clk_reg`` edge
+after the release.
 
 The testbench returns the ALU's results at edge *t* + 12 for every delivery it
 sees at edge *t* + 8, computed from the operands that the block showed. It
@@ -263,10 +264,10 @@ Runs
        under reads of both banks in every cycle, ``STATUS`` and ``PAIRS``
        under split pairs
    * - ``+test=resets``
-     - 10,039
+     - 10,666
      - core resets in mid-traffic with a pair and a load offered inside the
        reset, register-port resets with an access cut off and the next access
-       at once, register-port resets at 8 delays inside a ``REG`` read,
+       at once, register-port resets at 13 delays across a ``REG`` read,
        register-port resets at 26 delays over a ``BASE`` write and its
        acknowledge, core resets at 13 delays inside a register read
    * - ``+test=reset_pulses``
@@ -447,7 +448,8 @@ Test plan
      - every run
      - excluded by the interface specification; the initiator lowers
        ``reg_req`` at the first ``clk_reg`` falling edge inside
-       ``rst_reg_n`` and raises nothing until the release
+       ``rst_reg_n`` and raises nothing before the first rising ``clk_reg``
+       edge after the release
    * - register-port model case R2: register-port reset across the core's
        acknowledge
      - ``resets``
@@ -474,10 +476,10 @@ acknowledge to fall, which has always fallen by then.
      - result
      - bar
    * - lines
-     - 100% (609 of 609)
+     - 100% (685 of 685)
      - 90%
    * - branches
-     - 100% (176 of 176)
+     - 100% (187 of 187)
      - 90%
 
 Each partition's configuration draws its own mutants from its own RTL and
@@ -495,7 +497,7 @@ not counted.
    * - over all modules
      - 30 of 30
      - 30 of 30
-     - 28 of 30
+     - 26 of 30
      - 85%
    * - in control logic
      - 20 of 20
@@ -512,6 +514,16 @@ and every slot or debug word that takes this data is preceded by a read of
 its own, which replaces it. The only other way to the outputs is the test
 enable of the operand clock gates, and ``scan_en`` is low outside scan shift.
 The miss stands in the pending list.
+
+The allocator's draw leaves four survivors over all modules and one in
+control logic, all in the constant buffer and the issue logic: a bit of
+``u_const.sk_addr_next`` stuck at 1 in the skid register's hit compare, a
+term of ``u_issue.now_odd`` stuck at 0, a bit of ``u_issue.w_vreg`` stuck at
+0, a bit of ``u_const.cr_ahead`` inverted, and a constant bit of
+``u_const.cr_ahead_next`` inverted. The same five survive the bench of
+``b0d4770`` (a run of the mutants check alone), so none follows from the
+register port. The runs meet the bars with them, but no test that kills
+them has been written yet, and they stand as a known weakness.
 
 A slice write enable stuck at 1 writes the row, mask and data of a write that
 the reset has cleared but whose controls are still on their way to the slices
@@ -686,14 +698,14 @@ trial.
 Own checks
 ----------
 
-Five checks of the project's own stand beside the testbench: a scan shift
+Six checks of the project's own stand beside the testbench: a scan shift
 simulation of each placed level, a four-state simulation of the RTL through
-reset, a directed bench of ``PAIRS`` writes into streams of pairs, a
-directed bench of register-port resets, and a structural check of the resets
-in the top's synthesized netlist. The targets of the first two are in
-``scripts/checks.mk``, those of the benches in ``tests/pairs/pairs.mk`` and
-``tests/regreset/regreset.mk``, and those of the reset check in
-``scripts/resets.mk``.
+reset, a directed bench of ``PAIRS`` writes into streams of pairs, directed
+benches of register-port resets and access times, and a structural check of
+the resets in the top's synthesized netlist. The targets of the first two are
+in ``scripts/checks.mk``, those of the benches in ``tests/pairs/pairs.mk``,
+``tests/regreset/regreset.mk`` and ``tests/regtime/regtime.mk``, and those of
+the reset check in ``scripts/resets.mk``.
 
 .. list-table::
    :header-rows: 1
@@ -719,6 +731,10 @@ in the top's synthesized netlist. The targets of the first two are in
    * - ``regreset-lanes``
      - directed bench of register-port resets at ``LANES`` = 2, 3 and 4
      - ``build/regreset/lanesN``
+   * - ``regtime-lanes``
+     - directed bench of register-port access times at ``LANES`` = 2, 3
+       and 4
+     - ``build/regtime/lanesN``
    * - ``reset-check``
      - reset check of the top's synthesized netlist
      - ``build/resets/report.txt``
@@ -730,8 +746,10 @@ Scan shift simulation
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/scan_shift.py`` writes a gate-level netlist of the level from the
-DEF of a layout stage, the placed one by default (``SCAN_STAGE=placed``, and
-``SCAN_STAGE=final`` for the routed database), and traces every
+DEF of a layout stage, the placed one for the partitions
+(``SCAN_STAGE=placed``, or ``final`` for the routed database) and the final
+one for the top, whose logic ECO changes a chain after placement
+(``SCAN_STAGE_kelowna``), and traces every
 chain from ``scan_in[i]`` through buffers and inverters to ``scan_out[i]``.
 The chain order is the one found in the netlist. The trace fails on a chain
 that breaks, forks, loops, ends on another output, mixes clocks or inverts
@@ -816,7 +834,9 @@ Register-port resets
 ``LANES`` = 2, 3 and 4 in the same way. The initiator drives the port at the
 falling edges of ``clk_reg``, except at the assertion of ``rst_reg_n``, where
 it lowers ``reg_req`` and drives other fields at once, as an initiator reset
-with the port may. The bench has three kinds of trial:
+with the port may, and after a short pulse, where it raises its next request
+just after the first rising edge after the release, the earliest that the
+interface specification allows. The bench has three kinds of trial:
 
 * 720 trials with ``rst_reg_n`` asserted at ten points of each of the cycles
   before, at and after the registration of a request (a read of ``ID`` or a
@@ -827,8 +847,8 @@ with the port may. The bench has three kinds of trial:
   been made once or not at all. Reads driven in reset are judged only by the
   values read back.
 * 24 pulses that span no ``clk_reg`` edge across a request, each followed by
-  a new ``BASE`` write at the first falling edge after the release, which
-  must return the old value of its word and be made once.
+  a new ``BASE`` write, which must return the old value of its word and be
+  made once.
 * 90 such pulses in the three cycles before ``reg_ack`` would rise for a
   request, found by an undisturbed run of the same request first, each
   followed by a new request that must be answered with its own data while
@@ -836,8 +856,25 @@ with the port may. The bench has three kinds of trial:
   while the handshake sees the core's acknowledge.
 
 The bench runs at one clock ratio, 6 ``clk`` edges per ``clk_reg`` period,
-so it cannot show the case of the register-port protocol model that needs 5
-(Kelowna-RF protocol models, section R4).
+and without crossing delays, so it cannot reach the case of the
+register-port protocol model that needs 5 (Kelowna-RF protocol models,
+section R4). The model covers that case.
+
+Register-port access timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/regtime/run.sh`` builds ``tests/regtime/regtime_tb.sv`` at ``LANES``
+= 2, 3 and 4 in the same way. One simulation runs ``clk`` at 0.833 ns and
+``clk_reg`` at 5, 6 and 7 ``clk`` periods, each without and then with idle
+pairs streaming. Both clocks come from one process of delays, with
+``clk_reg`` 0.4 ns after ``clk``, so that no ``clk`` edge falls close to a
+``clk_reg`` edge. The initiator raises ``reg_req`` just after a rising edge
+*E* for a read of ``ID``, ``PARAMS``, ``STATUS``, ``PAIRS``, a ``BASE`` word
+or an unmapped word, or a write of ``BASE`` or ``PAIRS``, in eight shuffled
+rounds at each setting with random groups, data and gaps. ``reg_ack`` must be
+low just after edges *E* + 1 to *E* + 4 and high just after *E* + 5, and the
+read data and the old words that writes return must be right. Each run checks
+963 accesses.
 
 Reset check
 ~~~~~~~~~~~
