@@ -106,9 +106,9 @@ Notes for the neighbours
 ------------------------
 
 Each neighbour finds its ports in the generated documents. They are made
-from the layouts of pnr-kelowna-60 (the top's final DEF ``4816e767``), the
-sign-off runs signoff-slice-15, signoff-alc-11 and signoff-kelowna-14, and
-flat timing run flat-timing-13:
+from the layouts of pnr-kelowna-63 (the top's final DEF ``9b5efda2``), the
+sign-off runs signoff-slice-16, signoff-alc-13 and signoff-kelowna-16, and
+flat timing run flat-timing-14:
 
 .. list-table::
    :header-rows: 1
@@ -190,13 +190,13 @@ Known limits
   either mutant.
 * The clock insertion at SS is 533 to 544 ps from ``clk`` to each slice
   site's port registers (the mean of early and late arrivals in flat
-  timing run flat-timing-13), against the plan's aim of about 450 ps. The
+  timing run flat-timing-14), against the plan's aim of about 450 ps. The
   trunk and branches run some 650 um of M6 and M7 from the left edge on a
   wide rule, whose width the sign-off's extraction hardly credits. Every
   port budget counts from the mean arrival at the port registers, so a
   neighbour times its paths from that mean at each corner.
 * The margins are small: the top's worst setup slack at SS is 6.5 ps
-  and its worst hold slack at FF 5.4 ps (signoff-kelowna-14), so a
+  and its worst hold slack at FF 5.4 ps (signoff-kelowna-16), so a
   neighbour that overruns its budget by a few picoseconds breaks timing.
 * The memories have a typical timing view only, which the constraints
   derate by 10% at every corner, so every figure through a memory is an
