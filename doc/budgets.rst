@@ -680,9 +680,9 @@ therefore serves all four contexts, and the result inputs' margin follows
 the top's clock tree rather than the slice's budgets. The allocator's pair
 input keeps +42.8 ps of setup at SS and +32.2 ps of hold at FF.
 
-On the layouts of pnr-kelowna-60 (the wide clock trunk, with the slice of
-signoff-slice-15 and the allocator of signoff-alc-11), parasitics from the
-sign-off extraction, in flat timing run flat-timing-13. The budgets are
+On the layouts of pnr-kelowna-63 (the wide clock trunk, with the slice of
+signoff-slice-16 and the allocator of signoff-alc-13), parasitics from the
+sign-off extraction, in flat timing run flat-timing-14. The budgets are
 those of version 4.
 
 .. list-table::
