@@ -203,3 +203,13 @@ signoff-slice-15,2026-12-25,slice,signoff,633025d,11.8,,8.8,,0,29055,5934.0,work
 flat-timing-13,2026-12-25,kelowna,flat,15435b7,15.9,,5.6,,,,,make -k flat-timing on signoff-slice-15 signoff-alc-11 and signoff-kelowna-14 (pnr-kelowna-60): every session passes; hold +21.6 SS +5.6 FF; partition clock pins 10.6 ps apart at SS and 10.5 at FF; port registers within 11.3 ps at 533.0-543.7 ps; pair input +120.9 setup +28.4 hold FF; load inputs +98.9 setup +58.7 hold FF
 ci-rehearsal-3,2026-12-25,all,ci,3ed75da,,,,,,,,.ci/run on a clean clone with an empty HOME: 36 passed 0 failed (regreset-lanes among them; targets-utilization passes) in 3351 s of steps; final DEFs equal to the working build's (d1d3f5f6 21256413 2a786acd)
 signoff-kelowna-14,2026-12-25,kelowna,signoff,15435b7,6.5,,5.4,25,0,5146,2415.3,working build (layout pnr-kelowna-60): OPEN on levels only (the slice's tool row); 29 pass; IR 1.53%; power 812.1 mW; port registers 7.9 ps from their mean at SS; 1678 s
+pnr-kelowna-61,2026-12-25,kelowna,final,e31f183,-1.5,-1.5,7.5,2,0,,,the top laid out anew from e31f183's netlist (own build): partition clock pins 38.1 ps apart at SS after the tree (15.7 in pnr-kelowna-60); the ECO's trim left 23.1 ps and four rounds ended at -1.5 ps on res_data_s0 into u_slice0 (+3.7 after round 3); judge 1 finding; not kept
+pnr-kelowna-62,2026-12-25,kelowna,final,d7758eb,5.2,0,5.6,25,0,22981,2415.3,layout base (the netlist of 15435b7's register port; equal to pnr-kelowna-60's) and a logic ECO to e31f183 on the timing ECO's database: 11 nets routed again with 0 violations; routed netlist equivalent to the RTL; scan chain 20 inverts its input (scan shift on the final layout); final DEF b03e411d
+signoff-kelowna-15,2026-12-25,kelowna,signoff,d7758eb,6.5,,5.4,25,0,5143,2415.2,working build on pnr-kelowna-62: OPEN on levels (both partitions' reports older than the RTL change); 29 pass; coverage 680 of 685 lines and 185 of 187 branches (the allocator's abandon branch unreached); 1759 s; superseded
+pnr-kelowna-63,2026-12-26,kelowna,final,83e1140,5.2,0,5.6,25,0,22982,2415.3,as pnr-kelowna-62 with an inverter in request_seen's place in scan chain 20 (parity 0; scan shift on the final layout passes); 12 nets routed again with 0 violations; equivalent to the RTL; judge 0 findings; final DEF 915b1c2f
+signoff-alc-12,2026-12-26,alc,signoff,41a1530,,,,,,,,working build: FAIL on coverage alone; make cases rewrote the bench cases while the run read them (the loads case did not fit the bench); not kept
+signoff-alc-13,2026-12-26,alc,signoff,3d7dc86,23.4,,9.3,,0,8223,1403.0,working build on final-alc-12 (unchanged): PASS; 29 pass; mutants 26 of 30 and 19 of 20 (the same five survivors as signoff --only mutants on b0d4770); 893 s
+signoff-slice-16,2026-12-26,slice,signoff,3d7dc86,11.8,,8.8,,0,29055,5934.0,working build on the unchanged slice layout (d1d3f5f6): OPEN on mutants only (the tool row; the same two survivors, 2 of 4 control); 28 pass; 1647 s
+ci-rehearsal-4,2026-12-26,all,ci,3d7dc86,,,,,,,,.ci/run on a clean clone with an empty HOME beside the sign-off runs: 37 passed 0 failed (regtime-lanes among them; scan shift on the top's final layout); final DEFs equal to the working build's (d1d3f5f6 21256413 915b1c2f); about 57 minutes
+signoff-kelowna-16,2026-12-26,kelowna,signoff,1187d46,6.5,,5.4,25,0,5143,2415.3,working build on pnr-kelowna-63 after signoff-alc-13 and signoff-slice-16: OPEN on levels only (the slice's tool row; the allocator's PASS is taken); 29 pass; coverage 685 of 685 lines and 187 of 187 branches; mutants 30 of 30 and 20 of 20; IR 1.53%; power 812.1 mW
+flat-timing-14,2026-12-26,kelowna,flat,1187d46,15.9,,5.6,,,,,make -k flat-timing in make signoff on signoff-slice-16 signoff-alc-13 and signoff-kelowna-16 (pnr-kelowna-63): every session passes; every figure equal to flat-timing-13's (hold +21.6 SS +5.6 FF; partition clock pins 10.6 ps apart at SS and 10.5 at FF; port registers within 11.3 ps); 1582 s

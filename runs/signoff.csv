@@ -10,7 +10,7 @@ alc,exceptions,5
 alc,hold_slack_ns,0.009315
 alc,max_delays_ns,0.541
 alc,period_ns,0.833
-alc,power_mw,14.2029
+alc,power_mw,14.2026
 alc,setup_slack_ns,0.023425
 alc,synth_cells,8223
 alc,timed_endpoints,10034
@@ -18,7 +18,7 @@ alc,wire_length_um,71124.3
 kelowna,bench_cycles,1742
 kelowna,bench_packed_pairs_per_cycle,1
 kelowna,bench_sources_per_lane_cycle,6
-kelowna,cell_area_um2,2415.32
+kelowna,cell_area_um2,2415.28
 kelowna,core_area_um2,166174
 kelowna,die_area_um2,166174
 kelowna,excepted_endpoints,172
@@ -26,11 +26,11 @@ kelowna,exceptions,7
 kelowna,hold_slack_ns,0.005357
 kelowna,max_delays_ns,0.833
 kelowna,period_ns,0.833
-kelowna,power_mw,812.118
+kelowna,power_mw,812.104
 kelowna,setup_slack_ns,0.006452
-kelowna,synth_cells,5146
-kelowna,timed_endpoints,31616
-kelowna,wire_length_um,408096
+kelowna,synth_cells,5143
+kelowna,timed_endpoints,31611
+kelowna,wire_length_um,408106
 slice,bench_cycles,1742
 slice,bench_packed_pairs_per_cycle,1
 slice,bench_sources_per_lane_cycle,6
@@ -41,7 +41,7 @@ slice,excepted_endpoints,0
 slice,exceptions,1
 slice,hold_slack_ns,0.008796
 slice,period_ns,0.833
-slice,power_mw,194.174
+slice,power_mw,194.171
 slice,setup_slack_ns,0.011787
 slice,synth_cells,29055
 slice,timed_endpoints,33920

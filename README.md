@@ -13,67 +13,80 @@ level `kelowna`.
 
 ![top routed](doc/images/kelowna_routed.png)
 
-*The routed top by its M4 to M7 wires (run pnr-kelowna-60): the L die with
+*The routed top by its M4 to M7 wires (run pnr-kelowna-63): the L die with
 the sequencer's notch at the upper right, the four slices on the bottom edge
 (1 and 3 mirrored), the allocator against the notch edge and the 44-row
 strip above slices 1 to 3.*
 
-**Status: commit `3ed75da`. Signed off at `alc`; `slice` and `kelowna`
-OPEN on 'tool:' rows only.** Two faults left by the `PAIRS` and reset
-change were mended and the allocator and the top laid out again (record:
-`runs/2026-12-25-register-port-reset-and-alc-budgets.rst`). The register
-port's `clk_reg` side acted on the port in the two cycles before its reset
-reached it: a request registered before `rst_reg_n` fell could be made with
-the fields that the initiator drove in reset, a request raised after a
-pulse that spans no `clk_reg` edge could be made twice, and such a pulse
-could show a cut request's acknowledge to the next request. The register
-port now takes a request's fields with the request, serves a request once
-it is registered at two edges, and gates `reg_ack` with the reset
-synchronizer's output (`5762c64`); every access takes one `clk_reg` cycle
-more, and `reg_ack` is low from the first edge after the assertion. The
-allocator's layout of the `PAIRS` change had missed its 62% utilization
-(62.7%) on hold padding for port minimums of 0 ps; port budgets version 4
-and delay cells in the hold repair after global routing bring it to 62.16%
-(final-alc-12), and the pending row is gone. The slice's layout is
-unchanged, bit for bit. A CI rehearsal of `.ci/run` on a clean clone of
-`3ed75da` passed all 36 steps and built every level's layout bit for bit as
-the working build did (MD5 of the final DEFs `d1d3f5f6`, `21256413` and
-`2a786acd`; ci-rehearsal-3).
+**Status: commit `3d7dc86`. Signed off at `alc`; `slice` and `kelowna`
+OPEN on 'tool:' rows only.** Two faults of the register port's `clk_reg`
+side were mended in one RTL change and one layout of the top (record:
+`runs/2026-12-26-register-port-latency-and-settle.rst`). Every access took
+one `clk_reg` cycle more than the interface specification had stated, since
+the port waited for a request registered at two edges; it now passes a
+request to the core at the edge after the one that registers it, and an
+access that needs no port is acknowledged at the fifth `clk_reg` edge after
+`reg_req` rises (about four cycles). That rests on a rule of the initiator,
+now stated in the interface specification, section Resets: after the release
+of `rst_reg_n` it raises `reg_req` no earlier than the first rising
+`clk_reg` edge. After a `rst_reg_n` pulse that spans no `clk_reg` edge the
+core's acknowledge of the withdrawn access could reach the handshake in
+`IDLE` at 5 `clk` edges per `clk_reg` period; the handshake now holds off
+`DRAIN` for two cycles after its reset (`WAKE`, then `SETTLE`), and the
+register-port protocol model passes as built (`make model`). The RTL change
+is `e31f183`. The slice and the allocator are unchanged, bit for bit.
+
+The top is not laid out anew: a layout of the new netlist routed but its
+clock tree put the partition clock pins 38 ps apart and it missed setup by
+1.5 ps (pnr-kelowna-61). The top is instead laid out from a layout base, the
+netlist of the register port of `15435b7`, which reproduces pnr-kelowna-60
+bit for bit up to its timing ECO, and a logic ECO stage on the routed
+database takes it to the RTL (`flow/kelowna/logic_eco.tcl`: `request_seen`
+and its gate out, an inverter in its place in the scan chain, five gates
+for `SETTLE`). The routed netlist is equivalent to the RTL (`make
+equiv-kelowna`), and the scan shift check reads the top's final layout.
 
 Sign-off, one whole run at a time in the working build: the allocator
-passes (signoff-alc-11: setup +23.4 ps, hold +9.3 ps, IR 0.28%). The slice
+passes (signoff-alc-13: setup +23.4 ps, hold +9.3 ps, IR 0.28%). The slice
 is OPEN only on two read-enable mutants that the sign-off can neither catch
 nor prove equivalent, since it sets unused memory reads aside only for other
 memories' pin names and cuts the register file out of its proof
-(signoff-slice-15); the project's own `make mutant-check` stands in and finds
+(signoff-slice-16); the project's own `make mutant-check` stands in and finds
 every output of the top unchanged by either mutant in every cycle of every
-bench run. The top passes 29 checks, setup (+6.5 ps at SS) and hold
-(+5.4 ps) among them, and is OPEN only on the levels check, which takes
-nothing but a PASS from the slice (signoff-kelowna-14). Both rows stand in
+bench run. The top passes 29 checks, setup (+6.5 ps at SS), hold (+5.4 ps),
+coverage (685 of 685 lines, 187 of 187 branches) and mutants (30 of 30)
+among them, and is OPEN only on the levels check, which takes nothing but a
+PASS from the slice (signoff-kelowna-16). Both rows stand in
 `signoff/pending` with their reasons. Flat timing across both levels passes
-at SS and FF in both modes (flat-timing-13: setup +15.9 ps, hold +5.6 ps at
-FF).
+at SS and FF in both modes (flat-timing-14: setup +15.9 ps, hold +5.6 ps at
+FF). A CI rehearsal of `.ci/run` on a clean clone of `3d7dc86` passed all 37
+steps and built every level's layout bit for bit as the working build did
+(MD5 of the final DEFs `d1d3f5f6`, `21256413` and `915b1c2f`;
+ci-rehearsal-4).
 
-The bench test `make regreset-lanes` runs register-port resets at `LANES` =
-2, 3 and 4 (720 assertions around a request's registration with fields
-driven in reset, 24 short pulses across a request, 90 short pulses before an
-acknowledge) and fails on the register port before the mend. Open and
-listed: the register-port protocol model, with the allocator's `req_core`
-register, fails as built at 5 `clk` edges per `clk_reg` period after a
-`rst_reg_n` pulse that spans no `clk_reg` edge, where the core's acknowledge
-for the withdrawn access reaches the handshake in `IDLE` (Kelowna-RF
-protocol models, section R4). It does no other harm in the model, and a
-request raised during or just after such a pulse waits one edge longer. Two
-mends pass the model, but the top's layouts with them did not close
-(pnr-kelowna-56 to -59), and `make model` fails on that model while the
-case is open. The core
-reset takes hold at the fourth `clk` edge after `rst_n` falls and is
-released at the fifth after it rises; the interface specification, section
-Resets, gives the whole sequence.
+Weaknesses, listed: the allocator's mutant draw leaves five survivors in its
+constant buffer and issue logic (26 of 30 over all modules, 19 of 20 in
+control logic, above the bars), the same five on the bench of `b0d4770`, and
+no test that kills them has been written yet (verification document,
+section Coverage and mutants). The top's hold margin is thin (+5.4 ps at
+sign-off, +5.6 ps flat at FF). The top's clock tree follows small netlist
+changes (pnr-kelowna-61), which is why the top is patched rather than laid
+out anew.
+
+The bench test `make regtime-lanes` checks that every access that needs no
+port is acknowledged at the fifth `clk_reg` edge, at `LANES` = 2, 3 and 4
+and 5 to 7 `clk` periods per `clk_reg` period, with and without pairs
+streaming; on the register port of `b0d4770` every access came at the
+sixth. `make regreset-lanes` and the main testbench now follow the
+initiator's rule after a register-port reset. The core reset takes hold at
+the fourth `clk` edge after `rst_n` falls and is released at the fifth after
+it rises; the interface specification, section Resets, gives the whole
+sequence.
 
 The top's clock trunk and branches run on 0.16 um wires, and the top's ECO
 times on OpenROAD's extraction, as the sign-off does, and sizes each slice's
-last clock buffer for its ports' setup. In pnr-kelowna-60 the partition
+last clock buffer for its ports' setup. In pnr-kelowna-63, as in
+pnr-kelowna-60 whose clock tree it keeps, the partition
 clock pins arrive at 366.1 to 377.1 ps at SS (late arrivals), with 4,798
 hold buffers at the top, 245 of them on partition input pins (136 in
 pnr-kelowna-54), while the allocator's pair register has 5 hold cells
@@ -90,20 +103,21 @@ outlines fixed with it and the changes since (`e266bd3`, the slices' scan
 pipeline in the top's RTL; `2382101` and `49a7dfd`, the allocator's input
 registers, which made the pair's latency 9 cycles; `f5b75ac`, the `PAIRS`
 count; `8e0d3a6` and `710c9e5`, the reset synchronizers; `5762c64`, the
-register port across its reset). An RTL change after the freeze names its
+register port across its reset; `e31f183`, the register port's latency and
+`SETTLE`). An RTL change after the freeze names its
 reason from a report, a review or a failing test.
 
 ## Targets
 
 Every figure is from the sign-off runs and own checks of the working build
-described in `runs/2026-12-25-register-port-reset-and-alc-budgets.rst`
-(layouts equal to those of a clean checkout of `3ed75da`), unless the run
+described in `runs/2026-12-26-register-port-latency-and-settle.rst`
+(layouts equal to those of a clean checkout of `3d7dc86`), unless the run
 column names another.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 833 ps, slack >= 0 | slice +11.8 ps, alc +23.4 ps, top +6.5 ps (sign-off); flat +15.9 ps | signoff-slice-15, signoff-alc-11, signoff-kelowna-14, flat-timing-13 |
-| hold at SS and FF | slack >= 0 | slice +8.8 ps, alc +9.3 ps, top +5.4 ps (sign-off); flat +21.6 ps at SS, +5.6 ps at FF | signoff-slice-15, signoff-alc-11, signoff-kelowna-14, flat-timing-13 |
+| core clock, setup at SS with 5% OCV | 833 ps, slack >= 0 | slice +11.8 ps, alc +23.4 ps, top +6.5 ps (sign-off); flat +15.9 ps | signoff-slice-16, signoff-alc-13, signoff-kelowna-16, flat-timing-14 |
+| hold at SS and FF | slack >= 0 | slice +8.8 ps, alc +9.3 ps, top +5.4 ps (sign-off); flat +21.6 ps at SS, +5.6 ps at FF | signoff-slice-16, signoff-alc-13, signoff-kelowna-16, flat-timing-14 |
 | throughput, packed pairs per cycle | >= 1.0 | 1.0 | bench `+test=workload` |
 | sources per lane and cycle | >= 6.0 | 6.0 | bench `+test=workload` |
 | pair input to operand output | <= 10 cycles | 9 | bench, every run (targets-latency) |
@@ -112,13 +126,13 @@ column names another.
 | alc utilization (routed) | 62% | 62.2% (62.16%) | targets-utilization on the final DEF |
 | channels and strip | <= 12 um | channels 10.350 to 10.386 um, strip 11.88 um | floorplan check |
 | SLVT share of cells | <= 32% at every level | slice 0.0%, alc 2.4%, top 15.3% | targets-slvt on the final DEFs |
-| static IR drop | <= 3% in all (1% per partition, 2% top) | slice 0.64%, alc 0.28%, top 1.53% (worst rail, sign-off); top and a partition together 2.18% at most (targets-ir) | signoff-slice-15, signoff-alc-11, signoff-kelowna-14 |
-| partition clock pins | within 15 ps | 10.6 ps at SS, 10.5 ps at FF (flat) | flat-timing-13 |
-| port registers of each slice site | within 30 ps | 11.3 ps at SS (flat) | flat-timing-13 |
-| router DRC, sign-off DRC | none | router 0 at every level; sign-off DRC passes at every level (the top on a sample of its 10 um windows) | signoff-slice-15, signoff-alc-11, signoff-kelowna-14 |
-| mutants, coverage | sign-off bars, 90% | slice 30 of 30 over all modules, 2 of 4 control ('tool:' row; `mutant-check` passes); alc and top pass; 100% of lines and branches | signoff-slice-15, signoff-alc-11, signoff-kelowna-14 |
-| cells | first estimates: slice 55,000, alc 30,000, top 25,000 | planned size as built: slice 42,620, alc 9,589, top 22,978 routed (4,798 of the top's are hold buffers); 203,047 with four slices | signoff-slice-15, final-alc-12, pnr-kelowna-60 |
-| power on the workload at TT | (none) | 812.1 mW for the whole block, of which the memories take most | signoff-kelowna-14 |
+| static IR drop | <= 3% in all (1% per partition, 2% top) | slice 0.64%, alc 0.28%, top 1.53% (worst rail, sign-off); top and a partition together 2.18% at most (targets-ir) | signoff-slice-16, signoff-alc-13, signoff-kelowna-16 |
+| partition clock pins | within 15 ps | 10.6 ps at SS, 10.5 ps at FF (flat) | flat-timing-14 |
+| port registers of each slice site | within 30 ps | 11.3 ps at SS (flat) | flat-timing-14 |
+| router DRC, sign-off DRC | none | router 0 at every level; sign-off DRC passes at every level (the top on a sample of its 10 um windows) | signoff-slice-16, signoff-alc-13, signoff-kelowna-16 |
+| mutants, coverage | sign-off bars, 90% | slice 30 of 30 over all modules, 2 of 4 control ('tool:' row; `mutant-check` passes); alc 26 of 30 and 19 of 20 (five survivors, listed), top 30 of 30 and 20 of 20; 100% of lines and branches | signoff-slice-16, signoff-alc-13, signoff-kelowna-16 |
+| cells | first estimates: slice 55,000, alc 30,000, top 25,000 | planned size as built: slice 42,620, alc 9,589, top 22,982 routed (4,798 of the top's are hold buffers); 203,051 with four slices | signoff-slice-16, final-alc-12, pnr-kelowna-63 |
+| power on the workload at TT | (none) | 812.1 mW for the whole block, of which the memories take most | signoff-kelowna-16 |
 
 Figures of the layout's own reports are estimates; sign-off figures are from
 its whole run. The memories have only a typical timing view, so every timing
@@ -180,6 +194,7 @@ neighbours face. The tools and their versions are described in
 | `make lanes2` | simulates storage per pixel at LANES = 2 |
 | `make pairs-lanes` | `PAIRS` writes into streams of pairs at LANES 2, 3 and 4, each write's returned value plus the count left against the pairs issued |
 | `make regreset-lanes` | register-port resets at LANES 2, 3 and 4: assertions around a request's registration with fields driven in reset, and short pulses across a request and before an acknowledge |
+| `make regtime-lanes` | register-port access times at LANES 2, 3 and 4 and 5 to 7 `clk` periods per `clk_reg` period: every access that needs no port acknowledged at the fifth `clk_reg` edge |
 | `make bench` | the sign-off design and bench checks (all testbench runs) |
 | `make coverage`, `make mutants` | the sign-off coverage and mutation checks |
 | `make mutant-check` | every bench run with each of the slice's two surviving read-enable mutants, output by output against the unmutated design (`mutant-check-bad` must see a visible mutant differ) |
@@ -195,7 +210,7 @@ neighbours face. The tools and their versions are described in
 | `make targets` | the targets that sign-off does not measure (SLVT, utilization, latency, IR sum) |
 | `make pnr-check`, `make pnr-kelowna-check` | floorplan and scan rules of the placed levels |
 | `make cases` | regenerates the testbench cases from the reference model |
-| `make model` | the protocol models (installs rumur; outside CI); the register-port model fails on its open case R4, and `make -k model` runs the pipeline model too |
+| `make model` | the protocol models (installs rumur; outside CI); both pass |
 | `make handoff`, `make pin-tables` | every level's views with a manifest in `build/handoff`; the top's pin tables (see `doc/handoff.rst`) |
 | `make handoff-check` | the hand-off folder against the committed manifest, file by file |
 | `make views-lib`, `make views` | the committed LEF and Liberty views in `views/` (every level's LEF, the partitions' Liberty; with the manifest too) |
