@@ -45,6 +45,8 @@ database takes it to the RTL (`flow/kelowna/logic_eco.tcl`: `request_seen`
 and its gate out, an inverter in its place in the scan chain, five gates
 for `SETTLE`). The routed netlist is equivalent to the RTL (`make
 equiv-kelowna`), and the scan shift check reads the top's final layout.
+No ECO script or patch of an earlier layout was retired: the timing ECO
+still runs, and the logic ECO is a stage of the build.
 
 Sign-off, one whole run at a time in the working build: the allocator
 passes (signoff-alc-13: setup +23.4 ps, hold +9.3 ps, IR 0.28%). The slice
