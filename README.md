@@ -19,33 +19,28 @@ the sequencer's notch at the upper right, the four slices on the bottom edge
 strip above slices 1 to 3.*
 
 **Status: commit `3d7dc86`. Signed off at `alc`; `slice` and `kelowna`
-OPEN on 'tool:' rows only.** Two faults of the register port's `clk_reg`
-side were mended in one RTL change and one layout of the top (record:
-`runs/2026-12-26-register-port-latency-and-settle.rst`). Every access took
-one `clk_reg` cycle more than the interface specification had stated, since
-the port waited for a request registered at two edges; it now passes a
-request to the core at the edge after the one that registers it, and an
+OPEN on 'tool:' rows only.** The register port's `clk_reg` side passes a
+request to the core at the edge after the one that registers it, so an
 access that needs no port is acknowledged at the fifth `clk_reg` edge after
-`reg_req` rises (about four cycles). That rests on a rule of the initiator,
-now stated in the interface specification, section Resets: after the release
-of `rst_reg_n` it raises `reg_req` no earlier than the first rising
-`clk_reg` edge. After a `rst_reg_n` pulse that spans no `clk_reg` edge the
-core's acknowledge of the withdrawn access could reach the handshake in
-`IDLE` at 5 `clk` edges per `clk_reg` period; the handshake now holds off
-`DRAIN` for two cycles after its reset (`WAKE`, then `SETTLE`), and the
-register-port protocol model passes as built (`make model`). The RTL change
-is `e31f183`. The slice and the allocator are unchanged, bit for bit.
+`reg_req` rises (about four cycles). This rests on a rule of the initiator,
+stated in the interface specification, section Resets: after the release of
+`rst_reg_n` it raises `reg_req` no earlier than the first rising `clk_reg`
+edge. After its reset the handshake holds off `DRAIN` for two cycles
+(`WAKE`, then `SETTLE`), and the register-port protocol model passes as
+built (`make model`). The last RTL change is `e31f183`; the faults that it
+mends, their tests and the runs are in the record
+`runs/2026-12-26-register-port-latency-and-settle.rst`. The slice and the
+allocator are unchanged, bit for bit.
 
-The top is not laid out anew: a layout of the new netlist routed but its
-clock tree put the partition clock pins 38 ps apart and it missed setup by
-1.5 ps (pnr-kelowna-61). The top is instead laid out from a layout base, the
-netlist of the register port of `15435b7`, which reproduces pnr-kelowna-60
-bit for bit up to its timing ECO, and a logic ECO stage on the routed
-database takes it to the RTL (`flow/kelowna/logic_eco.tcl`: `request_seen`
-and its gate out, an inverter in its place in the scan chain, five gates
-for `SETTLE`). The routed netlist is equivalent to the RTL (`make
-equiv-kelowna`), and the scan shift check reads the top's final layout.
-No ECO script or patch of an earlier layout was retired: the timing ECO
+The top is laid out from a layout base, the netlist of the register port of
+`15435b7`, which reproduces pnr-kelowna-60 bit for bit up to its timing ECO,
+and a logic ECO stage on the routed database takes it to the RTL
+(`flow/kelowna/logic_eco.tcl`: `request_seen` and its gate out, an inverter
+in its place in the scan chain, five gates for `SETTLE`). A layout of the
+RTL's own netlist put the partition clock pins 38 ps apart and missed setup
+by 1.5 ps (pnr-kelowna-61). The routed netlist is equivalent to the RTL
+(`make equiv-kelowna`), and the scan shift check reads the top's final
+layout. No ECO script or patch of an earlier layout was retired: the timing ECO
 still runs, and the logic ECO is a stage of the build.
 
 Sign-off, one whole run at a time in the working build: the allocator
@@ -78,8 +73,7 @@ out anew.
 The bench test `make regtime-lanes` checks that every access that needs no
 port is acknowledged at the fifth `clk_reg` edge, at `LANES` = 2, 3 and 4
 and 5 to 7 `clk` periods per `clk_reg` period, with and without pairs
-streaming; on the register port of `b0d4770` every access came at the
-sixth. `make regreset-lanes` and the main testbench now follow the
+streaming. `make regreset-lanes` and the main testbench follow the
 initiator's rule after a register-port reset. The core reset takes hold at
 the fourth `clk` edge after `rst_n` falls and is released at the fifth after
 it rises; the interface specification, section Resets, gives the whole
