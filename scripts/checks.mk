@@ -123,3 +123,34 @@ mutant-check-bad:
 	  || { cat $(MUTANT_DIR)/bad.log; echo "mutant-check-bad: failed for another reason"; exit 1; }
 	@rm -f $(MUTANT_DIR)/bad/*/*.trace
 	@echo "mutant-check-bad: caught"
+
+# Gaps at short edges on M1 to M3 of each level's GDS, over the whole die,
+# against the design rule manual's values (scripts/short_edge_gaps.py). The
+# sign-off's DRC deck drops these gaps and reads windows of a large die. The
+# report is kept either way; the stamp only on a pass.
+SHORT_EDGE_DIR := $(BUILD)/short_edges
+SHORT_EDGE_LEVELS := slice alc kelowna
+SHORT_EDGE_THREADS ?= 8
+
+define short_edge_level
+$(SHORT_EDGE_DIR)/$(1).ok: scripts/short_edge_gaps.py $(PNR_DIR)/$(1)/final.gds
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@$(PYTHON) scripts/short_edge_gaps.py --gds $(PNR_DIR)/$(1)/final.gds --threads $(SHORT_EDGE_THREADS) \
+	  --report $(SHORT_EDGE_DIR)/$(1).txt > $(SHORT_EDGE_DIR)/$(1).log 2>&1; status=$$$$?; \
+	  cat $(SHORT_EDGE_DIR)/$(1).log; [ $$$$status -eq 0 ]
+	@touch $$@
+
+.PHONY: short-edges-$(1)
+short-edges-$(1): $(SHORT_EDGE_DIR)/$(1).ok
+endef
+
+$(foreach level,$(SHORT_EDGE_LEVELS),$(eval $(call short_edge_level,$(level))))
+
+.PHONY: short-edges short-edges-faults
+short-edges: $(foreach level,$(SHORT_EDGE_LEVELS),short-edges-$(level))
+
+# drawn layouts that break each rule once, one that meets each exactly, and
+# inputs that stop the check
+short-edges-faults: scripts/short_edge_gaps.py tests/short_edges/run.py
+	$(PYTHON) tests/short_edges/run.py

@@ -60,6 +60,11 @@ step views make -j2 pnr-abstract
 step place-kelowna make pnr-kelowna-placed
 step route-kelowna bash -c 'make pnr-kelowna && tail -1 build/pnr/kelowna/reports/final_judge.txt && tail -1 build/pnr/kelowna/reports/final_judge.txt | grep -q " 0 not on the pending list"'
 
+# gaps at short edges on M1 to M3 over each whole die, which the sign-off's
+# DRC deck does not report, and drawn layouts that the check must refuse
+step short-edges make short-edges
+step short-edges-faults make short-edges-faults
+
 # each routed netlist against the RTL, and a netlist with one gate changed
 step equiv-slice make equiv-slice
 step equiv-alc make equiv-alc
