@@ -28,6 +28,16 @@ proc insert_taps {} {
 # M1 and M2 rails under the rows, M5 straps over all and M6 straps in the
 # slice, whose upper layer gives the block's supply pins. A pitch for the
 # memories adds M5 straps of their own over them.
+#
+# Where an M5 strap crosses a rail, the stack down to M2 lands on an M3 pad
+# 90 nm across and 34 nm high, whose 34 nm sides count as tips in the design
+# rule manual (M3.S.2: 25 nm to a side longer than 36 nm). The router holds
+# them to the technology LEF's 18 nm, so the strap offset sets how close the
+# nearest M3 track's wire comes: at 0.300 um the pad under each VDD strap
+# stood 21 nm from the track on its left. At 0.306 um both pads of a pair
+# stand 27 nm or more from every track that the router can use beside them
+# (the next track on the right of each lies within 18 nm and stays unused).
+set strap_offset 0.306
 proc build_supply_grid {top_layer {macro_pitch 0} {strap_pitch 5.4}} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -37,7 +47,7 @@ proc build_supply_grid {top_layer {macro_pitch 0} {strap_pitch 5.4}} {
   define_pdn_grid -name core -pins $top_layer
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $::strap_offset
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   if {$top_layer eq "M6"} {

@@ -8,7 +8,9 @@ proc build_top_grid {} {
   define_pdn_grid -name core -pins M9
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  # the M5 straps at the partitions' offset (flow/common/floorplan.tcl),
+  # which keeps the M3 pads of their stacks 27 nm from the nearest wire
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $::strap_offset
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
   # At an M8 offset of 2.0 the generator placed only 17 of the stacks from
   # M6 to M9 below, all on the die's upper edge; at 3.0 it places them at
