@@ -107,7 +107,15 @@ $(PNR_DIR)/$(1)/abstract/$(1)_%.lib: flow/common/abstract.tcl $(PNR_DIR)/$(1)/fi
 	@echo "layout $(1) view $$*"
 	@$(call pnr_run,$(1),flow/common/abstract.tcl,abstract_$$*,SDC=$(PNR_DIR)/$(1)/abstract/view.sdc CORNER=$$*)
 
-$(PNR_DIR)/$(1)/abstract/$(1).lef: $(PNR_DIR)/$(1)/abstract/$(1)_ss.lib
+$(PNR_DIR)/$(1)/abstract/$(1).cut.lef: $(PNR_DIR)/$(1)/abstract/$(1)_ss.lib
+
+# the metal and cuts that the GDS draws past the outline, as obstructions
+$(PNR_DIR)/$(1)/abstract/$(1).lef: flow/common/abstract_edges.py $(PNR_DIR)/$(1)/abstract/$(1).cut.lef $(PNR_DIR)/$(1)/final.gds
+	@echo "layout $(1) abstract edges"
+	@LEF_IN=$(PNR_DIR)/$(1)/abstract/$(1).cut.lef GDS=$(PNR_DIR)/$(1)/final.gds LEF=$$@ LEVEL=$(1) \
+	$(KLAYOUT) -zz -r flow/common/abstract_edges.py > $(PNR_DIR)/$(1)/logs/abstract_edges.log 2>&1 \
+	  || { rm -f $$@; tail -20 $(PNR_DIR)/$(1)/logs/abstract_edges.log; exit 1; }
+	@cat $(PNR_DIR)/$(1)/logs/abstract_edges.log
 
 $(PNR_DIR)/$(1)/images/placed.png: flow/common/image.tcl $(PNR_DIR)/$(1)/placed.odb
 	@echo "layout $(1) picture"

@@ -20,7 +20,14 @@ $(KELOWNA_DIR)/abstract/kelowna_%.lib: flow/common/abstract.tcl $(KELOWNA_DIR)/f
 	@$(call pnr_run,kelowna,flow/common/abstract.tcl,abstract_$*,HOOKS=$(KELOWNA_HOOKS) VIEW_DIR=$(KELOWNA_VIEWS) \
 	  SDC=$(KELOWNA_DIR)/abstract/view.sdc CORNER=$*)
 
-$(KELOWNA_DIR)/abstract/kelowna.lef: $(KELOWNA_DIR)/abstract/kelowna_ss.lib
+$(KELOWNA_DIR)/abstract/kelowna.cut.lef: $(KELOWNA_DIR)/abstract/kelowna_ss.lib
+
+$(KELOWNA_DIR)/abstract/kelowna.lef: flow/common/abstract_edges.py $(KELOWNA_DIR)/abstract/kelowna.cut.lef $(KELOWNA_DIR)/final.gds
+	@echo "layout kelowna abstract edges"
+	@LEF_IN=$(KELOWNA_DIR)/abstract/kelowna.cut.lef GDS=$(KELOWNA_DIR)/final.gds LEF=$@ LEVEL=kelowna \
+	$(KLAYOUT) -zz -r flow/common/abstract_edges.py > $(KELOWNA_DIR)/logs/abstract_edges.log 2>&1 \
+	  || { rm -f $@; tail -20 $(KELOWNA_DIR)/logs/abstract_edges.log; exit 1; }
+	@cat $(KELOWNA_DIR)/logs/abstract_edges.log
 
 .PHONY: pnr-kelowna-abstract
 pnr-kelowna-abstract: $(foreach corner,$(HANDOFF_CORNERS),$(KELOWNA_DIR)/abstract/kelowna_$(corner).lib) \

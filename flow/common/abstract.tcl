@@ -16,16 +16,18 @@ set folder $build_dir/abstract
 file mkdir $folder
 write_timing_model -library_name ${level}_$corner -cell_name $level $folder/${level}_$corner.lib
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $folder/$level.lef
+  write_abstract_lef -bloat_occupied_layers $folder/$level.cut.lef
 
   # The obstructions take the bounding box of each layer's shapes, and the
   # rails and implants reach 23 nm past the outline, where every top wire to
-  # an edge pin would cross them. They are cut back to the outline.
+  # an edge pin would cross them. They are cut back to the outline here, and
+  # flow/common/abstract_edges.py then adds the shapes past the outline as
+  # obstructions of their own, from the GDS.
   set die [[ord::get_db_block] getDieArea]
   set scale [[ord::get_db_block] getDbUnitsPerMicron]
   set right [expr {double([$die dx]) / $scale}]
   set top [expr {double([$die dy]) / $scale}]
-  set file [open $folder/$level.lef]
+  set file [open $folder/$level.cut.lef]
   set lines [split [read -nonewline $file] "\n"]
   close $file
   set clipped {}
@@ -43,7 +45,7 @@ if {$corner eq "ss"} {
     }
     lappend clipped $line
   }
-  set file [open $folder/$level.lef w]
+  set file [open $folder/$level.cut.lef w]
   puts $file [join $clipped "\n"]
   close $file
   puts "abstract: $cut obstructions cut back to the outline"
