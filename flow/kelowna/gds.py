@@ -1,5 +1,6 @@
 import fnmatch
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -69,10 +70,14 @@ for cell in list(layout.each_cell()):
 if missing:
     sys.exit("gds: no layout for " + ", ".join(sorted(missing)[:20]))
 
-# The DEF reader places a partition at its DEF location whatever its
-# orientation, which leaves a mirrored copy one width to the left of its
-# place. Each partition instance is moved so that its outline, as its LEF
-# gives it, starts at that location again.
+# Each partition instance is set so that its outline, as its LEF gives it,
+# starts at its DEF location, which is read from the DEF by instance name.
+# The DEF reader's own placement of a mirrored copy depends on the macro's
+# extent: it left the copy one width to the left of its place while the
+# abstract held nothing past the outline, and put it in its place once the
+# abstract held M3 pads 17 nm below it, where a fixed shift of one width
+# then moved it onto its neighbour.
+
 sizes = {}
 for path in lefdef.lef_files:
     with open(path) as lef:
@@ -83,20 +88,41 @@ for path in lefdef.lef_files:
                 name = words[1]
             elif name in partitions and len(words) >= 4 and words[0] == "SIZE":
                 sizes[name] = db.DBox(0, 0, float(words[1]), float(words[3]))
+units = None
+placements = {}
+component = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s*(?:FIXED|PLACED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)")
+with open(os.environ["DEF"]) as def_file:
+    for line in def_file:
+        words = line.split()
+        if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+            units = float(words[3])
+        match = component.match(line)
+        if match and match.group(2) in partitions:
+            placements[match.group(1).replace("\\", "")] = (float(match.group(3)), float(match.group(4)))
+if units is None:
+    sys.exit("gds: the DEF gives no UNITS DISTANCE MICRONS")
 moved = 0
+found = set()
 for inst in list(top.each_inst()):
     name = layout.cell(inst.cell_index).name
     if name not in partitions:
         continue
     if name not in sizes:
         sys.exit(f"gds: no SIZE for partition {name} in the LEF files")
+    label = inst.property(1)
+    if label not in placements:
+        sys.exit(f"gds: partition instance {label} of {name} has no placement in the DEF")
+    found.add(label)
+    x, y = (value / units for value in placements[label])
     trans = inst.dcplx_trans
     placed = trans * sizes[name]
-    shift = db.DVector(trans.disp.x - placed.left, trans.disp.y - placed.bottom)
+    shift = db.DVector(x - placed.left, y - placed.bottom)
     if shift.length() > 0:
         inst.dcplx_trans = db.DCplxTrans(shift) * trans
         moved += 1
-print(f"gds: {moved} mirrored or rotated partition copies moved onto their outlines")
+if found != set(placements):
+    sys.exit("gds: DEF partitions without an instance in the layout: " + ", ".join(sorted(set(placements) - found)))
+print(f"gds: {moved} of {len(found)} partition instances moved onto their DEF outlines")
 
 # A partition's GDS overwrites the cells of the same name: its own top cell,
 # which was only its abstract, and the kit cells, which are the same.
