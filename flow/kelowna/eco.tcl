@@ -375,19 +375,27 @@ proc fix_setup {} {
       set cell [get_cells -of_objects $pin]
       set master [get_property $cell ref_name]
       # a buffer or gate on the path gets a stronger copy, or else a faster
-      # flavour, while that gains slack
+      # flavour, while that gains slack. Where the stronger copy gains
+      # nothing (its larger input loads the pin before it), the faster
+      # flavour of the same size is tried too: the allocator's cl_ready to
+      # its port stopped 1.8 ps short on RVT and LVT buffers whose stronger
+      # copies slowed the partition's pin (a trial layout).
       while {![string match HB* $master]} {
-        set next [stronger $master]
-        if {$next eq ""} { set next [faster $master] }
-        if {$next eq ""} break
         set name [get_full_name $cell]
-        set before [get_property $endpoint slack_max]
-        replace_cell $name $next
-        if {[get_property $endpoint slack_max] <= $before || [worst_hold_at $pin] < $hold_margin} {
-          replace_cell $name $master
+        set kept {}
+        foreach next [list [stronger $master] [faster $master]] {
+          if {$next eq ""} continue
+          set before [get_property $endpoint slack_max]
+          replace_cell $name $next
+          if {[get_property $endpoint slack_max] <= $before || [worst_hold_at $pin] < $hold_margin} {
+            replace_cell $name $master
+            continue
+          }
+          set kept $next
           break
         }
-        set master $next
+        if {$kept eq ""} break
+        set master $kept
         incr resized
       }
       while {[regexp {^(HB[234]xp67)(_ASAP7_75t_\w+)$} $master -> size flavour]} {
