@@ -183,7 +183,7 @@ Supply grid
      - 0.12
      - 0.072
      - 5.4
-     - 0.3
+     - 0.306
      - both
    * - M6 straps
      - 0.288
@@ -195,6 +195,18 @@ Supply grid
 The macros' M4 supply rails are joined to the M5 straps that cross them. The
 top layer of each grid (M6 in the slice, M5 in the allocator) is given as the
 block's supply pins, for the top's straps to reach from above.
+
+Where an M5 strap crosses a rail, the via stack down to M2 lands on an M3 pad
+0.09 um across and 0.034 um high. Its 0.034 um sides are tips by the ASAP7
+design rule manual, section 3.12 (an edge of 36 nm or less), so a wire's side
+must keep 25 nm from them (M3.S.2), where the technology LEF gives the router
+18 nm. The strap offset sets how close the nearest usable M3 track comes: at
+0.3 um the pad under each VDD strap stood 21 nm from the wire on the track to
+its left, in every row of every level. At 0.306 um the nearest usable track
+on each side of either pad of a pair stands 27 nm or more away; the track just
+right of each pad lies within 18 nm of it and stays unused beside it, as before.
+The top's own M5 straps use the same offset. ``make short-edges`` measures
+these gaps (see the verification document, section Own checks).
 
 Sizing
 ------
@@ -432,7 +444,27 @@ that number, and stopped with a range error while the channels had no
 rows). The strip's top row ends at the notch edge, since the upper rail of
 a row under the notch would lie on the notch edge, where no via stack fits
 under the notch's obstruction (see the supply grid).
-The partitions' abstracts keep their obstructions inside their outlines.
+The partitions' abstracts cover each layer inside the outline with one
+obstruction. The rows at the outline draw past it: the M1 and M2 rails and
+their vias by 9 nm, the supply grid's via stacks on those rails by 12 nm on
+M4 and 17 nm on M3 (M5 23 nm). The top's router saw none of it and laid the
+M3 wires to the slices' lower pins with their tips 14 nm under the stacks'
+M3 pads, 25 nm being the rule (pnr-kelowna-63). The abstracts therefore add
+each M3 shape past the outline as an obstruction of its own, read from the
+partition's GDS (``flow/common/abstract_edges.py``), 1 nm clear of the
+outline. On the other layers the top's tracks keep its wires clear of what
+lies past the outline (a one-off space measurement of pnr-kelowna-63's GDS,
+not a committed check, found no gap below the deck's minimum spacing on M1,
+M2, M4 or M5), since the rails lie on an M2 track and M4
+and M5 wires keep their tracks' pitch, while an M3 wire's tip can end
+anywhere along its track. Two trial layouts went further and were not
+kept: with every layer's shapes added and touching the whole-layer
+obstructions, the router merged them and cut the result into slabs as tall
+as the partition, and a slab as wide as an M5 strap took M5's wide-metal
+spacing from every upper pin beside it (107 router violations, pnr-kelowna-64); kept 1 nm
+apart, the full-width obstructions under the rails took the global router's
+tracks beside the partitions, and the column between the allocator and the
+notch ran out of them (GRT-0232, pnr-kelowna-65).
 
 The allocator's right edge stands 5.184 um (3 steps) from the notch edge,
 which leaves a column of rows for the pair port's buffers. Its lower edge
@@ -584,7 +616,7 @@ Supply grid
      - 0.12
      - 0.072
      - 5.4 (10.8 at the notch corner)
-     - 0.3
+     - 0.306
      - the top's rows
    * - M6 straps
      - 0.288

@@ -23,8 +23,10 @@ Every file name starts with its level. The corners are ``ss``, ``tt`` and
      - written by
    * - ``LEVEL.lef``
      - abstract
-     - ``flow/common/abstract.tcl`` at SS; at the top, its obstructions
-       are then cut out of the notch by ``scripts/handoff.py notch``
+     - ``flow/common/abstract.tcl`` at SS, then
+       ``flow/common/abstract_edges.py``, which adds the M3 drawn past the
+       outline; at the top, its obstructions are then cut out of the notch
+       by ``scripts/handoff.py notch``
    * - ``LEVEL_CORNER.lib``
      - timing view
      - ``flow/common/abstract.tcl``, one corner alone in a session, from
@@ -69,7 +71,10 @@ The constraints source ``/opt/signoff/sdc.tcl`` for the port budgets
 The kit's technology has no OVERLAP layer, so the top's abstract keeps the
 box outline (729.216 x 227.88 um). Its obstructions cover the box on every
 layer that the top uses, and each one is cut around the notch, so that the
-sequencer's block can stand there.
+sequencer's block can stand there. The M3 pads of the supply stacks on the
+rails at the die's edges reach 17 nm past the box; each stands in the
+abstract as an obstruction of its own, 1 nm clear of the box, so that a
+router above keeps its M3 tips clear of them.
 
 Committed views
 ---------------

@@ -698,14 +698,16 @@ trial.
 Own checks
 ----------
 
-Six checks of the project's own stand beside the testbench: a scan shift
+Seven checks of the project's own stand beside the testbench: a scan shift
 simulation of each placed level, a four-state simulation of the RTL through
 reset, a directed bench of ``PAIRS`` writes into streams of pairs, directed
-benches of register-port resets and access times, and a structural check of
-the resets in the top's synthesized netlist. The targets of the first two are
-in ``scripts/checks.mk``, those of the benches in ``tests/pairs/pairs.mk``,
-``tests/regreset/regreset.mk`` and ``tests/regtime/regtime.mk``, and those of
-the reset check in ``scripts/resets.mk``.
+benches of register-port resets and access times, a structural check of
+the resets in the top's synthesized netlist, and a measurement of the gaps at
+short edges on M1 to M3 of each level's GDS. The targets of the first two and
+the last are in ``scripts/checks.mk``, those of the benches in
+``tests/pairs/pairs.mk``, ``tests/regreset/regreset.mk`` and
+``tests/regtime/regtime.mk``, and those of the reset check in
+``scripts/resets.mk``.
 
 .. list-table::
    :header-rows: 1
@@ -741,6 +743,60 @@ the reset check in ``scripts/resets.mk``.
    * - ``reset-check-bad``
      - the reset check on hand-written netlists
      - ``build/resets/fixtures``
+   * - ``short-edges-slice``, ``short-edges-alc``, ``short-edges-kelowna``
+     - gaps at short edges on M1 to M3 of one level's final GDS, whole die
+     - ``build/short_edges/LEVEL.txt``
+   * - ``short-edges-faults``
+     - the same check on drawn layouts that break each rule once
+     - a temporary folder
+
+Gaps at short edges
+~~~~~~~~~~~~~~~~~~~
+
+The sign-off's DRC runs the flow's KLayout deck for ASAP7, on a sample of
+the 10 um windows of a large die (336 of the top's 1,679). Each of that
+deck's spacing rules for M1 to M3 (``M3.S.1`` to ``M3.S.4-5``) drops every
+marker that touches an edge of another length class than its own, so no
+rule reports a gap between a short edge (a wire's tip, or the 0.034 um side
+of a via pad) and a long one. The top's M3 wires to the slices' lower pins
+ended 14 nm under the M3 pads of the slices' supply stacks, and a run of the
+drc check alone with ``--seed 1`` (drc-seed1, on pnr-kelowna-63), whose
+windows cover the first of those places, passed with no M3 marker.
+``signoff/pending`` lists this as a 'tool:' row, ``drc-deck``.
+
+``scripts/short_edge_gaps.py`` stands in. It reads M1, M2 and M3 of a
+level's final GDS, drawing and pin datatypes merged, over the whole layout,
+finds every pair of facing edges (projection metrics, whole edges) closer
+than 31 nm and every corner pair closer than 20 nm, and holds each to the
+value that the ASAP7 design rule manual, section 3.12, gives for the two
+edges' lengths: 18 nm side to side (both edges over 36 nm), 25 nm tip to
+side, 27 nm tip to tip (both 24 to 36 nm), 31 nm where a tip is narrower
+than 24 nm, and 20 nm corner to corner. Every gap is judged, the kit's cells
+included. It fails on any gap below its value, and stops (exit 2) on a
+missing file or a layer without shapes. ``make short-edges-faults`` draws a
+layout that meets each value exactly, which must pass, one that breaks each
+rule once (a pad's side 21 nm from a wire, a tip 14 nm under a pad, sides
+16 nm apart, tips of 18 nm 27 nm apart, tips of 30 nm 24 nm apart, corners
+19.8 nm apart, and a pin shape on the pin datatype alone), each of which
+must fail with that rule alone, a layout without M3 and a missing file.
+
+On the layouts of pnr-kelowna-63 (run short-edges-1, 2026-12-26) the check
+found 1,649 gaps in the slice, 169 in the allocator and 7,176 in the top,
+all of rule M3.S.2 and none on M1 or M2: every one but five a wire's side
+21 nm from the 0.034 um side of the M3 pad under a VDD strap, the five the
+top's wire tips 14 nm under the slices' pads at slice 2's lower edge,
+(388.947, 5.369) to (453.837, 5.383) um. The strap offset of 0.306 um and
+the abstracts' M3 obstructions past the outline (floorplan document,
+sections Supply grid and Top level) remove both causes: on the present
+layouts (pnr-kelowna-67, final-slice-14 and final-alc-14, run
+short-edges-2) the check finds no gap below its value on M1, M2 or M3 of
+any level. The drawn layouts of ``make short-edges-faults`` each fail with
+their rule, and the first trial of the top with the new abstracts, whose
+mirrored slices the GDS merge had placed one width off, failed with 247,391
+gaps, among them M1 shapes 6 nm apart where slice 1 lay over slice 2.
+
+The check covers M1 to M3 only. M4 and above keep the deck's rules, on the
+deck's windows, and the deck's handling of their tips was not reviewed.
 
 Scan shift simulation
 ~~~~~~~~~~~~~~~~~~~~~
