@@ -213,3 +213,18 @@ signoff-slice-16,2026-12-26,slice,signoff,3d7dc86,11.8,,8.8,,0,29055,5934.0,work
 ci-rehearsal-4,2026-12-26,all,ci,3d7dc86,,,,,,,,.ci/run on a clean clone with an empty HOME beside the sign-off runs: 37 passed 0 failed (regtime-lanes among them; scan shift on the top's final layout); final DEFs equal to the working build's (d1d3f5f6 21256413 915b1c2f); about 57 minutes
 signoff-kelowna-16,2026-12-26,kelowna,signoff,1187d46,6.5,,5.4,25,0,5143,2415.3,working build on pnr-kelowna-63 after signoff-alc-13 and signoff-slice-16: OPEN on levels only (the slice's tool row; the allocator's PASS is taken); 29 pass; coverage 685 of 685 lines and 187 of 187 branches; mutants 30 of 30 and 20 of 20; IR 1.53%; power 812.1 mW
 flat-timing-14,2026-12-26,kelowna,flat,1187d46,15.9,,5.6,,,,,make -k flat-timing in make signoff on signoff-slice-16 signoff-alc-13 and signoff-kelowna-16 (pnr-kelowna-63): every session passes; every figure equal to flat-timing-13's (hold +21.6 SS +5.6 FF; partition clock pins 10.6 ps apart at SS and 10.5 at FF; port registers within 11.3 ps); 1582 s
+short-edges-1,2026-12-26,all,check,0f65117,,,,,,,,make short-edges (scripts/short_edge_gaps.py) on the layouts of pnr-kelowna-63 (slice d1d3f5f6 alc 21256413 top 915b1c2f): slice 1649 alc 169 top 7176 gaps all M3.S.2; 7171 wire sides 21 nm from the 34 nm side of the M3 pad under a VDD strap and 5 top M3 tips 14 nm under slice 2's pads at its lower edge; none on M1 or M2
+drc-seed1,2026-12-26,kelowna,signoff,f3f84b9,,,,,,,,signoff run --only drc --seed 1 on pnr-kelowna-63: PASS; 336 of 1679 windows including tile 38:0 at (389.025 5.376) um; no M3 marker in violations.txt; 1178 s
+final-slice-14,2026-12-26,slice,final,a2ac532,33.6,0,6.6,,0,41966,5866.5,M5 straps at an offset of 0.306 um: pins beside the moved pads shift by a track; own extraction; judge 0 findings; final DEF b4975398; no short-edge gap
+final-alc-14,2026-12-26,alc,final,a2ac532,18.9,0,9.8,,0,9628,1406.1,M5 straps at an offset of 0.306 um; own extraction; judge 0 findings; final DEF 363b5b08; no short-edge gap
+final-slice-15,2026-12-26,slice,final,,-2.9,-22.7,9.4,,0,,,trial: pins kept clear of the M5 straps by the wide-metal spacing (0.072 um): a write mask into a far memory missed setup at SS; not kept
+pnr-kelowna-64,2026-12-26,kelowna,route,,,,,,219,,,trial: abstracts with every layer's shapes past the outline touching the whole-layer obstructions: 219 router violations left (106 M5 spacing at the slices' upper pins where the merged obstructions were cut into slabs; clock nets on M6); not kept
+pnr-kelowna-65,2026-12-26,kelowna,route_global,,,,,,,,,trial: the same 1 nm clear of the outline: global route stopped with GRT-0232 (910 nets across the column between the allocator and the notch for 896 tracks); not kept
+pnr-kelowna-66,2026-12-26,kelowna,final,0330db7,-1.8,-1.8,5.7,18,0,,,abstracts with M3 alone past the outline: route 0 violations; the ECO ended 1.8 ps short at SS on cl_ready to cload_ready (stronger copies undone and no faster flavour tried); judge 1 finding; not kept
+pnr-kelowna-67,2026-12-26,kelowna,final,689fc6d,14.5,0,8.1,18,0,23216,2373.9,as pnr-kelowna-66 with the ECO trying the faster flavour: partition clock pins 4.7 ps apart at SS after the rounds (own estimate); judge 0 findings; GDS merged again by 85c94e4 (the first merge put slice 1 over slice 2); final DEF 0ae9a77b
+short-edges-2,2026-12-26,all,check,3143f47,,,,,,,,make short-edges on final-slice-14 final-alc-14 and pnr-kelowna-67: no gap below the rule on M1 M2 or M3 at any level; the first merge of pnr-kelowna-67's GDS failed with 247391 gaps
+pnr-kelowna-68,2026-12-26,kelowna,final,,0.9,0,5.2,18,0,,,trial from pnr-kelowna-67's routed database: the ECO's faster flavour only where an endpoint misses setup (to keep slew buffers at the allocator's left edge off SLVT): +0.9 ps setup at SS and +5.2 ps hold at FF (own extraction); IR not run; not kept
+signoff-slice-17,2026-12-26,slice,signoff,3143f47,35.0,,5.0,,0,29055,5866.5,working build on final-slice-14: OPEN on mutants only (the tool row; the same two survivors); 28 pass; IR 0.65%; 2128 s
+signoff-alc-14,2026-12-26,alc,signoff,3143f47,25.3,,9.6,,0,8223,1406.1,working build on final-alc-14: PASS; 29 pass; mutants 26 of 30 and 19 of 20 (the same five survivors); IR 0.70%; 1068 s
+signoff-kelowna-17,2026-12-26,kelowna,signoff,3143f47,20.3,,8.1,18,0,5143,2373.9,working build on pnr-kelowna-67: FAIL on ir (2.36% VDD and 2.02% VSS against 2% on one row at the allocator's left edge; now listed as kelowna:ir) and OPEN on levels; 28 pass including lvs and drc; coverage 685 of 685 and 187 of 187; mutants 30 of 30 and 20 of 20; power 810.3 mW
+ci-rehearsal-5,2026-12-26,all,ci,3143f47,,,,,,,,.ci/run on a clean clone with an empty HOME beside the sign-off runs: 39 passed 0 failed (short-edges and short-edges-faults among them); final DEFs equal to the working build's (b4975398 363b5b08 0ae9a77b); 4253 s of steps and about 71 minutes
