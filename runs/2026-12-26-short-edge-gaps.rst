@@ -120,6 +120,68 @@ Layouts
 The abstracts add 65 M3 obstructions in the slice, 14 in the allocator and
 155 in the top's hand-off abstract.
 
+Sign-off and checks on the new layouts
+---------------------------------------
+
+One whole run of each level at a time in the working build, then the
+project's own checks (``make signoff``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - figures
+   * - signoff-slice-17
+     - OPEN on ``slice:mutants:control`` alone (the 'tool:' row)
+     - setup +35.0 ps, hold +5.0 ps, IR 0.65%, 28 pass, 2,128 s
+   * - signoff-alc-14
+     - PASS
+     - setup +25.3 ps, hold +9.6 ps, IR 0.70%, mutants 26 of 30 and 19 of
+       20 (the same five survivors), 1,068 s
+   * - signoff-kelowna-17
+     - FAIL on ``ir``, OPEN on ``levels``
+     - setup +20.3 ps, hold +8.1 ps, 28 pass (LVS and DRC among them),
+       coverage 685 of 685 and 187 of 187, mutants 30 of 30 and 20 of 20,
+       810.3 mW; static drop 2.36% on VDD and 2.02% on VSS against 2%
+   * - signoff-kelowna-18
+     - RUN18
+     - the same layout with ``kelowna:ir`` listed
+
+Excerpt of signoff-kelowna-17::
+
+    FAIL  ir           0 of 2 items passed, 919 s
+            fail drop/VDD: 2.3583 % (at most 2), 16.5 mV at load_slew9415 (133.974, 146.07)
+            fail drop/VSS: 2.0169 % (at most 2), 14.1 mV at _07148_ (134.055, 146.34)
+    PASS  drc          3 of 3 items passed, 2112 s
+            note: the deck ran on 336 of the die's 1679 windows; --seed draws others
+
+The drop is a miss of the new layout. Of the 830,698 VDD nodes, 21 are over
+14 mV, all on one row of cells between x 131.4 and 134.2 um, beside the
+allocator's left edge, where some 110 slew buffers of the timing ECO stand
+in the rows there, up to 5 um from the last M5 strap before the allocator's keep-out (the
+drop rises along that row from 5.9 mV at x 120 um to 16.5 mV at 134 um);
+everywhere else the worst is 10.5 mV (1.5%). The grid is the same as
+pnr-kelowna-63's, which held 1.53%, but for the straps' 6 nm. It is listed
+as ``kelowna:ir`` in ``signoff/pending``. A trial that kept the ECO's slew
+buffers off SLVT (pnr-kelowna-68) ended at +0.9 ps setup and was not taken
+further; a strap pair nearer the allocator's edge would need the top laid
+out again, which was not done.
+
+Flat timing (flat-timing-15, ``make -k flat-timing`` in ``make signoff``)
+passes in every session: setup +20.3 ps at SS, hold +25.9 ps at SS and
++8.1 ps at FF, partition clock pins 9.0 ps apart at SS and 8.4 ps at FF,
+port registers within 9.4 ps of their mean. Scan shift, the four-state
+reset check and the floorplan checks pass. ``make targets`` fails on the
+sum of drops alone (the top and the allocator 3.058%, the top and the slice
+3.010%, against 3%; listed as ``targets-ir``); SLVT is 6.8% of the top's
+cells, utilization 55.2% in the slice and 62.2% in the allocator.
+
+A CI rehearsal of ``.ci/run`` on a clean clone of ``3143f47`` with an empty
+HOME (ci-rehearsal-5) passed 39 of 39 steps in about 71 minutes, beside the
+sign-off runs, and built the final DEFs bit for bit as the working build
+(``b4975398``, ``363b5b08``, ``0ae9a77b``).
+
 What was not done
 -----------------
 

@@ -13,62 +13,94 @@ level `kelowna`.
 
 ![top routed](doc/images/kelowna_routed.png)
 
-*The routed top by its M4 to M7 wires (run pnr-kelowna-63): the L die with
+*The routed top by its M4 to M7 wires (run pnr-kelowna-67): the L die with
 the sequencer's notch at the upper right, the four slices on the bottom edge
 (1 and 3 mirrored), the allocator against the notch edge and the 44-row
 strip above slices 1 to 3.*
 
-**Status: commit `3d7dc86`. Signed off at `alc`; `slice` and `kelowna`
-OPEN on 'tool:' rows only.** The register port's `clk_reg` side passes a
-request to the core at the edge after the one that registers it, so an
-access that needs no port is acknowledged at the fifth `clk_reg` edge after
-`reg_req` rises (about four cycles). This rests on a rule of the initiator,
-stated in the interface specification, section Resets: after the release of
-`rst_reg_n` it raises `reg_req` no earlier than the first rising `clk_reg`
-edge. After its reset the handshake holds off `DRAIN` for two cycles
-(`WAKE`, then `SETTLE`), and the register-port protocol model passes as
-built (`make model`). The last RTL change is `e31f183`; the faults that it
-mends, their tests and the runs are in the record
-`runs/2026-12-26-register-port-latency-and-settle.rst`. The slice and the
-allocator are unchanged, bit for bit.
+**Status: commit `3143f47` (layouts and views). Signed off at `alc`;
+`slice` OPEN on a 'tool:' row only; `kelowna` OPEN on a 'tool:' row and on
+its static drop, which misses its limit on one row of cells (listed).** Every level's layout
+was made again so that no gap on M1 to M3 is below the ASAP7 design rule
+manual's value for its edges (section 3.12), over the whole die:
+
+- the M5 straps of every level stand at an offset of 0.306 um instead of
+  0.3, so the M3 pad of each supply stack keeps 27 nm or more from the
+  nearest wire, where the pad under each VDD strap stood 21 nm from one
+  (25 nm being the rule for a 34 nm side against a wire's side);
+- each partition's abstract holds, as obstructions of their own, the M3
+  pads that its rows draw up to 17 nm past its outline, which the top's
+  router had not seen: five of its M3 wires to slice 2's lower pins ended
+  14 nm under them, at (389.025, 5.376) um among others;
+- the top's GDS merge places each partition at its DEF location by name,
+  and the top's timing ECO tries a cell's faster flavour where its stronger
+  copy gains nothing.
+
+The sign-off's DRC does not see such gaps: its deck drops every marker that
+touches an edge of another length class, and on a large die it reads a
+sample of the 10 um windows. A run of it whose windows cover the first of
+the 14 nm gaps passed (drc-seed1). This is the 'tool:' row `drc-deck` in
+`signoff/pending`; the project's own check `make short-edges` stands in (in
+CI), measuring every gap on M1 to M3 of each level's whole GDS. On the
+layouts of pnr-kelowna-63 it found 1,649 gaps in the slice, 169 in the
+allocator and 7,176 in the top (short-edges-1); on the present layouts none
+(short-edges-2). The faults, mends and trial layouts are in the record
+"Gaps at short edges on M3" in `runs/`.
+
+The register port's `clk_reg` side passes a request to the core at the
+edge after the one that registers it, so an access that needs no port is
+acknowledged at the fifth `clk_reg` edge after `reg_req` rises (about four
+cycles). This rests on a rule of the initiator, stated in the interface
+specification, section Resets: after the release of `rst_reg_n` it raises
+`reg_req` no earlier than the first rising `clk_reg` edge. After its reset
+the handshake holds off `DRAIN` for two cycles (`WAKE`, then `SETTLE`), and
+the register-port protocol model passes as built (`make model`). The last
+RTL change is `e31f183`.
 
 The top is laid out from a layout base, the netlist of the register port of
-`15435b7`, which reproduces pnr-kelowna-60 bit for bit up to its timing ECO,
-and a logic ECO stage on the routed database takes it to the RTL
+`15435b7`, and a logic ECO stage on the routed database takes it to the RTL
 (`flow/kelowna/logic_eco.tcl`: `request_seen` and its gate out, an inverter
-in its place in the scan chain, five gates for `SETTLE`). A layout of the
-RTL's own netlist put the partition clock pins 38 ps apart and missed setup
-by 1.5 ps (pnr-kelowna-61). The routed netlist is equivalent to the RTL
-(`make equiv-kelowna`), and the scan shift check reads the top's final
-layout. No ECO script or patch of an earlier layout was retired: the timing ECO
-still runs, and the logic ECO is a stage of the build.
+in its place in the scan chain, five gates for `SETTLE`). The routed netlist
+is equivalent to the RTL (`make equiv-kelowna`), and the scan shift check
+reads the top's final layout. No ECO script or patch of an earlier layout
+was retired.
 
 Sign-off, one whole run at a time in the working build: the allocator
-passes (signoff-alc-13: setup +23.4 ps, hold +9.3 ps, IR 0.28%). The slice
+passes (signoff-alc-14: setup +25.3 ps, hold +9.6 ps, IR 0.70%). The slice
 is OPEN only on two read-enable mutants that the sign-off can neither catch
 nor prove equivalent, since it sets unused memory reads aside only for other
 memories' pin names and cuts the register file out of its proof
-(signoff-slice-16); the project's own `make mutant-check` stands in and finds
-every output of the top unchanged by either mutant in every cycle of every
-bench run. The top passes 29 checks, setup (+6.5 ps at SS), hold (+5.4 ps),
-coverage (685 of 685 lines, 187 of 187 branches) and mutants (30 of 30)
-among them, and is OPEN only on the levels check, which takes nothing but a
-PASS from the slice (signoff-kelowna-16). Both rows stand in
-`signoff/pending` with their reasons. Flat timing across both levels passes
-at SS and FF in both modes (flat-timing-14: setup +15.9 ps, hold +5.6 ps at
-FF). A CI rehearsal of `.ci/run` on a clean clone of `3d7dc86` passed all 37
-steps and built every level's layout bit for bit as the working build did
-(MD5 of the final DEFs `d1d3f5f6`, `21256413` and `915b1c2f`;
-ci-rehearsal-4).
+(signoff-slice-17: setup +35.0 ps, hold +5.0 ps, IR 0.65%); the project's
+own `make mutant-check` stands in and finds every output of the top
+unchanged by either mutant in every cycle of every bench run. The top
+passes 28 checks, setup (+20.3 ps at SS), hold (+8.1 ps), coverage (685 of
+685 lines, 187 of 187 branches), mutants (30 of 30, 20 of 20), LVS and DRC
+on its windows among them, and fails the static drop: 2.36% on VDD and
+2.02% on VSS against 2%, all of it on one row of cells at the allocator's
+left edge, where some 110 slew buffers of the timing ECO stand in the rows
+there, up to 5 um from the last M5 strap before the allocator's keep-out;
+elsewhere the
+worst is 1.5% (signoff-kelowna-17, 810.3 mW on the workload). This miss is
+listed as `kelowna:ir` with its figures, and with it the requirements' sum
+of drops, 3.06% for the top and the allocator against 3% (`targets-ir`,
+listed); pnr-kelowna-63 held 1.53% on the
+same grid, and a strap pair nearer the allocator needs the top laid out
+again. The top is also OPEN on the levels check, which takes nothing but a
+PASS from the slice. Both rows stand in `signoff/pending` with their reasons, beside the
+`drc-deck` row. Flat timing across both levels passes at SS and FF in both modes (flat-timing-15: setup +20.3 ps, hold +8.1 ps at FF, partition clock pins 9.0 ps apart at SS). A CI rehearsal of `.ci/run` on a
+clean clone of `3143f47` passed all 39 steps (`short-edges` and
+`short-edges-faults` among them) in 71 minutes and built every level's
+layout bit for bit as the working build did (MD5 of the final DEFs
+`b4975398`, `363b5b08` and `0ae9a77b`; ci-rehearsal-5).
 
 Weaknesses, listed: the allocator's mutant draw leaves five survivors in its
 constant buffer and issue logic (26 of 30 over all modules, 19 of 20 in
 control logic, above the bars), the same five on the bench of `b0d4770`, and
 no test that kills them has been written yet (verification document,
-section Coverage and mutants). The top's hold margin is thin (+5.4 ps at
-sign-off, +5.6 ps flat at FF). The top's clock tree follows small netlist
-changes (pnr-kelowna-61), which is why the top is patched rather than laid
-out anew.
+section Coverage and mutants). The top's static drop misses its limit on one row (above). The top's clock tree follows
+small netlist changes (pnr-kelowna-61), which is why the top's RTL changes
+are patched in rather than laid out anew. The short-edge check covers M1 to
+M3 only; M4 and above keep the deck's own rules on its windows.
 
 The bench test `make regtime-lanes` checks that every access that needs no
 port is acknowledged at the fifth `clk_reg` edge, at `LANES` = 2, 3 and 4
@@ -81,18 +113,16 @@ sequence.
 
 The top's clock trunk and branches run on 0.16 um wires, and the top's ECO
 times on OpenROAD's extraction, as the sign-off does, and sizes each slice's
-last clock buffer for its ports' setup. In pnr-kelowna-63, as in
-pnr-kelowna-60 whose clock tree it keeps, the partition
-clock pins arrive at 366.1 to 377.1 ps at SS (late arrivals), with 4,798
-hold buffers at the top, 245 of them on partition input pins (136 in
-pnr-kelowna-54), while the allocator's pair register has 5 hold cells
-instead of 129 under port budgets version 4. The plan's aim of about 450 ps
+last clock buffer for its ports' setup. In pnr-kelowna-67 the partition
+clock pins arrive at 329.1 to 338.2 ps at SS (late arrivals, flat-timing-15), with
+5,992 hold buffers at the top (4,798 in pnr-kelowna-63). The plan's aim of about 450 ps
 of insertion to the registers is not met: the sign-off's extraction gives
 the wide wire nearly a narrow one's resistance, and the trunk from the left
 edge and the slices' own trees set the rest (`runs/2026-12-24-clock-trunk-merged.rst`). The
 budgets count from the mean arrival at the port registers, so the port
 paths meet timing with it. The release bars (`signoff run --release`) were
-not run on this layout, nor further DRC draws of the top's windows.
+not run on this layout, nor further DRC draws of the top's windows beyond
+drc-seed1 on pnr-kelowna-63.
 
 The RTL was frozen at commit `72646d4`; the plan document gives the
 outlines fixed with it and the changes since (`e266bd3`, the slices' scan
@@ -106,29 +136,29 @@ reason from a report, a review or a failing test.
 ## Targets
 
 Every figure is from the sign-off runs and own checks of the working build
-described in `runs/2026-12-26-register-port-latency-and-settle.rst`
-(layouts equal to those of a clean checkout of `3d7dc86`), unless the run
-column names another.
+described in the record "Gaps at short edges on M3" in `runs/` (layouts
+equal to those of a clean checkout of `3143f47`, ci-rehearsal-5), unless the
+run column names another.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 833 ps, slack >= 0 | slice +11.8 ps, alc +23.4 ps, top +6.5 ps (sign-off); flat +15.9 ps | signoff-slice-16, signoff-alc-13, signoff-kelowna-16, flat-timing-14 |
-| hold at SS and FF | slack >= 0 | slice +8.8 ps, alc +9.3 ps, top +5.4 ps (sign-off); flat +21.6 ps at SS, +5.6 ps at FF | signoff-slice-16, signoff-alc-13, signoff-kelowna-16, flat-timing-14 |
+| core clock, setup at SS with 5% OCV | 833 ps, slack >= 0 | slice +35.0 ps, alc +25.3 ps, top +20.3 ps (sign-off); flat +20.3 ps | signoff-slice-17, signoff-alc-14, signoff-kelowna-17, flat-timing-15 |
+| hold at SS and FF | slack >= 0 | slice +5.0 ps, alc +9.6 ps, top +8.1 ps (sign-off); flat +25.9 ps at SS, +8.1 ps at FF | signoff-slice-17, signoff-alc-14, signoff-kelowna-17, flat-timing-15 |
 | throughput, packed pairs per cycle | >= 1.0 | 1.0 | bench `+test=workload` |
 | sources per lane and cycle | >= 6.0 | 6.0 | bench `+test=workload` |
 | pair input to operand output | <= 10 cycles | 9 | bench, every run (targets-latency) |
 | result input to forwarded operand | <= 3 cycles | 3 at most | bench, every run (targets-latency) |
-| slice utilization (routed) | 56% | 55.5% | targets-utilization on the final DEF |
+| slice utilization (routed) | 56% | 55.2% | targets-utilization on the final DEF |
 | alc utilization (routed) | 62% | 62.2% (62.16%) | targets-utilization on the final DEF |
 | channels and strip | <= 12 um | channels 10.350 to 10.386 um, strip 11.88 um | floorplan check |
-| SLVT share of cells | <= 32% at every level | slice 0.0%, alc 2.4%, top 15.3% | targets-slvt on the final DEFs |
-| static IR drop | <= 3% in all (1% per partition, 2% top) | slice 0.64%, alc 0.28%, top 1.53% (worst rail, sign-off); top and a partition together 2.18% at most (targets-ir) | signoff-slice-16, signoff-alc-13, signoff-kelowna-16 |
-| partition clock pins | within 15 ps | 10.6 ps at SS, 10.5 ps at FF (flat) | flat-timing-14 |
-| port registers of each slice site | within 30 ps | 11.3 ps at SS (flat) | flat-timing-14 |
-| router DRC, sign-off DRC | none | router 0 at every level; sign-off DRC passes at every level (the top on a sample of its 10 um windows) | signoff-slice-16, signoff-alc-13, signoff-kelowna-16 |
-| mutants, coverage | sign-off bars, 90% | slice 30 of 30 over all modules, 2 of 4 control ('tool:' row; `mutant-check` passes); alc 26 of 30 and 19 of 20 (five survivors, listed), top 30 of 30 and 20 of 20; 100% of lines and branches | signoff-slice-16, signoff-alc-13, signoff-kelowna-16 |
-| cells | first estimates: slice 55,000, alc 30,000, top 25,000 | planned size as built: slice 42,620, alc 9,589, top 22,982 routed (4,798 of the top's are hold buffers); 203,051 with four slices | signoff-slice-16, final-alc-12, pnr-kelowna-63 |
-| power on the workload at TT | (none) | 812.1 mW for the whole block, of which the memories take most | signoff-kelowna-16 |
+| SLVT share of cells | <= 32% at every level | slice 0.0%, alc 2.0%, top 6.8% | targets-slvt on the final DEFs |
+| static IR drop | <= 3% in all (1% per partition, 2% top) | slice 0.65%, alc 0.70%, top **2.36% (missed, listed `kelowna:ir`)** on one row at the allocator's left edge, 1.5% elsewhere (worst rail, sign-off); top and a partition together **3.06% (missed, listed `targets-ir`)** (targets-ir) | signoff-slice-17, signoff-alc-14, signoff-kelowna-17 |
+| partition clock pins | within 15 ps | 9.0 ps at SS, 8.4 ps at FF (flat) | flat-timing-15 |
+| port registers of each slice site | within 30 ps | 9.4 ps at SS, 7.0 ps at FF (flat) | flat-timing-15 |
+| router DRC, sign-off DRC, gaps at short edges | none | router 0 at every level; sign-off DRC passes at every level (the top on a sample of its 10 um windows; its deck misses gaps at short edges, 'tool:' row `drc-deck`); `make short-edges` finds no gap on M1 to M3 of any whole level | signoff-slice-17, signoff-alc-14, signoff-kelowna-17, short-edges-2 |
+| mutants, coverage | sign-off bars, 90% | slice 30 of 30 over all modules, 2 of 4 control ('tool:' row; `mutant-check` passes); alc 26 of 30 and 19 of 20 (five survivors, listed), top 30 of 30 and 20 of 20; 100% of lines and branches | signoff-slice-17, signoff-alc-14, signoff-kelowna-17 |
+| cells | first estimates: slice 55,000, alc 30,000, top 25,000 | planned size as built: slice 41,966, alc 9,628, top 23,216 routed (5,992 of the top's are hold buffers); 200,708 with four slices | final-slice-14, final-alc-14, pnr-kelowna-67 |
+| power on the workload at TT | (none) | 810.3 mW for the whole block, of which the memories take most | signoff-kelowna-17 |
 
 Figures of the layout's own reports are estimates; sign-off figures are from
 its whole run. The memories have only a typical timing view, so every timing
