@@ -870,9 +870,9 @@ port's paths cross between them there.
 
 The scan enable, timed from the ports' clocks with no delay, would reach the
 2,300 enable pins ahead of the trees. Buffers between its port and its tree
-delay it for all of them at once (two in pnr-kelowna-63).
+delay it for all of them at once (two in pnr-kelowna-63 and pnr-kelowna-67).
 
-.. list-table:: Late clock arrivals of pnr-kelowna-63 on OpenROAD's extraction (ps, make pnr-kelowna-clocks)
+.. list-table:: Late clock arrivals of pnr-kelowna-67 on OpenROAD's extraction (ps, make pnr-kelowna-clocks)
    :header-rows: 1
 
    * - corner
@@ -880,16 +880,16 @@ delay it for all of them at once (two in pnr-kelowna-63).
      - registers in the slices, in the allocator
      - site registers, mouth, rest (means)
    * - SS
-     - 366.1 to 377.1
-     - 600.1 to 611.9, 568.5
-     - 589.9 to 609.5, 559.4, 566.3
+     - 349.8 to 359.9
+     - 591.7 to 601.9, 552.9
+     - 581.5 to 591.4, 556.5, 553.7
    * - FF
-     - 250.4 to 258.8
-     - 403.5 to 411.7, 369.7
-     - 382.5 to 396.3, 353.7, 353.5
+     - 238.3 to 246.7
+     - 392.2 to 400.6, 362.2
+     - 374.6 to 382.1, 354.2, 346.1
 
-The slices' views put some 233 ps (SS) and 152 ps (FF) behind their pins,
-the allocator's 201 ps and 119 ps. The trunk and a branch take some 370 ps
+The slices' views put some 242 ps (SS) and 154 ps (FF) behind their pins,
+the allocator's 196 ps and 117 ps. The trunk and a branch take some 355 ps
 at SS from the left-edge port, and the slices' own trees the rest, so the
 insertion to the slices' registers stays well above the plan's aim of about
 450 ps.
