@@ -111,9 +111,10 @@ Notes for the neighbours
 ------------------------
 
 Each neighbour finds its ports in the generated documents. They are made
-from the layouts of pnr-kelowna-63 (the top's final DEF ``9b5efda2``), the
-sign-off runs signoff-slice-16, signoff-alc-13 and signoff-kelowna-16, and
-flat timing run flat-timing-14:
+from the layouts of pnr-kelowna-67 (the top's final DEF ``1858ccb1``), the
+sign-off runs signoff-slice-17, signoff-alc-14 and signoff-kelowna-18 (the
+layout of signoff-kelowna-17 with the top's drop listed), and flat timing
+run flat-timing-15:
 
 .. list-table::
    :header-rows: 1
@@ -193,15 +194,15 @@ Known limits
   'tool:' rows with their reasons. The project's own mutant check stands
   in: no output of the top differs in any cycle of any testbench run with
   either mutant.
-* The clock insertion at SS is 533 to 544 ps from ``clk`` to each slice
-  site's port registers (the mean of early and late arrivals in flat
-  timing run flat-timing-14), against the plan's aim of about 450 ps. The
+* The clock insertion at SS is 525 to 534 ps from ``clk`` to each slice
+  site's port registers (the mean arrival in flat timing run
+  flat-timing-15), against the plan's aim of about 450 ps. The
   trunk and branches run some 650 um of M6 and M7 from the left edge on a
   wide rule, whose width the sign-off's extraction hardly credits. Every
   port budget counts from the mean arrival at the port registers, so a
   neighbour times its paths from that mean at each corner.
-* The margins are small: the top's worst setup slack at SS is 6.5 ps
-  and its worst hold slack at FF 5.4 ps (signoff-kelowna-16), so a
+* The margins are small: the top's worst setup slack at SS is 20.3 ps
+  and its worst hold slack at FF 8.1 ps (signoff-kelowna-17), so a
   neighbour that overruns its budget by a few picoseconds breaks timing.
 * The memories have a typical timing view only, which the constraints
   derate by 10% at every corner, so every figure through a memory is an

@@ -86,16 +86,16 @@ handoff_lef_kelowna := flow/common/abstract.tcl and scripts/handoff.py notch
 # L outline, since the kit's technology has no OVERLAP layer and the
 # abstract covers the whole box on every layer, the sequencer's notch too.
 $(HANDOFF_DIR)/slice.lef: $(PNR_DIR)/slice/abstract/slice.lef
-	$(call handoff_copy,flow/common/abstract.tcl at SS)
+	$(call handoff_copy,flow/common/abstract.tcl at SS$(comma) M3 past the outline added by flow/common/abstract_edges.py)
 
 $(HANDOFF_DIR)/alc.lef: $(PNR_DIR)/alc/abstract/alc.lef
-	$(call handoff_copy,flow/common/abstract.tcl at SS)
+	$(call handoff_copy,flow/common/abstract.tcl at SS$(comma) M3 past the outline added by flow/common/abstract_edges.py)
 
 $(HANDOFF_DIR)/kelowna.lef: $(KELOWNA_DIR)/abstract/kelowna.lef $(KELOWNA_DIR)/final.def scripts/handoff.py scripts/pin_tables.py
 	@echo "handoff $(@F)"
 	@mkdir -p $(@D)
 	@$(PYTHON) scripts/handoff.py notch --lef $< --def $(KELOWNA_DIR)/final.def --out $@
-	@$(call handoff_note,$< (flow/common/abstract.tcl at SS$(comma) obstructions cut out of the notch of $(KELOWNA_DIR)/final.def))
+	@$(call handoff_note,$< (flow/common/abstract.tcl at SS$(comma) M3 past the outline added by flow/common/abstract_edges.py$(comma) obstructions cut out of the notch of $(KELOWNA_DIR)/final.def))
 
 view_mark = @echo "view $(@F)"; mkdir -p $(@D) && $(PYTHON) scripts/handoff.py mark $< $@ --generator "$(1) (make handoff)"
 

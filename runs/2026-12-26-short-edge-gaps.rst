@@ -145,8 +145,9 @@ project's own checks (``make signoff``):
        coverage 685 of 685 and 187 of 187, mutants 30 of 30 and 20 of 20,
        810.3 mW; static drop 2.36% on VDD and 2.02% on VSS against 2%
    * - signoff-kelowna-18
-     - RUN18
-     - the same layout with ``kelowna:ir`` listed
+     - OPEN on ``ir`` and ``levels``
+     - the same layout with ``kelowna:ir`` listed: 29 pass, the same
+       figures
 
 Excerpt of signoff-kelowna-17::
 

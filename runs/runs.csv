@@ -229,3 +229,4 @@ signoff-alc-14,2026-12-26,alc,signoff,3143f47,25.3,,9.6,,0,8223,1406.1,working b
 signoff-kelowna-17,2026-12-26,kelowna,signoff,3143f47,20.3,,8.1,18,0,5143,2373.9,working build on pnr-kelowna-67: FAIL on ir (2.36% VDD and 2.02% VSS against 2% on one row at the allocator's left edge; now listed as kelowna:ir) and OPEN on levels; 28 pass including lvs and drc; coverage 685 of 685 and 187 of 187; mutants 30 of 30 and 20 of 20; power 810.3 mW
 ci-rehearsal-5,2026-12-26,all,ci,3143f47,,,,,,,,.ci/run on a clean clone with an empty HOME beside the sign-off runs: 39 passed 0 failed (short-edges and short-edges-faults among them); final DEFs equal to the working build's (b4975398 363b5b08 0ae9a77b); 4253 s of steps and about 71 minutes
 flat-timing-15,2026-12-26,kelowna,flat,3143f47,20.3,,8.1,,,,,make -k flat-timing in make signoff on signoff-slice-17 signoff-alc-14 and signoff-kelowna-17 (pnr-kelowna-67): every session passes; hold +25.9 SS +8.1 FF; partition clock pins 9.0 ps apart at SS and 8.4 at FF; port registers within 9.4 ps
+signoff-kelowna-18,2026-12-26,kelowna,signoff,789baff,20.3,,8.1,18,0,5143,2373.9,the layout of signoff-kelowna-17 with kelowna:ir listed: OPEN on ir and levels; 29 pass; the same figures (IR 2.36%); its folder replaced signoff-kelowna-17's as build/signoff/kelowna for the generated notes and the hand-off manifest

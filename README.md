@@ -80,7 +80,8 @@ on its windows among them, and fails the static drop: 2.36% on VDD and
 left edge, where some 110 slew buffers of the timing ECO stand in the rows
 there, up to 5 um from the last M5 strap before the allocator's keep-out;
 elsewhere the
-worst is 1.5% (signoff-kelowna-17, 810.3 mW on the workload). This miss is
+worst is 1.5% (signoff-kelowna-17, 810.3 mW on the workload; with the row
+listed, signoff-kelowna-18 reads OPEN on `ir` and `levels`). This miss is
 listed as `kelowna:ir` with its figures, and with it the requirements' sum
 of drops, 3.06% for the top and the allocator against 3% (`targets-ir`,
 listed); pnr-kelowna-63 held 1.53% on the
