@@ -245,6 +245,7 @@ neighbours face. The tools and their versions are described in
 | `make edge-risks` | the operand edge's pin density, the forwarding loop's slack and the allocator's reach (`doc/edge_risks.rst`) |
 | `make release-pictures` | the release pictures in `doc/images/release` |
 | `make drc-windows` | the top's DRC windows covered by the sign-off run and further draws (`DRC_RUNS`) |
+| `make short-edges` | every gap on M1 to M3 of each level's whole GDS against the design rule manual's value for its edges, which the sign-off's DRC deck does not report ('tool:' row `drc-deck`); `make short-edges-faults` runs it on drawn layouts that break each rule once |
 | `make ci` | everything that CI runs; `.ci/run` calls it |
 
 The project needs the installed `signoff` command, Verilator, OpenROAD and
