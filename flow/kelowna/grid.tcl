@@ -76,7 +76,9 @@ proc build_top_grid {} {
   }
   puts "grid: $removed vias of narrow stacks taken out"
   thin_corner_straps
+  feed_row_ends
   allocator_feeds
+  close_far_spans
 }
 
 # The allocator's supply pins are M5 straps 0.12 um wide, and the drop
@@ -249,45 +251,65 @@ proc m7_track_between {low high} {
   error "grid: no M7 track between $low and $high"
 }
 
-proc copy_supply_box {wire box dy} {
+proc copy_supply_box {wire box dy {dx 0}} {
   set type [$box getWireShapeType]
   if {[$box isVia]} {
     lassign [$box getViaXY] x y
     set via [$box getBlockVia]
     if {$via eq "NULL"} { set via [$box getTechVia] }
-    odb::dbSBox_create $wire $via $x [expr {$y + $dy}] $type
+    odb::dbSBox_create $wire $via [expr {$x + $dx}] [expr {$y + $dy}] $type
   } else {
-    odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [expr {[$box yMin] + $dy}] \
-      [$box xMax] [expr {[$box yMax] + $dy}] $type
+    odb::dbSBox_create $wire [$box getTechLayer] [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+      [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}] $type
   }
 }
 
 # M5 straps stand every 5.4 um, as in the partitions, since the rails' run to
 # the nearest strap made most of the drop at 10.8 um. At the notch corner,
-# where every wire to slices 1 to 3 turns, the via stacks of the extra
-# straps took the M3 and M4 tracks and global route overflowed (run
-# pnr-kelowna-17): there every other strap pair is taken out again, with
-# its vias and their pads.
-set corner_span {150.0 215.0}
+# where every wire to slices 1 to 3 turns into the strip, the via stacks of
+# the extra straps took the M3 and M4 tracks and global route overflowed
+# (32 gcell edges over capacity with straps every 5.4 um throughout): in the
+# strip, within 10 um of the corner, every other strap pair is taken out
+# again, with its vias and their pads. The rows there that lie more than
+# row_end_limit from a strap are closed to cells (close_far_spans).
+set corner_span {175.0 195.0}
 proc thin_corner_straps {} {
   set block [ord::get_db_block]
   lassign $::corner_span low high
   set pitch [dbu 10.8]
   set straps 0
   set vias 0
+  # the band's straps below the slices stay: they end where those between
+  # the slices' keep-outs end
+  set band_top 0
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box yMax] >= [dbu $::slice_y]} continue
+        set band_top [expr {max($band_top, [$box yMax])}]
+      }
+    }
+  }
+  if {$band_top == 0} { error "grid: no M5 strap in the band" }
   foreach name {VDD VSS} {
     set spans {}
     foreach swire [[$block findNet $name] getSWires] {
       foreach box [$swire getWires] {
         if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
         set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-        if {$centre < [dbu $low] || $centre > [dbu $high]} continue
+        if {$centre < [dbu $low] || $centre > [dbu $high] || [$box yMax] <= $band_top} continue
         # the pairs of the 10.8 um grid start within 0.5 um of a multiple of
         # 10.8 um, the extra pairs 5.4 um on
         if {[$box xMin] % $pitch < [dbu 5.3]} continue
-        lappend spans [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        set x0 [$box xMin]; set x1 [$box xMax]; set y0 [$box yMin]; set y1 [$box yMax]
+        set layer [$box getTechLayer]
         odb::dbSBox_destroy $box
         incr straps
+        if {$y0 < $band_top} {
+          odb::dbSBox_create $swire $layer $x0 $y0 $x1 $band_top STRIPE
+          set y0 [expr {$band_top + 1}]
+        }
+        lappend spans [list $x0 $x1 $y0 $y1]
       }
     }
     foreach swire [[$block findNet $name] getSWires] {
@@ -308,4 +330,312 @@ proc thin_corner_straps {} {
     }
   }
   puts "grid: $straps M5 straps and $vias vias taken out at the notch corner"
+}
+
+# A row between two strap pairs draws its cells' current along the rails
+# from both sides, at most half the pitch (2.7 um) away. A row that ends at
+# a partition's keep-out or at the die's edge draws the current of its last
+# cells from one side only, and the drop along the rail grows with the
+# square of that run: the pairs stood 4.1 to 4.3 um from the rows' ends on
+# the allocator's left, 3.7 to 3.8 um from their starts on its right, and
+# 5.1 to 5.3 um from their ends at the die's right edge. Where a row's end
+# lies more than row_end_limit from the nearest strap of either net, a
+# pair is added: a copy of the nearest pair, moved towards the end by a
+# multiple of 0.144 um, the common pitch of the M3 and M5 tracks, so that
+# its M3 pads keep the others' spacing to the tracks. It stands where the
+# larger of the rows' run to it and half the gap to the old pair is least,
+# and takes the old pair's M5 over the rows there, with the stacks down to
+# each rail and the vias up to each M6 strap of its net that it crosses.
+set row_end_limit 2.7
+set pair_step 0.144
+proc feed_row_ends {} {
+  set block [ord::get_db_block]
+  set alc [[$block findInst u_alc] getBBox]
+  set keep [dbu $::keepout]
+  set top [dbu $::height]
+  # name, the rows' end, the side on which the rows lie (-1 left of the
+  # end, 1 right of it), and the rows' span
+  set sites [list \
+    "allocator's left" [expr {[$alc xMin] - $keep}] -1 [expr {[$alc yMin] - $keep}] $top \
+    "allocator's right" [expr {[$alc xMax] + $keep}] 1 [expr {[$alc yMin] - $keep}] $top \
+    "die's right edge" [dbu $::width] -1 0 [dbu $::notch_y]]
+  set step [dbu $::pair_step]
+  set limit [dbu $::row_end_limit]
+  # the rails and M6 straps, which the new pairs leave as they are
+  array unset ::supply_straps
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} continue
+        set layer [[$box getTechLayer] getName]
+        if {$layer ni {M2 M6}} continue
+        lappend ::supply_straps($net,$layer) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set margin [dbu 0.2]
+  foreach {name end side low high} $sites {
+    # the nearest M5 strap of each net on the rows' side
+    set ref {}
+    set runs {}
+    foreach net {VDD VSS} {
+      set best ""
+      foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getWireShapeType] ne "STRIPE"} continue
+          if {[$box yMax] <= $low || [$box yMin] >= $high} continue
+          set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+          set run [expr {($end - $centre) * -$side}]
+          if {$run <= 0} continue
+          if {$best eq "" || $run < [lindex $best 0]} { set best [list $run $centre] }
+        }
+      }
+      if {$best eq ""} { error "grid: no $net strap beside the rows at the $name" }
+      dict set ref $net [lindex $best 1]
+      dict set runs $net [lindex $best 0]
+    }
+    set worst [tcl::mathfunc::max {*}[dict values $runs]]
+    if {$worst <= $limit} {
+      puts [format "grid: rows at the %s end %.3f um from the nearest strap, no pair added" $name [microns $worst]]
+      continue
+    }
+    # each net's shapes in the old pair's column over the rows: M5
+    # segments, and by height the vias and pads of its stacks
+    set columns {}
+    foreach net {VDD VSS} {
+      set x [dict get $ref $net]
+      set segments {}
+      set stacks [dict create]
+      foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia]} {
+            lassign [$box getViaXY] bx by
+          } else {
+            set bx [expr {([$box xMin] + [$box xMax]) / 2}]
+            set by [expr {([$box yMin] + [$box yMax]) / 2}]
+          }
+          if {$bx != $x} continue
+          if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getWireShapeType] eq "STRIPE"} {
+            if {[$box yMax] > $low && [$box yMin] < $high} { lappend segments $box }
+          } elseif {$by < $low || $by > $high} {
+            continue
+          } elseif {[$box isVia] || [$box getWireShapeType] eq "DRCFILL"} {
+            dict lappend stacks $by $box
+          }
+        }
+      }
+      dict set columns $net [list $segments $stacks]
+    }
+    # the shift: least of the larger of the end's run and half the gap,
+    # with each net's new strap reaching at least half the M6 straps that
+    # its old one reaches
+    set choice ""
+    for {set k 1} {1} {incr k} {
+      set dx [expr {$k * $step * -$side}]
+      set far 0
+      foreach net {VDD VSS} {
+        set far [expr {max($far, [dict get $runs $net] - $k * $step)}]
+      }
+      set edge [expr {max([dict get $ref VDD], [dict get $ref VSS]) * ($side < 0) + min([dict get $ref VDD], [dict get $ref VSS]) * ($side > 0) + $dx}]
+      if {($end - $edge) * -$side < [dbu 0.06] + $margin} break
+      set cost [expr {max($far, $k * $step / 2)}]
+      set ok 1
+      foreach net {VDD VSS} {
+        lassign [dict get $columns $net] segments stacks
+        lassign [count_column_vias $net $stacks $dx] old new
+        if {$new < 1 || 2 * $new < $old} { set ok 0 }
+      }
+      if {$ok && ($choice eq "" || $cost < [lindex $choice 1])} { set choice [list $k $cost] }
+    }
+    if {$choice eq ""} { error "grid: no place for a strap pair at the $name" }
+    lassign $choice k cost
+    set dx [expr {$k * $step * -$side}]
+    set added 0
+    set vias 0
+    foreach net {VDD VSS} {
+      lassign [dict get $columns $net] segments stacks
+      set netobj [$block findNet $net]
+      set wire [odb::dbSWire_create $netobj ROUTED]
+      set x [expr {[dict get $ref $net] + $dx}]
+      foreach height [dict keys $stacks] {
+        set boxes [dict get $stacks $height]
+        set with_rail [rail_under $netobj $x $height]
+        set with_m6 [m6_over $netobj $x $height]
+        foreach box $boxes {
+          set layer [supply_box_bottom $box]
+          if {$layer eq "M5" ? !$with_m6 : !$with_rail} continue
+          copy_supply_box $wire $box 0 $dx
+          incr added
+          if {$layer eq "M5"} { incr vias }
+        }
+      }
+      foreach box $segments {
+        set y0 [expr {max([$box yMin], $low - [dbu 0.3])}]
+        set y1 [expr {min([$box yMax], $high + [dbu 0.3])}]
+        if {$y1 <= $y0} continue
+        odb::dbSBox_create $wire [$box getTechLayer] [expr {[$box xMin] + $dx}] $y0 \
+          [expr {[$box xMax] + $dx}] $y1 STRIPE
+        incr added
+      }
+    }
+    puts [format "grid: pair added at the %s, %.3f um on (VSS at %.3f um): rows' run %.3f um, %d shapes, %d vias to M6" \
+      $name [microns $dx] [microns [expr {[dict get $ref VSS] + $dx}]] [microns $cost] $added $vias]
+  }
+}
+
+# the lowest layer of a supply shape (a via's bottom layer)
+proc supply_box_bottom {box} {
+  if {![$box isVia]} { return [[$box getTechLayer] getName] }
+  set via [$box getBlockVia]
+  if {$via eq "NULL"} { set via [$box getTechVia] }
+  return [[$via getBottomLayer] getName]
+}
+
+# vias from M5 to M6 in a column's stacks, and how many of them an M6 strap
+# of the net still meets when moved by dx
+proc count_column_vias {net stacks dx} {
+  set netobj [[ord::get_db_block] findNet $net]
+  set old 0
+  set new 0
+  foreach height [dict keys $stacks] {
+    foreach box [dict get $stacks $height] {
+      if {[supply_box_bottom $box] ne "M5"} continue
+      incr old
+      lassign [$box getViaXY] x y
+      if {[m6_over $netobj [expr {$x + $dx}] $height]} { incr new }
+    }
+  }
+  list $old $new
+}
+
+# whether an M2 rail of the net runs under x at height y, or an M6 strap of
+# the net over it, with room for a via's pad (database units)
+proc rail_under {net x y} { supply_strap_at $net M2 $x $y [dbu 0.1] }
+proc m6_over {net x y} { supply_strap_at $net M6 $x $y [dbu 0.1] }
+proc supply_strap_at {net layer x y room} {
+  set key [$net getName],$layer
+  if {![info exists ::supply_straps($key)]} { error "grid: no $layer shapes of [$net getName] listed" }
+  foreach box $::supply_straps($key) {
+    lassign $box x0 y0 x1 y1
+    if {$y0 <= $y && $y1 >= $y && $x0 <= $x - $room && $x1 >= $x + $room} { return 1 }
+  }
+  return 0
+}
+
+# Where a row still lies more than row_end_limit along its rails from a
+# stack of either net (in the channels, and in the strip at the notch
+# corner), it is closed to cells by a hard blockage, so that no cell draws
+# its current along a longer run of rail than a row between two pairs. Taps
+# and end caps that stand there already keep their place: the blockage
+# leaves them out.
+proc close_far_spans {} {
+  set block [ord::get_db_block]
+  set limit [dbu $::row_end_limit]
+  # stacks on each rail, by height
+  array set stacks {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] || [supply_box_bottom $box] ne "M2"} continue
+        lassign [$box getViaXY] x y
+        lappend stacks($y) $x
+      }
+    }
+  }
+  set hard {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend hard [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isCore]} continue
+    set box [$inst getBBox]
+    lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set closed 0
+  set area 0
+  set spans [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set x0 [$box xMin]; set x1 [$box xMax]; set y0 [$box yMin]; set y1 [$box yMax]
+    # the row's stretches within reach of a stack on both of its rails
+    set near [list [list $x0 $x1]]
+    foreach y [list $y0 $y1] {
+      set reach {}
+      if {[info exists stacks($y)]} {
+        foreach x [lsort -integer $stacks($y)] { lappend reach [list [expr {$x - $limit}] [expr {$x + $limit}]] }
+      }
+      set near [intersect_spans $near [merge_spans $reach]]
+    }
+    set far [subtract_spans [list [list $x0 $x1]] $near]
+    if {![llength $far]} continue
+    # less what is closed already, and the taps and caps
+    set taken {}
+    foreach h [concat $hard $fixed] {
+      lassign $h hx0 hy0 hx1 hy1
+      if {$hy1 > $y0 && $hy0 < $y1} { lappend taken [list $hx0 $hx1] }
+    }
+    foreach piece [subtract_spans $far [merge_spans $taken]] {
+      lassign $piece a b
+      if {$b - $a < [dbu 0.054]} continue
+      odb::dbBlockage_create $block $a $y0 $b $y1
+      incr closed
+      set area [expr {$area + ($b - $a) * ($y1 - $y0)}]
+      dict lappend spans [list $a $b] [list $y0 $y1]
+    }
+  }
+  puts [format "grid: %d stretches of rows more than %.1f um from a stack closed to cells, %.1f um2" \
+    $closed $::row_end_limit [expr {$area / 1.0e6}]]
+  dict for {span heights} $spans {
+    lassign $span a b
+    puts [format "grid:   x %.3f to %.3f um, y %.3f to %.3f um, %d rows" [microns $a] [microns $b] \
+      [microns [tcl::mathfunc::min {*}[lmap h $heights {lindex $h 0}]]] \
+      [microns [tcl::mathfunc::max {*}[lmap h $heights {lindex $h 1}]]] [llength $heights]]
+  }
+}
+
+# spans are lists of {low high} in database units
+proc merge_spans {spans} {
+  set merged {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span a b
+    if {[llength $merged] && $a <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $b)}]
+    } else {
+      lappend merged [list $a $b]
+    }
+  }
+  return $merged
+}
+proc intersect_spans {left right} {
+  set result {}
+  foreach l $left {
+    foreach r $right {
+      set a [expr {max([lindex $l 0], [lindex $r 0])}]
+      set b [expr {min([lindex $l 1], [lindex $r 1])}]
+      if {$b > $a} { lappend result [list $a $b] }
+    }
+  }
+  return [merge_spans $result]
+}
+proc subtract_spans {spans cuts} {
+  set result {}
+  foreach span $spans {
+    set pieces [list $span]
+    foreach cut $cuts {
+      lassign $cut c d
+      set next {}
+      foreach piece $pieces {
+        lassign $piece a b
+        if {$d <= $a || $c >= $b} { lappend next $piece; continue }
+        if {$c > $a} { lappend next [list $a $c] }
+        if {$d < $b} { lappend next [list $d $b] }
+      }
+      set pieces $next
+    }
+    lappend result {*}$pieces
+  }
+  return $result
 }
