@@ -39,6 +39,15 @@ targets-ir:
 	$(PYTHON) scripts/check_targets.py ir --signoff $(SIGNOFF_DIR) --top kelowna --partitions slice alc \
 	  --report $(CHECKS_DIR)/ir.txt
 
+# the top's rows: each stretch of rail that lies farther from a strap than
+# the rows between two pairs, with its cells and its worst drop in the top's
+# whole sign-off run (a report, not a check)
+.PHONY: row-runs
+row-runs:
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/row_runs.py $(PNR_DIR)/kelowna/final.def $(SIGNOFF_DIR)/kelowna/ir > $(CHECKS_DIR)/row_runs.txt
+	@cat $(CHECKS_DIR)/row_runs.txt
+
 # inputs that the target checks must refuse
 test-targets:
 	$(PYTHON) tests/targets/run.py
