@@ -150,3 +150,13 @@ pnr-kelowna-early: $(KELOWNA_DIR)/placed.def
 pnr-kelowna-drop: $(KELOWNA_DIR)/reports/final_drop.txt
 $(KELOWNA_DIR)/reports/final_drop.txt: flow/kelowna/drop.tcl $(KELOWNA_DIR)/final.odb
 	@$(call pnr_run,kelowna,flow/kelowna/drop.tcl,drop,HOOKS=$(KELOWNA_HOOKS) VIEW_DIR=$(KELOWNA_VIEWS))
+
+# the sign-off's static drop of the top's VDD pins (the partitions' supply
+# pins among them), 1 um a pixel, red at 14 mV (the top's 2%), from the top's
+# whole sign-off run
+KELOWNA_SIGNOFF_IR ?= $(BUILD)/signoff/kelowna/ir
+.PHONY: kelowna-drop-map
+kelowna-drop-map: doc/images/kelowna_drop_vdd.png
+doc/images/kelowna_drop_vdd.png: scripts/drop_map.py $(KELOWNA_SIGNOFF_IR)/VDD.voltage.csv
+	$(PYTHON) scripts/drop_map.py $(KELOWNA_SIGNOFF_IR)/VDD.voltage.csv $@ --supply 0.7 \
+	  --width 729.216 --height 227.88 --scale 14
