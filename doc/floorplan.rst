@@ -615,7 +615,8 @@ Supply grid
    * - M5 straps
      - 0.12
      - 0.072
-     - 5.4 (10.8 at the notch corner)
+     - 5.4; 10.8 in the strip within 10 um of the notch corner; one pair
+       more at each of three row ends (below)
      - 0.306
      - the top's rows
    * - M6 straps
@@ -684,12 +685,12 @@ pnr-kelowna-21 to -23 in the run records):
   (see the clock tree).
 - the rails' run to the nearest M5 strap, which at a pitch of 10.8 um made
   most of the rest. M5 straps stand every 5.4 um, as in the partitions,
-  except between x = 150 and 215 um at the notch corner, where every wire to
-  slices 1 to 3 turns and the extra straps' via stacks took the M3 and M4
-  tracks (32 gcell edges over capacity in pnr-kelowna-17 with straps every
-  5.4 um throughout): there the extra straps and their vias are taken out
-  after the grid is built. A second M6 pair in the strip's height barely
-  moved the drop.
+  except in the strip between x = 175 and 195 um, within 10 um of the notch
+  corner, where every wire to slices 1 to 3 turns and the extra straps' via
+  stacks took the M3 and M4 tracks (32 gcell edges over capacity in
+  pnr-kelowna-17 with straps every 5.4 um throughout): there the extra
+  straps and their vias are taken out after the grid is built. A second M6
+  pair in the strip's height barely moved the drop.
 
 .. figure:: images/kelowna_drop_vss_before.png
 
@@ -739,12 +740,67 @@ against the top's limit of 14 mV (2%). Now:
   up to the widened strap's stack. The narrow straps' stacks over the
   allocator are taken out, since their pads closed tracks over it.
 
-In the top's whole sign-off on this supply (signoff-kelowna-9, layout
-pnr-kelowna-34) the drop passes: 1.66% on VDD (11.6 mV) and 1.57% on VSS
-(11.0 mV), both at the top's buffers beside the allocator, near
-(133.5, 146) um. The slices' pins read 8.0 to 10.7 mV and the allocator's
-9.0 mV on VDD and 7.4 mV on VSS (the same in signoff-kelowna-8, on
-pnr-kelowna-33).
+In the top's whole sign-off on this supply, with the rows' ends below
+(signoff-kelowna-19, layout pnr-kelowna-69), the drop passes: 1.50% on VDD
+(10.5 mV) and 1.53% on VSS (10.7 mV), both at the slices' supply pins, where
+the analysis draws each slice's power (slices 7.99 to 10.49 mV on VDD and
+8.81 to 10.71 mV on VSS, the allocator 9.15 and 7.51 mV). The top's own
+cells read at most 7.2 mV on VDD and 5.9 mV on VSS, beside the allocator's
+left edge near (128, 147) um.
+
+.. figure:: images/kelowna_drop_vdd.png
+
+   VDD drop of signoff-kelowna-19 (``make kelowna-drop-map`` from the
+   sign-off's pin voltages), 1 um a pixel, red at 14 mV (the top's 2%) and
+   above; the partitions' area is black but for the points where the
+   analysis draws their power.
+
+Rows' ends
+^^^^^^^^^^
+
+A row between two strap pairs draws its cells' current along the rails from
+both sides, from at most 2.7 um away. A row that ends at a partition's
+keep-out or at the die's edge draws the current of its last cells from one
+side only, and the drop along the rail grows with the square of that run.
+After the grid is built, ``feed_row_ends`` (``flow/kelowna/grid.tcl``) finds,
+at each such end, the nearest strap of each net; where either lies more than
+2.7 um from the rows' end, it adds a pair, a copy of the nearest pair moved
+towards the end by a multiple of 0.144 um (the common pitch of the M3 and M5
+tracks, so that its M3 pads keep the others' spacing from the tracks), with
+the stacks down to each rail and the vias up to each M6 strap of its net
+that it crosses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rows' end
+     - nearest pair (VSS strap, um)
+     - added pair (VSS strap, um)
+     - longest run of rail (um)
+   * - allocator's left keep-out, x = 134.244 um
+     - 129.906
+     - 132.210
+     - 2.03
+   * - allocator's right keep-out, x = 180.252 um
+     - 183.906
+     - 182.178
+     - 2.12
+   * - die's right edge, x = 729.216 um
+     - 723.906
+     - 727.506
+     - 1.80
+
+The shift is the one where the larger of the rows' run to the new pair and
+half the gap between the pairs is least, among those where each new strap
+still meets at least half the M6 straps that its model meets (beside the
+allocator the M6 straps end short of its keep-out). Then ``close_far_spans``
+closes to cells, by hard blockages, every stretch of a row that still lies
+more than 2.7 um along either rail from a stack: 44 stretches, 49 um2, in
+the strip at the notch corner (x 175.806 to 179.896 um, 40 rows, and one
+row under the notch edge from 186.606 to 192.198 um) and in the channels'
+mouths. ``make row-runs`` lists each stretch of rail that lies farther from
+a stack than between two pairs, with its cells and its worst drop in the
+top's sign-off run.
 
 Scan
 ~~~~
@@ -870,9 +926,9 @@ port's paths cross between them there.
 
 The scan enable, timed from the ports' clocks with no delay, would reach the
 2,300 enable pins ahead of the trees. Buffers between its port and its tree
-delay it for all of them at once (two in pnr-kelowna-63 and pnr-kelowna-67).
+delay it for all of them at once (four in pnr-kelowna-69).
 
-.. list-table:: Late clock arrivals of pnr-kelowna-67 on OpenROAD's extraction (ps, make pnr-kelowna-clocks)
+.. list-table:: Late clock arrivals of pnr-kelowna-69 on OpenROAD's extraction (ps, make pnr-kelowna-clocks)
    :header-rows: 1
 
    * - corner
@@ -880,13 +936,13 @@ delay it for all of them at once (two in pnr-kelowna-63 and pnr-kelowna-67).
      - registers in the slices, in the allocator
      - site registers, mouth, rest (means)
    * - SS
-     - 349.8 to 359.9
-     - 591.7 to 601.9, 552.9
-     - 581.5 to 591.4, 556.5, 553.7
+     - 351.3 to 360.3
+     - 593.3 to 602.1, 553.9
+     - 573.3 to 608.0, 541.7, 558.5
    * - FF
-     - 238.3 to 246.7
-     - 392.2 to 400.6, 362.2
-     - 374.6 to 382.1, 354.2, 346.1
+     - 239.1 to 246.0
+     - 393.0 to 400.2, 357.8
+     - 367.6 to 392.8, 340.3, 347.0
 
 The slices' views put some 242 ps (SS) and 154 ps (FF) behind their pins,
 the allocator's 196 ps and 117 ps. The trunk and a branch take some 355 ps
