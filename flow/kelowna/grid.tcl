@@ -345,7 +345,10 @@ proc thin_corner_straps {} {
 # its M3 pads keep the others' spacing to the tracks. It stands where the
 # larger of the rows' run to it and half the gap to the old pair is least,
 # and takes the old pair's M5 over the rows there, with the stacks down to
-# each rail and the vias up to each M6 strap of its net that it crosses.
+# each rail and the vias up to each M6 strap of its net that it crosses,
+# except beside the partition's pins on that edge (edge_pin_spans). Where
+# those pins take more than half the rows' span (the allocator's right
+# edge), no pair is added, and close_far_spans closes the rows' far ends.
 set row_end_limit 2.7
 set pair_step 0.144
 proc feed_row_ends {} {
@@ -354,11 +357,11 @@ proc feed_row_ends {} {
   set keep [dbu $::keepout]
   set top [dbu $::height]
   # name, the rows' end, the side on which the rows lie (-1 left of the
-  # end, 1 right of it), and the rows' span
+  # end, 1 right of it), the rows' span, and the partition edge's pins
   set sites [list \
-    "allocator's left" [expr {[$alc xMin] - $keep}] -1 [expr {[$alc yMin] - $keep}] $top \
-    "allocator's right" [expr {[$alc xMax] + $keep}] 1 [expr {[$alc yMin] - $keep}] $top \
-    "die's right edge" [dbu $::width] -1 0 [dbu $::notch_y]]
+    "allocator's left" [expr {[$alc xMin] - $keep}] -1 [expr {[$alc yMin] - $keep}] $top [edge_pin_spans u_alc left] \
+    "allocator's right" [expr {[$alc xMax] + $keep}] 1 [expr {[$alc yMin] - $keep}] $top [edge_pin_spans u_alc right] \
+    "die's right edge" [dbu $::width] -1 0 [dbu $::notch_y] {}]
   set step [dbu $::pair_step]
   set limit [dbu $::row_end_limit]
   # the rails and M6 straps, which the new pairs leave as they are
@@ -374,7 +377,17 @@ proc feed_row_ends {} {
     }
   }
   set margin [dbu 0.2]
-  foreach {name end side low high} $sites {
+  foreach {name end side low high pins} $sites {
+    # the heights where the pair may stand: the rows' span less the
+    # partition's pins on that edge
+    set allowed [subtract_spans [list [list $low $high]] $pins]
+    set free 0
+    foreach span $allowed { set free [expr {$free + [lindex $span 1] - [lindex $span 0]}] }
+    if {2 * $free < $high - $low} {
+      puts [format "grid: rows at the %s lie beside the partition's pins over %.0f%% of their span, no pair added" \
+        $name [expr {100.0 * ($high - $low - $free) / ($high - $low)}]]
+      continue
+    }
     # the nearest M5 strap of each net on the rows' side
     set ref {}
     set runs {}
@@ -417,7 +430,7 @@ proc feed_row_ends {} {
           if {$bx != $x} continue
           if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getWireShapeType] eq "STRIPE"} {
             if {[$box yMax] > $low && [$box yMin] < $high} { lappend segments $box }
-          } elseif {$by < $low || $by > $high} {
+          } elseif {![within_spans $by $allowed]} {
             continue
           } elseif {[$box isVia] || [$box getWireShapeType] eq "DRCFILL"} {
             dict lappend stacks $by $box
@@ -470,17 +483,50 @@ proc feed_row_ends {} {
         }
       }
       foreach box $segments {
-        set y0 [expr {max([$box yMin], $low - [dbu 0.3])}]
-        set y1 [expr {min([$box yMax], $high + [dbu 0.3])}]
-        if {$y1 <= $y0} continue
-        odb::dbSBox_create $wire [$box getTechLayer] [expr {[$box xMin] + $dx}] $y0 \
-          [expr {[$box xMax] + $dx}] $y1 STRIPE
-        incr added
+        foreach span $allowed {
+          lassign $span a b
+          # past the span's ends by the rows' first and last stacks' pads
+          if {$a == $low} { set a [expr {$a - [dbu 0.3]}] }
+          if {$b == $high} { set b [expr {$b + [dbu 0.3]}] }
+          set y0 [expr {max([$box yMin], $a)}]
+          set y1 [expr {min([$box yMax], $b)}]
+          if {$y1 <= $y0} continue
+          odb::dbSBox_create $wire [$box getTechLayer] [expr {[$box xMin] + $dx}] $y0 \
+            [expr {[$box xMax] + $dx}] $y1 STRIPE
+          incr added
+        }
       }
     }
     puts [format "grid: pair added at the %s, %.3f um on (VSS at %.3f um): rows' run %.3f um, %d shapes, %d vias to M6" \
       $name [microns $dx] [microns [expr {[dict get $ref VSS] + $dx}]] [microns $cost] $added $vias]
   }
+}
+
+# The heights of a partition's pins on one of its edges, each widened by
+# pin_clearance, merged (database units). An added pair's stacks stand
+# clear of them: their M4 pads on every rail closed the M4 tracks that lead
+# to the allocator's dense left pins, and the register port's wires to
+# them took some 20 to 50 ps more than with the pair 4.7 um away.
+set pin_clearance 1.0
+proc edge_pin_spans {instance edge} {
+  set inst [[ord::get_db_block] findInst $instance]
+  set box [$inst getBBox]
+  set clear [dbu $::pin_clearance]
+  set spans {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin [$iterm getBBox]
+    if {$edge eq "left" ? [$pin xMin] > [$box xMin] + [dbu 0.1] : [$pin xMax] < [$box xMax] - [dbu 0.1]} continue
+    lappend spans [list [expr {[$pin yMin] - $clear}] [expr {[$pin yMax] + $clear}]]
+  }
+  return [merge_spans $spans]
+}
+
+proc within_spans {value spans} {
+  foreach span $spans {
+    if {$value >= [lindex $span 0] && $value <= [lindex $span 1]} { return 1 }
+  }
+  return 0
 }
 
 # the lowest layer of a supply shape (a via's bottom layer)
