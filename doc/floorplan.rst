@@ -741,16 +741,17 @@ against the top's limit of 14 mV (2%). Now:
   allocator are taken out, since their pads closed tracks over it.
 
 In the top's whole sign-off on this supply, with the rows' ends below
-(signoff-kelowna-19, layout pnr-kelowna-69), the drop passes: 1.50% on VDD
+(signoff-kelowna-20, layout pnr-kelowna-70), the drop passes: 1.50% on VDD
 (10.5 mV) and 1.53% on VSS (10.7 mV), both at the slices' supply pins, where
 the analysis draws each slice's power (slices 7.99 to 10.49 mV on VDD and
 8.81 to 10.71 mV on VSS, the allocator 9.15 and 7.51 mV). The top's own
-cells read at most 7.2 mV on VDD and 5.9 mV on VSS, beside the allocator's
-left edge near (128, 147) um.
+cells read at most 7.1 mV on VDD, at the rows' end beside the allocator's
+left edge (134.19, 146.07) um, and 6.1 mV on VSS, at a clock buffer in the
+strip.
 
 .. figure:: images/kelowna_drop_vdd.png
 
-   VDD drop of signoff-kelowna-19 (``make kelowna-drop-map`` from the
+   VDD drop of signoff-kelowna-20 (``make kelowna-drop-map`` from the
    sign-off's pin voltages), 1 um a pixel, red at 14 mV (the top's 2%) and
    above; the partitions' area is black but for the points where the
    analysis draws their power.
@@ -768,7 +769,9 @@ at each such end, the nearest strap of each net; where either lies more than
 towards the end by a multiple of 0.144 um (the common pitch of the M3 and M5
 tracks, so that its M3 pads keep the others' spacing from the tracks), with
 the stacks down to each rail and the vias up to each M6 strap of its net
-that it crosses:
+that it crosses. The copy keeps 1 um clear of the partition's pins on that
+edge, since the M4 pads of its stacks close the M4 tracks that lead to them;
+where those pins take more than half the rows' span, no pair is added:
 
 .. list-table::
    :header-rows: 1
@@ -776,15 +779,16 @@ that it crosses:
    * - rows' end
      - nearest pair (VSS strap, um)
      - added pair (VSS strap, um)
-     - longest run of rail (um)
+     - longest run of rail to a stack (um)
    * - allocator's left keep-out, x = 134.244 um
      - 129.906
-     - 132.210
+     - 132.210, from y = 124.44 to 209.25 um, below the allocator's left
+       pins
      - 2.03
    * - allocator's right keep-out, x = 180.252 um
      - 183.906
-     - 182.178
-     - 2.12
+     - none: the pair port's pins stand along 98% of that edge
+     - 3.85, the rows' last 1.0 to 1.1 um closed to cells
    * - die's right edge, x = 729.216 um
      - 723.906
      - 727.506
@@ -795,10 +799,12 @@ half the gap between the pairs is least, among those where each new strap
 still meets at least half the M6 straps that its model meets (beside the
 allocator the M6 straps end short of its keep-out). Then ``close_far_spans``
 closes to cells, by hard blockages, every stretch of a row that still lies
-more than 2.7 um along either rail from a stack: 44 stretches, 49 um2, in
-the strip at the notch corner (x 175.806 to 179.896 um, 40 rows, and one
-row under the notch edge from 186.606 to 192.198 um) and in the channels'
-mouths. ``make row-runs`` lists each stretch of rail that lies farther from
+more than 2.7 um along either rail from a stack: 493 stretches, 184 um2,
+beside the allocator's pins (x 132.606 to 134.136 um from y = 209.25 um up,
+and x 180.360 to 181.398 um along its right edge), in the strip at the
+notch corner (x 175.806 to 179.896 um, 40 rows, and one row under the notch
+edge from 186.606 to 192.198 um) and in the channels' mouths.
+``make row-runs`` lists each stretch of rail that lies farther from
 a stack than between two pairs, with its cells and its worst drop in the
 top's sign-off run.
 
@@ -926,9 +932,9 @@ port's paths cross between them there.
 
 The scan enable, timed from the ports' clocks with no delay, would reach the
 2,300 enable pins ahead of the trees. Buffers between its port and its tree
-delay it for all of them at once (four in pnr-kelowna-69).
+delay it for all of them at once (two in pnr-kelowna-70).
 
-.. list-table:: Late clock arrivals of pnr-kelowna-69 on OpenROAD's extraction (ps, make pnr-kelowna-clocks)
+.. list-table:: Late clock arrivals of pnr-kelowna-70 on OpenROAD's extraction (ps, make pnr-kelowna-clocks)
    :header-rows: 1
 
    * - corner
@@ -936,13 +942,13 @@ delay it for all of them at once (four in pnr-kelowna-69).
      - registers in the slices, in the allocator
      - site registers, mouth, rest (means)
    * - SS
-     - 351.3 to 360.3
-     - 593.3 to 602.1, 553.9
-     - 573.3 to 608.0, 541.7, 558.5
+     - 372.4 to 376.6
+     - 614.3 to 617.6, 572.2
+     - 596.9 to 624.6, 574.3, 574.8
    * - FF
-     - 239.1 to 246.0
-     - 393.0 to 400.2, 357.8
-     - 367.6 to 392.8, 340.3, 347.0
+     - 251.6 to 257.9
+     - 405.6 to 412.2, 373.3
+     - 383.3 to 405.8, 365.8, 355.8
 
 The slices' views put some 242 ps (SS) and 154 ps (FF) behind their pins,
 the allocator's 196 ps and 117 ps. The trunk and a branch take some 355 ps

@@ -18,19 +18,19 @@ alc,wire_length_um,70743.1
 kelowna,bench_cycles,1742
 kelowna,bench_packed_pairs_per_cycle,1
 kelowna,bench_sources_per_lane_cycle,6
-kelowna,cell_area_um2,2547.04
+kelowna,cell_area_um2,2292.43
 kelowna,core_area_um2,166174
 kelowna,die_area_um2,166174
 kelowna,excepted_endpoints,172
 kelowna,exceptions,7
-kelowna,hold_slack_ns,0.008223
+kelowna,hold_slack_ns,0.000837
 kelowna,max_delays_ns,0.833
 kelowna,period_ns,0.833
-kelowna,power_mw,811.244
-kelowna,setup_slack_ns,0.020678
+kelowna,power_mw,809.879
+kelowna,setup_slack_ns,0.025516
 kelowna,synth_cells,5143
 kelowna,timed_endpoints,31611
-kelowna,wire_length_um,432338
+kelowna,wire_length_um,412544
 slice,bench_cycles,1742
 slice,bench_packed_pairs_per_cycle,1
 slice,bench_sources_per_lane_cycle,6
