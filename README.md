@@ -13,39 +13,39 @@ level `kelowna`.
 
 ![top routed](doc/images/kelowna_routed.png)
 
-*The routed top by its M4 to M7 wires (run pnr-kelowna-67): the L die with
+*The routed top by its M4 to M7 wires (run pnr-kelowna-70): the L die with
 the sequencer's notch at the upper right, the four slices on the bottom edge
 (1 and 3 mirrored), the allocator against the notch edge and the 44-row
 strip above slices 1 to 3.*
 
-**Status: commit `3143f47` (layouts and views). Signed off at `alc`;
-`slice` OPEN on a 'tool:' row only; `kelowna` OPEN on a 'tool:' row and on
-its static drop, which misses its limit on one row of cells (listed).** Every level's layout
-was made again so that no gap on M1 to M3 is below the ASAP7 design rule
-manual's value for its edges (section 3.12), over the whole die:
+**Status: commit `cf746fe` (layouts and views). Signed off at `alc`;
+`slice` and `kelowna` OPEN, each on a 'tool:' row only.**
 
-- the M5 straps of every level stand at an offset of 0.306 um instead of
-  0.3, so the M3 pad of each supply stack keeps 27 nm or more from the
-  nearest wire, where the pad under each VDD strap stood 21 nm from one
-  (25 nm being the rule for a 34 nm side against a wire's side);
-- each partition's abstract holds, as obstructions of their own, the M3
-  pads that its rows draw up to 17 nm past its outline, which the top's
-  router had not seen: five of its M3 wires to slice 2's lower pins ended
-  14 nm under them, at (389.025, 5.376) um among others;
-- the top's GDS merge places each partition at its DEF location by name,
-  and the top's timing ECO tries a cell's faster flavour where its stronger
-  copy gains nothing.
+No cell of the top's rows draws its current along more than 2.7 um of rail
+from a strap's via stack, as in a row between two strap pairs (floorplan
+document, section Rows' ends): a strap pair more stands at the allocator's
+left edge (below its pins) and at the die's right edge; at the allocator's
+right edge, whose pins leave no room for one, beside its left pins, and in
+the strip at the notch corner, the rows' far stretches are closed to cells. The top's static drop
+is 1.50% on VDD and 1.53% on VSS (signoff-kelowna-20, against 2%),
+at the slices' supply pins, and with each partition's own drop the sum is
+at most 2.23% (against 3%, `make targets`). The record "Rows' ends far
+from a strap" in `runs/` gives every stretch of rail looked at, with its
+drop before and after.
 
-The sign-off's DRC does not see such gaps: its deck drops every marker that
-touches an edge of another length class, and on a large die it reads a
-sample of the 10 um windows. A run of it whose windows cover the first of
-the 14 nm gaps passed (drc-seed1). This is the 'tool:' row `drc-deck` in
-`signoff/pending`; the project's own check `make short-edges` stands in (in
-CI), measuring every gap on M1 to M3 of each level's whole GDS. On the
-layouts of pnr-kelowna-63 it found 1,649 gaps in the slice, 169 in the
-allocator and 7,176 in the top (short-edges-1); on the present layouts none
-(short-edges-2). The faults, mends and trial layouts are in the record
-"Gaps at short edges on M3" in `runs/`.
+No gap on M1 to M3 of any level is below the ASAP7 design rule manual's
+value for its edges (section 3.12), over the whole die: the M5 straps of
+every level stand at an offset of 0.306 um, so the M3 pad of each supply
+stack keeps 27 nm or more from the nearest wire; each partition's abstract
+holds, as obstructions of their own, the M3 pads that its rows draw up to
+17 nm past its outline; and the top's GDS merge places each partition at
+its DEF location by name. The sign-off's DRC does not see such gaps: its
+deck drops every marker that touches an edge of another length class, and
+on a large die it reads a sample of the 10 um windows (a run whose windows
+cover a 14 nm gap of an earlier layout passed, drc-seed1 and drc-seed1-2).
+This is the 'tool:' row `drc-deck` in `signoff/pending`; the project's own
+check `make short-edges` stands in (in CI) and finds no gap on the present
+layouts (short-edges-2 for the partitions, short-edges-4 for the top).
 
 The register port's `clk_reg` side passes a request to the core at the
 edge after the one that registers it, so an access that needs no port is
@@ -70,38 +70,32 @@ passes (signoff-alc-14: setup +25.3 ps, hold +9.6 ps, IR 0.70%). The slice
 is OPEN only on two read-enable mutants that the sign-off can neither catch
 nor prove equivalent, since it sets unused memory reads aside only for other
 memories' pin names and cuts the register file out of its proof
-(signoff-slice-17: setup +35.0 ps, hold +5.0 ps, IR 0.65%); the project's
-own `make mutant-check` stands in and finds every output of the top
-unchanged by either mutant in every cycle of every bench run. The top
-passes 28 checks, setup (+20.3 ps at SS), hold (+8.1 ps), coverage (685 of
-685 lines, 187 of 187 branches), mutants (30 of 30, 20 of 20), LVS and DRC
-on its windows among them, and fails the static drop: 2.36% on VDD and
-2.02% on VSS against 2%, all of it on one row of cells at the allocator's
-left edge, where some 110 slew buffers of the timing ECO stand in the rows
-there, up to 5 um from the last M5 strap before the allocator's keep-out;
-elsewhere the
-worst is 1.5% (signoff-kelowna-17, 810.3 mW on the workload; with the row
-listed, signoff-kelowna-18 reads OPEN on `ir` and `levels`). This miss is
-listed as `kelowna:ir` with its figures, and with it the requirements' sum
-of drops, 3.06% for the top and the allocator against 3% (`targets-ir`,
-listed); pnr-kelowna-63 held 1.53% on the
-same grid, and a strap pair nearer the allocator needs the top laid out
-again. The top is also OPEN on the levels check, which takes nothing but a
-PASS from the slice. Both rows stand in `signoff/pending` with their reasons, beside the
-`drc-deck` row. Flat timing across both levels passes at SS and FF in both modes (flat-timing-15: setup +20.3 ps, hold +8.1 ps at FF, partition clock pins 9.0 ps apart at SS). A CI rehearsal of `.ci/run` on a
-clean clone of `3143f47` passed all 39 steps (`short-edges` and
-`short-edges-faults` among them) in 71 minutes and built every level's
-layout bit for bit as the working build did (MD5 of the final DEFs
-`b4975398`, `363b5b08` and `0ae9a77b`; ci-rehearsal-5).
+(signoff-slice-17: setup +35.0 ps, hold +5.0 ps, IR 0.65%; the mutants check
+alone again in slice-mutants-14, the same two survive); the project's own
+`make mutant-check` stands in and finds every output of the top unchanged
+by either mutant in every cycle of every bench run. The top is OPEN only on
+the levels check, which takes nothing but a PASS from the slice
+(signoff-kelowna-20: 29 pass, setup +25.5 ps, hold +0.8 ps, IR 1.50% / 1.53%, coverage 685 of 685 lines and 187 of 187 branches, mutants 30 of 30 and 20 of 20, LVS, and DRC on its windows; 809.9 mW on the workload). The three rows stand in `signoff/pending`
+with their reasons. Flat timing across both levels passes at SS and FF in
+both modes (flat-timing-17: setup +25.3 ps, hold +0.8 ps at FF, partition clock pins 4.0 ps apart at SS). No CI rehearsal of `.ci/run` was run on this commit;
+the last, ci-rehearsal-5 on `3143f47`, passed all 39 steps and built every
+level's layout bit for bit as the working build did.
 
 Weaknesses, listed: the allocator's mutant draw leaves five survivors in its
 constant buffer and issue logic (26 of 30 over all modules, 19 of 20 in
 control logic, above the bars), the same five on the bench of `b0d4770`, and
 no test that kills them has been written yet (verification document,
-section Coverage and mutants). The top's static drop misses its limit on one row (above). The top's clock tree follows
+section Coverage and mutants). The top's clock tree follows
 small netlist changes (pnr-kelowna-61), which is why the top's RTL changes
-are patched in rather than laid out anew. The short-edge check covers M1 to
-M3 only; M4 and above keep the deck's own rules on its windows.
+are patched in rather than laid out anew; the top's timing ECO likewise
+moves the partitions' clock pins by up to 20 ps while it routes its changes,
+and its later rounds bring them back together (pnr-kelowna-70: 6.3 ps at
+the end). The short-edge check covers M1 to M3 only; M4 and above keep the
+deck's own rules on its windows. The timing views time the register port's
+crossing into the allocator with the allocator's setup arcs, which count
+its clock insertion, so only flat timing holds that crossing to its bound.
+The top's hold margin at FF is +0.8 ps (sign-off and flat timing), where
+the layout before held +8.1 ps.
 
 The bench test `make regtime-lanes` checks that every access that needs no
 port is acknowledged at the fifth `clk_reg` edge, at `LANES` = 2, 3 and 4
@@ -114,16 +108,16 @@ sequence.
 
 The top's clock trunk and branches run on 0.16 um wires, and the top's ECO
 times on OpenROAD's extraction, as the sign-off does, and sizes each slice's
-last clock buffer for its ports' setup. In pnr-kelowna-67 the partition
-clock pins arrive at 329.1 to 338.2 ps at SS (late arrivals, flat-timing-15), with
-5,992 hold buffers at the top (4,798 in pnr-kelowna-63). The plan's aim of about 450 ps
+last clock buffer for its ports' setup. In pnr-kelowna-70 the partition
+clock pins arrive at 350.5 to 354.5 ps at SS (late arrivals, flat-timing-17), with
+4,531 hold buffers at the top. The plan's aim of about 450 ps
 of insertion to the registers is not met: the sign-off's extraction gives
 the wide wire nearly a narrow one's resistance, and the trunk from the left
-edge and the slices' own trees set the rest (`runs/2026-12-24-clock-trunk-merged.rst`). The
+edge and the slices' own trees set the rest (record "Clock trunk on wide wire, merged" in `runs/`). The
 budgets count from the mean arrival at the port registers, so the port
 paths meet timing with it. The release bars (`signoff run --release`) were
-not run on this layout, nor further DRC draws of the top's windows beyond
-drc-seed1 on pnr-kelowna-63.
+not run on this layout, nor further DRC draws of the top's windows (drc-seed1
+and drc-seed1-2 drew other windows of pnr-kelowna-63's layout).
 
 The RTL was frozen at commit `72646d4`; the plan document gives the
 outlines fixed with it and the changes since (`e266bd3`, the slices' scan
@@ -137,14 +131,14 @@ reason from a report, a review or a failing test.
 ## Targets
 
 Every figure is from the sign-off runs and own checks of the working build
-described in the record "Gaps at short edges on M3" in `runs/` (layouts
-equal to those of a clean checkout of `3143f47`, ci-rehearsal-5), unless the
-run column names another.
+described in the record "Rows' ends far from a strap" in `runs/` (the
+partitions' layouts of `3143f47`, the top's of `cf746fe`), unless the run
+column names another.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 833 ps, slack >= 0 | slice +35.0 ps, alc +25.3 ps, top +20.3 ps (sign-off); flat +20.3 ps | signoff-slice-17, signoff-alc-14, signoff-kelowna-17, flat-timing-15 |
-| hold at SS and FF | slack >= 0 | slice +5.0 ps, alc +9.6 ps, top +8.1 ps (sign-off); flat +25.9 ps at SS, +8.1 ps at FF | signoff-slice-17, signoff-alc-14, signoff-kelowna-17, flat-timing-15 |
+| core clock, setup at SS with 5% OCV | 833 ps, slack >= 0 | slice +35.0 ps, alc +25.3 ps, top +25.5 ps (sign-off); flat +25.3 ps | signoff-slice-17, signoff-alc-14, signoff-kelowna-20, flat-timing-17 |
+| hold at SS and FF | slack >= 0 | slice +5.0 ps, alc +9.6 ps, top +0.8 ps (sign-off); flat +25.9 ps at SS, +0.8 ps at FF | signoff-slice-17, signoff-alc-14, signoff-kelowna-20, flat-timing-17 |
 | throughput, packed pairs per cycle | >= 1.0 | 1.0 | bench `+test=workload` |
 | sources per lane and cycle | >= 6.0 | 6.0 | bench `+test=workload` |
 | pair input to operand output | <= 10 cycles | 9 | bench, every run (targets-latency) |
@@ -153,13 +147,13 @@ run column names another.
 | alc utilization (routed) | 62% | 62.2% (62.16%) | targets-utilization on the final DEF |
 | channels and strip | <= 12 um | channels 10.350 to 10.386 um, strip 11.88 um | floorplan check |
 | SLVT share of cells | <= 32% at every level | slice 0.0%, alc 2.0%, top 6.8% | targets-slvt on the final DEFs |
-| static IR drop | <= 3% in all (1% per partition, 2% top) | slice 0.65%, alc 0.70%, top **2.36% (missed, listed `kelowna:ir`)** on one row at the allocator's left edge, 1.5% elsewhere (worst rail, sign-off); top and a partition together **3.06% (missed, listed `targets-ir`)** (targets-ir) | signoff-slice-17, signoff-alc-14, signoff-kelowna-17 |
-| partition clock pins | within 15 ps | 9.0 ps at SS, 8.4 ps at FF (flat) | flat-timing-15 |
-| port registers of each slice site | within 30 ps | 9.4 ps at SS, 7.0 ps at FF (flat) | flat-timing-15 |
-| router DRC, sign-off DRC, gaps at short edges | none | router 0 at every level; sign-off DRC passes at every level (the top on a sample of its 10 um windows; its deck misses gaps at short edges, 'tool:' row `drc-deck`); `make short-edges` finds no gap on M1 to M3 of any whole level | signoff-slice-17, signoff-alc-14, signoff-kelowna-17, short-edges-2 |
-| mutants, coverage | sign-off bars, 90% | slice 30 of 30 over all modules, 2 of 4 control ('tool:' row; `mutant-check` passes); alc 26 of 30 and 19 of 20 (five survivors, listed), top 30 of 30 and 20 of 20; 100% of lines and branches | signoff-slice-17, signoff-alc-14, signoff-kelowna-17 |
-| cells | first estimates: slice 55,000, alc 30,000, top 25,000 | planned size as built: slice 41,966, alc 9,628, top 23,216 routed (5,992 of the top's are hold buffers); 200,708 with four slices | final-slice-14, final-alc-14, pnr-kelowna-67 |
-| power on the workload at TT | (none) | 810.3 mW for the whole block, of which the memories take most | signoff-kelowna-17 |
+| static IR drop | <= 3% in all (1% per partition, 2% top) | slice 0.65%, alc 0.70%, top 1.53% (worst rail, sign-off, at the slices' supply pins); top and a partition together 2.23% at most (targets-ir) | signoff-slice-17, signoff-alc-14, signoff-kelowna-20 |
+| partition clock pins | within 15 ps | 4.0 ps at SS, 5.7 ps at FF (flat) | flat-timing-17 |
+| port registers of each slice site | within 30 ps | 9.4 ps at SS, 7.0 ps at FF (flat) | flat-timing-17 |
+| router DRC, sign-off DRC, gaps at short edges | none | router 0 at every level; sign-off DRC passes at every level (the top on a sample of its 10 um windows; its deck misses gaps at short edges, 'tool:' row `drc-deck`); `make short-edges` finds no gap on M1 to M3 of any whole level | signoff-slice-17, signoff-alc-14, signoff-kelowna-20, short-edges-2, short-edges-4 |
+| mutants, coverage | sign-off bars, 90% | slice 30 of 30 over all modules, 2 of 4 control ('tool:' row; `mutant-check` passes); alc 26 of 30 and 19 of 20 (five survivors, listed), top 30 of 30 and 20 of 20; 100% of lines and branches | signoff-slice-17, signoff-alc-14, signoff-kelowna-20 |
+| cells | first estimates: slice 55,000, alc 30,000, top 25,000 | planned size as built: slice 41,966, alc 9,628, top 21,332 routed (4,531 of the top's are hold buffers); 198,824 with four slices | final-slice-14, final-alc-14, pnr-kelowna-70 |
+| power on the workload at TT | (none) | 809.9 mW for the whole block, of which the memories take most | signoff-kelowna-20 |
 
 Figures of the layout's own reports are estimates; sign-off figures are from
 its whole run. The memories have only a typical timing view, so every timing
@@ -169,8 +163,8 @@ figure that crosses one is an estimate too. The run records are in `runs/`
 ## Release 1.0
 
 Release 1.0 is commit `e40a2ca`. On a clean checkout of it, with an empty
-build folder, these ran in turn on this machine (record:
-`runs/2026-12-24-release-1.0.rst`):
+build folder, these ran in turn on this machine (record "Release 1.0" in
+`runs/`):
 
 | step | result |
 |---|---|
