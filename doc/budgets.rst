@@ -684,9 +684,9 @@ On the layouts of pnr-kelowna-63 (the wide clock trunk, with the slice of
 signoff-slice-16 and the allocator of signoff-alc-13), parasitics from the
 sign-off extraction, in flat timing run flat-timing-14. The budgets are
 those of version 4. The table was not made again on the present layouts
-(pnr-kelowna-67 with final-slice-14 and final-alc-14), whose flat timing
-run flat-timing-15 passes in every session (setup +20.3 ps at SS, hold
-+8.1 ps at FF).
+(pnr-kelowna-70 with final-slice-14 and final-alc-14), whose flat timing
+run flat-timing-17 passes in every session (setup +25.3 ps at SS, hold
++0.8 ps at FF).
 
 .. list-table::
    :header-rows: 1

@@ -111,10 +111,9 @@ Notes for the neighbours
 ------------------------
 
 Each neighbour finds its ports in the generated documents. They are made
-from the layouts of pnr-kelowna-67 (the top's final DEF ``1858ccb1``), the
-sign-off runs signoff-slice-17, signoff-alc-14 and signoff-kelowna-18 (the
-layout of signoff-kelowna-17 with the top's drop listed), and flat timing
-run flat-timing-15:
+from the layouts of pnr-kelowna-70 (the top's final DEF ``56489078``), the
+sign-off runs signoff-slice-17, signoff-alc-14 and signoff-kelowna-20, and
+flat timing run flat-timing-17:
 
 .. list-table::
    :header-rows: 1
@@ -194,9 +193,9 @@ Known limits
   'tool:' rows with their reasons. The project's own mutant check stands
   in: no output of the top differs in any cycle of any testbench run with
   either mutant.
-* The clock insertion at SS is 525 to 534 ps from ``clk`` to each slice
+* The clock insertion at SS is 546 to 549 ps from ``clk`` to each slice
   site's port registers (the mean arrival in flat timing run
-  flat-timing-15), against the plan's aim of about 450 ps. The
+  flat-timing-17), against the plan's aim of about 450 ps. The
   trunk and branches run some 650 um of M6 and M7 from the left edge on a
   wide rule, whose width the sign-off's extraction hardly credits. Every
   port budget counts from the mean arrival at the port registers, so a

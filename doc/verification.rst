@@ -788,9 +788,9 @@ top's wire tips 14 nm under the slices' pads at slice 2's lower edge,
 (388.947, 5.369) to (453.837, 5.383) um. The strap offset of 0.306 um and
 the abstracts' M3 obstructions past the outline (floorplan document,
 sections Supply grid and Top level) remove both causes: on the present
-layouts (pnr-kelowna-67, final-slice-14 and final-alc-14, run
-short-edges-2) the check finds no gap below its value on M1, M2 or M3 of
-any level. The drawn layouts of ``make short-edges-faults`` each fail with
+layouts (pnr-kelowna-70, run short-edges-4, and final-slice-14 and
+final-alc-14, run short-edges-2) the check finds no gap below its value on
+M1, M2 or M3 of any level. The drawn layouts of ``make short-edges-faults`` each fail with
 their rule, and the first trial of the top with the new abstracts, whose
 mirrored slices the GDS merge had placed one width off, failed with 247,391
 gaps, among them M1 shapes 6 nm apart where slice 1 lay over slice 2.
