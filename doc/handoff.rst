@@ -200,8 +200,8 @@ Known limits
   wide rule, whose width the sign-off's extraction hardly credits. Every
   port budget counts from the mean arrival at the port registers, so a
   neighbour times its paths from that mean at each corner.
-* The margins are small: the top's worst setup slack at SS is 20.3 ps
-  and its worst hold slack at FF 8.1 ps (signoff-kelowna-17), so a
+* The margins are small: the top's worst setup slack at SS is 25.5 ps
+  and its worst hold slack at FF 0.8 ps (signoff-kelowna-20), so a
   neighbour that overruns its budget by a few picoseconds breaks timing.
 * The memories have a typical timing view only, which the constraints
   derate by 10% at every corner, so every figure through a memory is an
