@@ -223,7 +223,11 @@ the corner, are gone, as is the channel's stretch with cells.
 Not done
 --------
 
-- No CI rehearsal of ``.ci/run`` on a clean clone of this change.
+- The CI rehearsal of ``.ci/run`` on a clean clone of ``592422b``
+  (ci-rehearsal-6) was read before it ended: its first 31 steps passed,
+  none failed, and every level's final DEF equalled the working build's
+  (MD5 ``b4975398``, ``363b5b08``, ``238ad842``); the steps from scan
+  shift on had not ended.
 - The release bars (``signoff run --release``) were not run.
 - The top's hold margin at FF is now +0.8 ps in the sign-off and in flat
   timing (signoff-kelowna-17: +8.1 ps), on the limit of 0; it was not

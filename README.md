@@ -77,9 +77,12 @@ by either mutant in every cycle of every bench run. The top is OPEN only on
 the levels check, which takes nothing but a PASS from the slice
 (signoff-kelowna-20: 29 pass, setup +25.5 ps, hold +0.8 ps, IR 1.50% / 1.53%, coverage 685 of 685 lines and 187 of 187 branches, mutants 30 of 30 and 20 of 20, LVS, and DRC on its windows; 809.9 mW on the workload). The three rows stand in `signoff/pending`
 with their reasons. Flat timing across both levels passes at SS and FF in
-both modes (flat-timing-17: setup +25.3 ps, hold +0.8 ps at FF, partition clock pins 4.0 ps apart at SS). No CI rehearsal of `.ci/run` was run on this commit;
-the last, ci-rehearsal-5 on `3143f47`, passed all 39 steps and built every
-level's layout bit for bit as the working build did.
+both modes (flat-timing-17: setup +25.3 ps, hold +0.8 ps at FF, partition clock pins 4.0 ps apart at SS). A CI rehearsal of `.ci/run` on a clean clone
+of `592422b` (ci-rehearsal-6) had passed its first 31 steps, none failed,
+when it was read for this record, with every level's final DEF bit for bit
+as the working build's (MD5 `b4975398`, `363b5b08`, `238ad842`); its last
+steps (scan shift onwards) had not ended. The last whole one,
+ci-rehearsal-5 on `3143f47`, passed all 39 steps.
 
 Weaknesses, listed: the allocator's mutant draw leaves five survivors in its
 constant buffer and issue logic (26 of 30 over all modules, 19 of 20 in
